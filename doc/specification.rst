@@ -1,0 +1,755 @@
+Traffic-sign detection subsystem specification
+=================================================
+
+The subsystem finds red and blue sign-border candidates in the video of three
+1080p30 cameras. Each camera channel converts its pixels to HSV and feeds two
+class pipelines, one for red and one for blue. A class pipeline weights every
+pixel into a gray value, thresholds it with the Otsu threshold of the previous
+frame, labels its connected regions in a single pass and accumulates one
+256-bit moment record per region. When a frame ends, the channel writes one
+record block with both classes to SDRAM. You read the records, the registers
+and the trace buffer over the USB FIFO bridge. Frame replay feeds a recorded
+sequence from SDRAM into any one channel at camera timing.
+
+The detection chain and its moment set follow *A Hardware Accelerated
+Configurable ASIP Architecture for Embedded Real-Time Video-Based Driver
+Assistance Applications*, Section IV.A (color splitting, histogram generation
+and analysis, thresholding and labeling, Eq. 1) and Section IV.B (the 256-bit
+feature vector of moments and bounding box).
+
+The Python model in ``model/`` is bit-exact with this specification. Where the
+text and the model disagree, the disagreement is a defect of one of them and
+is listed as a known issue until it is fixed.
+
+This document gives the behaviour that verification needs. Top-level ports,
+registers and the outcome of colliding requests are in the interface
+document (``doc/interface.rst``).
+
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Logic
+   * - ``cam_pclk[c]``
+     - 75 MHz at most
+     - capture and line bridge write side of camera c
+   * - ``core_clk``
+     - 50 MHz
+     - all pixel processing, registers, trace
+   * - ``sdram_clk``
+     - 100 MHz
+     - SDRAM controller, arbiter, replay reader
+   * - ``usb_clk``
+     - 60 MHz
+     - host bridge packet engine
+
+The subsystem treats every pair of clocks as asynchronous. In the ASIC,
+``core_clk`` is divided from ``sdram_clk`` by the clock divider wrapper. Every
+crossing is one of the asynchronous FIFOs or synchronizers listed in the
+interface document, and no path between clocks is timed as synchronous.
+
+Each clock domain has its own active-low reset input. It is asserted
+asynchronously and released through a two-stage synchronizer on its own
+clock. A crossing FIFO is reset as a whole when either of its sides is in
+reset: while it is reset, its write side reports full and its read side
+reports empty, so no transfer is accepted. A reset of one domain alone has
+the following effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain reset
+     - Effect
+   * - core
+     - Registers return to their reset values and every channel, class
+       pipeline, region bank, histogram, trace buffer and the timestamp
+       restart. The ring counters restart at zero. The capture units are held
+       in reset by their channel front ends. Register requests from the host
+       time out. The SDRAM keeps refreshing and its content is kept. A running
+       replay stops.
+   * - sdram
+     - The controller repeats its initialization sequence. A record block in
+       progress is abandoned without its header, so its slot keeps the old
+       header. A replay in progress underruns and its channel is lost. A host
+       memory access in progress is dropped and times out.
+   * - usb
+     - The packet parser discards bytes until the next packet marker. A
+       register or memory access whose request has not fully crossed is
+       dropped whole, and one that has crossed completes but its response is
+       discarded.
+   * - camera c
+     - The capture unit and the line bridge of camera c restart. Channel c
+       loses the frame in progress and waits for a clean frame start. Other
+       channels are not affected.
+
+
+Camera input
+------------
+
+Supported timing
+~~~~~~~~~~~~~~~~
+
+A camera drives 24 data bits (red on ``d[23:16]``, green on ``d[15:8]``, blue
+on ``d[7:0]``), ``vsync``, ``hsync`` and ``de`` at 1.8 V, all sampled on the
+rising edge of its pixel clock. Active video is the set of pixel clocks with
+``de`` high. ``hsync`` is not used for timing and is recorded in the trace
+only. A frame starts with the first ``de`` high after the rising edge of
+``vsync``.
+
+The pixel clock can be at most 75 MHz. The active width and height must be
+the values in the channel's geometry register. The width must be even. The
+blanking that the channel needs follows from the labeler's row time and the
+Otsu engine's run time, both derived below. In summary, at 75 MHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Blanking
+     - Minimum for any mask
+     - CEA-861 1080p30 (74.25 MHz)
+   * - horizontal
+     - 383 pixel clocks
+     - 280 pixel clocks (rows of up to 457 merges keep up)
+   * - vertical
+     - 800 us (28 lines of 2200 pixel clocks)
+     - 45 lines (1.33 ms)
+
+Capture and line bridge
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The capture unit registers the camera pins in the I/O cells and packs two
+consecutive active pixels of a line into one 52-bit word. It writes the words
+into an asynchronous FIFO of 512 words, the line bridge. The same word format
+carries the replay stream.
+
+.. list-table:: Bridge word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 23:0
+     - ``pixel0``
+     - even pixel, red in 23:16, green in 15:8, blue in 7:0
+   * - 47:24
+     - ``pixel1``
+     - odd pixel, same layout
+   * - 48
+     - ``sof``
+     - first pair of a frame
+   * - 49
+     - ``eol``
+     - last pair of a line
+   * - 50
+     - ``odd``
+     - with ``eol``, the line had an odd number of pixels and ``pixel1`` is
+       not valid
+   * - 51
+     - ``vsync``
+     - marker word written at each rising edge of ``vsync``, with all other
+       bits zero
+
+After its reset, the capture unit writes nothing until it has seen one
+complete ``vsync`` pulse (rising and then falling edge). A ``vsync`` marker
+word is written at every later rising edge of ``vsync``.
+
+The capture unit also toggles a clock-alive signal every 8 pixel clocks. This
+logic is reset only by the camera domain reset, not by the loss recovery, so
+the channel can see a running clock while it holds the capture unit in
+reset.
+
+If the line bridge is full when a word must be written, the word is dropped
+and a sticky overflow flag is set, which the channel reads as a loss.
+
+
+Channel front end
+-----------------
+
+The front end reads one word per core cycle from the selected source and
+checks the frame structure against the geometry register, whose value is
+taken at each frame start. A frame is good when it begins with ``sof``, every
+line has exactly ``width / 2`` words with ``eol`` on the last and ``odd``
+clear, and exactly ``height`` lines arrive before the next ``vsync`` marker or
+``sof``. The frame ends with the ``eol`` of its last line, and the pipeline
+sees the end of frame at once, without waiting for the next ``vsync``.
+
+The front end emits pixel pairs tagged with the pair column ``x`` (0 to
+``width / 2 - 1``), the line ``y`` and the flags ``sof``, ``eol`` and ``eof``.
+Within a line, it emits one pair in every cycle in which a word is available,
+so the pipeline behind it never applies back-pressure. At a line start it
+waits until both labelers have finished the previous row, and at a frame
+start it waits until both Otsu engines have produced the thresholds of the
+previous frame. Words wait in the line bridge meanwhile.
+
+A check that fails makes the channel lost. The front end then emits an abort
+marker into the pipeline, which discards the frame in progress, including its
+histogram bank and region bank, and no block is written for it.
+
+
+Color conversion
+----------------
+
+Each of the two lanes converts one pixel per cycle. With ``r``, ``g`` and
+``b`` as 8-bit values, ``v = max(r, g, b)``, ``m = min(r, g, b)`` and
+``d = v - m``:
+
+* ``V = v``.
+* ``S = 0`` if ``v = 0``, otherwise ``S = floor((255 d + floor(v / 2)) / v)``.
+* ``H = 0`` if ``d = 0``. Otherwise, with the first matching case of
+
+  - ``r = v``: ``q = g - b``, plus ``6 d`` if that is negative,
+  - ``g = v``: ``q = 2 d + b - r``,
+  - otherwise: ``q = 4 d + r - g``,
+
+  ``H = floor((256 q + 3 d) / (6 d)) mod 256``.
+
+``q`` lies in ``[0, 6d)``, so the quotient is at most 256, and 256 wraps to
+0. Red is therefore near 0 and 255, green near 85 and blue near 171. Each
+lane has two restoring dividers, one per quotient.
+
+.. list-table:: Divider operands
+   :header-rows: 1
+
+   * - Divider
+     - Dividend
+     - Divisor
+     - Quotient
+   * - ``S``
+     - at most 65,152 (16 bits)
+     - at most 255 (8 bits)
+     - at most 255 (8 bits)
+   * - ``H``
+     - at most 392,189 (19 bits)
+     - at most 1,530 (11 bits)
+     - at most 256 (9 bits)
+
+
+Class split
+-----------
+
+Each class maps ``H``, ``S`` and ``V`` through one trapezoid each. A trapezoid
+has a plateau from ``lo`` to ``hi`` and a ramp on each side with slopes
+``slope_lo`` and ``slope_hi``. For an input ``u``:
+
+* ``S`` and ``V`` are linear: ``dl = max(lo - u, 0)`` and
+  ``dh = max(u - hi, 0)``.
+* ``H`` is circular: ``u`` is inside when ``lo <= u <= hi`` for ``lo <= hi``,
+  and when ``u >= lo`` or ``u <= hi`` for ``lo > hi``. Inside, ``dl = dh = 0``.
+  Outside, ``dl = (lo - u) mod 256`` and ``dh = (u - hi) mod 256``.
+* The weight is ``255`` when ``dl = dh = 0``. Otherwise it is
+  ``max(rl, rh)``, where ``rl = max(255 - slope_lo * dl, 0)`` if ``dl > 0``
+  and 0 otherwise, and ``rh`` likewise with ``slope_hi`` and ``dh``.
+
+A red window with ``lo > hi`` wraps across zero. For a linear axis with
+``lo > hi``, no input is on the plateau, and the two ramps overlap.
+
+The gray value is ``G = (wh * ws * wv) >> 16``, with the product formed as
+``(wh * ws) * wv``. It lies in 0 to 253.
+
+
+Histogram and Otsu threshold
+----------------------------
+
+A pixel is foreground when ``G > T``, where ``T`` is the threshold in use for
+the frame. Each class counts the gray values of every pixel of a good frame
+in 256 bins. There is one bin memory per lane and two banks, so one bank
+counts frame *n* while the Otsu engine reads and clears the other. A bin count
+needs 21 bits (2,073,600 pixels).
+
+After the last pixel of frame *n*, the Otsu engine computes the threshold for
+frame *n + 1* from the sum ``h[i]`` of both lanes' bins. With
+``N = sum h[i]`` and ``M = sum i h[i]``, and for each candidate ``t`` from 0
+to 254
+
+* ``w0 = sum h[i]`` and ``m0 = sum i h[i]`` over ``i <= t``, and
+  ``w1 = N - w0``,
+* ``D = M w0 - N m0``,
+* the candidate is valid when ``w0 > 0`` and ``w1 > 0``, and its score is the
+  rational number ``D^2 / (w0 w1)``.
+
+The threshold is the smallest valid ``t`` with the largest score. Scores are
+compared exactly, as ``D_a^2 w0_b w1_b`` against ``D_b^2 w0_a w1_a``. When no
+candidate is valid, because fewer than two bins are occupied, the threshold in
+use is kept.
+
+.. list-table:: Otsu operand widths
+   :header-rows: 1
+
+   * - Value
+     - Largest value
+     - Bits
+   * - ``N``, ``w0``, ``w1``
+     - 2,073,600
+     - 21
+   * - ``M``, ``m0``
+     - 524,620,800
+     - 29
+   * - ``D``
+     - 2.72e14 (``N^2 / 4 * 253``)
+     - 48
+   * - ``D^2``
+     - 7.4e28
+     - 96
+   * - ``w0 w1``
+     - 1.07e12
+     - 40
+   * - cross product
+     - 7.9e40
+     - 136
+
+``D`` is never negative, because the mean of the upper class exceeds ``t``
+and the mean of the lower class does not.
+
+The engine finishes within 40,000 core cycles (800 us) of the last pixel. The
+front end holds the first pixel of the next frame until then, and the line
+bridge absorbs 512 words, so the vertical blanking must be at least 800 us.
+
+The threshold in use is the default threshold register of the class for the
+first frame after a reset, after a loss and after a source switch. Otherwise
+it is the result of the previous good frame. A frame that is not labeled
+because its region bank was busy still updates its histogram and threshold.
+
+
+Connected-component labeling
+----------------------------
+
+Runs and contacts
+~~~~~~~~~~~~~~~~~
+
+The labeler uses 8-connectivity and works on runs, the maximal horizontal
+sequences of foreground pixels in a row. A run ``[s, e]`` in row ``y``
+touches a run ``[s', e']`` of row ``y - 1`` when ``s' <= e + 1`` and
+``e' >= s - 1``. A run's contacts are taken in increasing order of ``s'``.
+
+The row buffer holds, for each pixel pair of the previous row, the foreground
+bits and the index of the run that the pair belongs to (a pair never holds two
+runs). The runs of a row are numbered from 0 in order of their start. The run
+table maps each run index of the previous row to the label that the run
+received, or to none when the run was dropped.
+
+Labels and allocation
+~~~~~~~~~~~~~~~~~~~~~
+
+There are 512 labels (9 bits). At the start of every frame the free list holds
+0, 1, ..., 511 in this order. A run takes a new label only if it ends without
+touching a labeled run of the previous row. It then takes the label at the
+head of the free list when it ends, and the label's start position is the
+run's first pixel ``(y, s)``. A dropped run of the previous row is no
+contact.
+
+If the free list is empty when a run needs a label, the run is dropped: its
+pixels are not counted, its run table entry is none, the class's overflow
+flag for the frame is set and its dropped-run count is incremented.
+
+Merges and the survivor rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A label is translated to its root, the surviving label of its region. A run
+keeps a current survivor, which is none at its start. For each contact in
+order, with ``r`` the root of the contacted run's label:
+
+1. If the current survivor is none, it becomes ``r``.
+2. If ``r`` equals the current survivor, nothing happens.
+3. Otherwise the two regions merge. The one whose start position comes
+   earlier in raster order (smaller ``y``, then smaller ``s``) survives and
+   becomes the current survivor. The other label is the loser: it points to
+   the survivor from now on, and it is appended to the row's loser list.
+
+When the run ends with a survivor, the run's pixels are added to the
+survivor's region, and its run table entry is the survivor.
+
+A label stays in use from its allocation until the end of the row after the
+row in which it lost, and it is never freed while the frame goes on
+otherwise. At the end of row ``y``, the losers of row ``y - 1`` are appended
+to the tail of the free list, in the order in which they lost.
+
+Translation and flattening
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hardware translates a run table label with two reads of the equivalence
+table (two copies of it), and every merge that is still being written is
+bypassed to the translations issued since. Two reads are enough because of
+two facts.
+
+* At the end of each row, the links written in that row are flattened. The
+  losers of the row are processed in reverse order, each one set to point to
+  the root of its survivor. After this pass, every label in the run table of
+  the finished row is either a root or points directly to one.
+* Within a row, a label that was a root at the start of the row is at most
+  one link from its root when it is read again. Suppose that root ``Q`` is
+  read at two upper runs and, between them, ``Q`` lost to ``S`` and ``S``
+  lost to ``T``. Then ``T``'s upper run lies between the two runs of ``Q``,
+  which are joined above row ``y``, so ``T`` lies inside ``Q``'s outline and
+  starts in a later row than ``Q``. ``T`` would be younger than ``Q`` and
+  could not have survived against ``S``, which survived against ``Q``.
+
+The model checks both facts on every translation: it computes each root by
+following the links to the end and asserts that the two-read result is the
+same.
+
+Row time and horizontal blanking
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The labeler takes one pixel pair per cycle. Row ``y`` occupies it for
+``width / 2 + M_y + C`` core cycles, where ``M_y`` is the number of merges in
+the row (at most 511, since at most 512 regions can be open) and ``C`` is the
+fixed cost of the pipeline from the front end to the labeler and of the
+flattening pass. The design keeps ``C`` at 64 cycles or less, and the
+testbench asserts it. At 1920 pixels the worst row takes
+``960 + 511 + 64 = 1,535`` cycles, or 30.7 us. At a pixel clock of 75 MHz,
+that is 2,303 pixel clocks, so a horizontal blanking of 383 pixel clocks
+keeps up with any mask.
+
+CEA-861 1080p30 timing has 280 pixel clocks of blanking at 74.25 MHz, a line
+period of 1,481 core cycles, so rows with up to 457 merges keep up. The line
+bridge absorbs 512 words (690 core cycles at that rate) of backlog from
+heavier rows. A mask that overflows it makes the channel lost.
+
+Capacity limit
+~~~~~~~~~~~~~~
+
+At most 512 labels can be in use at once. A single row with more than 512
+runs without upper contact cannot be labeled: a row of 1920 pixels has up to
+960 runs (one-pixel columns at every even ``x``), and the first row of a
+checkerboard has 960 one-pixel runs. Such a mask overflows even if all its
+runs join below into a single region. The dropped runs are defined exactly
+by the rules above, so the model predicts the overflow result, but the
+records of such a frame are incomplete. This is a limit of single-pass
+labeling with a 512-entry table.
+
+
+Region records
+--------------
+
+A region's record holds the sums over its counted pixels ``(x, y)``, with
+``x`` below 1920 and ``y`` below 1080. The widths come from a region covering
+the whole frame, which gives the largest value of every sum.
+
+.. list-table:: Region record, bit 0 first
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Largest value
+     - Width
+   * - 20:0
+     - ``count``
+     - 2,073,600
+     - 21
+   * - 51:21
+     - ``sum_x``
+     - 1,989,619,200
+     - 31
+   * - 82:52
+     - ``sum_y``
+     - 1,118,707,200
+     - 31
+   * - 124:83
+     - ``sum_xx``
+     - 2,546,049,369,600
+     - 42
+   * - 164:125
+     - ``sum_yy``
+     - 805,096,281,600
+     - 40
+   * - 204:165
+     - ``sum_xy``
+     - 1,073,400,558,400
+     - 40
+   * - 215:205
+     - ``x_min``
+     - 1919
+     - 11
+   * - 226:216
+     - ``x_max``
+     - 1919
+     - 11
+   * - 237:227
+     - ``y_min``
+     - 1079
+     - 11
+   * - 248:238
+     - ``y_max``
+     - 1079
+     - 11
+   * - 255:249
+     - ``flags``
+     -
+     - 7
+
+The flags are ``valid`` (bit 0, always 1 in a written record), ``class``
+(bit 1, 0 for red and 1 for blue) and ``channel`` (bits 3:2). Bits 6:4 are
+zero. In SDRAM, a record is eight 32-bit words, word ``i`` holding record bits
+``32 i + 31`` to ``32 i``.
+
+Region banks and skipped frames
+-------------------------------
+
+Each class pipeline has two region banks of 512 records. Both classes of a
+channel label frame *n* into the same bank number, while the result writer
+drains the other bank. When frame *n* ends, the writer takes the records of
+every root still in use in the finished bank, in ascending label order.
+
+The labeler starts a frame only in a bank that has been drained. If the other
+bank is still draining at the first pixel of a frame, the frame is not
+labeled, no block is written for it, its histogram and Otsu still run, and
+the next block counts it as skipped. Frame *n + 2* starts ``2P - A`` after
+frame *n* ends, where ``P`` is the frame period and ``A`` the active time.
+No frame is skipped while ``2P - A`` exceeds the drain time, which is at most
+1.11 ms (see the record deadline below). At 1080p30 that margin is 34.7 ms.
+
+
+SDRAM
+-----
+
+Map
+~~~
+
+The SDRAM has 64 MB in 4 banks of 8192 rows of 512 columns of 32 bits. Byte
+addresses are used throughout, and a 32-bit word is little-endian.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Contents
+   * - 0 to 62,207,999
+     - ten frame slots of 6,220,800 bytes, slot ``f`` at ``f * 6,220,800``
+   * - 62,208,000 to 67,082,239
+     - record ring, 140 slots of 34,816 bytes
+   * - 67,082,240 to 67,108,863
+     - unused
+
+A frame slot holds 1920 x 1080 packed 24-bit pixels in raster order. Pixel
+``p`` takes bytes ``3p`` (blue), ``3p + 1`` (green) and ``3p + 2`` (red). A
+replayed frame of a smaller geometry uses the start of the slot with the same
+packing.
+
+Record blocks
+~~~~~~~~~~~~~
+
+A block holds one labeled frame of one channel: a header of eight words, the
+red records from byte 32 on and the blue records right after them. The
+largest block is 32,800 bytes, and the ring slot is 17 SDRAM rows.
+
+.. list-table:: Block header
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 31:16, 15:8, 1:0
+     - magic ``0x5453``, version 1, channel
+   * - 1
+     - 31:0
+     - frame number: frames started on the channel since its reset
+   * - 2
+     - 31:0
+     - timestamp of the first pixel, in core cycles
+   * - 3
+     - 0, 1, 2, 15:8, 23:16
+     - source is replay, red overflow, blue overflow, frames skipped since the
+       previous block, frames lost since the previous block (both saturate at
+       255)
+   * - 4
+     - 7:0, 15:8
+     - red threshold used, blue threshold used
+   * - 5
+     - 9:0, 25:16
+     - red region count, blue region count
+   * - 6
+     - 15:0, 31:16
+     - red dropped runs, blue dropped runs (saturating)
+   * - 7
+     - 31:0
+     - block sequence number ``k``
+
+Unlisted header bits are zero.
+
+Ring rule
+~~~~~~~~~
+
+Block ``k`` goes to ring slot ``k mod 140``. The writer never waits for the
+host and overwrites the oldest blocks. It publishes two running counts:
+``RING_RESERVED`` is incremented when a block's slot is taken and
+``RING_COMPLETED`` when its header has been written. A block counts as
+written when its last record word and then its header are in SDRAM.
+
+To read block ``k``, wait until ``RING_COMPLETED > k``, read the block, and
+then check that ``RING_RESERVED <= k + 140`` and that header word 7 equals
+``k``. If either check fails, the slot was reused or the block was abandoned
+by an SDRAM reset, and the block must be discarded. Three cameras with full
+tables fill the ring in 1.55 s.
+
+Arbitration and bandwidth
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Client
+     - Rate
+     - Priority
+   * - refresh
+     - 8192 rows in 64 ms, one command per 7.8 us
+     - 1
+   * - replay read
+     - 222.75 MB/s within a line, 186.6 MB/s per frame
+     - 2
+   * - record write
+     - up to 32,800 bytes per camera frame
+     - 3
+   * - host read and write
+     - up to about 40 MB/s
+     - 4
+
+At 100 MHz and 32 bits the SDRAM gives 400 MB/s, and 280 MB/s at 70%
+efficiency. With replay running, 93.4 MB/s is left for records. If all three
+channels end their frames together with 512 regions in every class, the
+98,400 bytes of their blocks are written within 1.06 ms, and the deadline of
+2 ms after the last pixel holds. The drain bound of 1.11 ms used above adds
+the bank read time (1,024 cycles, 20 us) and the labeler's last row
+(30.7 us).
+
+
+Frame replay
+------------
+
+Replay reads frame slots from ``first`` to ``last`` and feeds them into one
+channel, looping over the range if ``loop`` is set. It unpacks the pixels,
+crosses them into the core domain and paces them with the target channel's
+geometry and the replay blanking registers, at 74.25 Mpixel/s: one pair is
+released in each core cycle in which a phase accumulator that adds 297 modulo
+400 wraps. With the default blanking (280 pixels and 45 lines) and 1920 x 1080
+this is CEA-861 1080p30 timing, 2200 x 1125 at 74.25 MHz. Replay runs one
+channel at a time.
+
+The replay stream uses the bridge word format, with a ``vsync`` marker before
+each frame. If the replay FIFO has no pair when the pacer releases one inside
+a frame, or replay is stopped inside a frame, the target channel is lost.
+
+
+Source select, loss and recovery
+--------------------------------
+
+Each channel selects a camera or replay as its source. A write of the source
+select is pending until the current source reaches a frame boundary, or takes
+effect at once if no frame is in progress or the channel is lost. The new
+source is then released and the channel waits for its first clean frame
+start. While replay is selected, the camera's capture and line bridge are
+held in reset and its checks are masked.
+
+The channel is lost when any of the following happens on its selected source.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Loss condition
+     - Clean frame start
+   * - camera
+     - no clock-alive toggle for ``CLOCK_TIMEOUT`` core cycles, a line or
+       frame of the wrong length, or a line bridge overflow
+     - capture and line bridge reset first, the pixel clock running for
+       ``CLOCK_SETTLE`` core cycles, then a complete ``vsync`` pulse and the
+       next ``sof``
+   * - replay
+     - the replay FIFO empty inside a frame, replay stopped inside a frame,
+       or a frame of the wrong length
+     - the next replay ``sof``
+
+A loss discards the frame in progress with its histogram bank and region
+bank, increments the channel's loss counter and sets its sticky loss cause.
+The other channels, the SDRAM traffic and the host bridge are not disturbed.
+The first frame after a loss uses the default thresholds.
+
+
+Host protocol
+-------------
+
+The host bridge is a synchronous FIFO of 8 data bits at 60 MHz. Every packet,
+in both directions, starts with the marker byte ``0x7E``. Inside a packet, a
+byte ``0x7E`` or ``0x7D`` is sent as ``0x7D`` followed by the byte XOR
+``0x20``, so the marker never appears in a payload. After a reset of the USB
+domain, and after any malformed packet, the parser discards bytes until the
+next marker. Multi-byte fields are little-endian.
+
+.. list-table:: Requests
+   :header-rows: 1
+
+   * - Command
+     - Code
+     - Fields after code and sequence byte
+   * - register write
+     - ``0x01``
+     - address (2 bytes), data (4)
+   * - register read
+     - ``0x02``
+     - address (2)
+   * - memory write
+     - ``0x03``
+     - byte address (4, word-aligned), count - 1 (1), data (4 per word)
+   * - memory read
+     - ``0x04``
+     - byte address (4, word-aligned), count - 1 (1)
+
+A response starts with the marker, the command code with bit 7 set, the
+sequence byte of the request and a status byte. A register read adds 4 data
+bytes and a memory read adds 4 bytes per word when its status is 0.
+
+.. list-table:: Response status
+   :header-rows: 1
+
+   * - Status
+     - Meaning
+   * - 0
+     - done
+   * - 1
+     - register bus error (unmapped address)
+   * - 2
+     - time-out: no response within 65,536 ``usb_clk`` cycles
+   * - 3
+     - unknown command
+   * - 4
+     - memory address out of range
+
+Register requests cross into the core domain as whole words (address, data,
+direction, sequence) through a request FIFO, and responses return through a
+response FIFO. A response whose sequence byte does not match the request
+being waited for is discarded. Memory requests cross into the SDRAM domain in
+the same way. The bridge handles one request at a time.
+
+
+Trace
+-----
+
+The trace unit records one 144-bit probe sample per core cycle into a buffer
+of 2,048 samples. When armed, it records continuously. The first enabled
+trigger (trigger pin, channel loss, region overflow, register write, or a
+match of the probe bits 31:0 under a mask) ends the capture
+``2048 - PRETRIGGER`` samples later. The trigger output pin is high for 16
+core cycles from the trigger. Sample 0 of the readout is the oldest sample.
+
+.. list-table:: Probe vector
+   :header-rows: 1
+
+   * - Bits
+     - Contents
+   * - ``32c + 31`` to ``32c``
+     - channel ``c``: pair valid (0), ``sof`` (1), ``eol`` (2), ``eof`` (3),
+       loss (4), lost state (5), replay selected (6), red overflow (7), blue
+       overflow (8), bank (9), frame skipped (10), line (21:11), pair column
+       (31:22)
+   * - 96 to 102
+     - refresh, replay read, record write, host access, replay running,
+       register write, trigger pin
+   * - 111 to 103
+     - zero
+   * - 143 to 112
+     - timestamp bits 31:0
