@@ -105,6 +105,21 @@ package tsd_pkg;
     logic       source_replay;
   } block_status_t;
 
+  // frame summary handed to the result writer
+  typedef struct packed {
+    logic [1:0]        channel;
+    logic              bank;
+    logic [31:0]       frame_number;
+    logic [31:0]       timestamp;
+    block_status_t     status;
+    logic [7:0]        red_threshold;
+    logic [7:0]        blue_threshold;
+    logic [9:0]        red_regions;
+    logic [9:0]        blue_regions;
+    logic [15:0]       red_dropped_runs;
+    logic [15:0]       blue_dropped_runs;
+  } block_info_t;
+
   localparam logic [15:0] BLOCK_MAGIC   = 16'h5453;
   localparam logic [7:0]  BLOCK_VERSION = 8'd1;
 

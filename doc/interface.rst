@@ -1,0 +1,299 @@
+Traffic-sign detection subsystem interface
+=============================================
+
+This document lists what you see at the ports and registers of the
+subsystem, and what happens when two requests meet on one address or
+resource. The behaviour behind it is in the specification
+(``doc/specification.rst``).
+
+
+Subsystem ports
+---------------
+
+The subsystem top is ``tsd_top``. Its ports are those of the chip-level
+block. The prototype top level ``fpga_top`` adds the PLL, the I/O cells and
+the pins.
+
+.. list-table:: Clocks and resets
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``sdram_clk``
+     - in
+     - 100 MHz. ``core_clk`` is derived from it by the clock divider wrapper
+   * - ``usb_clk``
+     - in
+     - 60 MHz from the host bridge
+   * - ``cam_pclk[2:0]``
+     - in
+     - camera pixel clocks, 75 MHz at most
+   * - ``core_rst_n``, ``sdram_rst_n``, ``usb_rst_n``, ``cam_rst_n[2:0]``
+     - in
+     - asynchronous domain resets, active low, each released on its own clock
+
+.. list-table:: Camera c (``cam_`` prefix, sampled on ``cam_pclk[c]``)
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``cam_data[c][23:0]``
+     - in
+     - red in 23:16, green in 15:8, blue in 7:0
+   * - ``cam_vsync[c]``, ``cam_hsync[c]``, ``cam_de[c]``
+     - in
+     - active high
+   * - ``cam_reset_out[c]``
+     - out
+     - sensor reset, high while asserted, from ``CAMERA_CONTROL``
+
+.. list-table:: SDRAM (``sdram_`` prefix, ``sdram_clk`` domain)
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``sdram_addr[12:0]``, ``sdram_ba[1:0]``
+     - out
+     - row or column address and bank
+   * - ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``, ``sdram_cke``
+     - out
+     - command
+   * - ``sdram_dqm[3:0]``
+     - out
+     - byte masks
+   * - ``sdram_dq_out[31:0]``, ``sdram_dq_oe``
+     - out
+     - write data and its output enable
+   * - ``sdram_dq_in[31:0]``
+     - in
+     - read data, registered in the I/O cells by the top level
+
+.. list-table:: Host bridge (``usb_`` prefix, ``usb_clk`` domain)
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``usb_data_in[7:0]``, ``usb_data_out[7:0]``, ``usb_data_oe``
+     - in, out, out
+     - bidirectional data bus
+   * - ``usb_rxf_n``, ``usb_txe_n``
+     - in
+     - receive data available, transmit space available
+   * - ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n``, ``usb_siwu_n``
+     - out
+     - read strobe, write strobe, bus turn-around, send immediate
+
+.. list-table:: Miscellaneous
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``trigger_in``
+     - in
+     - asynchronous, synchronized into ``core_clk``
+   * - ``trigger_out``
+     - out
+     - high for 16 core cycles on a trace trigger
+   * - ``frame_done``
+     - out
+     - high for 16 core cycles when ``RING_COMPLETED`` increments
+
+
+Registers
+---------
+
+Registers are 32 bits wide at byte addresses. Unlisted bits read as zero and
+ignore writes. A write to a read-only register is ignored without an error,
+and an access to an unmapped address returns the bus error status.
+
+Global registers
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - ``0x000``
+     - ``ID``
+     - RO
+     - ``0x54534431``
+   * - ``0x004``
+     - ``VERSION``
+     - RO
+     - ``0x00010000``
+   * - ``0x008``
+     - ``TIMESTAMP``
+     - RO
+     - core cycle counter
+   * - ``0x00C``
+     - ``RING_RESERVED``
+     - RO
+     - blocks whose ring slot has been taken
+   * - ``0x010``
+     - ``RING_COMPLETED``
+     - RO
+     - blocks whose header has been written
+   * - ``0x014``
+     - ``CAMERA_CONTROL``
+     - RW
+     - 2:0 sensor reset outputs, reset value 0
+   * - ``0x020``
+     - ``REPLAY_CONTROL``
+     - RW
+     - 0 run, 1 loop, 5:4 target channel, 11:8 first slot, 15:12 last slot
+   * - ``0x024``
+     - ``REPLAY_TIMING``
+     - RW
+     - 11:0 horizontal blanking in pixels (reset 280), 27:16 vertical
+       blanking in lines (reset 45)
+   * - ``0x028``
+     - ``REPLAY_STATUS``
+     - RO
+     - 0 running, 7:4 current slot, 31:16 frames replayed (wraps)
+   * - ``0x040``
+     - ``TRACE_CONTROL``
+     - RW
+     - 0 arm (write 1, reads as armed), 1 force trigger (write 1), 8:4
+       trigger enables (pin, loss, overflow, register write, probe match)
+   * - ``0x044``
+     - ``TRACE_STATUS``
+     - RO
+     - 0 armed, 1 triggered, 2 done, 26:16 trigger sample index
+   * - ``0x048``
+     - ``TRACE_PRETRIGGER``
+     - RW
+     - 10:0 samples kept before the trigger
+   * - ``0x04C``
+     - ``TRACE_MATCH_MASK``
+     - RW
+     - mask on probe bits 31:0
+   * - ``0x050``
+     - ``TRACE_MATCH_VALUE``
+     - RW
+     - value of the masked probe bits
+   * - ``0x054``
+     - ``TRACE_READ_INDEX``
+     - RW
+     - 10:0 sample, 18:16 word (0 to 4)
+   * - ``0x058``
+     - ``TRACE_READ_DATA``
+     - RO
+     - the selected 32 bits of the sample, word 4 holding bits 143:128
+
+Channel registers
+~~~~~~~~~~~~~~~~~
+
+Channel ``c`` starts at ``0x100 + 0x100 c``. Source select, geometry and the
+class windows are shadowed and take effect at the channel's next frame start
+(the source select follows the rule of the specification).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - ``0x00``
+     - ``CH_CONTROL``
+     - RW
+     - 0 enable (reset 1), 1 source select (0 camera, 1 replay)
+   * - ``0x04``
+     - ``CH_STATUS``
+     - RO
+     - 0 frame in progress, 1 replay active, 2 lost, 3 select pending
+   * - ``0x08``
+     - ``GEOMETRY``
+     - RW
+     - 10:0 width (even, 16 to 1920), 26:16 height (2 to 1080), reset
+       1920 x 1080. A write outside these limits is ignored and returns the
+       bus error status
+   * - ``0x0C``
+     - ``CLOCK_TIMEOUT``
+     - RW
+     - 23:0 core cycles without a clock-alive toggle before a loss (reset
+       5,000)
+   * - ``0x10``
+     - ``CLOCK_SETTLE``
+     - RW
+     - 23:0 core cycles of running pixel clock before a clean start (reset
+       50,000)
+   * - ``0x14``
+     - ``FRAME_COUNT``
+     - RO
+     - frames started
+   * - ``0x18``
+     - ``LOSS_COUNT``
+     - RO
+     - losses
+   * - ``0x1C``
+     - ``SKIP_COUNT``
+     - RO
+     - frames not labeled because the bank was busy
+   * - ``0x20``
+     - ``LOSS_CAUSE``
+     - RW1C
+     - 0 clock stopped, 1 line length, 2 frame length, 3 bridge overflow, 4
+       replay underrun, 5 replay stopped
+
+Class ``k`` of channel ``c`` (0 red, 1 blue) starts at
+``0x140 + 0x100 c + 0x20 k``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - ``0x00``
+     - ``HUE_WINDOW``
+     - RW
+     - 7:0 lo, 15:8 hi, 23:16 slope_lo, 31:24 slope_hi
+   * - ``0x04``
+     - ``SAT_WINDOW``
+     - RW
+     - same layout
+   * - ``0x08``
+     - ``VAL_WINDOW``
+     - RW
+     - same layout
+   * - ``0x0C``
+     - ``THRESHOLD``
+     - RW, RO
+     - 7:0 default threshold (RW), 15:8 threshold in use (RO)
+   * - ``0x10``
+     - ``REGION_COUNT``
+     - RO
+     - 9:0 regions of the last labeled frame, 31:16 its dropped runs
+   * - ``0x14``
+     - ``OVERFLOW_COUNT``
+     - RO
+     - labeled frames with an overflow
+
+.. list-table:: Reset values of the class windows (lo, hi, slope_lo, slope_hi)
+   :header-rows: 1
+
+   * - Class
+     - Hue
+     - Saturation
+     - Value
+     - Default threshold
+   * - red
+     - 240, 8, 16, 16
+     - 96, 255, 4, 0
+     - 64, 255, 4, 0
+     - 64
+   * - blue
+     - 156, 184, 16, 16
+     - 96, 255, 4, 0
+     - 64, 255, 4, 0
+     - 64
