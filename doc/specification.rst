@@ -378,7 +378,8 @@ two facts.
 
 * At the end of each row, the links written in that row are flattened. The
   losers of the row are processed in reverse order, each one set to point to
-  the root of its survivor. After this pass, every label in the run table of
+  the root of its survivor. In that order the survivor's entry already holds
+  its root, so one read of it is enough. After this pass, every label in the run table of
   the finished row is either a root or points directly to one.
 * Within a row, a label that was a root at the start of the row is at most
   one link from its root when it is read again. Suppose that root ``Q`` is
@@ -459,7 +460,7 @@ the whole frame, which gives the largest value of every sum.
      - 40
    * - 204:165
      - ``sum_xy``
-     - 1,073,400,558,400
+     - 1,073,399,558,400
      - 40
    * - 215:205
      - ``x_min``
@@ -548,14 +549,15 @@ largest block is 32,800 bytes, and the ring slot is 17 SDRAM rows.
      - magic ``0x5453``, version 1, channel
    * - 1
      - 31:0
-     - frame number: frames started on the channel since its reset
+     - frame number: frames started on the channel since its reset,
+       counting this one, so the first frame after a reset is 1
    * - 2
      - 31:0
      - timestamp of the first pixel, in core cycles
    * - 3
      - 0, 1, 2, 15:8, 23:16
      - source is replay, red overflow, blue overflow, frames skipped since the
-       previous block, frames lost since the previous block (both saturate at
+       previous block, losses since the previous block (both saturate at
        255)
    * - 4
      - 7:0, 15:8
