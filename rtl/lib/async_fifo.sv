@@ -45,8 +45,10 @@ module async_fifo #(
   reset_sync u_wr_reset (.clk(wr_clk), .rst_in_n(both_rst_n), .rst_out_n(wr_side_rst_n));
   reset_sync u_rd_reset (.clk(rd_clk), .rst_in_n(both_rst_n), .rst_out_n(rd_side_rst_n));
 
-  // write side
+  // pointers of both sides
   pointer_t wr_pointer;
+  pointer_t rd_pointer;
+  pointer_t rd_pointer_gray;
   pointer_t wr_pointer_gray;
   pointer_t rd_pointer_gray_synced;
   pointer_t rd_pointer_at_wr;
@@ -72,8 +74,6 @@ module async_fifo #(
   );
 
   // read side
-  pointer_t rd_pointer;
-  pointer_t rd_pointer_gray;
   pointer_t wr_pointer_gray_synced;
   pointer_t wr_pointer_at_rd;
   logic     memory_empty;
