@@ -2,6 +2,8 @@
 
 package tsd_pkg;
 
+  /* verilator lint_off UNUSEDPARAM */
+
   // frame geometry limits
   localparam int NUM_CHANNELS = 3;
   localparam int NUM_CLASSES  = 2;
@@ -122,5 +124,7 @@ package tsd_pkg;
 
   localparam logic [15:0] BLOCK_MAGIC   = 16'h5453;
   localparam logic [7:0]  BLOCK_VERSION = 8'd1;
+
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage

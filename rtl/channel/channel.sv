@@ -1,0 +1,348 @@
+// Camera channel
+
+module channel
+  import tsd_pkg::*;
+#(
+  parameter int CHANNEL_INDEX = 0
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  // camera pins, registered once in the I/O cells
+  input  logic                    pclk,
+  input  logic                    cam_rst_n,
+  input  logic [23:0]             cam_data,
+  input  logic                    cam_vsync,
+  input  logic                    cam_hsync,
+  input  logic                    cam_de,
+
+  // replay stream
+  input  bridge_word_t            replay_word,
+  input  logic                    replay_empty,
+  output logic                    replay_read,
+  input  logic                    replay_running,
+  input  logic                    replay_underrun,
+
+  // configuration
+  input  channel_cfg_t            cfg,
+  input  class_cfg_t              class_cfg [2],
+  input  logic [5:0]              loss_cause_clear,
+  input  logic [31:0]             timestamp,
+
+  // status and counters
+  output logic                    frame_in_progress,
+  output logic                    replay_active,
+  output logic                    lost,
+  output logic                    select_pending,
+  output logic [31:0]             frame_count,
+  output logic [31:0]             loss_count,
+  output logic [31:0]             skip_count,
+  output logic [5:0]              loss_cause,
+  output logic [7:0]              threshold_in_use [2],
+  output logic [9:0]              region_count [2],
+  output logic [15:0]             dropped_runs [2],
+  output logic [31:0]             overflow_count [2],
+  output logic                    loss,
+  output logic                    overflow,
+  output logic [31:0]             probe,
+
+  // result writer
+  output logic                    block_ready,
+  output block_info_t             block_info,
+  input  logic                    bank_release,
+  input  logic                    drain_bank,
+  input  logic [1:0]              drain_read,
+  input  logic [LABEL_BITS-1:0]   drain_label,
+  output logic [1:0]              drain_valid,
+  output logic [1:0]              drain_live,
+  output region_record_t          drain_record [2]
+);
+
+  // capture and line bridge
+  logic         camera_hold;
+  logic         bridge_rst_n;
+  logic         bridge_write;
+  bridge_word_t bridge_write_word;
+  logic         bridge_full;
+  logic         capture_overflow;
+  logic         capture_alive;
+  bridge_word_t camera_word;
+  logic         camera_empty;
+  logic         camera_read;
+  logic         camera_overflow;
+  logic         camera_alive;
+
+  camera_capture u_capture (
+    .pclk        (pclk),
+    .rst_n       (cam_rst_n),
+    .hold        (camera_hold),
+    .data        (cam_data),
+    .vsync       (cam_vsync),
+    .hsync       (cam_hsync),
+    .de          (cam_de),
+    .bridge_rst_n(bridge_rst_n),
+    .bridge_write(bridge_write),
+    .bridge_word (bridge_write_word),
+    .bridge_full (bridge_full),
+    .overflow    (capture_overflow),
+    .alive       (capture_alive)
+  );
+
+  line_bridge u_bridge (
+    .pclk           (pclk),
+    .wr_rst_n       (bridge_rst_n),
+    .write          (bridge_write),
+    .write_word     (bridge_write_word),
+    .full           (bridge_full),
+    .overflow       (capture_overflow),
+    .alive          (capture_alive),
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .read           (camera_read),
+    .word           (camera_word),
+    .empty          (camera_empty),
+    .overflow_synced(camera_overflow),
+    .alive_synced   (camera_alive)
+  );
+
+  // front end
+  logic             pair_valid;
+  pair_tag_t        pair_tag;
+  logic [1:0][23:0] pair_pixels;
+  logic             frame_use_default;
+  logic             frame_label;
+  logic             frame_bank;
+  logic [1:0]       row_done;
+  logic [1:0]       threshold_ready;
+  logic [1:0]       frame_done;
+  logic             front_block_ready;
+  logic             front_block_bank;
+  logic [31:0]      front_block_frame_number;
+  logic [31:0]      front_block_timestamp;
+  logic             front_block_replay;
+  logic [7:0]       front_block_skipped;
+  logic [7:0]       front_block_lost;
+
+  channel_front_end u_front_end (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .cfg               (cfg),
+    .loss_cause_clear  (loss_cause_clear),
+    .timestamp         (timestamp),
+    .camera_word       (camera_word),
+    .camera_empty      (camera_empty),
+    .camera_read       (camera_read),
+    .camera_alive      (camera_alive),
+    .camera_overflow   (camera_overflow),
+    .camera_hold       (camera_hold),
+    .replay_word       (replay_word),
+    .replay_empty      (replay_empty),
+    .replay_read       (replay_read),
+    .replay_running    (replay_running),
+    .replay_underrun   (replay_underrun),
+    .out_valid         (pair_valid),
+    .out_tag           (pair_tag),
+    .out_pixels        (pair_pixels),
+    .frame_use_default (frame_use_default),
+    .frame_label       (frame_label),
+    .frame_bank        (frame_bank),
+    .row_done          (row_done),
+    .threshold_ready   (threshold_ready),
+    .frame_done        (frame_done),
+    .block_ready       (front_block_ready),
+    .block_bank        (front_block_bank),
+    .block_frame_number(front_block_frame_number),
+    .block_timestamp   (front_block_timestamp),
+    .block_replay      (front_block_replay),
+    .block_skipped     (front_block_skipped),
+    .block_lost        (front_block_lost),
+    .bank_release      (bank_release),
+    .frame_in_progress (frame_in_progress),
+    .replay_active     (replay_active),
+    .lost              (lost),
+    .select_pending    (select_pending),
+    .frame_count       (frame_count),
+    .loss_count        (loss_count),
+    .skip_count        (skip_count),
+    .loss_cause        (loss_cause),
+    .loss              (loss)
+  );
+
+  // Freeze the class windows at the frame start. The previous frame has left the
+  // class split by then, because the front end waits for its last row.
+  class_cfg_t frame_class_cfg [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      frame_class_cfg <= '{default: '0};
+    else if (!frame_in_progress)
+      frame_class_cfg <= class_cfg;
+  end
+
+  // color conversion
+  logic            hsv_valid;
+  pair_tag_t       hsv_tag;
+  logic [1:0][7:0] hsv_hue;
+  logic [1:0][7:0] hsv_sat;
+  logic [1:0][7:0] hsv_val;
+
+  hsv_converter u_hsv (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .in_valid (pair_valid),
+    .in_tag   (pair_tag),
+    .in_pixels(pair_pixels),
+    .out_valid(hsv_valid),
+    .out_tag  (hsv_tag),
+    .out_hue  (hsv_hue),
+    .out_sat  (hsv_sat),
+    .out_val  (hsv_val)
+  );
+
+  // class pipelines
+  logic [1:0]        frame_done_prev;
+  logic [1:0]        frame_done_edge;
+  logic [9:0]        labeler_regions [2];
+  logic [1:0]        labeler_overflow;
+  logic [15:0]       labeler_dropped_runs [2];
+  logic [1:0]        class_overflow;
+  logic [7:0]        frame_threshold [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      frame_done_prev <= '1;
+    else
+      frame_done_prev <= frame_done;
+  end
+
+  assign frame_done_edge = frame_done & ~frame_done_prev;
+
+  for (genvar k = 0; k < 2; k++) begin : g_class
+    logic            split_valid;
+    pair_tag_t       split_tag;
+    logic [1:0][7:0] split_gray;
+    logic            otsu_valid;
+    pair_tag_t       otsu_tag;
+    logic [1:0]      otsu_foreground;
+
+    class_split u_split (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .in_valid (hsv_valid),
+      .in_tag   (hsv_tag),
+      .in_hue   (hsv_hue),
+      .in_sat   (hsv_sat),
+      .in_val   (hsv_val),
+      .cfg      (frame_class_cfg[k]),
+      .out_valid(split_valid),
+      .out_tag  (split_tag),
+      .out_gray (split_gray)
+    );
+
+    histogram_otsu u_otsu (
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .in_valid         (split_valid),
+      .in_tag           (split_tag),
+      .in_gray          (split_gray),
+      .default_threshold(frame_class_cfg[k].threshold_default),
+      .frame_use_default(frame_use_default),
+      .out_valid        (otsu_valid),
+      .out_tag          (otsu_tag),
+      .out_foreground   (otsu_foreground),
+      .threshold_in_use (threshold_in_use[k]),
+      .threshold_ready  (threshold_ready[k])
+    );
+
+    region_labeler #(.CHANNEL_INDEX(CHANNEL_INDEX), .CLASS_INDEX(k)) u_labeler (
+      .clk               (clk),
+      .rst_n             (rst_n),
+      .in_valid          (otsu_valid),
+      .in_tag            (otsu_tag),
+      .in_foreground     (otsu_foreground),
+      .frame_label       (frame_label),
+      .frame_bank        (frame_bank),
+      .row_done          (row_done[k]),
+      .frame_done        (frame_done[k]),
+      .frame_regions     (labeler_regions[k]),
+      .frame_overflow    (labeler_overflow[k]),
+      .frame_dropped_runs(labeler_dropped_runs[k]),
+      .drain_bank        (drain_bank),
+      .drain_read        (drain_read[k]),
+      .drain_label       (drain_label),
+      .drain_valid       (drain_valid[k]),
+      .drain_live        (drain_live[k]),
+      .drain_record      (drain_record[k])
+    );
+
+    // Take the threshold with the last pair of the frame, because the Otsu engine
+    // cannot have replaced it before then.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        frame_threshold[k] <= '0;
+      else if (otsu_valid && otsu_tag.eof && !otsu_tag.abort)
+        frame_threshold[k] <= threshold_in_use[k];
+    end
+
+    // results of the last labeled frame
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        region_count[k]   <= '0;
+        dropped_runs[k]   <= '0;
+        class_overflow[k] <= 1'b0;
+        overflow_count[k] <= '0;
+      end else if (frame_done_edge[k]) begin
+        region_count[k]   <= labeler_regions[k];
+        dropped_runs[k]   <= labeler_dropped_runs[k];
+        class_overflow[k] <= labeler_overflow[k];
+        if (labeler_overflow[k])
+          overflow_count[k] <= overflow_count[k] + 1'b1;
+      end
+    end
+  end
+
+  // block summary for the result writer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_ready <= 1'b0;
+      block_info  <= '0;
+    end else begin
+      block_ready <= front_block_ready;
+      if (front_block_ready) begin
+        block_info                       <= '0;
+        block_info.channel               <= 2'(CHANNEL_INDEX);
+        block_info.bank                  <= front_block_bank;
+        block_info.frame_number          <= front_block_frame_number;
+        block_info.timestamp             <= front_block_timestamp;
+        block_info.status.source_replay  <= front_block_replay;
+        block_info.status.red_overflow   <= class_overflow[0];
+        block_info.status.blue_overflow  <= class_overflow[1];
+        block_info.status.skipped_frames <= front_block_skipped;
+        block_info.status.lost_frames    <= front_block_lost;
+        block_info.red_threshold         <= frame_threshold[0];
+        block_info.blue_threshold        <= frame_threshold[1];
+        block_info.red_regions           <= region_count[0];
+        block_info.blue_regions          <= region_count[1];
+        block_info.red_dropped_runs      <= dropped_runs[0];
+        block_info.blue_dropped_runs     <= dropped_runs[1];
+      end
+    end
+  end
+
+  // trace probe and overflow trigger
+  logic [1:0] overflow_flag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overflow_flag <= '0;
+      overflow      <= 1'b0;
+    end else begin
+      overflow_flag <= frame_done_edge & labeler_overflow;
+      overflow      <= (frame_done_edge & labeler_overflow) != '0;
+    end
+  end
+
+  assign probe = {pair_tag.x, pair_tag.y, !frame_label, frame_bank, overflow_flag,
+                  replay_active, lost, loss, pair_tag.eof, pair_tag.eol, pair_tag.sof, pair_valid};
+
+endmodule
