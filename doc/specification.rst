@@ -305,9 +305,13 @@ use is kept.
 ``D`` is never negative, because the mean of the upper class exceeds ``t``
 and the mean of the lower class does not.
 
-The engine finishes within 40,000 core cycles (800 us) of the last pixel. The
-front end holds the first pixel of the next frame until then, and the line
-bridge absorbs 512 words, so the vertical blanking must be at least 800 us.
+The engine takes 31,374 core cycles (627 us) from the last pair of the frame,
+whatever the histogram, and its budget is 40,000 cycles (800 us). The front
+end holds the first pixel of the next frame until it is done, and the line
+bridge absorbs only 512 words, so the vertical blanking must be at least
+800 us. After an abort, the discarded bank is cleared in 256 core cycles, and
+the next frame waits for the clear in the same way. Before the first frame
+after a reset, the threshold in use reads 0.
 
 The threshold in use is the default threshold register of the class for the
 first frame after a reset, after a loss and after a source switch. Otherwise

@@ -1,0 +1,135 @@
+// Class weighting of HSV pixels
+
+module class_split
+  import tsd_pkg::*;
+#(
+  localparam int LATENCY = 4
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  input  logic                 in_valid,
+  input  pair_tag_t            in_tag,
+  input  logic [1:0][7:0]      in_hue,
+  input  logic [1:0][7:0]      in_sat,
+  input  logic [1:0][7:0]      in_val,
+
+  input  class_cfg_t           cfg,
+
+  output logic                 out_valid,
+  output pair_tag_t            out_tag,
+  output logic [1:0][7:0]      out_gray
+);
+
+  localparam int HUE = 0;
+  localparam int SAT = 1;
+  localparam int VAL = 2;
+
+  // Return the distances below and above the plateau as {low, high}
+  function automatic logic [15:0] ramp_distances(input logic [7:0] u, input logic [7:0] lo,
+                                                 input logic [7:0] hi, input logic circular);
+    logic [7:0] below, above;
+    logic       plateau;
+    if (circular) begin
+      if (lo <= hi)
+        plateau = u >= lo && u <= hi;
+      else
+        plateau = u >= lo || u <= hi;
+      below = plateau ? 8'd0 : lo - u;
+      above = plateau ? 8'd0 : u - hi;
+    end else begin
+      below = (u < lo) ? lo - u : 8'd0;
+      above = (u > hi) ? u - hi : 8'd0;
+    end
+    return {below, above};
+  endfunction
+
+  // Return max(255 - product, 0), or 0 when the ramp is not in use
+  function automatic logic [7:0] ramp_weight(input logic [15:0] product, input logic active);
+    if (!active || product >= 16'd255)
+      return 8'd0;
+    return 8'd255 - product[7:0];
+  endfunction
+
+  // Delay the stream flags
+  logic [LATENCY-1:0]      valid_pipe;
+  pair_tag_t [LATENCY-1:0] tag_pipe;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_pipe <= '0;
+      tag_pipe   <= '0;
+    end else begin
+      valid_pipe <= {valid_pipe[LATENCY-2:0], in_valid};
+      tag_pipe   <= {tag_pipe[LATENCY-2:0], in_tag};
+    end
+  end
+
+  assign out_valid = valid_pipe[LATENCY-1];
+  assign out_tag   = tag_pipe[LATENCY-1];
+
+  // Take the windows with the first pair of a frame
+  window_t [2:0] window;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      window <= '0;
+    else if (in_valid && in_tag.sof)
+      window <= {cfg.val, cfg.sat, cfg.hue};
+  end
+
+  logic [7:0] unused_threshold;
+  assign unused_threshold = cfg.threshold_default;
+
+  // Stage 1: register the inputs
+  logic [1:0][2:0][7:0] channel_1;
+
+  always_ff @(posedge clk)
+    for (int lane = 0; lane < 2; lane++)
+      channel_1[lane] <= {in_val[lane], in_sat[lane], in_hue[lane]};
+
+  // The slopes travel with the pair, so a window change never meets a pair in flight.
+  logic [2:0][7:0] slope_lo_2, slope_hi_2;
+
+  always_ff @(posedge clk) begin
+    for (int axis = 0; axis < 3; axis++) begin
+      slope_lo_2[axis] <= window[axis].slope_lo;
+      slope_hi_2[axis] <= window[axis].slope_hi;
+    end
+  end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic [2:0][7:0] weight_3;
+
+    for (genvar axis = 0; axis < 3; axis++) begin : g_axis
+      // Stage 2: find the distances to the plateau
+      logic [7:0] below_2, above_2;
+
+      always_ff @(posedge clk)
+        {below_2, above_2} <= ramp_distances(channel_1[lane][axis], window[axis].lo,
+                                             window[axis].hi, axis == HUE);
+
+      // Stage 3: weight the axis
+      logic [7:0] ramp_lo, ramp_hi;
+
+      assign ramp_lo = ramp_weight(slope_lo_2[axis] * below_2, below_2 != 0);
+      assign ramp_hi = ramp_weight(slope_hi_2[axis] * above_2, above_2 != 0);
+
+      always_ff @(posedge clk) begin
+        if (below_2 == 0 && above_2 == 0)
+          weight_3[axis] <= 8'd255;
+        else
+          weight_3[axis] <= (ramp_lo > ramp_hi) ? ramp_lo : ramp_hi;
+      end
+    end
+
+    // Stage 4: form the gray value as (hue * sat) * val
+    logic [15:0] hue_sat;
+
+    assign hue_sat = weight_3[HUE] * weight_3[SAT];
+
+    always_ff @(posedge clk)
+      out_gray[lane] <= 8'((24'(hue_sat) * 24'(weight_3[VAL])) >> 16);
+  end
+
+endmodule
