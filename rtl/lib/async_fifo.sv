@@ -1,5 +1,7 @@
 // Asynchronous FIFO with Gray pointers and show-ahead read
 
+// The resets also feed the other side's synchronizers as data, by design.
+/* verilator lint_off SYNCASYNCNET */
 module async_fifo #(
   parameter int WIDTH      = 32,
   parameter int DEPTH_LOG2 = 4
@@ -35,15 +37,20 @@ module async_fifo #(
     return result;
   endfunction
 
-  // Reset both sides when either side is reset, so the pointers never disagree.
-  logic both_rst_n;
-  logic wr_side_rst_n;
-  logic rd_side_rst_n;
+  // Each side resets itself at once and follows a reset of the other side
+  // synchronously, so no flop of the other domain is cleared in mid-cycle.
+  // The pointer synchronizers have one stage more than the reset ones, so the
+  // clear always arrives no later than the reset pointer value.
+  logic wr_own_rst_n;
+  logic rd_own_rst_n;
+  logic rd_reset_at_wr_n;
+  logic wr_reset_at_rd_n;
 
-  assign both_rst_n = wr_rst_n & rd_rst_n;
+  reset_sync u_wr_reset (.clk(wr_clk), .rst_in_n(wr_rst_n), .rst_out_n(wr_own_rst_n));
+  reset_sync u_rd_reset (.clk(rd_clk), .rst_in_n(rd_rst_n), .rst_out_n(rd_own_rst_n));
 
-  reset_sync u_wr_reset (.clk(wr_clk), .rst_in_n(both_rst_n), .rst_out_n(wr_side_rst_n));
-  reset_sync u_rd_reset (.clk(rd_clk), .rst_in_n(both_rst_n), .rst_out_n(rd_side_rst_n));
+  sync_bits u_rd_reset_sync (.clk(wr_clk), .rst_n(wr_own_rst_n), .d(rd_rst_n), .q(rd_reset_at_wr_n));
+  sync_bits u_wr_reset_sync (.clk(rd_clk), .rst_n(rd_own_rst_n), .d(wr_rst_n), .q(wr_reset_at_rd_n));
 
   // pointers of both sides
   pointer_t wr_pointer;
@@ -56,11 +63,14 @@ module async_fifo #(
 
   assign rd_pointer_at_wr = from_gray(rd_pointer_gray_synced);
   assign wr_count         = wr_pointer - rd_pointer_at_wr;
-  assign wr_full          = !wr_side_rst_n || (wr_count == pointer_t'(DEPTH));
+  assign wr_full          = !rd_reset_at_wr_n || (wr_count == pointer_t'(DEPTH));
   assign wr_accept        = wr_en && !wr_full;
 
-  always_ff @(posedge wr_clk or negedge wr_side_rst_n) begin
-    if (!wr_side_rst_n) begin
+  always_ff @(posedge wr_clk or negedge wr_own_rst_n) begin
+    if (!wr_own_rst_n) begin
+      wr_pointer      <= '0;
+      wr_pointer_gray <= '0;
+    end else if (!rd_reset_at_wr_n) begin
       wr_pointer      <= '0;
       wr_pointer_gray <= '0;
     end else if (wr_accept) begin
@@ -69,8 +79,8 @@ module async_fifo #(
     end
   end
 
-  sync_bits #(.WIDTH(DEPTH_LOG2 + 1)) u_rd_pointer_sync (
-    .clk(wr_clk), .rst_n(wr_side_rst_n), .d(rd_pointer_gray), .q(rd_pointer_gray_synced)
+  sync_bits #(.WIDTH(DEPTH_LOG2 + 1), .STAGES(3)) u_rd_pointer_sync (
+    .clk(wr_clk), .rst_n(wr_own_rst_n), .d(rd_pointer_gray), .q(rd_pointer_gray_synced)
   );
 
   // read side
@@ -82,12 +92,16 @@ module async_fifo #(
 
   assign wr_pointer_at_rd = from_gray(wr_pointer_gray_synced);
   assign memory_empty     = (wr_pointer_at_rd == rd_pointer);
-  assign memory_read      = !memory_empty && (!output_valid || rd_en);
+  assign memory_read      = wr_reset_at_rd_n && !memory_empty && (!output_valid || rd_en);
   assign rd_empty         = !output_valid;
   assign rd_count         = (wr_pointer_at_rd - rd_pointer) + pointer_t'(output_valid);
 
-  always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
-    if (!rd_side_rst_n) begin
+  always_ff @(posedge rd_clk or negedge rd_own_rst_n) begin
+    if (!rd_own_rst_n) begin
+      rd_pointer      <= '0;
+      rd_pointer_gray <= '0;
+      output_valid    <= 1'b0;
+    end else if (!wr_reset_at_rd_n) begin
       rd_pointer      <= '0;
       rd_pointer_gray <= '0;
       output_valid    <= 1'b0;
@@ -102,8 +116,8 @@ module async_fifo #(
     end
   end
 
-  sync_bits #(.WIDTH(DEPTH_LOG2 + 1)) u_wr_pointer_sync (
-    .clk(rd_clk), .rst_n(rd_side_rst_n), .d(wr_pointer_gray), .q(wr_pointer_gray_synced)
+  sync_bits #(.WIDTH(DEPTH_LOG2 + 1), .STAGES(3)) u_wr_pointer_sync (
+    .clk(rd_clk), .rst_n(rd_own_rst_n), .d(wr_pointer_gray), .q(wr_pointer_gray_synced)
   );
 
   // storage
@@ -119,3 +133,4 @@ module async_fifo #(
   );
 
 endmodule
+/* verilator lint_on SYNCASYNCNET */

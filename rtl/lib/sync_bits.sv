@@ -1,7 +1,8 @@
-// Two-stage synchronizer for independent bits
+// Synchronizer for independent bits
 
 module sync_bits #(
-  parameter int         WIDTH       = 1,
+  parameter int               WIDTH       = 1,
+  parameter int               STAGES      = 2,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             clk,
@@ -10,16 +11,15 @@ module sync_bits #(
   output logic [WIDTH-1:0] q
 );
 
-  logic [WIDTH-1:0] meta;
+  logic [STAGES-1:0][WIDTH-1:0] stages;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      meta <= RESET_VALUE;
-      q    <= RESET_VALUE;
-    end else begin
-      meta <= d;
-      q    <= meta;
-    end
+    if (!rst_n)
+      stages <= {STAGES{RESET_VALUE}};
+    else
+      stages <= {stages[STAGES-2:0], d};
   end
+
+  assign q = stages[STAGES-1];
 
 endmodule
