@@ -4,19 +4,19 @@ PYTHON ?= python3
 BUILD  := build
 export PYTHONPATH := $(CURDIR)/model:$(CURDIR)
 
-RTL_PACKAGE := rtl/tsd_pkg.sv
+RTL_PACKAGE := rtl/tsd_pkg.sv rtl/host/host_pkg.sv
 RTL_SHARED  := rtl/lib/reset_sync.sv rtl/lib/sync_bits.sv rtl/lib/async_fifo.sv
 RTL_WRAPPERS := rtl/lib/sram_1r1w.sv rtl/lib/sram_2c.sv rtl/lib/clock_gate.sv rtl/lib/clock_divider.sv
 RTL_UNITS   := $(sort $(wildcard rtl/*/*.sv))
-RTL_UNITS   := $(filter-out $(RTL_SHARED) $(RTL_WRAPPERS),$(RTL_UNITS))
+RTL_UNITS   := $(filter-out $(RTL_PACKAGE) $(RTL_SHARED) $(RTL_WRAPPERS),$(RTL_UNITS))
 RTL_SOURCES := $(RTL_PACKAGE) $(RTL_SHARED) $(RTL_WRAPPERS) $(RTL_UNITS) rtl/tsd_top.sv
 
 LINT_FLAGS := --lint-only -Wall -Wno-SYMRSVDWORD --top-module tsd_top
 
-.PHONY: test lint model-test
+.PHONY: test lint model-test labeler-test
 
 # Run the continuous integration set
-test: lint model-test
+test: lint model-test labeler-test
 
 lint:
 	@echo "lint: verilator on $(words $(RTL_SOURCES)) files"
@@ -24,6 +24,9 @@ lint:
 
 model-test:
 	$(PYTHON) -m pytest -v model/tests tests/cases
+
+labeler-test:
+	$(PYTHON) -m pytest -v tests/labeler
 
 # Run the model on four full frames of three cameras
 MODEL_FULL := $(BUILD)/model-full

@@ -1,0 +1,454 @@
+"""Region labeler against the model"""
+
+import os
+
+import numpy as np
+import pytest
+
+import labeler_bench as bench
+from labeler_bench import FrameCase, assign_banks
+
+import masks
+import scenes
+from tsd_model.classes import BLUE_DEFAULT, RED_DEFAULT, gray
+from tsd_model.hsv import rgb_to_hsv
+from tsd_model.otsu import otsu_threshold
+
+FULL = os.environ.get("FULL") == "1"
+SEED = int(os.environ.get("LABELER_SEED", "1"))
+CHANNEL = 2
+CLASS_INDEX = 1
+
+
+def simulate(simulators, report, name, frames, channel=CHANNEL, class_index=CLASS_INDEX, **options):
+    binary = simulators(channel, class_index)
+    outcome = bench.run(binary, frames, name, channel, class_index, report=report, **options)
+    return outcome
+
+
+def assert_clean(outcome):
+    assert outcome.frames > 0
+    if outcome.problems:
+        pytest.fail(f"{len(outcome.problems)} problems, first: " + "\n".join(outcome.problems[:5]), pytrace=False)
+
+
+def with_gaps(name, mask, profiles, seed, **options):
+    return [FrameCase(f"{name} {profile}", mask, gaps=profile, seed=seed + number, **options)
+            for number, profile in enumerate(profiles)]
+
+
+def random_mask(rng, width, height, fill, kind="pixels"):
+    if kind == "pixels":
+        return rng.random((height, width)) < fill
+
+    # Blur a random field so that regions grow branches and holes
+    field = rng.random((height + 6, width + 6))
+    blurred = np.zeros((height, width))
+    for dy in range(7):
+        for dx in range(7):
+            blurred += field[dy:dy + height, dx:dx + width]
+    return blurred > np.quantile(blurred, 1.0 - fill)
+
+
+def scene_masks(width, height, indices):
+    for name in sorted(scenes.SCENES):
+        for index in indices:
+            rgb = scenes.make_frame(name, width, height, index)
+            hue, sat, val = rgb_to_hsv(rgb[..., 0], rgb[..., 1], rgb[..., 2])
+            for color, cfg in (("red", RED_DEFAULT), ("blue", BLUE_DEFAULT)):
+                level = gray(hue, sat, val, cfg)
+                threshold = otsu_threshold(np.bincount(level.ravel(), minlength=256), cfg.threshold_default)
+                yield f"{name}[{index}] {color} T={threshold}", level > threshold
+
+
+def dots(width, height, offset=0):
+    mask = np.zeros((height, width), dtype=bool)
+    mask[0::2, offset::2] = True
+    return mask
+
+
+# Small masks at every pair alignment
+
+def test_basic_masks(simulators, report):
+    frames = []
+    single = {
+        "one pair, one row": np.array([[1, 0]]),
+        "one pair, odd pixel": np.array([[0, 1]]),
+        "one pair column": np.array([[1, 1], [0, 1], [1, 0], [1, 1], [0, 0], [1, 0]]),
+        "two pairs, one row": np.array([[0, 1, 1, 0]]),
+        "all zero": np.zeros((6, 32)),
+        "all one": np.ones((6, 32)),
+        "first row only": np.vstack([np.ones((1, 32)), np.zeros((5, 32))]),
+        "last row only": np.vstack([np.zeros((5, 32)), np.ones((1, 32))]),
+    }
+    for name, mask in single.items():
+        frames += with_gaps(name, mask.astype(bool), ("none", "heavy"), SEED)
+
+    # Diagonal contacts, each at every offset in a pair
+    for x in range(1, 9):
+        for step in (-1, 1):
+            mask = np.zeros((4, 12), dtype=bool)
+            mask[1, x] = True
+            mask[2, x + step] = True
+            mask[3, x] = True
+            frames += with_gaps(f"diagonal x={x} step={step}", mask, ("none",), SEED)
+            near = np.zeros((3, 12), dtype=bool)
+            near[1, x] = True
+            near[2, x + 2 * step] = True
+            frames += with_gaps(f"gap of one x={x} step={step}", near, ("none",), SEED)
+
+    # Single pixels at the frame edges
+    for y, x in ((0, 0), (0, 31), (5, 0), (5, 31), (2, 15), (2, 16)):
+        mask = np.zeros((6, 32), dtype=bool)
+        mask[y, x] = True
+        frames += with_gaps(f"pixel ({y}, {x})", mask, ("light",), SEED)
+
+    assert_clean(simulate(simulators, report, "basic", assign_banks(frames)))
+
+
+def test_pathological_alignments(simulators, report):
+    profiles = ("none", "heavy", "light")
+    frames = []
+    for offset in range(8):
+        for mirror in (False, True):
+            for height in (3, 6):
+                mask = masks.two_region_start(96, height, offset, mirror)
+                frames += with_gaps(f"R1 two_region_start offset={offset} mirror={mirror}", mask, profiles[:2],
+                                    SEED + offset)
+    for offset in range(10):
+        for height in (3, 5):
+            frames += with_gaps(f"R2 notch offset={offset}", masks.notch(100, height, offset), profiles[:2],
+                                SEED + offset)
+    for offset in range(4):
+        for height in (4, 9, 16):
+            frames += with_gaps(f"R3 comb offset={offset}", masks.comb(64, height, offset), profiles[:2],
+                                SEED + offset)
+    for offset in range(50):
+        for height in (5, 8):
+            frames += with_gaps(f"S1 successive_merges offset={offset}", masks.successive_merges(150, height, offset),
+                                profiles[:2], SEED + offset)
+    for offset in (0, 1):
+        # the disc's second run must start ahead of its first contact
+        assert masks.late_contact_lead(320, 64, offset) >= 3
+        for regions in (511, 512):
+            mask = masks.late_contact_disc(320, 64, offset, regions)
+            frames += with_gaps(f"R4 late_contact_disc offset={offset} regions={regions}", mask, profiles,
+                                SEED + offset)
+    for offset in (0, 1):
+        frames += with_gaps(f"R5 columns offset={offset}", masks.columns(64, 8, offset), profiles[:2], SEED)
+        frames += with_gaps(f"R5 checkerboard offset={offset}", masks.checkerboard(64, 8, offset), profiles[:2], SEED)
+
+    assert_clean(simulate(simulators, report, "pathological", assign_banks(frames)))
+
+
+def test_random_masks(simulators, report):
+    rng = np.random.default_rng([SEED, 11])
+    widths = (32, 64, 96, 160, 256, 320)
+    heights = (1, 2, 5, 16, 33, 64)
+    profiles = tuple(bench.GAP_PROFILES)
+    per_fill = 200 if FULL else 12
+    frames = []
+    for fill in np.round(np.arange(0.1, 0.91, 0.1), 1):
+        for number in range(per_fill):
+            width = int(rng.choice(widths))
+            height = int(rng.choice(heights))
+            kind = "blobs" if number % 2 else "pixels"
+            seed = int(rng.integers(1 << 30))
+            mask = random_mask(np.random.default_rng(seed), width, height, fill, kind)
+            frames.append(FrameCase(f"random {kind} fill={fill} mask_seed={seed}", mask,
+                                    gaps=profiles[number % len(profiles)], seed=seed))
+        for number in range(6 if FULL else 0):
+            seed = int(rng.integers(1 << 30))
+            mask = random_mask(np.random.default_rng(seed), 1920, int(rng.choice((8, 24, 48))), fill,
+                               ("pixels", "blobs")[number % 2])
+            frames.append(FrameCase(f"random 1920 fill={fill} mask_seed={seed}", mask,
+                                    gaps=profiles[number % len(profiles)], seed=seed))
+    assert_clean(simulate(simulators, report, "random", assign_banks(frames)))
+
+
+def test_scene_masks(simulators, report):
+    size = (640, 120) if FULL else (320, 48)
+    indices = (0, 1, 2, 3) if FULL else (0, 1)
+    profiles = tuple(bench.GAP_PROFILES)
+    frames = []
+    for number, (name, mask) in enumerate(scene_masks(*size, indices)):
+        frames.append(FrameCase(f"scene {name}", mask, gaps=profiles[number % len(profiles)], seed=SEED + number))
+    assert_clean(simulate(simulators, report, "scenes", assign_banks(frames)))
+
+
+def test_overflow_masks(simulators, report):
+    rng = np.random.default_rng([SEED, 12])
+    frames = []
+    frames += with_gaps("dots offset=0", dots(320, 64), ("none", "heavy"), SEED)
+    frames += with_gaps("dots offset=1", dots(320, 64, 1), ("light",), SEED)
+    for regions in (513, 700):
+        frames += with_gaps(f"late_contact_disc regions={regions}", masks.late_contact_disc(320, 64, 0, regions),
+                            ("none", "light"), SEED)
+    frames += with_gaps("sparse random", random_mask(rng, 320, 64, 0.12), ("heavy",), SEED)
+    frames += with_gaps("after overflow", random_mask(rng, 64, 16, 0.4), ("none",), SEED)
+    for offset in (0, 1):
+        frames += with_gaps(f"R5 columns 1920 offset={offset}", masks.columns(1920, 8, offset), ("none", "light"), SEED)
+        frames += with_gaps(f"R5 checkerboard 1920 offset={offset}", masks.checkerboard(1920, 6, offset),
+                            ("none", "light"), SEED)
+        frames += with_gaps(f"R4 late_contact_disc 1920 regions=513 offset={offset}",
+                            masks.late_contact_disc(1920, 48, offset, 513), ("none",), SEED)
+    frames += with_gaps("after overflow", random_mask(rng, 64, 16, 0.4), ("none",), SEED)
+    outcome = simulate(simulators, report, "overflow", assign_banks(frames))
+    assert_clean(outcome)
+
+
+def test_full_width_masks(simulators, report):
+    frames = []
+    comb_heights = (8, 16, 33) if FULL else (8, 13)
+    for offset in range(4):
+        for height in comb_heights:
+            frames += with_gaps(f"R3 comb 1920 offset={offset}", masks.comb(1920, height, offset), ("none",), SEED)
+    for offset in (0, 1):
+        frames += with_gaps(f"R4 late_contact_disc 1920 offset={offset}", masks.late_contact_disc(1920, 48, offset),
+                            ("none", "heavy") if FULL else ("none",), SEED)
+    for offset in range(8):
+        for mirror in (False, True):
+            frames += with_gaps(f"R1 two_region_start 1920 offset={offset} mirror={mirror}",
+                                masks.two_region_start(1920, 4, offset, mirror), ("none",), SEED)
+    for offset in range(10):
+        frames += with_gaps(f"R2 notch 1920 offset={offset}", masks.notch(1920, 4, offset), ("none",), SEED)
+    for offset in (range(50) if FULL else range(0, 50, 7)):
+        frames += with_gaps(f"S1 successive_merges 1920 offset={offset}", masks.successive_merges(1920, 5, offset),
+                            ("none",), SEED)
+    assert_clean(simulate(simulators, report, "full_width", assign_banks(frames)))
+
+
+def test_large_frames(simulators, report):
+    rng = np.random.default_rng([SEED, 18])
+    frames = [
+        FrameCase("whole 1920 x 1080 frame, largest sums", np.ones((1080, 1920), dtype=bool), gaps="none"),
+        FrameCase("tall blobs", random_mask(rng, 64, 1080, 0.5, "blobs"), gaps="light", seed=SEED),
+        FrameCase("tall pixels", random_mask(rng, 32, 1080, 0.55), gaps="heavy", seed=SEED),
+        FrameCase("one-pair column", np.ones((1080, 2), dtype=bool), gaps="none"),
+        FrameCase("dropped runs beyond 16 bits", dots(1920, 160), gaps="none"),
+        FrameCase("after saturation", random_mask(rng, 64, 16, 0.4), gaps="none"),
+    ]
+    assert_clean(simulate(simulators, report, "large", assign_banks(frames)))
+
+
+# Frame sequences
+
+def test_frame_sequences(simulators, report):
+    rng = np.random.default_rng([SEED, 13])
+
+    def mask(width=64, height=16, fill=0.45):
+        return random_mask(rng, width, height, fill, "blobs")
+
+    frames = [
+        FrameCase("back to back", mask(), gaps="none", start_delay=0),
+        FrameCase("back to back", mask(), gaps="none", start_delay=0),
+        FrameCase("empty", np.zeros((16, 64), dtype=bool), gaps="none", start_delay=0),
+        FrameCase("full", np.ones((16, 64), dtype=bool), gaps="none", start_delay=0),
+        FrameCase("empty after full", np.zeros((16, 64), dtype=bool), gaps="light"),
+        FrameCase("wide", mask(320, 20), gaps="light"),
+        FrameCase("narrow after wide", mask(32, 8), gaps="none", start_delay=0),
+        FrameCase("wide after narrow", mask(320, 20), gaps="heavy"),
+        FrameCase("one row", mask(320, 1), gaps="none", start_delay=0),
+
+        # keep a labeled bank undrained while unlabeled frames point at it
+        FrameCase("held bank", mask(96, 24), defer=True, gaps="light"),
+        FrameCase("unlabeled, same bank", mask(96, 24, 0.6), label=False, gaps="none", start_delay=0),
+        FrameCase("unlabeled, other bank", mask(96, 24, 0.6), label=False, gaps="heavy"),
+        FrameCase("labeled after unlabeled", mask(96, 24), gaps="light"),
+        FrameCase("both banks full", mask(96, 24), defer=True, gaps="none", start_delay=0),
+        FrameCase("other bank while held", mask(96, 24), gaps="light"),
+        FrameCase("after held", mask(96, 24), gaps="none", start_delay=0),
+    ]
+    assign_banks(frames)
+    held = next(frame for frame in frames if frame.name == "held bank")
+    for frame in frames:
+        if frame.name == "unlabeled, same bank":
+            frame.bank = held.bank
+        elif frame.name == "unlabeled, other bank":
+            frame.bank = held.bank ^ 1
+    for number, frame in enumerate(frames):
+        frame.seed = SEED * 1000 + number
+    outcome = simulate(simulators, report, "sequences", frames)
+    assert_clean(outcome)
+
+
+def test_abort_and_reset(simulators, report):
+    rng = np.random.default_rng([SEED, 14])
+
+    def mask(width=96, height=12, fill=0.45):
+        return random_mask(rng, width, height, fill, "blobs")
+
+    frames = [
+        FrameCase("good", mask()),
+        FrameCase("abort inside a row", mask(), cut=("abort", 5, 17, 0)),
+        FrameCase("good in the aborted bank", mask()),
+        FrameCase("abort before row_done", mask(), gaps="none", cut=("abort", 3, 48, 0)),
+        FrameCase("good", mask()),
+        FrameCase("abort between rows", mask(), cut=("abort", 4, 0, 3)),
+        FrameCase("good", mask(), start_delay=0),
+        FrameCase("abort in the last pair", mask(), cut=("abort", 11, 47, 1)),
+        FrameCase("good", mask()),
+        FrameCase("abort on the first pair", mask(), cut=("abort", 0, 1, 0)),
+        FrameCase("good", mask(), start_delay=0),
+        FrameCase("unlabeled, abort", mask(), label=False, cut=("abort", 6, 20, 2)),
+        FrameCase("good", mask()),
+        FrameCase("reset inside a row", mask(), cut=("reset", 6, 30, 0, 3)),
+        FrameCase("good after reset", mask()),
+        FrameCase("good", mask()),
+        FrameCase("reset between rows", mask(), cut=("reset", 2, 0, 5, 1)),
+        FrameCase("good after reset", mask(), start_delay=0),
+        FrameCase("reset after the last eol", mask(), gaps="none", cut=("reset", 11, 48, 0, 2)),
+        FrameCase("good after reset", mask(320, 30)),
+    ]
+    labeled = [frame for frame in frames if frame.label]
+    assign_banks(labeled)
+    frames[1].bank = frames[0].bank ^ 1
+    frames[2].bank = frames[1].bank
+    for number, frame in enumerate(frames):
+        frame.seed = SEED * 1000 + number
+    outcome = simulate(simulators, report, "abort_reset", frames)
+    assert_clean(outcome)
+
+
+def test_random_sequence(simulators, report):
+    rng = np.random.default_rng([SEED, 19])
+    frames = []
+    count = 1500 if FULL else 80
+    for number in range(count):
+        width = int(rng.choice((2, 8, 32, 64, 128, 320)))
+        height = int(rng.choice((1, 3, 12, 40)))
+        fill = float(rng.uniform(0.1, 0.9))
+        mask = random_mask(rng, width, height, fill, ("pixels", "blobs")[number % 2])
+        frame = FrameCase(f"sequence item fill={fill:.2f}", mask, gaps=str(rng.choice(tuple(bench.GAP_PROFILES))),
+                          seed=SEED * 10000 + number, start_delay=int(rng.choice((0, 1, 2, 17))))
+        pairs = width // 2
+        frame.label = rng.random() >= 0.12
+        cut = rng.random()
+        row = int(rng.integers(height))
+        last = pairs - 1 if row == height - 1 else pairs
+        first = 1 if row == 0 else 0
+        if cut < 0.13 and first <= last:
+            # an abort comes after the sof pair and before the eof pair
+            frame.cut = ("abort", row, int(rng.integers(first, last + 1)), int(rng.integers(4)))
+        elif cut < 0.2:
+            frame.cut = ("reset", row, int(rng.integers(pairs + 1)), int(rng.integers(4)), int(rng.integers(1, 4)))
+        elif frame.label and rng.random() < 0.15:
+            frame.defer = True
+        frames.append(frame)
+    assign_banks(frames)
+    for frame in frames:
+        if not frame.label:
+            frame.bank = int(rng.integers(2))
+    assert_clean(simulate(simulators, report, "random_sequence", frames))
+
+
+# The checks themselves
+
+def test_checker_catches_wrong_output(simulators, report, tmp_path):
+    rng = np.random.default_rng([SEED, 15])
+    frames = assign_banks([FrameCase(f"check {n}", random_mask(rng, 64, 12, 0.5, "blobs"), seed=n) for n in range(3)])
+    outcome = simulate(simulators, report, "checker", frames)
+    assert_clean(outcome)
+
+    out_path = os.path.join(bench.BUILD, "checker", "output.txt")
+    with open(out_path) as handle:
+        lines = handle.read().splitlines()
+    expected = bench.expectations(frames, CHANNEL, CLASS_INDEX)
+
+    def problems_after(edit):
+        changed = edit(list(lines))
+        path = tmp_path / "edited.txt"
+        path.write_text("\n".join(changed) + "\n")
+        per_frame, general = bench.parse_output(str(path))
+        if per_frame is None:
+            return general
+        return bench.check(frames, expected, per_frame, general, bench.Outcome(frames=len(frames))).problems
+
+    def flip_record_bit(items):
+        index = next(n for n, line in enumerate(items) if line.startswith("record "))
+        words = items[index].split()
+        words[3] = f"{int(words[3], 16) ^ (1 << 40):064x}"
+        items[index] = " ".join(words)
+        return items
+
+    def drop(prefix):
+        def edit(items):
+            index = next(n for n, line in enumerate(items) if line.startswith(prefix))
+            del items[index]
+            return items
+        return edit
+
+    def slow_row(items):
+        index = next(n for n, line in enumerate(items) if line.startswith("row "))
+        words = items[index].split()
+        words[3] = "400"
+        items[index] = " ".join(words)
+        return items
+
+    def wrong_regions(items):
+        index = next(n for n, line in enumerate(items) if line.startswith("frame "))
+        words = items[index].split()
+        words[2] = str(int(words[2]) + 1)
+        items[index] = " ".join(words)
+        return items
+
+    cases = {
+        "unchanged": lambda items: items,
+        "flipped record bit": flip_record_bit,
+        "missing record": drop("record "),
+        "missing row_done": drop("row "),
+        "missing frame_done": drop("frame "),
+        "missing end": drop("end "),
+        "slow row_done": slow_row,
+        "wrong frame_regions": wrong_regions,
+        "testbench error": lambda items: items[:-1] + ["error 10 row_done without a pending eol"] + items[-1:],
+        "unparsed line": lambda items: items + ["garbage"],
+    }
+    for name, edit in cases.items():
+        problems = problems_after(edit)
+        report(f"checker: {name}: {len(problems)} problems" + (f", first: {problems[0]}" if problems else ""))
+        if name == "unchanged":
+            assert not problems
+        else:
+            assert problems, f"the checker missed a {name}"
+
+    assert bench.parse_output(str(tmp_path / "absent.txt"))[0] is None
+
+
+def test_simulator_error_fails(simulators, report):
+    # An $error anywhere in the simulation, as an RTL assertion would raise, must fail the run.
+    # The frame is empty, so only the injected error can stop it.
+    frames = assign_banks([FrameCase("error", np.zeros((12, 64), dtype=bool), seed=1)])
+    outcome = simulate(simulators, lambda message: report(f"expected to fail, {message}"), "injected_error", frames,
+                       extra_args=["+inject_error=200"])
+    assert any("injected error" in problem for problem in outcome.problems), outcome.problems[:5]
+    assert any("did not reach" in problem for problem in outcome.problems), outcome.problems[:5]
+
+
+@pytest.mark.full
+def test_second_parameter_set(simulators, report):
+    rng = np.random.default_rng([SEED, 17])
+    frames = []
+    for number in range(60):
+        fill = 0.1 + 0.8 * number / 59
+        frames.append(FrameCase(f"random fill={fill:.2f}", random_mask(rng, 128, 32, fill, ("pixels", "blobs")[number % 2]),
+                                gaps=tuple(bench.GAP_PROFILES)[number % 4], seed=number))
+    for offset in (0, 1):
+        frames += with_gaps(f"R1 two_region_start offset={offset}", masks.two_region_start(96, 6, offset), ("none",), SEED)
+        frames += with_gaps(f"R2 notch offset={offset}", masks.notch(100, 5, offset), ("none",), SEED)
+        frames += with_gaps(f"R4 late_contact_disc offset={offset}", masks.late_contact_disc(320, 64, offset), ("none",),
+                            SEED)
+        frames += with_gaps(f"S1 successive_merges offset={offset}", masks.successive_merges(150, 5, offset), ("none",),
+                            SEED)
+    frames += with_gaps("overflow dots", dots(320, 64), ("light",), SEED)
+    outcome = simulate(simulators, report, "channel1_class0", assign_banks(frames), channel=1, class_index=0)
+    assert_clean(outcome)
+
+
+@pytest.mark.full
+def test_full_frame_scene(simulators, report):
+    frames = []
+    for number, (name, mask) in enumerate(scene_masks(1920, 1080, (0,))):
+        frames.append(FrameCase(f"scene {name}", mask, gaps=("none", "light")[number % 2], seed=SEED + number))
+    outcome = simulate(simulators, report, "full_frame", assign_banks(frames))
+    assert_clean(outcome)
