@@ -11,12 +11,14 @@ RTL_UNITS   := $(sort $(wildcard rtl/*/*.sv))
 RTL_UNITS   := $(filter-out $(RTL_PACKAGE) $(RTL_SHARED) $(RTL_WRAPPERS),$(RTL_UNITS))
 RTL_SOURCES := $(RTL_PACKAGE) $(RTL_SHARED) $(RTL_WRAPPERS) $(RTL_UNITS) rtl/tsd_top.sv
 
+include fpga/fpga.mk
+
 LINT_FLAGS := --lint-only -Wall -Wno-SYMRSVDWORD --top-module tsd_top
 
-.PHONY: test lint model-test labeler-test
+.PHONY: test lint model-test labeler-test pin-test
 
 # Run the continuous integration set
-test: lint model-test labeler-test
+test: lint model-test labeler-test pin-test
 
 lint:
 	@echo "lint: verilator on $(words $(RTL_SOURCES)) files"
@@ -24,6 +26,9 @@ lint:
 
 model-test:
 	$(PYTHON) -m pytest -v model/tests tests/cases
+
+pin-test: pincheck
+	$(PYTHON) -m pytest -v tests/test_check_pins.py
 
 labeler-test:
 	$(PYTHON) -m pytest -v tests/labeler

@@ -1,6 +1,7 @@
 # Pin, bank and clock constraints of fpga_top
 
 # reference clock and control, bank 0 at 1.8 V
+# nextpnr derives sdram_clk, sdram_clk_out and core_clk from the PLL settings.
 BANK 0 VCCIO 1.8 V;
 FREQUENCY PORT "ref_clk" 25 MHZ;
 LOCATE COMP "ref_clk" SITE "A6";

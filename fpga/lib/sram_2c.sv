@@ -1,0 +1,45 @@
+// Two-clock SRAM for the ECP5, one read and one write port
+
+module sram_2c #(
+  parameter int WIDTH = 32,
+  parameter int DEPTH = 512,
+  localparam int ADDR_BITS = $clog2(DEPTH)
+) (
+  input  logic                 wr_clk,
+  input  logic                 wr_en,
+  input  logic [ADDR_BITS-1:0] wr_addr,
+  input  logic [WIDTH-1:0]     wr_data,
+  input  logic                 rd_clk,
+  input  logic                 rd_en,
+  input  logic [ADDR_BITS-1:0] rd_addr,
+  output logic [WIDTH-1:0]     rd_data
+);
+
+  // Memories of 32 words or fewer go to LUT RAM, so small FIFOs do not take a DP16KD each.
+  if (DEPTH <= 32) begin : g_distributed
+    (* ram_style = "distributed" *) logic [WIDTH-1:0] memory [DEPTH];
+
+    always_ff @(posedge wr_clk) begin
+      if (wr_en)
+        memory[wr_addr] <= wr_data;
+    end
+
+    always_ff @(posedge rd_clk) begin
+      if (rd_en)
+        rd_data <= memory[rd_addr];
+    end
+  end else begin : g_block
+    (* ram_style = "block" *) logic [WIDTH-1:0] memory [DEPTH];
+
+    always_ff @(posedge wr_clk) begin
+      if (wr_en)
+        memory[wr_addr] <= wr_data;
+    end
+
+    always_ff @(posedge rd_clk) begin
+      if (rd_en)
+        rd_data <= memory[rd_addr];
+    end
+  end
+
+endmodule
