@@ -1,0 +1,142 @@
+Design review
+=============
+
+The architecture was reviewed before design work by reviewers who had no part
+in it and were given only the requirements and the plan. Each finding below
+was shown with a concrete failing case. The table gives the fix that is now
+in the specification and the test or run that covers it. A second review of
+the plan added rows S1 to S4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Previous row ``0 1 0 1`` (regions A at x = 1 and B at x = 3), current
+       row ``0 0 1 0``. The run at x = 2 touches A and B in its first pair,
+       and one region table read port cannot fetch both records.
+     - critical
+     - Records are fetched per upper run as it enters the look-ahead
+       window. At most one new upper run enters per cycle.
+     - ``model/tests/test_masks.py`` (two-region start),
+       ``tests/labeler`` (every pair alignment, against the model)
+   * - R2
+     - Previous row U at x = 1, V at x = 3 and x = 5 (one region), current
+       row set over x = 0 to 7. The translation for x = 5 was issued before
+       V merged into U, so V is read and added a second time.
+     - critical
+     - Every merge still being written is bypassed to the translations
+       issued since, and no read is issued for a root already in the run's
+       accumulator.
+     - ``model/tests/test_masks.py`` (notch), ``tests/labeler`` (notch at
+       every alignment, free-list assertion)
+   * - R3
+     - Row 0 full, then rows set where x mod 4 is 2, then 0 or 2, then 0, 1
+       or 2. With a first-touch survivor, each run of row 3 adds a link, so
+       a root is up to 479 links away within one row.
+     - critical
+     - The survivor is the region whose first pixel comes earlier in raster
+       order, and each row's links are flattened at its end. Translation
+       then needs two table reads.
+     - ``model/tests/test_labeler_exhaustive.py`` (every 4 x 4 and 5 x 4
+       mask), ``model/tests/test_masks.py`` (comb at 1920), the model's
+       translation assertion, the labeler's root assertion
+   * - R4
+     - 511 regions labeled, then a disc whose second row starts four pixels
+       before its first contact. A label taken at the run start is not
+       free, and the run is dropped although the frame has 512 regions.
+     - major
+     - The row buffer holds run indices and a run table maps them to
+       labels. A run takes a label only if it ends without upper contact.
+     - ``model/tests/test_masks.py`` (late-contact disc), ``tests/labeler``
+   * - R5
+     - One-pixel columns at every even x joined by a full last row form one
+       region, but row 0 needs 960 labels.
+     - major
+     - The limit of 512 labels in use is stated with its arithmetic and the
+       overflow result is defined exactly, so the model predicts it.
+     - ``model/tests/test_masks.py`` (columns and checkerboard at 1920),
+       ``tests/labeler``
+   * - R6
+     - Replay feeds channel 0 while camera 0 is silent. Loss rules that
+       follow the camera declare the channel lost forever.
+     - critical
+     - Loss and clean-start rules follow the selected source, and the
+       camera is held in reset while replay is selected.
+     - not built yet (replay)
+   * - R7
+     - Short frames of 64 x 16 last 21.3 us, while a block of 256 regions
+       per class drains in about 58 us, so frame n + 2 would overwrite the
+       bank of frame n.
+     - major
+     - A frame starts only in a drained bank, otherwise it is skipped and
+       counted in the next header. The specification gives the margin
+       ``2P - A``.
+     - ``tests/top`` (skip case, planned)
+   * - R8
+     - A USB-side reset 10 ns after a request clears the held address while
+       the core samples it, so the core writes 0 to address 0.
+     - major
+     - Requests and responses cross as whole words through asynchronous
+       FIFOs that reset as a whole, and the host sees a time-out.
+     - ``tests/top`` (reset of each side after a request, planned)
+   * - R9
+     - 1920 previous-row entries of 10 bits or more do not fit the three
+       block RAMs planned per labeler.
+     - major
+     - The row buffer holds one entry per pixel pair. The labeler has six
+       block RAMs plus its two region banks.
+     - ``runs/`` utilization of the first place and route
+   * - R10
+     - 84 camera, 57 SDRAM, 15 bridge and 7 other pins make 163, not 164.
+     - minor
+     - Bank 0 carries a frame-done output, so the total is 164.
+     - ``scripts/check_pins.py`` (``tests/test_check_pins.py``)
+   * - R11
+     - A red region with half its pixels at H = 250 and half at H = 6 has a
+       mean hue of 128 (cyan).
+     - minor
+     - For a class whose window wraps, the hue sum is taken over the signed
+       offset from the window centre.
+     - not built yet (later record change)
+   * - S1
+     - Z at x = 0 and Y at x = 4 to 46 in row 0, and so on down to row 4,
+       where the run at 1 to 3 merges Y into Z and the run at x = 40 reads
+       X from the run table. X was flattened to Y in row 3, so one table
+       read returns Y, which is no longer a root.
+     - critical
+     - Translation uses two reads of two copies of the equivalence table.
+       The specification proves that two are enough after the end-of-row
+       flattening.
+     - ``model/tests/test_masks.py`` (successive-row merges),
+       ``tests/labeler``
+   * - S2
+     - Camera 0 has stopped and the host selects replay for channel 0. If
+       the select waits for the current source's frame start, it waits
+       forever.
+     - major
+     - A pending select takes effect at the current source's frame
+       boundary, or at once when no frame is in progress or the channel is
+       lost.
+     - ``tests/top`` (select with a stopped camera, planned)
+   * - S3
+     - A USB-domain reset in the middle of a memory write leaves payload
+       bytes in the bridge, which the parser then reads as commands.
+     - major
+     - Every packet starts with a marker that byte stuffing keeps out of
+       the payload, and the parser discards bytes until a marker after a
+       reset.
+     - ``tests/top`` (reset during a memory write, planned)
+   * - S4
+     - The record ring wraps in 1.55 s. A host that pauses longer cannot
+       tell how many blocks it missed, and can read a block being replaced.
+     - major
+     - The writer never waits and overwrites the oldest blocks. It
+       publishes the reserved and completed counts, and each header carries
+       its sequence number.
+     - ``tests/top`` (ring counters and header sequence, planned)
