@@ -297,3 +297,109 @@ Class ``k`` of channel ``c`` (0 red, 1 blue) starts at
      - 96, 255, 4, 0
      - 64, 255, 4, 0
      - 64
+
+
+Clock crossings
+---------------
+
+Every signal that crosses between clocks goes through one of the following
+structures. No path between clocks is timed as synchronous, and the routed
+delay of every Gray pointer and held data bus must stay below one period of
+the faster clock (checked in the place-and-route records).
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Contents
+     - Structure
+   * - ``cam_pclk[c]``
+     - core
+     - bridge words, overflow flag, clock-alive toggle
+     - line bridge asynchronous FIFO (512 x 52, Gray pointers), two-stage
+       synchronizers
+   * - core
+     - ``cam_pclk[c]``
+     - capture hold
+     - two-stage synchronizer used as a reset
+   * - core
+     - sdram
+     - record words and block ends
+     - record FIFO
+   * - sdram
+     - core
+     - replay pixels, block completion
+     - replay FIFO, completion FIFO
+   * - usb
+     - core
+     - register requests (address, data, direction, sequence)
+     - request FIFO
+   * - core
+     - usb
+     - register responses
+     - response FIFO
+   * - usb
+     - sdram
+     - host memory requests and write data
+     - request and write-data FIFOs
+   * - sdram
+     - usb
+     - host read data and write completions
+     - read-data and completion FIFOs
+   * - pins
+     - each domain
+     - domain resets, trigger input
+     - reset synchronizers, two-stage synchronizer
+
+Each FIFO side resets itself at once with its own domain reset and clears
+synchronously two cycles after the other side's reset, so a reset of one
+side never changes a status flag of the other side in mid-cycle. While either
+side is in reset, the write side reports full and the read side empty.
+
+
+Colliding requests
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Host memory write into a ring slot that the result writer is filling
+     - The order is free. The SDRAM keeps whichever write the arbiter serves
+       last. Record writes have the higher priority but can come on either
+       side of a host burst. The host detects a damaged block by its header
+       sequence word.
+   * - Host memory read of a block that is being replaced
+     - The order is free. The read returns a mix of old and new words. The
+       ring rule of the specification (``RING_RESERVED`` and the header
+       sequence word checked after the read) tells the host to discard it.
+   * - Register write of a class window, ``GEOMETRY`` or ``CH_CONTROL``
+       during a frame
+     - The frame in progress keeps the values it started with. The new
+       values take effect at the channel's next frame start, and the source
+       select follows the rule of the specification.
+   * - Register write of a default threshold during a frame
+     - It is used by the next frame that takes the default threshold.
+   * - ``CLOCK_TIMEOUT``, ``CLOCK_SETTLE``, ``CAMERA_CONTROL`` and the trace
+       registers
+     - Take effect in the cycle after the write.
+   * - ``REPLAY_CONTROL`` written while replay runs
+     - Clearing the run bit stops the replay at once, and a stop inside a
+       frame makes the target channel lost. A change of target or slots
+       while the run bit stays set takes effect at the next replayed frame.
+   * - ``LOSS_CAUSE`` cleared in the same cycle as a new loss sets a bit
+     - The bit stays set.
+   * - Two channels finish a frame in the same cycle
+     - The result writer takes the lower channel first.
+   * - Host register access and a core reset
+     - A request that has not been answered before the reset times out
+       (status 2). An access after the reset ends is performed normally,
+       also in its first cycle.
+   * - Host memory access and an SDRAM reset
+     - The access is dropped and times out (status 2).
+   * - Host access and a USB reset
+     - A request that has not fully crossed is dropped whole. One that has
+       crossed is performed and its response is discarded. Bytes still in
+       the bridge are discarded up to the next packet marker.

@@ -530,6 +530,10 @@ addresses are used throughout, and a 32-bit word is little-endian.
    * - 67,082,240 to 67,108,863
      - unused
 
+A byte address maps to the SDRAM as row (bits 25:13), bank (bits 12:11),
+column (bits 10:2) and byte (bits 1:0), so a 2 KB block of consecutive
+addresses stays in one row of one bank.
+
 A frame slot holds 1920 x 1080 packed 24-bit pixels in raster order. Pixel
 ``p`` takes bytes ``3p`` (blue), ``3p + 1`` (green) and ``3p + 2`` (red). A
 replayed frame of a smaller geometry uses the start of the slot with the same
