@@ -15,8 +15,9 @@ module sram_1r1w #(
 );
 
   // Memories of 32 words or fewer go to LUT RAM, so small FIFOs do not take a DP16KD each.
+  // No read-during-write logic is built, because the design never reads the word being written.
   if (DEPTH <= 32) begin : g_distributed
-    (* ram_style = "distributed" *) logic [WIDTH-1:0] memory [DEPTH];
+    (* ram_style = "distributed", no_rw_check *) logic [WIDTH-1:0] memory [DEPTH];
 
     always_ff @(posedge clk) begin
       if (wr_en)
@@ -28,7 +29,7 @@ module sram_1r1w #(
         rd_data <= memory[rd_addr];
     end
   end else begin : g_block
-    (* ram_style = "block" *) logic [WIDTH-1:0] memory [DEPTH];
+    (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] memory [DEPTH];
 
     always_ff @(posedge clk) begin
       if (wr_en)
