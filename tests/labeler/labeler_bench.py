@@ -329,10 +329,14 @@ def check(frames, expected, per_frame, general, outcome):
     return outcome
 
 
+def work_folder(name):
+    variant = variant_name()
+    return os.path.join(BUILD, "variants", variant, name) if variant else os.path.join(BUILD, name)
+
+
 def run(binary, frames, name, channel=2, class_index=1, report=print, extra_args=(), timeout=1200):
     """Simulate a list of frames in one run and compare them with the model."""
-    variant = variant_name()
-    work = os.path.join(BUILD, "variants", variant, name) if variant else os.path.join(BUILD, name)
+    work = work_folder(name)
     os.makedirs(work, exist_ok=True)
     stim_path = os.path.join(work, "stimulus.txt")
     out_path = os.path.join(work, "output.txt")

@@ -350,7 +350,7 @@ def test_checker_catches_wrong_output(simulators, report, tmp_path):
     outcome = simulate(simulators, report, "checker", frames)
     assert_clean(outcome)
 
-    out_path = os.path.join(bench.BUILD, "checker", "output.txt")
+    out_path = os.path.join(bench.work_folder("checker"), "output.txt")
     with open(out_path) as handle:
         lines = handle.read().splitlines()
     expected = bench.expectations(frames, CHANNEL, CLASS_INDEX)
