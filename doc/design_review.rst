@@ -23,8 +23,8 @@ the plan added rows S1 to S4.
      - critical
      - Records are fetched per upper run as it enters the look-ahead
        window. At most one new upper run enters per cycle.
-     - ``model/tests/test_masks.py`` (two-region start),
-       ``tests/labeler`` (every pair alignment, against the model)
+     - ``test_two_region_start`` (model), ``test_pathological_alignments``
+       (labeler RTL, every pair alignment)
    * - R2
      - Previous row U at x = 1, V at x = 3 and x = 5 (one region), current
        row set over x = 0 to 7. The translation for x = 5 was issued before
@@ -33,8 +33,8 @@ the plan added rows S1 to S4.
      - Every merge still being written is bypassed to the translations
        issued since, and no read is issued for a root already in the run's
        accumulator.
-     - ``model/tests/test_masks.py`` (notch), ``tests/labeler`` (notch at
-       every alignment, free-list assertion)
+     - ``test_notch`` (model), ``test_pathological_alignments`` (labeler
+       RTL) with the labeler's free-list and root assertions
    * - R3
      - Row 0 full, then rows set where x mod 4 is 2, then 0 or 2, then 0, 1
        or 2. With a first-touch survivor, each run of row 3 adds a link, so
@@ -43,9 +43,9 @@ the plan added rows S1 to S4.
      - The survivor is the region whose first pixel comes earlier in raster
        order, and each row's links are flattened at its end. Translation
        then needs two table reads.
-     - ``model/tests/test_labeler_exhaustive.py`` (every 4 x 4 and 5 x 4
-       mask), ``model/tests/test_masks.py`` (comb at 1920), the model's
-       translation assertion, the labeler's root assertion
+     - ``test_labeler_exhaustive.py`` (every 4 x 4 and 5 x 4 mask),
+       ``test_comb`` (model, 1920), ``test_full_width_masks`` (labeler RTL),
+       the model's two-read assertion and the labeler's root assertion
    * - R4
      - 511 regions labeled, then a disc whose second row starts four pixels
        before its first contact. A label taken at the run start is not
@@ -53,15 +53,16 @@ the plan added rows S1 to S4.
      - major
      - The row buffer holds run indices and a run table maps them to
        labels. A run takes a label only if it ends without upper contact.
-     - ``model/tests/test_masks.py`` (late-contact disc), ``tests/labeler``
+     - ``test_late_contact_disc_takes_the_last_label`` (model),
+       ``test_full_width_masks`` (labeler RTL)
    * - R5
      - One-pixel columns at every even x joined by a full last row form one
        region, but row 0 needs 960 labels.
      - major
      - The limit of 512 labels in use is stated with its arithmetic and the
        overflow result is defined exactly, so the model predicts it.
-     - ``model/tests/test_masks.py`` (columns and checkerboard at 1920),
-       ``tests/labeler``
+     - ``test_columns_overflow`` and ``test_checkerboard_overflow`` (model),
+       ``test_overflow_masks`` (labeler RTL)
    * - R6
      - Replay feeds channel 0 while camera 0 is silent. Loss rules that
        follow the camera declare the channel lost forever.
@@ -96,7 +97,7 @@ the plan added rows S1 to S4.
      - 84 camera, 57 SDRAM, 15 bridge and 7 other pins make 163, not 164.
      - minor
      - Bank 0 carries a frame-done output, so the total is 164.
-     - ``scripts/check_pins.py`` (``tests/test_check_pins.py``)
+     - ``scripts/check_pins.py`` through ``tests/test_check_pins.py``
    * - R11
      - A red region with half its pixels at H = 250 and half at H = 6 has a
        mean hue of 128 (cyan).
@@ -113,8 +114,8 @@ the plan added rows S1 to S4.
      - Translation uses two reads of two copies of the equivalence table.
        The specification proves that two are enough after the end-of-row
        flattening.
-     - ``model/tests/test_masks.py`` (successive-row merges),
-       ``tests/labeler``
+     - ``test_successive_merges`` (model), ``test_pathological_alignments``
+       (labeler RTL)
    * - S2
      - Camera 0 has stopped and the host selects replay for channel 0. If
        the select waits for the current source's frame start, it waits
