@@ -41,7 +41,7 @@ pnr: $(SEED_BUILD)/fpga_top_routed.json
 
 $(SEED_BUILD)/fpga_top_routed.json: $(FPGA_BUILD)/fpga_top.json $(FPGA_LPF) scripts/timing_summary.py
 	mkdir -p $(SEED_BUILD)
-	nextpnr-ecp5 $(FPGA_DEVICE) --json $< --lpf $(FPGA_LPF) --placer static --seed $(SEED) \
+	nextpnr-ecp5 $(FPGA_DEVICE) --json $< --lpf $(FPGA_LPF) --placer static --router router2 --seed $(SEED) \
 	  --report $(SEED_BUILD)/report.json --write $(SEED_BUILD)/routed.json.tmp \
 	  --textcfg $(SEED_BUILD)/fpga_top.config -l $(SEED_BUILD)/pnr.log
 	$(PYTHON) scripts/timing_summary.py $(SEED_BUILD)/report.json $(FPGA_CLOCKS)

@@ -34,7 +34,10 @@ module camera_capture
   );
 
   // Drive the capture and bridge reset from a flop, so the async reset input never sees a glitch.
+  // The bridge also synchronizes it into the core domain as data.
+  /* verilator lint_off SYNCASYNCNET */
   logic capture_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
 
   always_ff @(posedge pclk or negedge camera_rst_n) begin
     if (!camera_rst_n)

@@ -1,0 +1,159 @@
+// Record and header writes into the ring
+
+module record_sink
+  import tsd_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // record FIFO head, show-ahead
+  input  logic [265:0] entry,
+  input  logic         entry_empty,
+  output logic         entry_pop,
+
+  // header written
+  output logic         header_written,
+
+  // controller client
+  output logic         request_valid,
+  input  logic         request_ready,
+  output logic [23:0]  request_address,
+  output logic [5:0]   request_length,
+  input  logic         request_done,
+  output logic         write_valid,
+  output logic [31:0]  write_data,
+  input  logic         write_pop
+);
+
+  // ring slots are whole rows, 17 rows of 512 words each
+  localparam logic [23:0] RING_WORD_BASE = 24'(RING_BASE / 4);
+  localparam logic [23:0] SLOT_WORDS     = 24'(RING_SLOT_BYTES / 4);
+  localparam logic [13:0] FIRST_RECORD   = 14'(HEADER_WORDS);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    BASE,
+    SETUP,
+    REQUEST,
+    STREAM
+  } state_t;
+
+  state_t       state;
+  logic [7:0]   slot;
+  logic [13:0]  offset;
+  logic [2:0]   word_index;
+  logic         header_burst;
+  logic         burst_start;
+  logic [23:0]  slot_base;
+
+  // Two staged entries: the FIFO is read from flops only, so the controller's word pop
+  // never reaches the wide FIFO output register.
+  logic [1:0][265:0] staged;
+  logic [1:0]        staged_valid;
+  logic              current;
+  logic              load_into;
+  logic [265:0]      head;
+  logic              head_valid;
+  logic              head_first;
+  logic              head_header;
+  logic              word_last;
+
+  assign head        = staged[current];
+  assign head_valid  = staged_valid[current];
+  assign head_first  = head[264];
+  assign head_header = head[265];
+  assign load_into   = staged_valid[current] ? !current : current;
+  assign entry_pop   = !entry_empty && staged_valid != 2'b11;
+  assign word_last   = write_pop && (word_index == 3'd7);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged       <= '0;
+      staged_valid <= '0;
+      current      <= 1'b0;
+    end else begin
+      if (entry_pop) begin
+        staged[load_into]       <= entry;
+        staged_valid[load_into] <= 1'b1;
+      end
+      if (word_last) begin
+        staged_valid[current] <= 1'b0;
+        current               <= !current;
+      end
+    end
+  end
+
+
+  // Stop a record burst at a header or at the next block, so each block starts its own burst.
+  assign write_valid = (state == REQUEST || state == STREAM) && head_valid &&
+                       (word_index != 0 || burst_start || (!head_header && !head_first));
+  assign write_data  = head[32 * word_index +: 32];
+
+  assign request_valid = (state == REQUEST);
+  assign request_length = header_burst ? 6'd8 : 6'd32;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state           <= IDLE;
+      slot            <= '0;
+      offset          <= FIRST_RECORD;
+      word_index      <= '0;
+      header_burst    <= 1'b0;
+      burst_start     <= 1'b0;
+      request_address <= '0;
+      slot_base       <= '0;
+      header_written  <= 1'b0;
+    end else begin
+      header_written <= 1'b0;
+
+      // With a tRCD of one cycle the first word leaves before the grant is seen.
+      if (write_pop) begin
+        burst_start <= 1'b0;
+        word_index  <= word_index + 1'b1;
+        if (!header_burst)
+          offset <= offset + 1'b1;
+        if (header_burst && word_index == 3'd7)
+          header_written <= 1'b1;
+      end
+
+      unique case (state)
+        // take the slot of the next entry
+        IDLE: begin
+          if (head_valid) begin
+            slot         <= head[263:256];
+            header_burst <= head_header;
+            burst_start  <= 1'b1;
+            if (head_first)
+              offset <= FIRST_RECORD;
+            state <= BASE;
+          end
+        end
+
+        // form the burst address at the slot or record position
+        BASE: begin
+          slot_base <= RING_WORD_BASE + 24'(slot) * SLOT_WORDS;
+          state     <= SETUP;
+        end
+
+        SETUP: begin
+          request_address <= slot_base + (header_burst ? 24'd0 : {10'd0, offset});
+          state           <= REQUEST;
+        end
+
+        REQUEST: begin
+          if (request_ready)
+            state <= STREAM;
+        end
+
+        // hand out words until the controller ends the burst
+        STREAM: begin
+          if (request_done)
+            state <= IDLE;
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+endmodule
