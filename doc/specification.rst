@@ -587,8 +587,10 @@ Ring rule
 
 Block ``k`` goes to ring slot ``k mod 140``. The writer never waits for the
 host and overwrites the oldest blocks. It publishes two running counts:
-``RING_RESERVED`` is incremented when a block's slot is taken and
-``RING_COMPLETED`` when its header has been written. A block counts as
+``RING_RESERVED`` is incremented when a block's slot is taken, and
+``RING_COMPLETED`` is set to ``k + 1`` when the header of block ``k`` has been
+written. After a block abandoned by an SDRAM reset, the completed count
+therefore jumps past it. A block counts as
 written when its last record word and then its header are in SDRAM.
 
 To read block ``k``, wait until ``RING_COMPLETED > k``, read the block, and

@@ -118,6 +118,7 @@ module tsd_top
   bridge_word_t replay_word;
   logic [2:0]  replay_empty;
   logic [2:0]  replay_read;
+  logic [2:0]  replay_underrun;
   logic [2:0][10:0] geometry_width;
   logic [2:0][10:0] geometry_height;
 
@@ -194,7 +195,7 @@ module tsd_top
       .replay_empty     (replay_empty[c]),
       .replay_read      (replay_read[c]),
       .replay_running   (replay_running && replay_target == 2'(c)),
-      .replay_underrun  (1'b0),
+      .replay_underrun  (replay_underrun[c]),
       .cfg              (channel_cfg[c]),
       .class_cfg        (channel_class_cfg),
       .loss_cause_clear (loss_cause_clear[c]),
@@ -268,6 +269,7 @@ module tsd_top
     .replay_word                 (replay_word),
     .replay_empty                (replay_empty),
     .replay_read                 (replay_read),
+    .replay_underrun             (replay_underrun),
     .replay_running              (replay_running),
     .replay_slot                 (replay_slot),
     .replay_frames               (replay_frames),

@@ -39,8 +39,9 @@ module async_fifo #(
 
   // Each side resets itself at once and follows a reset of the other side
   // synchronously, so no flop of the other domain is cleared in mid-cycle.
-  // The pointer synchronizers have one stage more than the reset ones, so the
-  // clear always arrives no later than the reset pointer value.
+  // The pointer synchronizers and their decode stage are longer than the reset
+  // synchronizers, so the clear always arrives before the reset pointer value.
+  // A domain reset must last at least four cycles of the other side's clock.
   logic wr_own_rst_n;
   logic rd_own_rst_n;
   logic rd_reset_at_wr_n;
@@ -61,7 +62,17 @@ module async_fifo #(
   pointer_t rd_pointer_at_wr;
   logic     wr_accept;
 
-  assign rd_pointer_at_wr = from_gray(rd_pointer_gray_synced);
+  // Convert the synchronized pointer in a register stage of its own, which only delays the
+  // full flag and keeps the Gray decode off the write path.
+  always_ff @(posedge wr_clk or negedge wr_own_rst_n) begin
+    if (!wr_own_rst_n)
+      rd_pointer_at_wr <= '0;
+    else if (!rd_reset_at_wr_n)
+      rd_pointer_at_wr <= '0;
+    else
+      rd_pointer_at_wr <= from_gray(rd_pointer_gray_synced);
+  end
+
   assign wr_count         = wr_pointer - rd_pointer_at_wr;
   assign wr_full          = !rd_reset_at_wr_n || (wr_count == pointer_t'(DEPTH));
   assign wr_accept        = wr_en && !wr_full;
@@ -90,7 +101,16 @@ module async_fifo #(
   logic     memory_read;
   logic     output_valid;
 
-  assign wr_pointer_at_rd = from_gray(wr_pointer_gray_synced);
+  // convert the synchronized pointer in its own stage
+  always_ff @(posedge rd_clk or negedge rd_own_rst_n) begin
+    if (!rd_own_rst_n)
+      wr_pointer_at_rd <= '0;
+    else if (!wr_reset_at_rd_n)
+      wr_pointer_at_rd <= '0;
+    else
+      wr_pointer_at_rd <= from_gray(wr_pointer_gray_synced);
+  end
+
   assign memory_empty     = (wr_pointer_at_rd == rd_pointer);
   assign memory_read      = wr_reset_at_rd_n && !memory_empty && (!output_valid || rd_en);
   assign rd_empty         = !output_valid;

@@ -30,6 +30,7 @@ module replay_pacer
   output bridge_word_t              replay_word,
   output logic [2:0]                replay_empty,
   input  logic [2:0]                replay_read,
+  output logic [2:0]                replay_underrun,
 
   // reader side: enable, frame commands and pairs
   output logic                      replay_active,
@@ -104,6 +105,14 @@ module replay_pacer
   assign release_item    = tick && ((position == MARKER && queued_valid) ||
                                     (position == ACTIVE && column < {2'b00, pairs_per_line}));
   assign underrun        = release_item && ({1'b0, pair_count} <= {1'b0, credits} + {1'b0, discard});
+
+  // report an underrun inside a frame to the target channel
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      replay_underrun <= '0;
+    else
+      replay_underrun <= (state == RUN && underrun && position != MARKER) ? 3'(1 << target) : 3'b000;
+  end
   assign frame_last_pair = release_item && position == ACTIVE &&
                            column == {2'b00, pairs_per_line - 1'b1} && line == {1'b0, height - 1'b1};
   assign last_line_start = tick && position == ACTIVE && column == 0 && line == {1'b0, height - 1'b1};
