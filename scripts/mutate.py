@@ -13,6 +13,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 TABLE = ROOT / "tests" / "mutation" / "mutants.tsv"
+EQUIVALENT = ROOT / "tests" / "mutation" / "equivalent.tsv"
 COLUMNS = ("id", "file", "line", "operator", "before", "after", "check")
 
 # Each target group names the files whose lines are drawn and the check that
@@ -169,12 +170,35 @@ def run_check(row, folder, python):
     return result.returncode, (result.stdout + result.stderr).strip().splitlines()[-3:]
 
 
+def read_equivalent():
+    if not EQUIVALENT.exists():
+        return {}
+    with EQUIVALENT.open() as handle:
+        return {row["id"]: row["reason"] for row in csv.DictReader(handle, delimiter="\t")}
+
+
 def run(args):
     rows = read_table()
     if not rows:
         print("run: the mutant table is empty", file=sys.stderr)
         return 1
+
+    # Faults shown to be equivalent stay in the table and are not run.
+    equivalent = read_equivalent()
+    unknown = set(equivalent) - {row["id"] for row in rows}
+    if unknown:
+        print(f"run: equivalent list names unknown mutants {sorted(unknown)}", file=sys.stderr)
+        return 1
+    live = [row for row in rows if row["id"] not in equivalent]
+    for row in rows:
+        if row["id"] in equivalent:
+            print(f"run: mutant {row['id']} {row['file']}:{row['line']} is equivalent, kept and not run")
+    if len(live) < 3 or not {"pins"} & {row["check"] for row in live}:
+        print("run: fewer than three live mutants, or none in the constraints", file=sys.stderr)
+        return 1
+
     survivors = 0
+    rows = live
     for row in rows:
         folder = ROOT / "build" / "mutants" / f"tree-{row['id']}"
         started = time.time()

@@ -231,6 +231,157 @@ def test_large_frames(simulators, report):
     assert_clean(simulate(simulators, report, "large", assign_banks(frames)))
 
 
+# Small masks packed into wide frames
+
+def label_demand(tiles):
+    """Count the runs of each mask in a stack that touch nothing in the row above."""
+    tiles = np.asarray(tiles, dtype=bool)
+    above = np.zeros_like(tiles)
+    above[:, 1:] = tiles[:, :-1]
+    near = above.copy()
+    near[:, :, 1:] |= above[:, :, :-1]
+    near[:, :, :-1] |= above[:, :, 1:]
+    touched = tiles & near
+
+    # spread each contact over its run
+    for _ in range(tiles.shape[2] - 1):
+        spread = touched.copy()
+        spread[:, :, 1:] |= touched[:, :, :-1]
+        spread[:, :, :-1] |= touched[:, :, 1:]
+        touched = spread & tiles
+
+    starts = tiles.copy()
+    starts[:, :, 1:] &= ~tiles[:, :, :-1]
+    return (starts & ~touched).sum(axis=(1, 2))
+
+
+def band_columns(spans, width, blanks, first=0):
+    """Place masks left to right with the given blank columns, wrapping to a new band at the frame edge."""
+    columns = np.zeros(len(spans), dtype=np.int64)
+    cursor = first
+    for index, span in enumerate(spans):
+        if cursor + span > width:
+            cursor = first
+        columns[index] = cursor
+        cursor += int(span) + int(blanks[index])
+    return columns
+
+
+def pack_tiles(tiles, width, columns, tops=None, rows=64, labels=500):
+    """Build frames of bands, each one row taller than the tallest mask.
+
+    A column that is not to the right of the previous one starts a new band.
+    A frame is closed before its masks need more than the given number of new
+    labels. Below 512 no run can be dropped, and above it the losers freed
+    earlier in the frame are handed out again.
+    """
+    band_height = max(tile.shape[0] for tile in tiles) + 1
+    by_shape = {}
+    for index, tile in enumerate(tiles):
+        by_shape.setdefault(tile.shape, []).append(index)
+    demand = np.zeros(len(tiles), dtype=np.int64)
+    for indices in by_shape.values():
+        demand[indices] = label_demand(np.stack([tiles[index] for index in indices]))
+
+    frames = []
+    bands = []
+    band = None
+    used = 0
+    previous = width
+    for index, tile in enumerate(tiles):
+        height, span = tile.shape
+        column = int(columns[index])
+        full = used + demand[index] > labels
+        if band is not None and (column <= previous or full):
+            bands.append(band)
+            band = None
+        if band is None and bands and (full or (len(bands) + 1) * band_height > rows):
+            frames.append(np.vstack(bands))
+            bands = []
+            used = 0
+        if band is None:
+            band = np.zeros((band_height, width), dtype=bool)
+        top = 0 if tops is None else int(tops[index])
+        band[top:top + height, column:column + span] = tile
+        used += int(demand[index])
+        previous = column
+    bands.append(band)
+    frames.append(np.vstack(bands))
+    return frames
+
+
+def dense_frames(name, packed):
+    return assign_banks([FrameCase(f"{name} {number}", mask, gaps="none", seed=SEED + number, start_delay=0)
+                         for number, mask in enumerate(packed)])
+
+
+def test_dense_small_masks(simulators, report):
+    rng = np.random.default_rng([SEED, 20])
+    count = 300_000 if FULL else 60_000
+    fills = (0.3, 0.45, 0.6, 0.75)
+    spans = rng.integers(6, 17, count)
+    heights = rng.integers(2, 6, count)
+    tiles = [rng.random((int(height), int(span))) < fills[number % len(fills)]
+             for number, (height, span) in enumerate(zip(heights, spans))]
+
+    # One or two blank columns between masks give both pair alignments
+    width = 640
+    columns = band_columns(spans, width, rng.integers(1, 3, count))
+    tops = rng.integers(0, 6 - heights)
+
+    # Allow 600 new labels so that freed losers are reused, which leaves about 420 regions a frame
+    packed = pack_tiles(tiles, width, columns, tops=tops, labels=600)
+    report(f"dense: {count} masks of 6 to 16 x 2 to 5 pixels in {len(packed)} frames")
+    assert_clean(simulate(simulators, report, "dense", dense_frames("dense", packed)))
+
+
+def test_merge_beside_second_arm(simulators, report):
+    # Two arms of one region, joined in the row above, lie to the right of a
+    # third run, and the contact row takes every pattern. A run can then end,
+    # the next run can merge the third run's region with the arms one pair
+    # later, and the second arm enters while the first run's record is written.
+    arms = ("#.#.#...", ".#.#.#..", "..#.#.#.", ".#.##.#.", "##.#.#..", ".#..#.#.")
+    tiles = []
+    for row in arms:
+        middle = np.array([pixel == "#" for pixel in row])
+        edges = np.flatnonzero(np.diff(np.r_[0, middle.astype(int), 0]))
+        bridge = np.zeros(8, dtype=bool)
+        bridge[edges[2]:edges[5]] = True
+
+        # The third run's region is the older one when it reaches the top row
+        for older in (False, True):
+            top = bridge.copy()
+            if older:
+                top[:edges[1]] = middle[:edges[1]]
+            for code in range(256):
+                bottom = ((code >> np.arange(8)) & 1).astype(bool)
+                tiles.append(np.vstack([top, middle, bottom]))
+
+    # Send every mask at both pair alignments
+    width = 640
+    spans = np.full(len(tiles), 8)
+    blanks = np.full(len(tiles), 2)
+    columns = np.r_[band_columns(spans, width, blanks), band_columns(spans, width, blanks, first=1)]
+    packed = pack_tiles(tiles + tiles, width, columns)
+    report(f"second arm: {2 * len(tiles)} masks in {len(packed)} frames")
+    assert_clean(simulate(simulators, report, "second_arm", dense_frames("second arm", packed)))
+
+
+@pytest.mark.full
+def test_every_small_mask(simulators, report):
+    codes = np.arange(1 << 18)
+    tiles = list(((codes[:, None] >> np.arange(18)) & 1).astype(bool).reshape(-1, 3, 6))
+
+    # Send every 6 x 3 mask twice, the second time one column later, so it meets both pair alignments
+    width = 640
+    spans = np.full(len(tiles), 6)
+    blanks = np.ones(len(tiles), dtype=int)
+    columns = np.r_[band_columns(spans, width, blanks), band_columns(spans, width, blanks, first=1)]
+    packed = pack_tiles(tiles + tiles, width, columns)
+    report(f"every 6 x 3 mask: {2 * len(tiles)} masks in {len(packed)} frames")
+    assert_clean(simulate(simulators, report, "every_6x3", dense_frames("every 6x3", packed)))
+
+
 # Frame sequences
 
 def test_frame_sequences(simulators, report):
