@@ -15,10 +15,10 @@ include fpga/fpga.mk
 
 LINT_FLAGS := --lint-only -Wall -Wno-SYMRSVDWORD --top-module tsd_top
 
-.PHONY: test lint model-test labeler-test pin-test
+.PHONY: test lint model-test labeler-test pin-test top-test mutation
 
 # Run the continuous integration set
-test: lint model-test labeler-test pin-test
+test: lint model-test labeler-test pin-test top-test synth mutation
 
 lint:
 	@echo "lint: verilator on $(words $(RTL_SOURCES)) files"
@@ -32,6 +32,42 @@ pin-test: pincheck
 
 labeler-test:
 	$(PYTHON) -m pytest -v tests/labeler
+
+top-test:
+	$(PYTHON) -m pytest -v tests/top
+
+mutation:
+	$(PYTHON) scripts/mutate.py run --python $(PYTHON)
+
+# Run the full-size checks of a release, each one target
+.PHONY: release sim-full xcheck coverage labeler-full pnr-seeds placement
+
+release: sim-full xcheck coverage labeler-full pnr-seeds pack placement
+
+sim-full:
+	$(PYTHON) tests/top/test_top.py full
+
+xcheck:
+	$(PYTHON) tests/top/test_top.py xcheck
+
+coverage:
+	$(PYTHON) tests/top/test_top.py --coverage
+
+labeler-full:
+	FULL=1 $(PYTHON) -m pytest -v tests/labeler
+
+# Route four seeds side by side, then summarize them all
+RELEASE_SEEDS := 1 2 3 4
+
+pnr-seeds: synth
+	@for seed in $(RELEASE_SEEDS); do \
+	  echo "pnr-seeds: starting seed $$seed"; \
+	  $(MAKE) --no-print-directory pnr SEED=$$seed > $(FPGA_BUILD)/pnr-seed$$seed.log 2>&1 & \
+	done; wait
+	$(PYTHON) scripts/seed_summary.py $(FPGA_BUILD) $(RELEASE_SEEDS)
+
+placement: $(SEED_BUILD)/fpga_top_routed.json
+	$(PYTHON) scripts/placement_picture.py $< doc/figures/placement.png
 
 # Run the model on four full frames of three cameras
 MODEL_FULL := $(BUILD)/model-full

@@ -41,10 +41,10 @@ pnr: $(SEED_BUILD)/fpga_top_routed.json
 
 $(SEED_BUILD)/fpga_top_routed.json: $(FPGA_BUILD)/fpga_top.json $(FPGA_LPF) scripts/timing_summary.py
 	mkdir -p $(SEED_BUILD)
-	nextpnr-ecp5 $(FPGA_DEVICE) --json $< --lpf $(FPGA_LPF) --placer static --router router2 --seed $(SEED) \
+	nextpnr-ecp5 $(FPGA_DEVICE) --json $< --lpf $(FPGA_LPF) --placer heap --seed $(SEED) \
 	  --report $(SEED_BUILD)/report.json --write $(SEED_BUILD)/routed.json.tmp \
 	  --textcfg $(SEED_BUILD)/fpga_top.config -l $(SEED_BUILD)/pnr.log
-	$(PYTHON) scripts/timing_summary.py $(SEED_BUILD)/report.json $(FPGA_CLOCKS)
+	$(PYTHON) scripts/timing_summary.py $(SEED_BUILD)/report.json $(FPGA_CLOCKS) --log $(SEED_BUILD)/pnr.log
 	mv $(SEED_BUILD)/routed.json.tmp $@
 
 # registers of the pins in I/O cells

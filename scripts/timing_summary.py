@@ -34,6 +34,7 @@ def main():
     parser.add_argument("report", help="nextpnr --report JSON")
     parser.add_argument("clocks", nargs="*", help="clocks that must be in the report")
     parser.add_argument("--any", action="store_true", help="accept any clocks, at least one")
+    parser.add_argument("--log", help="nextpnr log, searched for hold and minimum-delay violations")
     args = parser.parse_args()
     if not args.clocks and not args.any:
         parser.error("give the expected clocks or --any")
@@ -72,6 +73,24 @@ def main():
     if args.any and not fmax:
         print("FAIL the report has no clocks")
         errors += 1
+
+    # nextpnr prints hold violations in its log only
+    if args.log:
+        try:
+            with open(args.log, encoding="utf-8") as handle:
+                log = handle.read()
+        except OSError as error:
+            print(f"FAIL cannot read the log: {error}")
+            return 1
+        if "Routing complete" not in log:
+            print("FAIL the log has no completed routing, so hold was not analyzed")
+            errors += 1
+        violations = [line for line in log.splitlines() if "Hold/min time violation" in line]
+        for line in violations[:10]:
+            print(f"FAIL {line.strip()}")
+        errors += len(violations)
+        if not violations and "Routing complete" in log:
+            print("hold: nextpnr reported no hold or minimum-delay violation")
 
     hold = worst_hold(report)
     if hold is None:
