@@ -71,6 +71,7 @@ module channel
   logic         camera_read;
   logic         camera_overflow;
   logic         camera_alive;
+  logic         camera_reset;
 
   camera_capture u_capture (
     .pclk        (pclk),
@@ -102,7 +103,8 @@ module channel
     .word           (camera_word),
     .empty          (camera_empty),
     .overflow_synced(camera_overflow),
-    .alive_synced   (camera_alive)
+    .alive_synced   (camera_alive),
+    .writer_reset   (camera_reset)
   );
 
   // front end
@@ -134,6 +136,7 @@ module channel
     .camera_read       (camera_read),
     .camera_alive      (camera_alive),
     .camera_overflow   (camera_overflow),
+    .camera_reset      (camera_reset),
     .camera_hold       (camera_hold),
     .replay_word       (replay_word),
     .replay_empty      (replay_empty),

@@ -16,6 +16,7 @@ module channel_front_end
   output logic              camera_read,
   input  logic              camera_alive,
   input  logic              camera_overflow,
+  input  logic              camera_reset,
   output logic              camera_hold,
 
   // replay stream
@@ -205,7 +206,7 @@ module channel_front_end
     cause                 = '0;
     cause[CAUSE_CLOCK]    = live_camera && clock_stopped;
     cause[CAUSE_LINE]     = shape_error;
-    cause[CAUSE_FRAME]    = frame_error;
+    cause[CAUSE_FRAME]    = frame_error || (live_camera && in_frame && camera_reset);
     cause[CAUSE_OVERFLOW] = live_camera && camera_overflow;
     cause[CAUSE_UNDERRUN] = live_replay && (state == RUN) && replay_underrun;
     cause[CAUSE_STOPPED]  = live_replay && in_frame && !replay_running && !head_valid && replay_empty;

@@ -17,7 +17,8 @@ module line_bridge
   output bridge_word_t word,
   output logic         empty,
   output logic         overflow_synced,
-  output logic         alive_synced
+  output logic         alive_synced,
+  output logic         writer_reset
 );
 
   logic [9:0] unused_wr_count;
@@ -42,5 +43,17 @@ module line_bridge
   sync_bits #(.WIDTH(2)) u_status_sync (
     .clk(clk), .rst_n(rst_n), .d({overflow, alive}), .q({overflow_synced, alive_synced})
   );
+
+  // Tell the front end at once when the write side is reset, so a frame cut by a camera
+  // reset is lost immediately and not only when the next start of frame arrives.
+  logic writer_running;
+
+  /* verilator lint_off SYNCASYNCNET */
+  sync_bits #(.WIDTH(1)) u_writer_reset_sync (
+    .clk(clk), .rst_n(rst_n), .d(wr_rst_n), .q(writer_running)
+  );
+  /* verilator lint_on SYNCASYNCNET */
+
+  assign writer_reset = !writer_running;
 
 endmodule

@@ -188,7 +188,8 @@ module host_pin_interface #(
   assign usb_rd_n     = !read_strobe;
   assign usb_wr_n     = !write_strobe;
   assign usb_data_oe  = bus_mode == BUS_WRITE;
-  assign usb_data_out = tx_memory[tx_sent[TX_DEPTH_LOG2-1:0]];
+  // drive zero while every queued byte has been sent, since the entry at tx_sent is unwritten
+  assign usb_data_out = tx_unsent ? tx_memory[tx_sent[TX_DEPTH_LOG2-1:0]] : 8'h00;
 
   // send immediate after a response has left the queue
   logic flush_pending;

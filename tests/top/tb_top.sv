@@ -1,0 +1,1625 @@
+// Subsystem top-level testbench
+
+`timescale 1ns / 1ps
+
+module tb_top;
+
+  // global registers
+  localparam logic [15:0] REG_ID             = 16'h000;
+  localparam logic [15:0] REG_VERSION        = 16'h004;
+  localparam logic [15:0] REG_TIMESTAMP      = 16'h008;
+  localparam logic [15:0] REG_RING_RESERVED  = 16'h00C;
+  localparam logic [15:0] REG_RING_COMPLETED = 16'h010;
+  localparam logic [15:0] REG_CAMERA_CONTROL = 16'h014;
+  localparam logic [15:0] REG_REPLAY_CONTROL = 16'h020;
+  localparam logic [15:0] REG_REPLAY_TIMING  = 16'h024;
+  localparam logic [15:0] REG_REPLAY_STATUS  = 16'h028;
+  localparam logic [15:0] REG_TRACE_CONTROL  = 16'h040;
+  localparam logic [15:0] REG_TRACE_STATUS   = 16'h044;
+  localparam logic [15:0] REG_TRACE_PRETRIGGER = 16'h048;
+  localparam logic [15:0] REG_TRACE_MATCH_MASK  = 16'h04C;
+  localparam logic [15:0] REG_TRACE_MATCH_VALUE = 16'h050;
+  localparam logic [15:0] REG_TRACE_READ_INDEX = 16'h054;
+  localparam logic [15:0] REG_TRACE_READ_DATA  = 16'h058;
+
+  // channel and class register offsets
+  localparam logic [15:0] CH_CONTROL       = 16'h00;
+  localparam logic [15:0] CH_STATUS        = 16'h04;
+  localparam logic [15:0] CH_GEOMETRY      = 16'h08;
+  localparam logic [15:0] CH_CLOCK_TIMEOUT = 16'h0C;
+  localparam logic [15:0] CH_CLOCK_SETTLE  = 16'h10;
+  localparam logic [15:0] CH_FRAME_COUNT   = 16'h14;
+  localparam logic [15:0] CH_LOSS_COUNT    = 16'h18;
+  localparam logic [15:0] CH_SKIP_COUNT    = 16'h1C;
+  localparam logic [15:0] CH_LOSS_CAUSE    = 16'h20;
+  localparam logic [15:0] CLASS_HUE_WINDOW     = 16'h00;
+  localparam logic [15:0] CLASS_SAT_WINDOW     = 16'h04;
+  localparam logic [15:0] CLASS_VAL_WINDOW     = 16'h08;
+  localparam logic [15:0] CLASS_THRESHOLD      = 16'h0C;
+  localparam logic [15:0] CLASS_REGION_COUNT   = 16'h10;
+  localparam logic [15:0] CLASS_OVERFLOW_COUNT = 16'h14;
+
+  localparam logic [31:0] ID_VALUE      = 32'h5453_4431;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+
+  // response status
+  localparam logic [7:0] STATUS_DONE      = 8'd0;
+  localparam logic [7:0] STATUS_BUS_ERROR = 8'd1;
+  localparam logic [7:0] STATUS_TIMEOUT   = 8'd2;
+
+  // record ring
+  localparam int unsigned RING_BASE       = 32'd62_208_000;
+  localparam int unsigned RING_SLOT_BYTES = 32'd34_816;
+  localparam int unsigned RING_SLOTS      = 140;
+  localparam int unsigned FRAME_SLOT_BYTES = 32'd6_220_800;
+  localparam int unsigned SCRATCH_ADDRESS  = FRAME_SLOT_BYTES * 9;
+
+  localparam int CAMERAS = 3;
+
+  // ------------------------------------------------------------------
+  // run options
+  // ------------------------------------------------------------------
+  string       scenario;
+  string       out_name;
+  int          out;
+  int          errors;
+  real         limit_us;
+  int          clock_settle;
+  int          clock_timeout;
+  real         drain_us;
+  int          poll_registers;
+  int          hold_cameras;
+  int          replay_channel;
+  int          replay_frames;
+  int          replay_hblank;
+  int          replay_vblank;
+  string       replay_list;
+  bit          check_unknown;
+
+  initial begin
+    scenario = "basic";
+    out_name = "tb_top.out";
+    limit_us = 20_000.0;
+    clock_settle = 500;
+    clock_timeout = 0;
+    drain_us = 2_500.0;
+    poll_registers = 0;
+    hold_cameras = 0;
+    replay_channel = -1;
+    replay_frames = 0;
+    replay_hblank = 280;
+    replay_vblank = 45;
+    replay_list = "";
+    check_unknown = 1'b0;
+    void'($value$plusargs("scenario=%s", scenario));
+    void'($value$plusargs("out=%s", out_name));
+    void'($value$plusargs("limit_us=%f", limit_us));
+    void'($value$plusargs("clock_settle=%d", clock_settle));
+    void'($value$plusargs("clock_timeout=%d", clock_timeout));
+    void'($value$plusargs("drain_us=%f", drain_us));
+    void'($value$plusargs("poll=%d", poll_registers));
+    void'($value$plusargs("hold_cameras=%d", hold_cameras));
+    void'($value$plusargs("replay_channel=%d", replay_channel));
+    void'($value$plusargs("replay_frames=%d", replay_frames));
+    void'($value$plusargs("replay_hblank=%d", replay_hblank));
+    void'($value$plusargs("replay_vblank=%d", replay_vblank));
+    void'($value$plusargs("replay_list=%s", replay_list));
+    if ($test$plusargs("check_unknown"))
+      check_unknown = 1'b1;
+    errors = 0;
+    out = $fopen(out_name, "w");
+    if (out == 0) begin
+      $display("tb_top: cannot open %s", out_name);
+      $fatal(1);
+    end
+    $fdisplay(out, "scenario %s", scenario);
+  end
+
+  // ------------------------------------------------------------------
+  // clocks and resets
+  // ------------------------------------------------------------------
+  logic sdram_clk = 1'b0;
+  always #5.0 sdram_clk = ~sdram_clk;
+
+  wire        usb_clk;
+  wire  [2:0] cam_pclk;
+
+  logic       core_rst_n  = 1'b1;
+  logic       sdram_rst_n = 1'b1;
+  logic       usb_rst_n   = 1'b1;
+  logic [2:0] cam_rst_n   = 3'b111;
+
+  // Assert every reset with a falling edge, which the asynchronous reset flops need to see.
+  initial begin
+    #(1.0);
+    core_rst_n  = 1'b0;
+    sdram_rst_n = 1'b0;
+    usb_rst_n   = 1'b0;
+    cam_rst_n   = 3'b000;
+  end
+
+  // ------------------------------------------------------------------
+  // subsystem
+  // ------------------------------------------------------------------
+  logic [2:0][23:0] cam_data_pin;
+  logic [2:0]       cam_vsync_pin;
+  logic [2:0]       cam_hsync_pin;
+  logic [2:0]       cam_de_pin;
+  logic [2:0][23:0] cam_data;
+  logic [2:0]       cam_vsync;
+  logic [2:0]       cam_hsync;
+  logic [2:0]       cam_de;
+  logic [2:0]       cam_reset_out;
+
+  logic [12:0] sdram_addr;
+  logic [1:0]  sdram_ba;
+  logic        sdram_cs_n;
+  logic        sdram_ras_n;
+  logic        sdram_cas_n;
+  logic        sdram_we_n;
+  logic        sdram_cke;
+  logic [3:0]  sdram_dqm;
+  logic [31:0] sdram_dq_out;
+  logic        sdram_dq_oe;
+  logic [31:0] sdram_dq_in;
+
+  logic [7:0]  usb_data_in;
+  logic [7:0]  usb_data_out;
+  logic        usb_data_oe;
+  logic        usb_rxf_n;
+  logic        usb_txe_n;
+  logic        usb_rd_n;
+  logic        usb_wr_n;
+  logic        usb_oe_n;
+  logic        usb_siwu_n;
+
+  logic        trigger_in = 1'b0;
+  logic        trigger_out;
+  logic        frame_done;
+
+  tsd_top dut (
+    .sdram_clk    (sdram_clk),
+    .usb_clk      (usb_clk),
+    .cam_pclk     (cam_pclk),
+    .core_rst_n   (core_rst_n),
+    .sdram_rst_n  (sdram_rst_n),
+    .usb_rst_n    (usb_rst_n),
+    .cam_rst_n    (cam_rst_n),
+    .cam_data     (cam_data),
+    .cam_vsync    (cam_vsync),
+    .cam_hsync    (cam_hsync),
+    .cam_de       (cam_de),
+    .cam_reset_out(cam_reset_out),
+    .sdram_addr   (sdram_addr),
+    .sdram_ba     (sdram_ba),
+    .sdram_cs_n   (sdram_cs_n),
+    .sdram_ras_n  (sdram_ras_n),
+    .sdram_cas_n  (sdram_cas_n),
+    .sdram_we_n   (sdram_we_n),
+    .sdram_cke    (sdram_cke),
+    .sdram_dqm    (sdram_dqm),
+    .sdram_dq_out (sdram_dq_out),
+    .sdram_dq_oe  (sdram_dq_oe),
+    .sdram_dq_in  (sdram_dq_in),
+    .usb_data_in  (usb_data_in),
+    .usb_data_out (usb_data_out),
+    .usb_data_oe  (usb_data_oe),
+    .usb_rxf_n    (usb_rxf_n),
+    .usb_txe_n    (usb_txe_n),
+    .usb_rd_n     (usb_rd_n),
+    .usb_wr_n     (usb_wr_n),
+    .usb_oe_n     (usb_oe_n),
+    .usb_siwu_n   (usb_siwu_n),
+    .trigger_in   (trigger_in),
+    .trigger_out  (trigger_out),
+    .frame_done   (frame_done)
+  );
+
+  // ------------------------------------------------------------------
+  // I/O cells of the prototype top level
+  // ------------------------------------------------------------------
+  // The command and mask registers come up high and the rest low, as in the I/O cells.
+  logic [12:0] pad_sdram_addr  = '0;
+  logic [1:0]  pad_sdram_ba    = '0;
+  logic        pad_sdram_cs_n  = 1'b1;
+  logic        pad_sdram_ras_n = 1'b1;
+  logic        pad_sdram_cas_n = 1'b1;
+  logic        pad_sdram_we_n  = 1'b1;
+  logic        pad_sdram_cke   = 1'b0;
+  logic [3:0]  pad_sdram_dqm   = 4'hf;
+  logic [31:0] pad_sdram_dq    = '0;
+  logic        pad_sdram_dq_oe = 1'b0;
+  logic [31:0] sdram_dq_capture = '0;
+  wire  [31:0] sdram_dq;
+
+  always @(posedge sdram_clk) begin
+    pad_sdram_addr   <= sdram_addr;
+    pad_sdram_ba     <= sdram_ba;
+    pad_sdram_cs_n   <= sdram_cs_n;
+    pad_sdram_ras_n  <= sdram_ras_n;
+    pad_sdram_cas_n  <= sdram_cas_n;
+    pad_sdram_we_n   <= sdram_we_n;
+    pad_sdram_cke    <= sdram_cke;
+    pad_sdram_dqm    <= sdram_dqm;
+    pad_sdram_dq     <= sdram_dq_out;
+    pad_sdram_dq_oe  <= sdram_dq_oe;
+    sdram_dq_capture <= sdram_dq;
+  end
+
+  assign sdram_dq    = pad_sdram_dq_oe ? pad_sdram_dq : 32'hzzzz_zzzz;
+  assign sdram_dq_in = sdram_dq_capture;
+
+  // USB bus, flags and strobes, with the strobes idle high
+  logic [7:0] pad_usb_data    = '0;
+  logic       pad_usb_data_oe = 1'b0;
+  logic [7:0] usb_data_capture = '0;
+  logic       pad_usb_rxf_n   = 1'b1;
+  logic       pad_usb_txe_n   = 1'b1;
+  logic       pad_usb_rd_n    = 1'b1;
+  logic       pad_usb_wr_n    = 1'b1;
+  logic       pad_usb_oe_n    = 1'b1;
+  logic       pad_usb_siwu_n  = 1'b1;
+  wire  [7:0] usb_data;
+  wire        bridge_rxf_n;
+  wire        bridge_txe_n;
+
+  always @(posedge usb_clk) begin
+    pad_usb_data     <= usb_data_out;
+    pad_usb_data_oe  <= usb_data_oe;
+    usb_data_capture <= usb_data;
+    pad_usb_rxf_n    <= bridge_rxf_n;
+    pad_usb_txe_n    <= bridge_txe_n;
+    pad_usb_rd_n     <= usb_rd_n;
+    pad_usb_wr_n     <= usb_wr_n;
+    pad_usb_oe_n     <= usb_oe_n;
+    pad_usb_siwu_n   <= usb_siwu_n;
+  end
+
+  assign usb_data    = pad_usb_data_oe ? pad_usb_data : 8'hzz;
+  assign usb_data_in = usb_data_capture;
+  assign usb_rxf_n   = pad_usb_rxf_n;
+  assign usb_txe_n   = pad_usb_txe_n;
+
+  // ------------------------------------------------------------------
+  // models
+  // ------------------------------------------------------------------
+  sdram_model sdram (
+    .clk  (sdram_clk),
+    .cke  (pad_sdram_cke),
+    .cs_n (pad_sdram_cs_n),
+    .ras_n(pad_sdram_ras_n),
+    .cas_n(pad_sdram_cas_n),
+    .we_n (pad_sdram_we_n),
+    .ba   (pad_sdram_ba),
+    .addr (pad_sdram_addr),
+    .dqm  (pad_sdram_dqm),
+    .dq   (sdram_dq)
+  );
+
+  usb_bridge_model usb (
+    .clkout      (usb_clk),
+    .data        (usb_data),
+    .rxf_n       (bridge_rxf_n),
+    .txe_n       (bridge_txe_n),
+    .rd_n        (pad_usb_rd_n),
+    .wr_n        (pad_usb_wr_n),
+    .oe_n        (pad_usb_oe_n),
+    .siwu_n      (pad_usb_siwu_n),
+    .fpga_data_oe(pad_usb_data_oe)
+  );
+
+  // ------------------------------------------------------------------
+  // cameras
+  // ------------------------------------------------------------------
+  int  camera_width  [CAMERAS];
+  int  camera_height [CAMERAS];
+  int  camera_frames [CAMERAS];
+  real camera_period [CAMERAS];
+  real camera_phase  [CAMERAS];
+  bit  cameras_running = 1'b0;
+
+  // per-camera state seen at the pins, for timing the scenario events
+  int  vsync_rises     [CAMERAS];
+  real vsync_rise_time [CAMERAS];
+  real vsync_fall_time [CAMERAS];
+  real vsync_history [$];
+  int  vsync_source  [$];
+  int  frame_index     [CAMERAS];
+  int  line_index      [CAMERAS];
+  bit  frame_open      [CAMERAS];
+  int  frames_complete [CAMERAS];
+  real last_pixel_time [CAMERAS];
+  real frame_end_time  [CAMERAS];
+  int  phase_first     [CAMERAS];
+
+  for (genvar c = 0; c < CAMERAS; c++) begin : g_camera
+    logic [23:0] data_q  = '0;
+    logic        vsync_q = 1'b0;
+    logic        hsync_q = 1'b0;
+    logic        de_q    = 1'b0;
+    bit          vsync_last = 1'b0;
+    bit          armed      = 1'b0;
+    bit          in_line    = 1'b0;
+    int          pixel      = 0;
+    real         first_time = 0.0;
+    real         last_edge  = 0.0;
+
+    // Name each model by a literal, which every simulator takes as a string parameter.
+    if (c == 0) begin : g_model
+      camera_model #(.NAME("camera0"), .VERBOSE(1'b0)) camera (
+        .sensor_reset(cam_reset_out[c]), .pclk(cam_pclk[c]), .data(cam_data_pin[c]),
+        .vsync(cam_vsync_pin[c]), .hsync(cam_hsync_pin[c]), .de(cam_de_pin[c]));
+    end else if (c == 1) begin : g_model
+      camera_model #(.NAME("camera1"), .VERBOSE(1'b0)) camera (
+        .sensor_reset(cam_reset_out[c]), .pclk(cam_pclk[c]), .data(cam_data_pin[c]),
+        .vsync(cam_vsync_pin[c]), .hsync(cam_hsync_pin[c]), .de(cam_de_pin[c]));
+    end else begin : g_model
+      camera_model #(.NAME("camera2"), .VERBOSE(1'b0)) camera (
+        .sensor_reset(cam_reset_out[c]), .pclk(cam_pclk[c]), .data(cam_data_pin[c]),
+        .vsync(cam_vsync_pin[c]), .hsync(cam_hsync_pin[c]), .de(cam_de_pin[c]));
+    end
+
+    // Take the geometry once the model has read its own options.
+    initial begin
+      string text;
+      real   number;
+      vsync_rises[c]     = 0;
+      vsync_rise_time[c] = 0.0;
+      vsync_fall_time[c] = 0.0;
+      frame_index[c]     = -1;
+      line_index[c]      = -1;
+      frame_open[c]      = 1'b0;
+      frames_complete[c] = 0;
+      last_pixel_time[c] = 0.0;
+      frame_end_time[c]  = -1.0e9;
+      phase_first[c]     = 0;
+      camera_phase[c]    = 0.0;
+      if ($value$plusargs($sformatf("phase%0d=%%f", c), number))
+        camera_phase[c] = number;
+      if ($value$plusargs($sformatf("list%0d=%%s", c), text))
+        g_model.camera.list_name = text;
+      #(1.0);
+      camera_width[c]  = g_model.camera.width;
+      camera_height[c] = g_model.camera.height;
+      camera_frames[c] = g_model.camera.frames;
+      camera_period[c] = real'((g_model.camera.width + g_model.camera.hblank) *
+                               (g_model.camera.height + g_model.camera.vblank)) * g_model.camera.period_ns;
+    end
+
+    always @(posedge cameras_running)
+      g_model.camera.run();
+
+    // Follow the frame structure at the pins and register them as the I/O cells do.
+    always @(posedge cam_pclk[c]) begin
+      if (cameras_running && $realtime - last_edge > 1_000.0 && frame_open[c])
+        record($sformatf("lose %0d %0d clock stopped for %0.1f us in line %0d", c, frame_index[c],
+                         ($realtime - last_edge) / 1000.0, line_index[c]));
+      last_edge = $realtime;
+
+      if (cam_vsync_pin[c] && !vsync_last) begin
+        vsync_rises[c]++;
+        vsync_rise_time[c] = $realtime;
+        vsync_history.push_back($realtime);
+        vsync_source.push_back(c);
+        armed = 1'b1;
+        if (frame_open[c])
+          frame_open[c] = 1'b0;
+      end
+      if (!cam_vsync_pin[c] && vsync_last)
+        vsync_fall_time[c] = $realtime;
+      vsync_last = cam_vsync_pin[c];
+
+      if (cam_de_pin[c]) begin
+        if (!in_line) begin
+          in_line = 1'b1;
+          pixel   = 0;
+          if (armed) begin
+            armed         = 1'b0;
+            frame_open[c] = 1'b1;
+            frame_index[c]++;
+            line_index[c] = 0;
+            first_time    = $realtime;
+          end else begin
+            line_index[c]++;
+          end
+        end else begin
+          pixel++;
+        end
+        last_pixel_time[c] = $realtime;
+      end else if (in_line) begin
+        in_line = 1'b0;
+        if (frame_open[c] && pixel + 1 != camera_width[c])
+          record($sformatf("lose %0d %0d line %0d has %0d pixels", c, frame_index[c], line_index[c],
+                           pixel + 1));
+        if (frame_open[c] && line_index[c] == camera_height[c] - 1) begin
+          frame_open[c] = 1'b0;
+          frames_complete[c]++;
+          frame_end_time[c] = last_pixel_time[c];
+          record($sformatf("frame %0d %0d %0.1f %0.1f %0d", c, frame_index[c], first_time,
+                           last_pixel_time[c], line_index[c] + 1));
+        end
+      end
+
+      data_q  <= cam_data_pin[c];
+      vsync_q <= cam_vsync_pin[c];
+      hsync_q <= cam_hsync_pin[c];
+      de_q    <= cam_de_pin[c];
+    end
+
+    assign cam_data[c]  = data_q;
+    assign cam_vsync[c] = vsync_q;
+    assign cam_hsync[c] = hsync_q;
+    assign cam_de[c]    = de_q;
+  end
+
+  // ------------------------------------------------------------------
+  // reporting
+  // ------------------------------------------------------------------
+  function automatic real now_us();
+    return $realtime / 1000.0;
+  endfunction
+
+  function automatic void fail(string text);
+    errors++;
+    $display("tb_top: %0.3f us: error: %s", now_us(), text);
+    $fdisplay(out, "error %s", text);
+    $fflush(out);
+  endfunction
+
+  function automatic void note(string text);
+    $display("tb_top: %0.3f us: %s", now_us(), text);
+  endfunction
+
+  function automatic void record(string text);
+    $fdisplay(out, "%s", text);
+    $fflush(out);
+  endfunction
+
+  function automatic void check(string name, bit passed, string detail);
+    record($sformatf("check %s %s %s", name, passed ? "pass" : "fail", detail));
+    if (!passed)
+      fail($sformatf("check %s failed: %s", name, detail));
+    else
+      note($sformatf("check %s passed: %s", name, detail));
+  endfunction
+
+  // ------------------------------------------------------------------
+  // host access
+  // ------------------------------------------------------------------
+  // Every request goes through one serving process, because Verilator copies the bridge
+  // model's tasks into each call site and the sequences would take minutes to compile.
+  localparam int HOST_REGISTER_WRITE = 1;
+  localparam int HOST_REGISTER_READ  = 2;
+  localparam int HOST_MEMORY_WRITE   = 3;
+  localparam int HOST_MEMORY_READ    = 4;
+
+  bit                 host_claimed = 1'b0;
+  bit                 host_pending = 1'b0;
+  int                 host_kind;
+  logic [31:0]        host_address;
+  int                 host_count;
+  logic [255:0][31:0] host_words;
+  logic [7:0]         host_status;
+
+  initial forever begin
+    wait (host_pending);
+    case (host_kind)
+      HOST_REGISTER_WRITE: usb.register_write(host_address[15:0], host_words[0], host_status);
+      HOST_REGISTER_READ:  usb.register_read(host_address[15:0], host_words[0], host_status);
+      HOST_MEMORY_WRITE:   usb.memory_write(host_address, host_count, host_words, host_status);
+      default:             usb.memory_read(host_address, host_count, host_words, host_status);
+    endcase
+    host_pending = 1'b0;
+  end
+
+  task automatic host_access(input int kind, input logic [31:0] address, input int count,
+                             inout logic [255:0][31:0] words, output logic [7:0] status);
+    while (host_claimed)
+      @(posedge usb_clk);
+    host_claimed = 1'b1;
+    host_kind    = kind;
+    host_address = address;
+    host_count   = count;
+    host_words   = words;
+    host_pending = 1'b1;
+    wait (!host_pending);
+    words        = host_words;
+    status       = host_status;
+    host_claimed = 1'b0;
+  endtask
+
+  task automatic host_register_write(input logic [15:0] address, input logic [31:0] value,
+                                     output logic [7:0] status);
+    logic [255:0][31:0] words;
+    words    = '0;
+    words[0] = value;
+    host_access(HOST_REGISTER_WRITE, 32'(address), 1, words, status);
+  endtask
+
+  task automatic host_register_read(input logic [15:0] address, output logic [31:0] value,
+                                    output logic [7:0] status);
+    logic [255:0][31:0] words;
+    words = '0;
+    host_access(HOST_REGISTER_READ, 32'(address), 1, words, status);
+    value = words[0];
+  endtask
+
+  task automatic host_memory_write(input logic [31:0] address, input int count,
+                                   input logic [255:0][31:0] words, output logic [7:0] status);
+    logic [255:0][31:0] copy;
+    copy = words;
+    host_access(HOST_MEMORY_WRITE, address, count, copy, status);
+  endtask
+
+  task automatic host_memory_read(input logic [31:0] address, input int count,
+                                  output logic [255:0][31:0] words, output logic [7:0] status);
+    words = '0;
+    host_access(HOST_MEMORY_READ, address, count, words, status);
+  endtask
+
+  function automatic logic [15:0] channel_register(int channel, logic [15:0] offset);
+    return 16'h100 + 16'(channel) * 16'h100 + offset;
+  endfunction
+
+  function automatic logic [15:0] class_register(int channel, int class_index, logic [15:0] offset);
+    return 16'h140 + 16'(channel) * 16'h100 + 16'(class_index) * 16'h20 + offset;
+  endfunction
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] value);
+    logic [7:0] status;
+    host_register_write(address, value, status);
+    if (status != STATUS_DONE)
+      fail($sformatf("register write 0x%03h = 0x%08h returned status %0d", address, value, status));
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] value);
+    logic [7:0] status;
+    host_register_read(address, value, status);
+    if (status != STATUS_DONE)
+      fail($sformatf("register read 0x%03h returned status %0d", address, status));
+  endtask
+
+  task automatic expect_register(input logic [15:0] address, input logic [31:0] mask,
+                                 input logic [31:0] want, input string name);
+    logic [31:0] value;
+    read_register(address, value);
+    check(name, (value & mask) == want,
+          $sformatf("0x%03h reads 0x%08h, 0x%08h under mask 0x%08h expected", address, value, want, mask));
+  endtask
+
+  // Record a register as the runner compares it against the model.
+  task automatic report_register(input string name, input int index, input logic [15:0] address);
+    logic [31:0] value;
+    logic [7:0]  status;
+    host_register_read(address, value, status);
+    if (status != STATUS_DONE)
+      fail($sformatf("register read of %s %0d returned status %0d", name, index, status));
+    record($sformatf("register %s %0d %08h", name, index, value));
+  endtask
+
+  task automatic configure_channel(input int channel);
+    write_register(channel_register(channel, CH_CLOCK_SETTLE), 32'(clock_settle));
+    if (clock_timeout != 0)
+      write_register(channel_register(channel, CH_CLOCK_TIMEOUT), 32'(clock_timeout));
+    write_register(channel_register(channel, CH_GEOMETRY),
+                   {5'd0, 11'(camera_height[channel]), 5'd0, 11'(camera_width[channel])});
+  endtask
+
+  task automatic configure_all();
+    for (int c = 0; c < CAMERAS; c++)
+      configure_channel(c);
+  endtask
+
+  // ------------------------------------------------------------------
+  // record ring reader
+  // ------------------------------------------------------------------
+  int  ring_next      = 0;
+  int  ring_phase     = 0;
+  int  blocks_read    = 0;
+  bit  reader_run     = 1'b0;
+  bit  reader_hold    = 1'b0;
+  bit  reader_busy    = 1'b0;
+
+  task automatic read_block(input int k);
+    logic [255:0][31:0] words;
+    logic [7:0]         status;
+    logic [31:0]        header [8];
+    logic [31:0]        reserved;
+    int unsigned        address;
+    int                 total;
+    int                 red_count;
+    int                 blue_count;
+    int                 done_words;
+    int                 chunk;
+    string              line;
+
+    address = RING_BASE + (k % RING_SLOTS) * RING_SLOT_BYTES;
+    host_memory_read(address, 8, words, status);
+    if (status != STATUS_DONE) begin
+      fail($sformatf("memory read of block %0d header returned status %0d", k, status));
+      return;
+    end
+    for (int i = 0; i < 8; i++)
+      header[i] = words[i];
+    red_count  = int'(header[5][9:0]);
+    blue_count = int'(header[5][25:16]);
+    if (header[0][31:8] != 24'h545301 || red_count > 512 || blue_count > 512) begin
+      fail($sformatf("block %0d has a bad header %08h %08h", k, header[0], header[5]));
+      return;
+    end
+
+    // header, then the records in chunks of 256 words
+    line  = $sformatf("block %0d %0d", ring_phase, k);
+    for (int i = 0; i < 8; i++)
+      line = {line, $sformatf(" %08h", header[i])};
+    total = 8 * (red_count + blue_count);
+    done_words = 0;
+    while (done_words < total) begin
+      chunk = (total - done_words > 256) ? 256 : total - done_words;
+      host_memory_read(address + 32 + 4 * done_words, chunk, words, status);
+      if (status != STATUS_DONE) begin
+        fail($sformatf("memory read of block %0d records returned status %0d", k, status));
+        return;
+      end
+      for (int i = 0; i < chunk; i++)
+        line = {line, $sformatf(" %08h", words[i])};
+      done_words += chunk;
+    end
+
+    // check that the slot was not reused while it was read
+    read_register(REG_RING_RESERVED, reserved);
+    if (reserved > 32'(k + RING_SLOTS) || header[7] != 32'(k)) begin
+      record($sformatf("discard %0d %0d reserved %0d sequence %0d", ring_phase, k, reserved, header[7]));
+      note($sformatf("block %0d discarded", k));
+      return;
+    end
+    record(line);
+    blocks_read++;
+    note($sformatf("block %0d: channel %0d frame %0d, %0d red and %0d blue records",
+                   k, header[0][1:0], header[1], red_count, blue_count));
+  endtask
+
+  task automatic read_new_blocks();
+    logic [31:0] completed;
+    read_register(REG_RING_COMPLETED, completed);
+    while (32'(ring_next) < completed) begin
+      read_block(ring_next);
+      ring_next++;
+    end
+  endtask
+
+  // Poll the ring until stopped, and pause between blocks while held.
+  task automatic ring_reader();
+    while (reader_run) begin
+      if (!reader_hold) begin
+        reader_busy = 1'b1;
+        read_new_blocks();
+        reader_busy = 1'b0;
+      end
+      #(20_000.0);
+    end
+  endtask
+
+  task automatic hold_reader();
+    reader_hold = 1'b1;
+    while (reader_busy)
+      #(100.0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // register polling during frames
+  // ------------------------------------------------------------------
+  bit poller_run = 1'b0;
+  int polls      = 0;
+
+  task automatic register_poller();
+    logic [31:0] value;
+    logic [31:0] last_timestamp;
+    logic [31:0] last_frames [CAMERAS];
+    last_timestamp = '0;
+    for (int c = 0; c < CAMERAS; c++)
+      last_frames[c] = '0;
+    while (poller_run) begin
+      read_register(REG_ID, value);
+      if (value != ID_VALUE)
+        fail($sformatf("ID reads 0x%08h while polling", value));
+      read_register(REG_TIMESTAMP, value);
+      if (polls > 0 && value - last_timestamp > 32'h8000_0000)
+        fail($sformatf("TIMESTAMP went back from %0d to %0d", last_timestamp, value));
+      last_timestamp = value;
+      for (int c = 0; c < CAMERAS; c++) begin
+        read_register(channel_register(c, CH_FRAME_COUNT), value);
+        if (value < last_frames[c])
+          fail($sformatf("FRAME_COUNT of channel %0d went back from %0d to %0d", c, last_frames[c], value));
+        last_frames[c] = value;
+        read_register(channel_register(c, CH_STATUS), value);
+      end
+      polls++;
+      #($urandom_range(20_000, 2_000) * 1.0);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // frame-done pulses
+  // ------------------------------------------------------------------
+  int  frame_done_count = 0;
+  logic frame_done_last = 1'b0;
+
+  always @(posedge sdram_clk) begin
+    frame_done_last <= frame_done;
+    if (frame_done && !frame_done_last) begin
+      record($sformatf("frame_done %0d %0.1f", frame_done_count, $realtime));
+      frame_done_count++;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // unknown control outputs after reset
+  // ------------------------------------------------------------------
+  localparam int OUTPUT_GROUPS = 12;
+
+  int unknown_reports = 0;
+  bit sdram_checked   = 1'b0;
+  bit usb_checked     = 1'b0;
+  bit core_checked    = 1'b0;
+  bit output_unknown [OUTPUT_GROUPS];
+
+  function automatic string output_name(int group);
+    case (group)
+      0:  return "sdram_addr and sdram_ba";
+      1:  return "sdram command";
+      2:  return "sdram_cke";
+      3:  return "sdram_dqm";
+      4:  return "sdram_dq_oe";
+      5:  return "sdram_dq_out while enabled";
+      6:  return "cam_reset_out";
+      7:  return "trigger_out";
+      8:  return "frame_done";
+      9:  return "usb_data_oe";
+      10: return "usb strobes";
+      default: return "usb_data_out while enabled";
+    endcase
+  endfunction
+
+  // Report each output when it turns unknown and when it is known again, and count samples.
+  function automatic void sample_output(int group, bit unknown);
+    if (unknown)
+      unknown_reports++;
+    if (unknown != output_unknown[group]) begin
+      output_unknown[group] = unknown;
+      if (unknown)
+        fail($sformatf("control output %s is unknown from %0.1f ns", output_name(group), $realtime));
+      else
+        note($sformatf("control output %s is known again from %0.1f ns", output_name(group), $realtime));
+    end
+  endfunction
+
+  // Use a reduction, because $isunknown gives false results on some simulators.
+  function automatic bit unknown(logic [63:0] value);
+    return (^value) === 1'bx;
+  endfunction
+
+  // Sample a nanosecond after the falling edge, when the events of that edge have settled.
+  always @(negedge sdram_clk) begin
+    #(1.0);
+    if (check_unknown && sdram_checked) begin
+      sample_output(0, unknown({sdram_addr, sdram_ba}));
+      sample_output(1, unknown({sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n}));
+      sample_output(2, unknown(sdram_cke));
+      sample_output(3, unknown(sdram_dqm));
+      sample_output(4, unknown(sdram_dq_oe));
+      sample_output(5, sdram_dq_oe === 1'b1 && unknown(sdram_dq_out));
+    end
+    if (check_unknown && core_checked) begin
+      sample_output(6, unknown(cam_reset_out));
+      sample_output(7, unknown(trigger_out));
+      sample_output(8, unknown(frame_done));
+    end
+  end
+
+  always @(negedge usb_clk) begin
+    #(1.0);
+    if (check_unknown && usb_checked) begin
+      sample_output(9, unknown(usb_data_oe));
+      sample_output(10, unknown({usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n}));
+      sample_output(11, usb_data_oe === 1'b1 && unknown(usb_data_out));
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // sequences
+  // ------------------------------------------------------------------
+  task automatic release_resets();
+    #(200.0);
+    sdram_rst_n = 1'b1;
+    usb_rst_n   = 1'b1;
+    core_rst_n  = 1'b1;
+    cam_rst_n   = 3'b111;
+    note("resets released");
+  endtask
+
+  task automatic start_reader();
+    reader_run  = 1'b1;
+    reader_hold = 1'b0;
+    fork
+      ring_reader();
+    join_none
+  endtask
+
+  task automatic stop_reader();
+    reader_run = 1'b0;
+    hold_reader();
+    reader_hold = 1'b0;
+  endtask
+
+  // Poll instead of waiting on array words, because such a wait inside an automatic task
+  // crashes Icarus when the word changes.
+  task automatic wait_frames_sent();
+    for (int c = 0; c < CAMERAS; c++)
+      while (!hold_cameras[c] && frames_complete[c] < camera_frames[c])
+        #(1_000.0);
+    note("every camera has sent its frames");
+  endtask
+
+  // Read the rest of the ring once the last blocks are past their deadline.
+  task automatic finish_phase(input int phase);
+    #(drain_us * 1000.0);
+    stop_reader();
+    read_new_blocks();
+    for (int c = 0; c < CAMERAS; c++)
+      record($sformatf("range %0d %0d %0d %0d", phase, c, phase_first[c], frames_complete[c]));
+  endtask
+
+  task automatic report_registers();
+    report_register("RING_RESERVED", 0, REG_RING_RESERVED);
+    report_register("RING_COMPLETED", 0, REG_RING_COMPLETED);
+    report_register("CAMERA_CONTROL", 0, REG_CAMERA_CONTROL);
+    for (int c = 0; c < CAMERAS; c++) begin
+      report_register("CH_STATUS", c, channel_register(c, CH_STATUS));
+      report_register("FRAME_COUNT", c, channel_register(c, CH_FRAME_COUNT));
+      report_register("LOSS_COUNT", c, channel_register(c, CH_LOSS_COUNT));
+      report_register("SKIP_COUNT", c, channel_register(c, CH_SKIP_COUNT));
+      report_register("LOSS_CAUSE", c, channel_register(c, CH_LOSS_CAUSE));
+      for (int k = 0; k < 2; k++) begin
+        report_register("THRESHOLD", 2 * c + k, class_register(c, k, CLASS_THRESHOLD));
+        report_register("REGION_COUNT", 2 * c + k, class_register(c, k, CLASS_REGION_COUNT));
+        report_register("OVERFLOW_COUNT", 2 * c + k, class_register(c, k, CLASS_OVERFLOW_COUNT));
+      end
+    end
+  endtask
+
+  task automatic finish_run();
+    poller_run = 1'b0;
+    report_registers();
+    if (check_unknown)
+      check("unknown_outputs", unknown_reports == 0,
+            $sformatf("%0d unknown control output samples after reset", unknown_reports));
+    check("sdram_model", sdram.error_count == 0, $sformatf("%0d SDRAM model errors", sdram.error_count));
+    check("usb_bridge_model", usb.errors == 0, $sformatf("%0d bridge model errors", usb.errors));
+    record($sformatf("value polls %0d", polls));
+    record($sformatf("done errors %0d", errors));
+    note($sformatf("finished with %0d errors", errors));
+    $fclose(out);
+    $finish;
+  endtask
+
+  // Allow this long after a clock start, a clock restart or a reset release before the next
+  // vsync edge, for the synchronizers, CLOCK_SETTLE and the register writes that follow.
+  localparam real SETTLE_MARGIN_US = 60.0;
+
+  function automatic bit vsync_quiet(int camera, real from_ns, real to_ns);
+    for (int i = 0; i < vsync_history.size(); i++)
+      if (vsync_source[i] == camera && vsync_history[i] >= from_ns && vsync_history[i] <= to_ns)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Hold the sensors in reset while their clocks settle, then release them a phase apart.
+  task automatic start_cameras();
+    logic [31:0] held;
+    real         started;
+    held = 32'h7;
+    write_register(REG_CAMERA_CONTROL, held);
+    cameras_running = 1'b1;
+    #(SETTLE_MARGIN_US * 1000.0);
+    started = $realtime;
+    for (int c = 0; c < CAMERAS; c++) begin
+      if (started + camera_phase[c] * camera_period[c] > $realtime)
+        #(started + camera_phase[c] * camera_period[c] - $realtime);
+      if (hold_cameras[c])
+        continue;
+      held[c] = 1'b0;
+      write_register(REG_CAMERA_CONTROL, held);
+      note($sformatf("camera %0d started", c));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // domain resets
+  // ------------------------------------------------------------------
+  localparam real DRAIN_US = 150.0;
+
+  logic [255:0][31:0] scratch_pattern;
+
+  function automatic bit frame_near_end(int camera);
+    return frame_open[camera] && line_index[camera] >= camera_height[camera] - 2;
+  endfunction
+
+  // Tell whether no block is in progress, every camera being past its drain time and away
+  // from the end of a frame.
+  function automatic bit blocks_quiet(int except);
+    for (int c = 0; c < CAMERAS; c++) begin
+      if (c == except)
+        continue;
+      if ($realtime - frame_end_time[c] < DRAIN_US * 1000.0 || frame_near_end(c))
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Every vsync is low, has been for a while, and its next pulse is beyond the settle margin.
+  function automatic bit vsync_far();
+    real next_edge;
+    for (int c = 0; c < CAMERAS; c++) begin
+      next_edge = vsync_rise_time[c] + camera_period[c];
+      if (next_edge - $realtime < (SETTLE_MARGIN_US + 20.0) * 1000.0 || cam_vsync_pin[c] ||
+          $realtime - vsync_fall_time[c] < 5_000.0)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int frames_sent_total();
+    int total;
+    total = 0;
+    for (int c = 0; c < CAMERAS; c++)
+      total += frames_complete[c] - phase_first[c];
+    return total;
+  endfunction
+
+  // pads show a READ command
+  function automatic bit sdram_read_command();
+    return !pad_sdram_cs_n && pad_sdram_ras_n && !pad_sdram_cas_n && pad_sdram_we_n;
+  endfunction
+
+  task automatic sdram_reset_pulse();
+    sdram.refresh_check_on = 1'b0;
+    @(negedge sdram_clk);
+    sdram_rst_n = 1'b0;
+    repeat (100) @(negedge sdram_clk);
+    sdram_rst_n = 1'b1;
+  endtask
+
+  // Turn the refresh check on again once the controller has set the mode register.
+  task automatic sdram_reinitialized();
+    real released;
+    released = $realtime;
+    do
+      @(posedge sdram_clk);
+    while (!(!pad_sdram_cs_n && !pad_sdram_ras_n && !pad_sdram_cas_n && !pad_sdram_we_n));
+    sdram.refresh_debt     = 0.0;
+    sdram.refresh_check_on = 1'b1;
+    note($sformatf("SDRAM mode register set %0.1f us after the reset", ($realtime - released) / 1000.0));
+  endtask
+
+  task automatic core_reset_event();
+    logic [31:0] value;
+    logic [7:0]  status;
+    real         released;
+    int          camera_in_frame;
+
+    // Reset inside a frame of one camera when every other block is written and read.
+    hold_reader();
+    camera_in_frame = -1;
+    while (camera_in_frame < 0) begin
+      read_new_blocks();
+      for (int c = 0; c < CAMERAS; c++)
+        if (frames_complete[0] >= 2 && frames_complete[1] >= 2 && frames_complete[2] >= 2 &&
+            frame_open[c] && line_index[c] >= 2 && line_index[c] <= camera_height[c] - 3 &&
+            blocks_quiet(c) && ring_next == frames_sent_total())
+          camera_in_frame = c;
+      if (camera_in_frame < 0)
+        #(2_000.0);
+    end
+    core_rst_n = 1'b0;
+    record($sformatf("event core_reset %0.1f camera %0d frame %0d", $realtime, camera_in_frame,
+                     frame_index[camera_in_frame]));
+    note($sformatf("core reset asserted in frame %0d of camera %0d", frame_index[camera_in_frame],
+                   camera_in_frame));
+    for (int c = 0; c < CAMERAS; c++)
+      record($sformatf("range 0 %0d 0 %0d", c, frames_complete[c]));
+
+    // registers time out while the core is in reset
+    host_register_read(REG_ID, value, status);
+    check("core_reset_read", status == STATUS_TIMEOUT,
+          $sformatf("register read in core reset returned status %0d, %0d expected", status, STATUS_TIMEOUT));
+
+    // release away from every vsync edge, then access a register at once
+    while (!vsync_far())
+      #(2_000.0);
+    @(negedge sdram_clk);
+    core_rst_n = 1'b1;
+    released = $realtime;
+    record($sformatf("event core_release %0.1f", $realtime));
+    for (int c = 0; c < CAMERAS; c++)
+      phase_first[c] = vsync_rises[c];
+    host_register_read(channel_register(0, CH_GEOMETRY), value, status);
+    check("core_reset_first_access", status == STATUS_DONE && value == 32'h0438_0780,
+          $sformatf("GEOMETRY read right after the core reset: status %0d value 0x%08h", status, value));
+    ring_phase = 1;
+    ring_next  = 0;
+    expect_register(REG_RING_COMPLETED, 32'hffff_ffff, 32'd0, "core_reset_ring");
+    configure_all();
+    check("core_reset_configured", $realtime - released < SETTLE_MARGIN_US * 1000.0,
+          $sformatf("registers written again %0.1f us after the release", ($realtime - released) / 1000.0));
+    #(SETTLE_MARGIN_US * 1000.0 - ($realtime - released));
+    for (int c = 0; c < CAMERAS; c++)
+      check("core_reset_window", vsync_quiet(c, released, $realtime),
+            $sformatf("camera %0d has no vsync edge within %0.0f us of the release, restarts at frame %0d",
+                      c, SETTLE_MARGIN_US, phase_first[c]));
+    reader_hold = 1'b0;
+  endtask
+
+  task automatic camera_reset_event(input int camera);
+    logic [31:0] value;
+    logic [7:0]  status;
+    real         asserted;
+    int          lost;
+
+    while (!(frame_index[camera] >= phase_first[camera] + 1 && frame_open[camera] && line_index[camera] == 6))
+      #(200.0);
+    lost = frame_index[camera];
+    @(negedge cam_pclk[camera]);
+    asserted = $realtime;
+    cam_rst_n[camera] = 1'b0;
+    #(1_000.0);
+    @(negedge cam_pclk[camera]);
+    cam_rst_n[camera] = 1'b1;
+    host_register_read(channel_register(camera, CH_STATUS), value, status);
+    check("camera_reset_first_access", status == STATUS_DONE,
+          $sformatf("CH_STATUS read right after the camera reset: status %0d value 0x%08h", status, value));
+    record($sformatf("lose %0d %0d camera reset", camera, lost));
+    note($sformatf("camera %0d reset in frame %0d", camera, lost));
+    #(SETTLE_MARGIN_US * 1000.0);
+    check("camera_reset_window", vsync_quiet(camera, asserted, $realtime),
+          $sformatf("camera %0d has no vsync edge around its reset", camera));
+  endtask
+
+  // Write a block of words through the host port and read it back.
+  task automatic memory_check(input string name, input int unsigned address, input int count);
+    logic [255:0][31:0] words;
+    logic [255:0][31:0] back;
+    logic [7:0]         status;
+    int                 wrong;
+    int                 first_wrong;
+    for (int i = 0; i < count; i++)
+      words[i] = $urandom();
+    host_memory_write(address, count, words, status);
+    if (status != STATUS_DONE) begin
+      check(name, 1'b0, $sformatf("memory write of %0d words returned status %0d", count, status));
+      return;
+    end
+    host_memory_read(address, count, back, status);
+    wrong = 0;
+    first_wrong = -1;
+    for (int i = 0; i < count; i++)
+      if (back[i] != words[i]) begin
+        if (first_wrong < 0)
+          first_wrong = i;
+        wrong++;
+      end
+    check(name, status == STATUS_DONE && wrong == 0,
+          $sformatf("%0d words at 0x%08h written and read back with status %0d, %0d differ from word %0d",
+                    count, address, status, wrong, first_wrong));
+  endtask
+
+  // A write cut by a USB reset must leave memory and registers as they were.
+  task automatic usb_reset_event();
+    logic [255:0][31:0] words;
+    logic [31:0]        value;
+    logic [7:0]         status;
+    logic [63:0]        header;
+    int                 consumed;
+    int                 wrong;
+
+    hold_reader();
+    for (int i = 0; i < 64; i++)
+      scratch_pattern[i] = {8'(i), 8'hC3, 8'(i * 7), 8'h5A};
+    host_memory_write(SCRATCH_ADDRESS, 64, scratch_pattern, status);
+    check("usb_reset_prefill", status == STATUS_DONE, $sformatf("memory write status %0d", status));
+    host_memory_read(SCRATCH_ADDRESS, 64, words, status);
+    wrong = 0;
+    for (int i = 0; i < 64; i++)
+      if (words[i] != scratch_pattern[i])
+        wrong++;
+    check("usb_reset_prefill_read", status == STATUS_DONE && wrong == 0,
+          $sformatf("64 words written before the cut write read back with status %0d, %0d differ",
+                    status, wrong));
+    scratch_pattern = words;
+
+    // Payload words look like a register write of CAMERA_CONTROL = 7 with sequence 0x5A.
+    consumed = usb.bytes_to_fpga;
+    header = {8'd63, SCRATCH_ADDRESS[31:24], SCRATCH_ADDRESS[23:16], SCRATCH_ADDRESS[15:8],
+              SCRATCH_ADDRESS[7:0], 8'hA5, 8'h03, 8'h7E};
+    usb.send_raw(header, 8);
+    for (int i = 0; i < 32; i++)
+      usb.send_raw(64'h0000_0007_0014_5A01, 8);
+    while (usb.bytes_to_fpga < consumed + 100)
+      @(posedge usb_clk);
+    @(negedge usb_clk);
+    usb_rst_n = 1'b0;
+    note($sformatf("USB reset after %0d of 264 bytes", usb.bytes_to_fpga - consumed));
+    repeat (8) @(negedge usb_clk);
+    usb_rst_n = 1'b1;
+    host_register_read(REG_CAMERA_CONTROL, value, status);
+    record($sformatf("event usb_reset %0.1f after %0d bytes", $realtime, usb.bytes_to_fpga - consumed));
+    check("usb_reset_first_access", status == STATUS_DONE && value == 32'd0,
+          $sformatf("CAMERA_CONTROL read right after the USB reset: status %0d value 0x%08h", status, value));
+    check("usb_reset_camera_pins", cam_reset_out == 3'b000,
+          $sformatf("cam_reset_out is %b", cam_reset_out));
+    for (int c = 0; c < CAMERAS; c++) begin
+      expect_register(channel_register(c, CH_GEOMETRY), 32'hffff_ffff,
+                      {5'd0, 11'(camera_height[c]), 5'd0, 11'(camera_width[c])}, "usb_reset_geometry");
+      expect_register(channel_register(c, CH_CLOCK_SETTLE), 32'hffff_ffff, 32'(clock_settle),
+                      "usb_reset_settle");
+    end
+    host_memory_read(SCRATCH_ADDRESS, 64, words, status);
+    for (int i = 0; i < 64; i++)
+      if (words[i] != scratch_pattern[i])
+        note($sformatf("scratch word %0d is 0x%08h, 0x%08h written before", i, words[i], scratch_pattern[i]));
+    check("usb_reset_memory", status == STATUS_DONE && words[63:0] == scratch_pattern[63:0],
+          $sformatf("scratch words unchanged by the cut write: status %0d", status));
+    reader_hold = 1'b0;
+  endtask
+
+  task automatic sdram_reset_event();
+    logic [255:0][31:0] words;
+    logic [31:0]        value;
+    logic [7:0]         status;
+
+    // plain reset, then a register and a memory access right after it
+    hold_reader();
+    read_new_blocks();
+    while (!blocks_quiet(-1))
+      #(2_000.0);
+    sdram_reset_pulse();
+    record($sformatf("event sdram_reset %0.1f", $realtime));
+    fork
+      sdram_reinitialized();
+    join_none
+    host_register_read(REG_RING_COMPLETED, value, status);
+    check("sdram_reset_first_access", status == STATUS_DONE,
+          $sformatf("RING_COMPLETED read right after the SDRAM reset: status %0d", status));
+    host_memory_read(SCRATCH_ADDRESS, 64, words, status);
+    check("sdram_reset_memory", status == STATUS_DONE,
+          $sformatf("memory read right after the SDRAM reset: status %0d", status));
+
+    // reset while a host read is in the SDRAM
+    read_new_blocks();
+    while (!blocks_quiet(-1))
+      #(2_000.0);
+    fork
+      begin
+        host_memory_read(SCRATCH_ADDRESS, 256, words, status);
+        check("sdram_reset_read_dropped", status == STATUS_TIMEOUT,
+              $sformatf("memory read cut by the SDRAM reset returned status %0d, %0d expected",
+                        status, STATUS_TIMEOUT));
+      end
+      begin
+        do
+          @(posedge sdram_clk);
+        while (!sdram_read_command());
+        sdram_reset_pulse();
+        record($sformatf("event sdram_reset_read %0.1f", $realtime));
+        sdram_reinitialized();
+      end
+    join
+    host_memory_read(SCRATCH_ADDRESS, 8, words, status);
+    check("sdram_reset_recovered", status == STATUS_DONE,
+          $sformatf("memory read after the SDRAM resets: status %0d", status));
+    reader_hold = 1'b0;
+  endtask
+
+  task automatic run_resets();
+    for (int c = 0; c < CAMERAS; c++)
+      phase_first[c] = 0;
+    configure_all();
+    start_reader();
+    start_cameras();
+    memory_check("memory_before_resets", SCRATCH_ADDRESS, 64);
+
+    // pick the domains to reset, all of them unless told otherwise
+    if (!$test$plusargs("no_core_reset")) begin
+      core_reset_event();
+      memory_check("memory_after_core_reset", SCRATCH_ADDRESS, 64);
+    end
+    if (!$test$plusargs("no_camera_reset")) begin
+      camera_reset_event(2);
+      memory_check("memory_after_camera_reset", SCRATCH_ADDRESS, 64);
+    end
+    if (!$test$plusargs("no_usb_reset"))
+      usb_reset_event();
+    if (!$test$plusargs("no_sdram_reset"))
+      sdram_reset_event();
+    check("resets_in_time", frames_complete[0] <= camera_frames[0] - 2 &&
+          frames_complete[1] <= camera_frames[1] - 2 && frames_complete[2] <= camera_frames[2] - 2,
+          $sformatf("every reset done with frames %0d %0d %0d sent", frames_complete[0], frames_complete[1],
+                    frames_complete[2]));
+    wait_frames_sent();
+    finish_phase(1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // register map
+  // ------------------------------------------------------------------
+  // The checks are table driven, because Verilator copies the bridge model's tasks into every
+  // call site and a long list of calls takes minutes to compile.
+  logic [15:0] map_address [$];
+  logic [31:0] map_data    [$];
+  logic [31:0] map_kept    [$];
+  logic [31:0] map_mask    [$];
+  logic [31:0] map_reset   [$];
+  logic [7:0]  map_status  [$];
+  bit          map_write   [$];
+
+  function automatic void reset_entry(logic [15:0] address, logic [31:0] mask, logic [31:0] value);
+    map_address.push_back(address);
+    map_mask.push_back(mask);
+    map_reset.push_back(value);
+  endfunction
+
+  // A write whose read-back keeps only the writable fields, restored to the reset value after.
+  function automatic void field_entry(logic [15:0] address, logic [31:0] data, logic [31:0] kept,
+                                      logic [31:0] mask, logic [31:0] reset_value);
+    map_address.push_back(address);
+    map_data.push_back(data);
+    map_kept.push_back(kept);
+    map_mask.push_back(mask);
+    map_reset.push_back(reset_value);
+  endfunction
+
+  function automatic void status_entry(bit write, logic [15:0] address, logic [31:0] data, logic [7:0] status);
+    map_write.push_back(write);
+    map_address.push_back(address);
+    map_data.push_back(data);
+    map_status.push_back(status);
+  endfunction
+
+  function automatic void clear_map();
+    map_address.delete();
+    map_data.delete();
+    map_kept.delete();
+    map_mask.delete();
+    map_reset.delete();
+    map_status.delete();
+    map_write.delete();
+  endfunction
+
+  // Reset values, field widths and error responses of the interface register map.
+  task automatic register_map_check();
+    logic [31:0] value;
+    logic [7:0]  status;
+    logic [31:0] window [4];
+    logic [31:0] refused [5];
+    int          wrong;
+
+    // hue of red and blue, saturation, value
+    window[0] = {8'd16, 8'd16, 8'd8, 8'd240};
+    window[1] = {8'd16, 8'd16, 8'd184, 8'd156};
+    window[2] = {8'd0, 8'd4, 8'd255, 8'd96};
+    window[3] = {8'd0, 8'd4, 8'd255, 8'd64};
+
+    // reset values
+    clear_map();
+    reset_entry(REG_CAMERA_CONTROL, '1, 32'd0);
+    reset_entry(REG_REPLAY_CONTROL, '1, 32'd0);
+    reset_entry(REG_REPLAY_TIMING, '1, {16'd45, 16'd280});
+    reset_entry(REG_RING_RESERVED, '1, 32'd0);
+    reset_entry(REG_RING_COMPLETED, '1, 32'd0);
+    for (int c = 0; c < CAMERAS; c++) begin
+      reset_entry(channel_register(c, CH_CONTROL), '1, 32'd1);
+      reset_entry(channel_register(c, CH_GEOMETRY), '1, {16'd1080, 16'd1920});
+      reset_entry(channel_register(c, CH_CLOCK_TIMEOUT), '1, 32'd5_000);
+      reset_entry(channel_register(c, CH_CLOCK_SETTLE), '1, 32'd50_000);
+      for (logic [15:0] offset = CH_FRAME_COUNT; offset <= CH_LOSS_CAUSE; offset += 4)
+        reset_entry(channel_register(c, offset), '1, 32'd0);
+      for (int k = 0; k < 2; k++) begin
+        reset_entry(class_register(c, k, CLASS_HUE_WINDOW), '1, window[k]);
+        reset_entry(class_register(c, k, CLASS_SAT_WINDOW), '1, window[2]);
+        reset_entry(class_register(c, k, CLASS_VAL_WINDOW), '1, window[3]);
+        reset_entry(class_register(c, k, CLASS_THRESHOLD), 32'h0000_00ff, 32'd64);
+        reset_entry(class_register(c, k, CLASS_REGION_COUNT), '1, 32'd0);
+        reset_entry(class_register(c, k, CLASS_OVERFLOW_COUNT), '1, 32'd0);
+      end
+    end
+    wrong = 0;
+    foreach (map_address[i]) begin
+      read_register(map_address[i], value);
+      if ((value & map_mask[i]) != map_reset[i]) begin
+        wrong++;
+        note($sformatf("register 0x%03h reads 0x%08h after reset, 0x%08h expected", map_address[i], value,
+                       map_reset[i]));
+      end
+    end
+    check("register_reset_values", wrong == 0,
+          $sformatf("%0d of %0d registers differ from their reset values", wrong, map_address.size()));
+
+    // fields keep only their listed bits
+    clear_map();
+    field_entry(REG_REPLAY_TIMING, '1, 32'h0fff_0fff, '1, {16'd45, 16'd280});
+    field_entry(REG_TRACE_PRETRIGGER, '1, 32'h0000_07ff, '1, 32'd0);
+    field_entry(REG_TRACE_MATCH_MASK, 32'h5a5a_c3c3, '1, '1, 32'd0);
+    field_entry(REG_TRACE_MATCH_VALUE, 32'h3c3c_a5a5, '1, '1, 32'd0);
+    field_entry(REG_TRACE_READ_INDEX, '1, 32'h0007_07ff, '1, 32'd0);
+    for (int c = 0; c < CAMERAS; c++) begin
+      field_entry(channel_register(c, CH_CLOCK_TIMEOUT), 32'hffab_cdef, 32'h00ff_ffff, '1, 32'd5_000);
+      for (int k = 0; k < 2; k++) begin
+        field_entry(class_register(c, k, CLASS_HUE_WINDOW), 32'h1234_5678, '1, '1, window[k]);
+        field_entry(class_register(c, k, CLASS_SAT_WINDOW), 32'h8765_4321, '1, '1, window[2]);
+        field_entry(class_register(c, k, CLASS_VAL_WINDOW), 32'h0f1e_2d3c, '1, '1, window[3]);
+        field_entry(class_register(c, k, CLASS_THRESHOLD), 32'hffff_ff7b, 32'h0000_00ff, 32'h0000_00ff, 32'd64);
+      end
+    end
+    wrong = 0;
+    foreach (map_address[i]) begin
+      write_register(map_address[i], map_data[i]);
+      read_register(map_address[i], value);
+      if ((value & map_mask[i]) != (map_data[i] & map_kept[i])) begin
+        wrong++;
+        note($sformatf("register 0x%03h reads 0x%08h after writing 0x%08h", map_address[i], value,
+                       map_data[i]));
+      end
+      write_register(map_address[i], map_reset[i]);
+    end
+    check("register_fields", wrong == 0,
+          $sformatf("%0d of %0d registers keep other bits than their fields", wrong, map_address.size()));
+
+    // Read-only writes are ignored without an error, unmapped addresses and a GEOMETRY outside
+    // its limits are refused.
+    refused[0] = {16'd24, 16'd129};
+    refused[1] = {16'd24, 16'd14};
+    refused[2] = {16'd24, 16'd1922};
+    refused[3] = {16'd1, 16'd128};
+    refused[4] = {16'd1081, 16'd128};
+    clear_map();
+    status_entry(1'b1, REG_ID, 32'h0, STATUS_DONE);
+    status_entry(1'b1, channel_register(1, CH_FRAME_COUNT), 32'h55, STATUS_DONE);
+    status_entry(1'b0, 16'h018, 32'h0, STATUS_BUS_ERROR);
+    status_entry(1'b0, 16'h05C, 32'h0, STATUS_BUS_ERROR);
+    status_entry(1'b0, channel_register(0, 16'h24), 32'h0, STATUS_BUS_ERROR);
+    status_entry(1'b0, 16'h400, 32'h0, STATUS_BUS_ERROR);
+    status_entry(1'b1, 16'h0FC, 32'h1, STATUS_BUS_ERROR);
+    status_entry(1'b0, 16'h1000, 32'h0, STATUS_BUS_ERROR);
+    foreach (refused[i])
+      status_entry(1'b1, channel_register(2, CH_GEOMETRY), refused[i], STATUS_BUS_ERROR);
+    wrong = 0;
+    foreach (map_address[i]) begin
+      if (map_write[i])
+        host_register_write(map_address[i], map_data[i], status);
+      else
+        host_register_read(map_address[i], value, status);
+      if (status != map_status[i]) begin
+        wrong++;
+        note($sformatf("%s of 0x%03h returned status %0d, %0d expected", map_write[i] ? "write" : "read",
+                       map_address[i], status, map_status[i]));
+      end
+    end
+    check("register_status", wrong == 0,
+          $sformatf("%0d of %0d accesses returned the wrong status", wrong, map_address.size()));
+    expect_register(REG_ID, '1, ID_VALUE, "read_only_kept");
+    expect_register(channel_register(1, CH_FRAME_COUNT), '1, 32'd0, "read_only_kept");
+    expect_register(channel_register(2, CH_GEOMETRY), '1, {16'd1080, 16'd1920}, "geometry_kept");
+  endtask
+
+  // ------------------------------------------------------------------
+  // trace
+  // ------------------------------------------------------------------
+  int  trigger_out_cycles = 0;
+  bit  trigger_out_seen   = 1'b0;
+
+  always @(posedge sdram_clk)
+    if (trigger_out === 1'b1) begin
+      trigger_out_cycles++;
+      trigger_out_seen = 1'b1;
+    end
+
+  function automatic logic [31:0] sample_timestamp(logic [31:0] word3, logic [31:0] word4);
+    return {word4[15:0], word3[31:16]};
+  endfunction
+
+  // Force a trigger, then check that the readout holds consecutive core cycles, oldest first.
+  task automatic trace_check();
+    logic [31:0] value;
+    logic [31:0] word3;
+    logic [31:0] word4;
+    logic [31:0] previous;
+    int          gaps;
+    int          polls_left;
+    write_register(REG_TRACE_PRETRIGGER, 32'd1024);
+    write_register(REG_TRACE_CONTROL, 32'h1);
+    #(50_000.0);
+    trigger_out_cycles = 0;
+    write_register(REG_TRACE_CONTROL, 32'h2);
+    polls_left = 100;
+    do begin
+      read_register(REG_TRACE_STATUS, value);
+      polls_left--;
+    end while (!value[2] && polls_left > 0);
+    check("trace_done", value[2:1] == 2'b11, $sformatf("TRACE_STATUS reads 0x%08h", value));
+
+    gaps = 0;
+    previous = '0;
+    for (int sample = 0; sample < 2048; sample += 127) begin
+      write_register(REG_TRACE_READ_INDEX, {13'd0, 3'd3, 5'd0, 11'(sample)});
+      read_register(REG_TRACE_READ_DATA, word3);
+      write_register(REG_TRACE_READ_INDEX, {13'd0, 3'd4, 5'd0, 11'(sample)});
+      read_register(REG_TRACE_READ_DATA, word4);
+      if (sample > 0 && sample_timestamp(word3, word4) - previous != 32'd127)
+        gaps++;
+      previous = sample_timestamp(word3, word4);
+    end
+    check("trace_timestamps", gaps == 0,
+          $sformatf("%0d of 15 steps of 127 samples are not 127 core cycles apart", gaps));
+    check("trigger_out", trigger_out_cycles == 32,
+          $sformatf("trigger_out high for %0d SDRAM cycles, 16 core cycles expected", trigger_out_cycles));
+  endtask
+
+  // ------------------------------------------------------------------
+  // frame replay
+  // ------------------------------------------------------------------
+  // Keep the packed bytes at module level, because Icarus crashes on the size of an automatic queue.
+  byte unsigned packed_bytes [$];
+
+  // Pack a frame file (red, green, blue per pixel) blue first into its slot through the host port.
+  task automatic load_replay_slot(input int slot, input string path, input int bytes);
+    logic [255:0][31:0] words;
+    logic [7:0]         status;
+    int                 file;
+    int                 value [3];
+    int                 index;
+    int                 chunk;
+    int unsigned        address;
+    packed_bytes.delete();
+    file = $fopen(path, "rb");
+    if (file == 0) begin
+      fail($sformatf("cannot open replay frame %s", path));
+      return;
+    end
+    for (int p = 0; p < bytes / 3; p++) begin
+      for (int k = 0; k < 3; k++)
+        value[k] = $fgetc(file);
+      packed_bytes.push_back(8'(value[2]));
+      packed_bytes.push_back(8'(value[1]));
+      packed_bytes.push_back(8'(value[0]));
+    end
+    $fclose(file);
+    while (packed_bytes.size() % 4 != 0)
+      packed_bytes.push_back(8'd0);
+
+    address = FRAME_SLOT_BYTES * slot;
+    index   = 0;
+    while (index < packed_bytes.size()) begin
+      chunk = (packed_bytes.size() - index) / 4;
+      if (chunk > 256)
+        chunk = 256;
+      for (int w = 0; w < chunk; w++)
+        words[w] = {packed_bytes[index + 4 * w + 3], packed_bytes[index + 4 * w + 2],
+                    packed_bytes[index + 4 * w + 1], packed_bytes[index + 4 * w]};
+      host_memory_write(address + index, chunk, words, status);
+      if (status != STATUS_DONE)
+        fail($sformatf("memory write into frame slot %0d returned status %0d", slot, status));
+      index += 4 * chunk;
+    end
+  endtask
+
+  task automatic run_replay();
+    int          file;
+    string       path;
+    logic [31:0] value;
+    int          polls_left;
+    int          bytes;
+
+    file = $fopen(replay_list, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open replay list %s", replay_list));
+      return;
+    end
+    bytes = 3 * camera_width[replay_channel] * camera_height[replay_channel];
+    for (int slot = 0; slot < replay_frames; slot++) begin
+      if ($fscanf(file, "%s\n", path) != 1) begin
+        fail($sformatf("replay list %s has fewer than %0d frames", replay_list, replay_frames));
+        break;
+      end
+      load_replay_slot(slot, path, bytes);
+    end
+    $fclose(file);
+    note($sformatf("%0d frames loaded for replay", replay_frames));
+
+    // select replay on a channel with no frame in progress, then run
+    write_register(REG_REPLAY_TIMING, {4'd0, 12'(replay_vblank), 4'd0, 12'(replay_hblank)});
+    write_register(channel_register(replay_channel, CH_CONTROL), 32'h3);
+    read_register(channel_register(replay_channel, CH_STATUS), value);
+    check("replay_selected", value[3] == 1'b0, $sformatf("CH_STATUS reads 0x%08h after the select", value));
+    write_register(REG_REPLAY_CONTROL,
+                   {16'd0, 4'(replay_frames - 1), 4'd0, 2'd0, 2'(replay_channel), 3'd0, 1'b1});
+
+    // wait for the last replayed frame
+    polls_left = 400;
+    do begin
+      #(20_000.0);
+      read_register(REG_REPLAY_STATUS, value);
+      polls_left--;
+    end while ((value[0] || value[31:16] < 16'(replay_frames)) && polls_left > 0);
+    check("replay_status", value[0] == 1'b0 && value[31:16] == 16'(replay_frames),
+          $sformatf("REPLAY_STATUS reads 0x%08h, %0d frames replayed expected", value, replay_frames));
+    record($sformatf("replay 0 %0d %0d", replay_channel, replay_frames));
+  endtask
+
+  // Check the control outputs from a few cycles after each domain leaves reset.
+  task automatic watch_unknown_outputs();
+    fork
+      begin
+        repeat (4) @(posedge sdram_clk);
+        sdram_checked = 1'b1;
+        repeat (8) @(posedge sdram_clk);
+        core_checked = 1'b1;
+      end
+      begin
+        repeat (4) @(posedge usb_clk);
+        usb_checked = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic run_traffic();
+    for (int c = 0; c < CAMERAS; c++)
+      phase_first[c] = 0;
+    if (scenario == "basic")
+      register_map_check();
+    configure_all();
+    start_reader();
+    if (poll_registers != 0) begin
+      poller_run = 1'b1;
+      fork
+        register_poller();
+      join_none
+    end
+    start_cameras();
+    while (frames_complete[0] < 1)
+      #(1_000.0);
+    memory_check("memory_traffic", SCRATCH_ADDRESS, 256);
+    if (replay_channel >= 0)
+      run_replay();
+    if (scenario == "basic")
+      trace_check();
+    wait_frames_sent();
+    finish_phase(0);
+  endtask
+
+  initial begin : main
+    #(1.0);
+    note($sformatf("scenario %s", scenario));
+    release_resets();
+    watch_unknown_outputs();
+    expect_register(REG_ID, 32'hffff_ffff, ID_VALUE, "id");
+    expect_register(REG_VERSION, 32'hffff_ffff, VERSION_VALUE, "version");
+    if (scenario == "resets" || scenario == "sdram_reset")
+      run_resets();
+    else if (scenario == "basic" || scenario == "stalls" || scenario == "bad_line" ||
+             scenario == "stopped_clock" || scenario == "replay" || scenario == "full" || scenario == "xcheck")
+      run_traffic();
+    else
+      fail($sformatf("unknown scenario %s", scenario));
+    finish_run();
+  end
+
+  // time limit
+  initial begin
+    #(1.0);
+    #(limit_us * 1000.0);
+    fail($sformatf("time limit of %0.0f us reached", limit_us));
+    $fclose(out);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,961 @@
+#!/usr/bin/env python3
+"""Top-level testbench runner"""
+
+import argparse
+import fcntl
+import hashlib
+import re
+import shutil
+import subprocess
+import sys
+import threading
+import time
+from concurrent.futures import ThreadPoolExecutor
+from dataclasses import dataclass, field
+from pathlib import Path
+
+REPO = Path(__file__).resolve().parents[2]
+for extra in (REPO / "model", REPO / "tests" / "cases"):
+    if str(extra) not in sys.path:
+        sys.path.insert(0, str(extra))
+
+import pytest  # noqa: E402
+
+import scenes  # noqa: E402
+from tsd_model.blocks import block_mismatches, block_words  # noqa: E402
+from tsd_model.frames import write_frame  # noqa: E402
+from tsd_model.pipeline import Channel  # noqa: E402
+
+BUILD = REPO / "build" / "top"
+TB_DIR = REPO / "tests" / "top"
+MODEL_FILES = [
+    REPO / "tests" / "models" / "sdram_model.sv",
+    REPO / "tests" / "models" / "usb_bridge_model.sv",
+    REPO / "tests" / "models" / "camera_model.sv",
+]
+BUILD_JOBS = 6
+
+
+def say(text):
+    print(f"top: {text}", flush=True)
+
+
+# ----------------------------------------------------------------------
+# scenarios
+# ----------------------------------------------------------------------
+@dataclass
+class Camera:
+    scene: str
+    width: int
+    height: int
+    frames: int
+    hblank: int
+    vblank: int
+    period_ns: float
+    drift_ppm: float
+    # start offset as a fraction of the frame period
+    phase: float = 0.0
+    drift_period_ns: float = 2.0e6
+    faults: dict = field(default_factory=dict)
+
+
+@dataclass
+class Scenario:
+    name: str
+    cameras: list
+    plusargs: dict = field(default_factory=dict)
+    limit_us: float = 20_000.0
+    timeout_s: float = 600.0
+    ci: bool = True
+    # camera frames the channel must lose, and the LOSS_CAUSE each channel ends with
+    losses: set = field(default_factory=set)
+    causes: dict = field(default_factory=dict)
+    # channel and scene of the frames replayed from SDRAM
+    replay: tuple = None
+    # reason of a known failure, which CI runs as an expected failure
+    known_failure: str = ""
+
+
+def short_cameras(frames, faults=None):
+    # Horizontal blanking covers a row of width / 2 pairs, width / 2 merges and 64 core
+    # cycles, and the vertical blanking stays above 800 us at the fastest drifted clock.
+    faults = faults or {}
+    cameras = [
+        Camera("cluttered", 128, 24, frames, 176, 205, 13.468, 400.0, 0.0, 1.7e6),
+        Camera("dusk", 160, 16, frames, 176, 185, 13.468, 600.0, 1.0 / 3.0, 2.3e6),
+        Camera("city_day", 128, 24, frames, 176, 200, 14.0, 900.0, 2.0 / 3.0, 3.1e6),
+    ]
+    for index, camera_faults in faults.items():
+        cameras[index].faults = camera_faults
+    return cameras
+
+
+# Loss causes as LOSS_CAUSE bits
+CAUSE_CLOCK = 1 << 0
+CAUSE_LINE = 1 << 1
+
+SCENARIOS = {
+    "basic": Scenario("basic", short_cameras(4), {"usb_stall": 0}),
+    "stalls": Scenario("stalls", short_cameras(4), {"usb_stall": 25, "poll": 1}),
+    "bad_line": Scenario(
+        "bad_line", short_cameras(5, {0: {"drop_pixels": "2,9,6"}}), {"usb_stall": 0},
+        losses={(0, 2)}, causes={0: CAUSE_LINE}),
+    "replay": Scenario(
+        "replay", short_cameras(4),
+        {"usb_stall": 0, "hold_cameras": 0b010, "replay_channel": 1, "replay_frames": 3,
+         "replay_hblank": 176, "replay_vblank": 185},
+        replay=(1, "blue_sky")),
+    "resets": Scenario(
+        "resets", short_cameras(16), {"usb_stall": 0, "no_sdram_reset": None}, limit_us=40_000.0,
+        losses=None, causes={2: "any"}),
+    "sdram_reset": Scenario(
+        "sdram_reset", short_cameras(16),
+        {"usb_stall": 0, "no_core_reset": None, "no_camera_reset": None, "no_usb_reset": None},
+        limit_us=40_000.0, losses=None,
+        known_failure="an SDRAM-domain reset leaves the open row open through the power-up wait, "
+                      "beyond tRAS maximum"),
+    "stopped_clock": Scenario(
+        "stopped_clock", short_cameras(5, {1: {"stop_clock": "2,4,10,200000"}}), {"usb_stall": 0},
+        losses={(1, 2)}, causes={1: CAUSE_CLOCK}),
+    "full": Scenario(
+        "full",
+        [
+            Camera("city_day", 1920, 1080, 3, 280, 45, 1e3 / 74.25, 100.0, 0.0, 7.0e6),
+            Camera("forest_road", 1920, 1080, 3, 280, 45, 1e3 / 74.25, 150.0, 0.1, 11.0e6),
+            Camera("dusk", 1920, 1080, 3, 280, 45, 1e3 / 74.25, 200.0, 0.2, 13.0e6),
+        ],
+        {"usb_stall": 0}, limit_us=150_000.0, timeout_s=3600.0, ci=False),
+    "xcheck": Scenario(
+        "xcheck",
+        [
+            Camera("cluttered", 128, 8, 1, 176, 40, 13.468, 400.0, 0.0, 1.7e6),
+            Camera("dusk", 128, 8, 1, 176, 40, 13.468, 600.0, 0.0, 2.3e6),
+            Camera("city_day", 128, 8, 1, 176, 40, 14.0, 900.0, 0.0, 3.1e6),
+        ],
+        {"usb_stall": 0, "check_unknown": None, "drain_us": 150}, limit_us=2_000.0, timeout_s=1800.0,
+        ci=False),
+}
+
+CI_SCENARIOS = [name for name, scenario in SCENARIOS.items() if scenario.ci]
+
+
+# ----------------------------------------------------------------------
+# build
+# ----------------------------------------------------------------------
+def rtl_sources():
+    rtl = REPO / "rtl"
+    files = sorted(rtl.glob("*.sv")) + sorted(rtl.glob("*/*.sv"))
+    packages = [path for path in files if path.name.endswith("_pkg.sv")]
+    packages.sort(key=lambda path: path.name != "tsd_pkg.sv")
+    library = [path for path in files if path.parent.name == "lib" and path not in packages]
+    units = [path for path in files if path not in packages and path not in library
+             and path.name != "tsd_top.sv"]
+    return packages + library + units + [rtl / "tsd_top.sv"]
+
+
+def missing_inputs():
+    return [str(path) for path in MODEL_FILES + [TB_DIR / "tb_top.sv"] if not path.is_file()]
+
+
+def build(coverage=False, log=say):
+    missing = missing_inputs()
+    if missing:
+        raise RuntimeError(f"missing testbench inputs: {', '.join(missing)}")
+    if shutil.which("verilator") is None:
+        raise RuntimeError("verilator is not on the path")
+
+    sources = rtl_sources() + MODEL_FILES + [TB_DIR / "tb_top.sv"]
+    flags = [
+        "--binary", "--timing", "--timescale", "1ns/1ps", "--top-module", "tb_top",
+        "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SYMRSVDWORD",
+        "-j", str(BUILD_JOBS), "-MAKEFLAGS", "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2",
+        "-o", "Vtb_top",
+    ]
+    if coverage:
+        flags += ["--coverage-line"]
+
+    # Hash the tool, the flags and every source
+    digest = hashlib.sha256()
+    version = subprocess.run(["verilator", "--version"], capture_output=True, text=True).stdout
+    digest.update(version.encode())
+    digest.update(" ".join(flags).encode())
+    for path in sources:
+        digest.update(str(path.relative_to(REPO)).encode())
+        digest.update(path.read_bytes())
+    tag = ("coverage_" if coverage else "sim_") + digest.hexdigest()[:16]
+    folder = BUILD / tag
+    binary = folder / "obj" / "Vtb_top"
+
+    BUILD.mkdir(parents=True, exist_ok=True)
+    with open(BUILD / "build.lock", "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        if binary.is_file():
+            log(f"build {tag}: cached")
+            return binary
+        if folder.exists():
+            shutil.rmtree(folder)
+        folder.mkdir(parents=True)
+        command = ["verilator"] + flags + ["--Mdir", str(folder / "obj")] + [str(path) for path in sources]
+        log(f"build {tag}: verilator on {len(sources)} files")
+        started = time.monotonic()
+        with open(folder / "build.log", "w") as out:
+            done = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, cwd=folder)
+        if done.returncode != 0 or not binary.is_file():
+            tail = (folder / "build.log").read_text(errors="replace").splitlines()[-30:]
+            raise RuntimeError(f"verilator build failed, see {folder / 'build.log'}:\n" + "\n".join(tail))
+        log(f"build {tag}: done in {time.monotonic() - started:.0f} s")
+        return binary
+
+
+def build_icarus(log=say):
+    """Plain Verilog of tsd_top written by yosys, compiled with the models in Icarus"""
+    missing = missing_inputs()
+    if missing:
+        raise RuntimeError(f"missing testbench inputs: {', '.join(missing)}")
+    for tool in ("yosys", "iverilog", "vvp"):
+        if shutil.which(tool) is None:
+            raise RuntimeError(f"{tool} is not on the path")
+
+    sources = rtl_sources()
+    digest = hashlib.sha256()
+    for tool in (["yosys", "-V"], ["iverilog", "-V"]):
+        digest.update(subprocess.run(tool, capture_output=True, text=True).stdout.encode())
+    for path in sources + MODEL_FILES + [TB_DIR / "tb_top.sv"]:
+        digest.update(path.read_bytes())
+    folder = BUILD / ("icarus_" + digest.hexdigest()[:16])
+    image = folder / "tb_top.vvp"
+    BUILD.mkdir(parents=True, exist_ok=True)
+    with open(BUILD / "build.lock", "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        if image.is_file():
+            log(f"build {folder.name}: cached")
+            return image
+        if folder.exists():
+            shutil.rmtree(folder)
+        folder.mkdir(parents=True)
+
+        # Icarus cannot read the RTL, so yosys elaborates it and writes plain Verilog with the
+        # processes turned into registers. Reset-less registers stay X as in the RTL.
+        netlist = folder / "tsd_top_netlist.v"
+        script = (f"read_slang {' '.join(str(path) for path in sources)} --top tsd_top; "
+                  f"hierarchy -top tsd_top; proc; bwmuxmap; opt_clean; write_verilog -noattr {netlist}")
+        log(f"build {folder.name}: yosys netlist of {len(sources)} files")
+        with open(folder / "yosys.log", "w") as out:
+            done = subprocess.run(["yosys", "-q", "-p", script], stdout=out, stderr=subprocess.STDOUT)
+        if done.returncode != 0 or not netlist.is_file():
+            raise RuntimeError(f"yosys failed, see {folder / 'yosys.log'}")
+        command = ["iverilog", "-g2012", "-s", "tb_top", "-o", str(image), str(netlist)]
+        command += [str(path) for path in MODEL_FILES + [TB_DIR / "tb_top.sv"]]
+        log(f"build {folder.name}: iverilog")
+        with open(folder / "iverilog.log", "w") as out:
+            done = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT)
+        if done.returncode != 0 or not image.is_file():
+            tail = (folder / "iverilog.log").read_text(errors="replace").splitlines()[-20:]
+            raise RuntimeError(f"iverilog failed, see {folder / 'iverilog.log'}:\n" + "\n".join(tail))
+        return image
+
+
+# ----------------------------------------------------------------------
+# frames and simulation
+# ----------------------------------------------------------------------
+def make_frames(scenario, folder, log=say):
+    frames = []
+    for index, camera in enumerate(scenario.cameras):
+        camera_dir = folder / f"camera{index}"
+        camera_dir.mkdir(parents=True, exist_ok=True)
+        sequence = []
+        for number in range(camera.frames):
+            rgb = scenes.make_frame(camera.scene, camera.width, camera.height, number)
+            path = camera_dir / scenes.frame_file_name(camera.scene, camera.width, camera.height, number)
+            write_frame(path, rgb)
+            sequence.append((path, rgb))
+        frames.append(sequence)
+        log(f"{scenario.name}: camera {index} has {camera.frames} frames of {camera.scene} "
+            f"at {camera.width} x {camera.height}")
+    return frames
+
+
+def make_replay_frames(scenario, folder, log=say):
+    channel, scene = scenario.replay
+    camera = scenario.cameras[channel]
+    count = scenario.plusargs["replay_frames"]
+    folder.mkdir(parents=True, exist_ok=True)
+    sequence = []
+    for number in range(count):
+        rgb = scenes.make_frame(scene, camera.width, camera.height, number)
+        path = folder / scenes.frame_file_name(scene, camera.width, camera.height, number)
+        write_frame(path, rgb)
+        sequence.append((path, rgb))
+    listing = folder / "frames.txt"
+    listing.write_text("".join(f"{path}\n" for path, _ in sequence))
+    log(f"{scenario.name}: {count} frames of {scene} to replay into channel {channel}")
+    return sequence, listing
+
+
+def camera_plusargs(scenario, frames):
+    args = []
+    for index, camera in enumerate(scenario.cameras):
+        listing = frames[index][0][0].parent / "frames.txt"
+        listing.write_text("".join(f"{path}\n" for path, _ in frames[index]))
+        name = f"camera{index}"
+        args += [
+            f"+list{index}={listing}",
+            f"+phase{index}={camera.phase}",
+            f"+{name}_frames={camera.frames}",
+            f"+{name}_timing={camera.width},{camera.hblank},{camera.height},{camera.vblank}",
+            f"+{name}_period={camera.period_ns}",
+            f"+{name}_drift={camera.drift_ppm}",
+            f"+{name}_drift_period_ns={camera.drift_period_ns}",
+        ]
+        for fault, value in camera.faults.items():
+            args.append(f"+{name}_{fault}={value}")
+    return args
+
+
+def simulate(command, scenario, folder, frames, extra=(), log=say):
+    out = folder / "tb_top.out"
+    sim_log = folder / "sim.log"
+    for path in (out, sim_log):
+        if path.exists():
+            path.unlink()
+    # Let the run go on past a model or assertion error, so every later check still reports.
+    args = [str(item) for item in command]
+    args += [f"+scenario={scenario.name}", f"+out={out}", f"+limit_us={scenario.limit_us}",
+             "+verilator+error+limit+1000"]
+    args += [f"+{key}" if value is None else f"+{key}={value}" for key, value in scenario.plusargs.items()]
+    args += camera_plusargs(scenario, frames)
+    args += list(extra)
+
+    log(f"{scenario.name}: simulating, log in {sim_log}")
+    started = time.monotonic()
+    last_report = started
+    with open(sim_log, "w") as handle:
+        process = subprocess.Popen(args, stdout=handle, stderr=subprocess.STDOUT, cwd=folder)
+        while True:
+            try:
+                process.wait(timeout=5)
+                break
+            except subprocess.TimeoutExpired:
+                pass
+            elapsed = time.monotonic() - started
+            if elapsed > scenario.timeout_s:
+                process.kill()
+                process.wait()
+                raise TimeoutError(f"{scenario.name}: simulation exceeded {scenario.timeout_s:.0f} s")
+            if time.monotonic() - last_report >= 30:
+                last_report = time.monotonic()
+                blocks = 0
+                if out.exists():
+                    blocks = sum(1 for line in out.read_text(errors="replace").splitlines()
+                                 if line.startswith("block "))
+                log(f"{scenario.name}: {elapsed:.0f} s, {blocks} blocks read so far")
+    seconds = time.monotonic() - started
+    log(f"{scenario.name}: simulation ended with code {process.returncode} after {seconds:.0f} s")
+    return out, sim_log, process.returncode, seconds
+
+
+# ----------------------------------------------------------------------
+# testbench output
+# ----------------------------------------------------------------------
+@dataclass
+class Output:
+    done: bool = False
+    errors: list = field(default_factory=list)
+    checks: dict = field(default_factory=dict)
+    blocks: list = field(default_factory=list)
+    discards: list = field(default_factory=list)
+    registers: dict = field(default_factory=dict)
+    ranges: dict = field(default_factory=dict)
+    losses: dict = field(default_factory=dict)
+    frames: dict = field(default_factory=dict)
+    frame_done: list = field(default_factory=list)
+    events: list = field(default_factory=list)
+    replays: dict = field(default_factory=dict)
+    values: dict = field(default_factory=dict)
+    unparsed: list = field(default_factory=list)
+
+
+def parse_output(path):
+    result = Output()
+    for number, line in enumerate(Path(path).read_text(errors="replace").splitlines(), 1):
+        parts = line.split()
+        if not parts:
+            continue
+        kind = parts[0]
+        try:
+            if kind == "scenario":
+                result.values["scenario"] = parts[1]
+            elif kind == "done":
+                result.done = True
+                result.values["tb_errors"] = int(parts[2])
+            elif kind == "error":
+                result.errors.append(" ".join(parts[1:]))
+            elif kind == "check":
+                result.checks.setdefault(parts[1], []).append((parts[2] == "pass", " ".join(parts[3:])))
+            elif kind == "block":
+                words = [int(item, 16) for item in parts[3:]]
+                result.blocks.append((int(parts[1]), int(parts[2]), words))
+            elif kind == "discard":
+                result.discards.append((int(parts[1]), int(parts[2]), " ".join(parts[3:])))
+            elif kind == "register":
+                result.registers[(parts[1], int(parts[2]))] = int(parts[3], 16)
+            elif kind == "range":
+                # phase, camera, first frame, end frame
+                phase, camera, first, end = (int(item) for item in parts[1:5])
+                result.ranges[(phase, camera)] = (first, end)
+            elif kind == "lose":
+                camera, frame = int(parts[1]), int(parts[2])
+                result.losses.setdefault(camera, []).append((frame, " ".join(parts[3:])))
+            elif kind == "frame":
+                camera, index = int(parts[1]), int(parts[2])
+                result.frames[(camera, index)] = (float(parts[3]), float(parts[4]), int(parts[5]))
+            elif kind == "frame_done":
+                result.frame_done.append(float(parts[2]))
+            elif kind == "replay":
+                result.replays[(int(parts[1]), int(parts[2]))] = int(parts[3])
+            elif kind == "event":
+                result.events.append((parts[1], float(parts[2]), " ".join(parts[3:])))
+            elif kind == "value":
+                result.values[parts[1]] = " ".join(parts[2:])
+            else:
+                result.unparsed.append(f"line {number}: {line[:80]}")
+        except (IndexError, ValueError):
+            result.unparsed.append(f"line {number}: {line[:80]}")
+    return result
+
+
+# ----------------------------------------------------------------------
+# expected blocks
+# ----------------------------------------------------------------------
+@dataclass
+class Expected:
+    blocks: dict = field(default_factory=dict)
+    channels: dict = field(default_factory=dict)
+    losses: dict = field(default_factory=dict)
+    frame_numbers: dict = field(default_factory=dict)
+
+
+def expected_blocks(scenario, result, frames, log=say, replay_frames=None):
+    expected = Expected()
+    phases = sorted({phase for phase, _ in result.ranges})
+    for phase in phases:
+        for camera in range(len(scenario.cameras)):
+            if (phase, camera) not in result.ranges:
+                continue
+            first, end = result.ranges[(phase, camera)]
+            lost = {frame for frame, _ in result.losses.get(camera, [])}
+            channel = Channel(camera)
+            blocks = []
+            numbers = []
+            losses = 0
+            if (phase, camera) in result.replays:
+                if first != end or replay_frames is None:
+                    raise ValueError(f"channel {camera} mixes camera and replay frames in phase {phase}")
+                channel.switch_source(True)
+                for index in range(result.replays[(phase, camera)]):
+                    outcome = channel.process_frame(replay_frames[index][1])
+                    words = block_words(outcome.block, 0)
+                    words[7] = None
+                    blocks.append(words)
+                    numbers.append(f"replay {index}")
+            for index in range(first, end):
+                if index in lost:
+                    channel.lose_frame()
+                    losses += 1
+                    continue
+                outcome = channel.process_frame(frames[camera][index][1])
+                words = block_words(outcome.block, 0)
+                words[7] = None
+                blocks.append(words)
+                numbers.append(index)
+            expected.blocks[(phase, camera)] = blocks
+            expected.channels[(phase, camera)] = channel
+            expected.losses[(phase, camera)] = losses
+            expected.frame_numbers[(phase, camera)] = numbers
+            source = (f"{result.replays[(phase, camera)]} replayed frames" if (phase, camera) in result.replays
+                      else f"camera frames {first} to {end - 1}")
+            log(f"{scenario.name}: phase {phase} channel {camera}: {source}, "
+                f"{len(blocks)} blocks expected, {losses} lost")
+    return expected
+
+
+# ----------------------------------------------------------------------
+# comparison
+# ----------------------------------------------------------------------
+def hex_word(word):
+    return word if isinstance(word, str) else f"{word:08x}"
+
+
+def compare_blocks(scenario, result, expected):
+    failures = []
+    by_channel = {}
+    for phase, sequence, words in result.blocks:
+        if len(words) < 8:
+            failures.append(f"phase {phase} block {sequence}: only {len(words)} words")
+            continue
+        if words[7] != sequence:
+            failures.append(f"phase {phase} block {sequence}: sequence word is {words[7]}")
+        by_channel.setdefault((phase, words[0] & 3), []).append((sequence, words))
+
+    for key, want in sorted(expected.blocks.items()):
+        phase, camera = key
+        got = by_channel.pop(key, [])
+        if len(got) != len(want):
+            failures.append(f"phase {phase} channel {camera}: {len(got)} blocks read, {len(want)} expected "
+                            f"(frames {expected.frame_numbers[key]})")
+        for position, (words_want, (sequence, words_got)) in enumerate(zip(want, got)):
+            mismatches = block_mismatches(words_want, words_got)
+            if mismatches:
+                shown = ", ".join(f"word {index}: {hex_word(want_word)} expected, {hex_word(got_word)} read"
+                                  for index, want_word, got_word in mismatches[:4])
+                frame = expected.frame_numbers[key][position]
+                failures.append(f"phase {phase} channel {camera} block {position} (ring {sequence}, frame "
+                                f"{frame}): {len(mismatches)} words differ: {shown}")
+        timestamps = [words[2] for _, words in got]
+        steps = [(later - earlier) & 0xFFFFFFFF for earlier, later in zip(timestamps, timestamps[1:])]
+        if any(step >= 0x80000000 for step in steps):
+            failures.append(f"phase {phase} channel {camera}: timestamps are not increasing: {timestamps}")
+    for (phase, camera), got in sorted(by_channel.items()):
+        failures.append(f"phase {phase} channel {camera}: {len(got)} blocks read, none expected")
+    return failures
+
+
+def compare_registers(scenario, result, expected, causes):
+    failures = []
+    if not expected.channels:
+        return ["no channel expectations: the testbench reported no frame ranges"]
+    last_phase = max(phase for phase, _ in expected.channels)
+
+    def register(name, index):
+        if (name, index) not in result.registers:
+            failures.append(f"register {name} {index} was not reported")
+            return None
+        return result.registers[(name, index)]
+
+    def want(name, index, value, mask=0xFFFFFFFF):
+        got = register(name, index)
+        if got is not None and (got & mask) != value:
+            failures.append(f"register {name} {index} reads {got:#010x}, {value:#x} expected "
+                            f"under mask {mask:#x}")
+
+    blocks_in_phase = sum(1 for phase, _, _ in result.blocks if phase == last_phase)
+    discards_in_phase = sum(1 for phase, _, _ in result.discards if phase == last_phase)
+    want("RING_COMPLETED", 0, blocks_in_phase + discards_in_phase)
+    want("RING_RESERVED", 0, blocks_in_phase + discards_in_phase)
+
+    for camera in range(len(scenario.cameras)):
+        key = (last_phase, camera)
+        if key not in expected.channels:
+            continue
+        channel = expected.channels[key]
+        want("FRAME_COUNT", camera, channel.frame_count)
+        want("LOSS_COUNT", camera, expected.losses[key])
+        want("SKIP_COUNT", camera, 0)
+        if causes.get(camera) is None:
+            want("LOSS_CAUSE", camera, 0)
+        elif causes[camera] == "any":
+            got = register("LOSS_CAUSE", camera)
+            if got is not None and got == 0:
+                failures.append(f"register LOSS_CAUSE {camera} is zero after a loss")
+        else:
+            want("LOSS_CAUSE", camera, causes[camera])
+        want("CH_STATUS", camera, 0, mask=0xD)
+        blocks = expected.blocks[key]
+        if blocks:
+            # The threshold in use is the one the last frame started with.
+            last = blocks[-1]
+            for class_index in range(2):
+                default = channel.configs[class_index].threshold_default
+                used = (last[4] >> (8 * class_index)) & 0xFF
+                want("THRESHOLD", 2 * camera + class_index, default | used << 8)
+            red, blue = last[5] & 0x3FF, (last[5] >> 16) & 0x3FF
+            want("REGION_COUNT", 2 * camera, red | (last[6] & 0xFFFF) << 16)
+            want("REGION_COUNT", 2 * camera + 1, blue | (last[6] >> 16) << 16)
+            overflow_red = sum(1 for words in blocks if words[3] & 2)
+            overflow_blue = sum(1 for words in blocks if words[3] & 4)
+            want("OVERFLOW_COUNT", 2 * camera, overflow_red)
+            want("OVERFLOW_COUNT", 2 * camera + 1, overflow_blue)
+    return failures
+
+
+def log_errors(sim_log):
+    """Error and assertion lines of the simulator log"""
+    lines = [line.strip() for line in Path(sim_log).read_text(errors="replace").splitlines()
+             if "%Error" in line or "%Fatal" in line or "Assertion failed" in line
+             or line.startswith(("ERROR:", "FATAL:"))]
+    distinct = list(dict.fromkeys(re.sub(r"^\[\d+\] ", "", line) for line in lines))
+    failures = [f"simulator: {line}" for line in distinct[:5]]
+    if len(distinct) > 5:
+        failures.append(f"simulator: {len(distinct) - 5} more distinct error lines")
+    return failures
+
+
+def judge(scenario, result, frames, log=say, replay_frames=None):
+    failures = []
+    if not result.done:
+        failures.append("the testbench did not finish (no done line)")
+    failures += [f"unparsed {line}" for line in result.unparsed]
+    failures += [f"testbench error: {text}" for text in result.errors]
+    for name, outcomes in sorted(result.checks.items()):
+        failures += [f"check {name} failed: {detail}" for passed, detail in outcomes if not passed]
+    failures += [f"block {sequence} of phase {phase} discarded: {detail}"
+                 for phase, sequence, detail in result.discards]
+
+    # frames sent against frames planned
+    held = scenario.plusargs.get("hold_cameras", 0)
+    for camera, plan in enumerate(scenario.cameras):
+        sent = sum(1 for (index, _) in result.frames if index == camera)
+        if sent != (0 if held >> camera & 1 else plan.frames):
+            failures.append(f"camera {camera} sent {sent} complete frames, {plan.frames} planned")
+
+    planned = scenario.losses
+    reported = {(camera, frame) for camera, items in result.losses.items() for frame, _ in items}
+    if planned is not None and reported != planned:
+        failures.append(f"lost frames {sorted(reported)} reported, {sorted(planned)} planned")
+
+    if scenario.replay and scenario.replay[0] not in {channel for _, channel in result.replays}:
+        failures.append("the testbench reported no replayed frames")
+    try:
+        expected = expected_blocks(scenario, result, frames, log, replay_frames)
+    except ValueError as error:
+        failures.append(str(error))
+        return failures, Expected()
+    failures += compare_blocks(scenario, result, expected)
+    failures += compare_registers(scenario, result, expected, scenario.causes)
+    total = sum(len(blocks) for blocks in expected.blocks.values())
+    if total == 0:
+        failures.append("no block was expected, so nothing was compared")
+    log(f"{scenario.name}: {len(result.blocks)} blocks read, {total} expected, "
+        f"{sum(len(items) for items in result.checks.values())} testbench checks, {len(failures)} failures")
+    return failures, expected
+
+
+RECORD_DEADLINE_US = 2000.0
+
+
+def latency_report(scenario, result):
+    """Pixel rates and the time from each frame's last pixel to its block's frame-done pulse"""
+    lines = []
+    failures = []
+    completions = result.frame_done
+    for phase, sequence, words in result.blocks:
+        camera = words[0] & 3
+        index = result.ranges.get((phase, camera), (0, 0))[0] + words[1] - 1
+        if (camera, index) not in result.frames or sequence >= len(completions):
+            failures.append(f"block {sequence}: camera {camera} frame {index} has no timing")
+            continue
+        start, last_pixel, _ = result.frames[(camera, index)]
+        latency = (completions[sequence] - last_pixel) / 1000.0
+        lines.append(f"block {sequence}: camera {camera} frame {index}, header written {latency:.1f} us "
+                     f"after the last pixel")
+        if latency > RECORD_DEADLINE_US:
+            failures.append(f"block {sequence} landed {latency:.1f} us after the last pixel, "
+                            f"{RECORD_DEADLINE_US:.0f} us allowed")
+    for camera, plan in enumerate(scenario.cameras):
+        spans = sorted(value for (index, _), value in result.frames.items() if index == camera)
+        if len(spans) < 2:
+            continue
+        pixels = plan.width * plan.height
+        active = pixels / (spans[0][1] - spans[0][0]) * 1000.0
+        sustained = pixels * (len(spans) - 1) / (spans[-1][1] - spans[0][1]) * 1000.0
+        lines.append(f"camera {camera}: {active:.2f} Mpixel/s within a frame, {sustained:.2f} Mpixel/s "
+                     f"sustained over {len(spans)} frames")
+    return lines, failures
+
+
+# ----------------------------------------------------------------------
+# one scenario
+# ----------------------------------------------------------------------
+def run_scenario(name, coverage=False, log=say):
+    scenario = SCENARIOS[name]
+    folder = BUILD / (f"run_coverage_{name}" if coverage else f"run_{name}")
+    folder.mkdir(parents=True, exist_ok=True)
+    if name == "xcheck":
+        command = ["vvp", "-n", build_icarus(log=log)]
+    else:
+        command = [build(coverage=coverage, log=log)]
+    frames = make_frames(scenario, folder / "frames", log)
+    extra = [f"+verilator+coverage+file+{folder / 'coverage.dat'}"] if coverage else []
+    replay_frames = None
+    if scenario.replay:
+        replay_frames, listing = make_replay_frames(scenario, folder / "replay", log)
+        extra.append(f"+replay_list={listing}")
+    out, sim_log, code, seconds = simulate(command, scenario, folder, frames, extra, log)
+    if not out.exists():
+        return [f"the testbench wrote no output file (exit code {code}), see {sim_log}"], seconds
+    result = parse_output(out)
+    failures, expected = judge(scenario, result, frames, log, replay_frames)
+    failures += log_errors(sim_log)
+    if name == "xcheck" and "unknown_outputs" not in result.checks:
+        failures.append("the unknown-output check did not run")
+    if code != 0:
+        failures.append(f"simulation exit code {code}, see {sim_log}")
+    if name == "full":
+        lines, late = latency_report(scenario, result)
+        for line in lines:
+            log(f"{name}: {line}")
+        failures += late
+    for failure in failures[:40]:
+        log(f"{name}: FAIL {failure}")
+    if len(failures) > 40:
+        log(f"{name}: {len(failures) - 40} more failures")
+    return failures, seconds
+
+
+COVERAGE_TARGET = 90.0
+
+
+def coverage_summary(files, log=say):
+    """Line coverage per RTL file (block and branch points), covered in any instance"""
+    if shutil.which("verilator_coverage") is None:
+        raise RuntimeError("verilator_coverage is not on the path")
+    missing = [str(path) for path in files if not Path(path).is_file()]
+    if missing:
+        raise RuntimeError(f"coverage data missing: {', '.join(missing)}")
+    merged = BUILD / "coverage_merged.dat"
+    subprocess.run(["verilator_coverage", "--write", str(merged)] + [str(path) for path in files],
+                   check=True, capture_output=True)
+
+    points = {}
+    pattern = re.compile(r"^C '(.*)' (\d+)$")
+    for line in merged.read_text(errors="replace").splitlines():
+        match = pattern.match(line)
+        if not match:
+            continue
+        fields = dict(item.split("\x02", 1) for item in match.group(1).split("\x01") if "\x02" in item)
+        source = fields.get("f", "")
+        if "/rtl/" not in source or fields.get("t") not in ("line", "branch"):
+            continue
+        key = (Path(source).relative_to(REPO) if source.startswith(str(REPO)) else Path(source),
+               fields.get("l"), fields.get("n"), fields.get("S"))
+        points[key] = max(points.get(key, 0), int(match.group(2)))
+    if not points:
+        raise RuntimeError(f"no RTL line coverage points in {merged}")
+
+    per_file = {}
+    for (source, *_), count in points.items():
+        covered, total = per_file.get(source, (0, 0))
+        per_file[source] = (covered + (count > 0), total + 1)
+    lines = [f"{'file':44s} {'covered':>8s} {'points':>7s} {'percent':>8s}"]
+    for source, (covered, total) in sorted(per_file.items()):
+        mark = "" if 100.0 * covered / total >= COVERAGE_TARGET else "  below target"
+        lines.append(f"{str(source):44s} {covered:8d} {total:7d} {100.0 * covered / total:7.1f}%{mark}")
+    covered = sum(value[0] for value in per_file.values())
+    total = sum(value[1] for value in per_file.values())
+    percent = 100.0 * covered / total
+    lines.append(f"{'total':44s} {covered:8d} {total:7d} {percent:7.1f}%")
+    (BUILD / "coverage_summary.txt").write_text("\n".join(lines) + "\n")
+    for line in lines:
+        log(f"coverage: {line}")
+    return percent
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Run the top-level testbench scenarios.")
+    parser.add_argument("scenarios", nargs="*", help="scenario names, the CI set when none is given")
+    parser.add_argument("--coverage", action="store_true",
+                        help=f"build with line coverage, summarize it per RTL file and fail below "
+                             f"{COVERAGE_TARGET:.0f}%%")
+    parser.add_argument("--list", action="store_true", help="list the scenarios")
+    args = parser.parse_args(argv)
+
+    if args.list:
+        for name, scenario in SCENARIOS.items():
+            say(f"{name}{'' if scenario.ci else ' (outside CI)'}")
+        return 0
+    names = args.scenarios or CI_SCENARIOS
+    unknown = [name for name in names if name not in SCENARIOS]
+    if unknown:
+        parser.error(f"unknown scenarios {', '.join(unknown)}")
+    if args.coverage and "xcheck" in names:
+        parser.error("xcheck runs in Icarus and has no line coverage")
+
+    # Build once, then run the scenarios side by side.
+    if any(name != "xcheck" for name in names):
+        build(coverage=args.coverage)
+    with ThreadPoolExecutor(max_workers=len(names)) as pool:
+        futures = {name: pool.submit(run_scenario, name, args.coverage) for name in names}
+        outcomes = {name: future.result() for name, future in futures.items()}
+
+    passed = failed = 0
+    for name, (failures, seconds) in outcomes.items():
+        if failures:
+            failed += 1
+            say(f"{name}: FAILED with {len(failures)} failures in {seconds:.0f} s")
+        else:
+            passed += 1
+            say(f"{name}: passed in {seconds:.0f} s")
+    code = 1 if failed else 0
+    if args.coverage:
+        percent = coverage_summary([BUILD / f"run_coverage_{name}" / "coverage.dat" for name in names])
+        if percent < COVERAGE_TARGET:
+            say(f"coverage: {percent:.1f}% is below the {COVERAGE_TARGET:.0f}% target")
+            code = 1
+    say(f"{passed} passed, {failed} failed")
+    return code
+
+
+# ----------------------------------------------------------------------
+# pytest
+# ----------------------------------------------------------------------
+@pytest.fixture
+def report(request):
+    """Print a progress line on the terminal while the test runs."""
+    plugins = request.config.pluginmanager
+    terminal = plugins.getplugin("terminalreporter")
+    capture = plugins.getplugin("capturemanager")
+
+    def write(message):
+        if terminal is None or capture is None:
+            print(message, flush=True)
+            return
+        with capture.global_and_fixture_disabled():
+            terminal.write_line(message)
+
+    return write
+
+
+class Runs:
+    """CI scenarios started side by side, each in its own simulator process"""
+
+    def __init__(self, names):
+        self.lines = {name: [] for name in names}
+        self.lock = threading.Lock()
+        self.pool = ThreadPoolExecutor(max_workers=max(1, len(names)))
+        self.futures = {name: self.pool.submit(self.run, name) for name in names}
+
+    def run(self, name):
+        def log(text):
+            with self.lock:
+                self.lines[name].append(f"top: {text}")
+        return run_scenario(name, log=log)
+
+    def take_lines(self, name):
+        with self.lock:
+            lines, self.lines[name] = self.lines[name], []
+        return lines
+
+
+@pytest.fixture(scope="module")
+def runs(request):
+    wanted = []
+    for item in request.session.items:
+        callspec = getattr(item, "callspec", None)
+        if item.originalname == "test_scenario" and callspec is not None:
+            wanted.append(callspec.params["name"])
+    build()
+    started = Runs(wanted)
+    yield started
+    started.pool.shutdown(wait=True)
+
+
+@pytest.mark.parametrize("name", [
+    pytest.param(name, marks=pytest.mark.xfail(strict=True, reason=SCENARIOS[name].known_failure))
+    if SCENARIOS[name].known_failure else name
+    for name in CI_SCENARIOS])
+def test_scenario(name, runs, report):
+    future = runs.futures[name]
+    while True:
+        for line in runs.take_lines(name):
+            report(line)
+        if future.done():
+            break
+        time.sleep(2)
+    for line in runs.take_lines(name):
+        report(line)
+    failures, seconds = future.result()
+    assert not failures, f"{name}: {len(failures)} failures after {seconds:.0f} s:\n" + "\n".join(failures[:40])
+
+
+def synthetic_output(folder):
+    """A clean testbench output made from the model, with its scenario and frames"""
+    cameras = [
+        Camera("plain_signs", 32, 8, 2, 176, 200, 13.468, 0.0),
+        Camera("dusk", 32, 8, 2, 176, 200, 13.468, 0.0),
+        Camera("blue_sky", 32, 8, 2, 176, 200, 13.468, 0.0),
+    ]
+    scenario = Scenario("synthetic", cameras)
+    frames = make_frames(scenario, folder / "frames", log=lambda text: None)
+    lines = ["scenario synthetic"]
+    registers = []
+    sequence = 0
+    for frame in range(2):
+        for camera in range(3):
+            lines.append(f"frame {camera} {frame} {1000.0 * frame:.1f} {1000.0 * frame + 500:.1f} 8")
+    for camera in range(3):
+        channel = Channel(camera)
+        for frame in range(2):
+            block = channel.process_frame(frames[camera][frame][1]).block
+            block.timestamp = 1000 * (frame + 1)
+            words = block_words(block, camera * 2 + frame)
+            lines.append(f"block 0 {camera * 2 + frame} " + " ".join(f"{word:08x}" for word in words))
+            sequence += 1
+        last = block_words(block, 0)
+        registers += [
+            f"register FRAME_COUNT {camera} {channel.frame_count:08x}",
+            f"register LOSS_COUNT {camera} 00000000",
+            f"register SKIP_COUNT {camera} 00000000",
+            f"register LOSS_CAUSE {camera} 00000000",
+            f"register CH_STATUS {camera} 00000000",
+        ]
+        for class_index in range(2):
+            threshold = 64 | ((last[4] >> (8 * class_index)) & 0xFF) << 8
+            count = (last[5] >> (16 * class_index)) & 0x3FF
+            dropped = (last[6] >> (16 * class_index)) & 0xFFFF
+            registers += [
+                f"register THRESHOLD {2 * camera + class_index} {threshold:08x}",
+                f"register REGION_COUNT {2 * camera + class_index} {count | dropped << 16:08x}",
+                f"register OVERFLOW_COUNT {2 * camera + class_index} 00000000",
+            ]
+        lines.append(f"range 0 {camera} 0 2")
+    lines += [f"register RING_RESERVED 0 {sequence:08x}", f"register RING_COMPLETED 0 {sequence:08x}"]
+    lines += registers + ["check id pass 0x000 reads 0x54534431", "done errors 0"]
+    return scenario, frames, lines
+
+
+def test_checker_rejects_bad_output(tmp_path, report):
+    scenario, frames, lines = synthetic_output(tmp_path)
+
+    def failures_of(text_lines):
+        path = tmp_path / "tb_top.out"
+        path.write_text("\n".join(text_lines) + "\n")
+        return judge(scenario, parse_output(path), frames, log=lambda text: None)[0]
+
+    clean = failures_of(lines)
+    assert clean == [], clean
+    report("top: clean synthetic output passes the checker")
+
+    # Each fault must be caught with a message that names it.
+    record_line = next(index for index, line in enumerate(lines)
+                       if line.startswith("block ") and len(line.split()) > 12)
+    parts = lines[record_line].split()
+    parts[12] = f"{int(parts[12], 16) ^ 0x10:08x}"
+    faults = {
+        "record word": (lines[:record_line] + [" ".join(parts)] + lines[record_line + 1:], "words differ"),
+        "no done line": ([line for line in lines if not line.startswith("done")], "did not finish"),
+        "missing block": ([line for line in lines if not line.startswith("block 0 3 ")], "blocks read"),
+        "sequence word": ([line.replace(" 00000002", " 00000009") if line.startswith("block 0 2 ") else line
+                           for line in lines], "sequence word"),
+        "unparsed line": (lines + ["bloc 0 0 0"], "unparsed"),
+        "register": ([line.replace("LOSS_COUNT 1 00000000", "LOSS_COUNT 1 00000001") for line in lines],
+                     "LOSS_COUNT"),
+        "failed check": (lines + ["check id fail 0x000 reads 0"], "check id failed"),
+        "no ranges": ([line for line in lines if not line.startswith("range")], "no channel expectations"),
+    }
+    for name, (text_lines, needle) in faults.items():
+        found = failures_of(text_lines)
+        assert any(needle in failure for failure in found), f"{name}: {found}"
+        report(f"top: checker rejects a {name}: {found[0][:100]}")
+
+
+def test_simulator_errors_fail(tmp_path):
+    log = tmp_path / "sim.log"
+    log.write_text("tb_top: 1.0 us: resets released\n"
+                   "[2759000] %Error: host_pin_interface.sv:213: Assertion failed in tb_top.dut\n")
+    assert log_errors(log) and "Assertion failed" in log_errors(log)[0]
+    log.write_text("tb_top: 1.0 us: resets released\n")
+    assert log_errors(log) == []
+
+
+if __name__ == "__main__":
+    sys.exit(main())
