@@ -19,11 +19,13 @@ outputs on one ECP5 LFE5U-85F-8 CABGA381.
 | Document | Contents |
 |---|---|
 | `doc/specification.rst` | behaviour, arithmetic and data formats |
-| `doc/interface.rst` | ports, registers and colliding requests |
+| `doc/interface.rst` | ports, registers, clock crossings and colliding requests |
 | `doc/design_review.rst` | review findings, fixes and covering tests |
 | `doc/pinout.rst` | pin and bank plan |
 | `doc/timing_budget.rst` | external interface timing budgets |
 | `model/README.rst` | the Python model and its command line |
+| `tests/top/README.rst` | the top-level testbench and its scenarios |
+| `tests/labeler/README.rst` | the labeler unit tests |
 | `runs/` | records of the runs that decided something |
 
 ## Running the tests
@@ -32,23 +34,73 @@ The continuous-integration set runs with
 
     make test
 
-It needs yosys (with `read_slang`), nextpnr-ecp5, ecppack, Verilator 5 and
-Icarus Verilog 13 on the path, and Python 3 with numpy and pytest.
-`.ci/run` checks the tools, installs the Python packages into `build/venv`
-and calls `make test`.
+It lints the RTL with Verilator, runs the model tests, the labeler unit
+tests, the pin check, the top-level scenarios, synthesizes the whole
+prototype with yosys and checks that planted faults are caught. It needs
+yosys (with `read_slang`), nextpnr-ecp5, ecppack, Verilator 5 and Icarus
+Verilog 13 on the path, and Python 3 with numpy and pytest. `.ci/run` checks
+the tools, installs the Python packages into `build/venv` and calls
+`make test`.
+
+The full-size runs are one target each, and `make release` runs them all.
+
+| Target | Run |
+|---|---|
+| `make sim-full` | three 1920 x 1080 frames per camera in Verilator, compared with the model |
+| `make xcheck` | four-state run in Icarus, no unknown control output after reset |
+| `make coverage` | line coverage of the CI scenarios, 90 % target |
+| `make labeler-full` | the long labeler sweeps |
+| `make pnr-seeds` | place and route on four seeds side by side, with the crossing delays |
+| `make pack` | bitstream of the committed seed |
+| `make placement` | placement picture |
+| `make model-full` | the model on four full frames of three cameras |
+| `make ooc UNIT=<module> FREQ=<MHz>` | out-of-context timing of one module |
 
 ## Status
 
-This section is updated with each change and names the commit its figures
-come from.
+The figures below come from commit 8a0cbc6 and the runs named with them.
 
 ### Met
 
-Nothing is claimed yet.
+- The model passes its 123 tests, among them labeling against an
+  independent flood fill on every 4 x 4 and 5 x 4 mask, the review's masks
+  at 1920 pixels with hand-derived overflow counts, an exact Otsu search and
+  every RGB value.
+- The labeler RTL matches the model record for record on the review's masks
+  at every pair alignment, on random, scene and overflowing masks, and on
+  60,000 dense small masks. A row finishes at most M + 11 cycles after its
+  last pair, M being its merges, within the 40 cycles allowed to it.
+- At the top level, every record block of all three channels matches the
+  model with drifting camera clocks, bridge stalls, a short line, a stopped
+  pixel clock, replay into one channel, and core, camera and USB resets in
+  mid-traffic (`runs/sim-01-top-level.md`).
+- Three 1080p frames per camera, with all three cameras at CEA-861 timing,
+  match the model. The record header is in SDRAM at most 100 us after the
+  last pixel, against 2 ms (`runs/sim-01-top-level.md`).
+- Line coverage of the CI scenarios is 95.2 % (`runs/sim-01-top-level.md`).
+- Every unit meets a third above its clock out of context, and in the whole
+  design `core_clk`, the three pixel clocks and `usb_clkout` meet their
+  targets (`runs/pnr-01-first-full.md`).
+- All 164 pins are checked against the bank plan and the Trellis database.
+- Every clock crossing's routed delay is below the period of the faster
+  clock (`runs/pnr-01-first-full.md`).
+- Three planted faults are caught. A fourth was shown to be equivalent and
+  stays listed in `tests/mutation/equivalent.tsv`.
 
 ### Known issues
 
 | Item | Reason |
 |---|---|
+| `sdram_clk` misses 100 MHz in the whole design | The best routed figure is 87.80 MHz (`runs/pnr-01-first-full.md`). The SDRAM logic reaches 145 MHz out of context, so the loss is placement and routing in context. A floorplan that keeps the memory subsystem beside its pins is the next step. |
+| CI does not pack the bitstream | Place and route of the whole design takes 45 minutes or more, and nextpnr stops without output while `sdram_clk` misses. Packing runs in `make release`. |
+| SDRAM-domain reset | The controller cannot tell a reset of its domain from power-up, so the row of a cut access stays open through the 200 us power-up wait, beyond tRAS maximum. The `sdram_reset` scenario runs as an expected failure. |
+| USB FIFO interface timing | With the assumed bridge figures the budget fails by 2.7 ns of input hold and 1.33 ns of output setup (`doc/timing_budget.rst`). The fix needs a deskew PLL on the bridge clock, which the bank plan's PCLK pin cannot feed. |
+| Host transmit rate | The bridge sends one byte every two USB cycles, because the I/O registers make the TXE# to WR# loop two cycles long and TXE# can rise for a single cycle. |
 | Camera timing at CEA-861 1080p30 | Its 280 pixel clocks of horizontal blanking keep up with rows of up to 457 merges. The worst row (511 merges) needs 383 at 75 MHz, and a mask that keeps exceeding 457 merges per row overflows the line bridge and is handled as a loss. |
 | Single-pass labeling capacity | At most 512 labels can be in use at once, so a row with more than 512 isolated runs overflows even when the runs later join into one region. |
+| Four-state run | Icarus 13 cannot read the RTL's named assignment patterns, so `make xcheck` simulates the netlist that yosys writes after elaboration instead of the RTL source. |
+| Netlist smoke test | Not built yet. |
+| Clock gates | The wrapper exists, but no register of the subsystem is behind a clock gate yet. |
+| Replay corner cases | Looping, a stop inside a frame, skipped frames and a source switch with a stopped camera are not exercised at the top level. |
+| Front-end row cost | The labeler's share of the 64-cycle row budget is tested. The roughly 24 cycles of the front end and color pipeline in front of it are not. |
+| Hue and saturation sums | The later record change is not built. |
