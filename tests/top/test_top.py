@@ -777,11 +777,18 @@ def main(argv=None):
         futures = {name: pool.submit(run_scenario, name, args.coverage) for name in names}
         outcomes = {name: future.result() for name, future in futures.items()}
 
-    passed = failed = 0
+    passed = failed = expected = 0
     for name, (failures, seconds) in outcomes.items():
-        if failures:
+        known = SCENARIOS[name].known_failure
+        if failures and known:
+            expected += 1
+            say(f"{name}: failed as expected in {seconds:.0f} s ({known})")
+        elif failures:
             failed += 1
             say(f"{name}: FAILED with {len(failures)} failures in {seconds:.0f} s")
+        elif known:
+            failed += 1
+            say(f"{name}: passed although listed as a known failure ({known})")
         else:
             passed += 1
             say(f"{name}: passed in {seconds:.0f} s")
@@ -791,7 +798,7 @@ def main(argv=None):
         if percent < COVERAGE_TARGET:
             say(f"coverage: {percent:.1f}% is below the {COVERAGE_TARGET:.0f}% target")
             code = 1
-    say(f"{passed} passed, {failed} failed")
+    say(f"{passed} passed, {failed} failed" + (f", {expected} failed as expected" if expected else ""))
     return code
 
 
