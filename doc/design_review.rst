@@ -69,7 +69,8 @@ the plan added rows S1 to S4.
      - critical
      - Loss and clean-start rules follow the selected source, and the
        camera is held in reset while replay is selected.
-     - not built yet (replay)
+     - ``replay`` scenario (tests/top): frames replayed into channel 1
+       while its sensor is held in reset
    * - R7
      - Short frames of 64 x 16 last 21.3 us, while a block of 256 regions
        per class drains in about 58 us, so frame n + 2 would overwrite the
@@ -78,14 +79,16 @@ the plan added rows S1 to S4.
      - A frame starts only in a drained bank, otherwise it is skipped and
        counted in the next header. The specification gives the margin
        ``2P - A``.
-     - ``tests/top`` (skip case, planned)
+     - not covered yet: no scenario drains slower than the frame period
    * - R8
      - A USB-side reset 10 ns after a request clears the held address while
        the core samples it, so the core writes 0 to address 0.
      - major
      - Requests and responses cross as whole words through asynchronous
        FIFOs that reset as a whole, and the host sees a time-out.
-     - ``tests/top`` (reset of each side after a request, planned)
+     - ``resets`` scenario: register reads during a core reset time out,
+       accesses in the first cycle after each reset, a USB reset inside a
+       memory write
    * - R9
      - 1920 previous-row entries of 10 bits or more do not fit the three
        block RAMs planned per labeler.
@@ -124,7 +127,8 @@ the plan added rows S1 to S4.
      - A pending select takes effect at the current source's frame
        boundary, or at once when no frame is in progress or the channel is
        lost.
-     - ``tests/top`` (select with a stopped camera, planned)
+     - not covered at the top level yet; the front end's own testbench
+       switched a dead camera to replay
    * - S3
      - A USB-domain reset in the middle of a memory write leaves payload
        bytes in the bridge, which the parser then reads as commands.
@@ -132,7 +136,8 @@ the plan added rows S1 to S4.
      - Every packet starts with a marker that byte stuffing keeps out of
        the payload, and the parser discards bytes until a marker after a
        reset.
-     - ``tests/top`` (reset during a memory write, planned)
+     - ``resets`` scenario: the cut write's payload encodes a register
+       write, and no register changes
    * - S4
      - The record ring wraps in 1.55 s. A host that pauses longer cannot
        tell how many blocks it missed, and can read a block being replaced.
@@ -140,4 +145,5 @@ the plan added rows S1 to S4.
      - The writer never waits and overwrites the oldest blocks. It
        publishes the reserved and completed counts, and each header carries
        its sequence number.
-     - ``tests/top`` (ring counters and header sequence, planned)
+     - every top-level scenario checks ``RING_RESERVED`` and the header
+       sequence word after each block read
