@@ -55,7 +55,8 @@ interface document, and no path between clocks is timed as synchronous.
 
 Each clock domain has its own active-low reset input. It is asserted
 asynchronously and released through a two-stage synchronizer on its own
-clock. A crossing FIFO is reset as a whole when either of its sides is in
+clock. A reset pulse must last at least four cycles of the slowest clock
+that its domain crosses to, so that every FIFO side sees it. A crossing FIFO is reset as a whole when either of its sides is in
 reset: while it is reset, its write side reports full and its read side
 reports empty, so no transfer is accepted. A reset of one domain alone has
 the following effect.
@@ -84,8 +85,9 @@ the following effect.
        discarded.
    * - camera c
      - The capture unit and the line bridge of camera c restart. Channel c
-       loses the frame in progress and waits for a clean frame start. Other
-       channels are not affected.
+       loses the frame in progress at once, reports it as a frame-length
+       loss and waits for a clean frame start. Other channels are not
+       affected.
 
 
 Camera input
@@ -729,7 +731,7 @@ bytes and a memory read adds 4 bytes per word when its status is 0.
    * - 3
      - unknown command
    * - 4
-     - memory address out of range
+     - memory address out of range or not word-aligned
 
 Register requests cross into the core domain as whole words (address, data,
 direction, sequence) through a request FIFO, and responses return through a
