@@ -40,9 +40,9 @@ mutation:
 	$(PYTHON) scripts/mutate.py run --python $(PYTHON)
 
 # Run the full-size checks of a release, each one target
-.PHONY: release sim-full xcheck coverage labeler-full pnr-seeds placement
+.PHONY: release sim-full xcheck coverage labeler-full netlist-smoke pnr-seeds placement
 
-release: sim-full xcheck coverage labeler-full pnr-seeds pack placement
+release: sim-full xcheck coverage labeler-full netlist-smoke pnr-seeds pack placement
 
 sim-full:
 	$(PYTHON) tests/top/test_top.py full
@@ -55,6 +55,9 @@ coverage:
 
 labeler-full:
 	FULL=1 $(PYTHON) -m pytest -v tests/labeler
+
+netlist-smoke:
+	$(PYTHON) tests/netlist/run_netlist.py
 
 # Route four seeds side by side, then summarize them all
 RELEASE_SEEDS := 1 2 3 4

@@ -34,6 +34,8 @@ MODEL_FILES = [
     REPO / "tests" / "models" / "camera_model.sv",
 ]
 BUILD_JOBS = 6
+# ECP5 cells that the yosys models leave as black boxes
+NETLIST_CELLS = REPO / "tests" / "netlist" / "ecp5_cells.v"
 
 
 def say(text):
@@ -157,14 +159,30 @@ def missing_inputs():
     return [str(path) for path in MODEL_FILES + [TB_DIR / "tb_top.sv"] if not path.is_file()]
 
 
-def build(coverage=False, log=say):
+def netlist_sources(netlist):
+    """A gate-level tsd_top with the yosys ECP5 cell models and the local models of the rest"""
+    if shutil.which("yosys-config") is None:
+        raise RuntimeError("yosys-config is not on the path")
+    share = Path(subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True,
+                                check=True).stdout.strip()) / "ecp5"
+    sources = [Path(netlist).resolve(), share / "common_sim.vh", share / "ccu2c_sim.vh", NETLIST_CELLS]
+    missing = [str(path) for path in sources if not path.is_file()]
+    if missing:
+        raise RuntimeError(f"missing netlist inputs: {', '.join(missing)}")
+    return sources, share
+
+
+def build(coverage=False, log=say, netlist=None):
     missing = missing_inputs()
     if missing:
         raise RuntimeError(f"missing testbench inputs: {', '.join(missing)}")
     if shutil.which("verilator") is None:
         raise RuntimeError("verilator is not on the path")
 
-    sources = rtl_sources() + MODEL_FILES + [TB_DIR / "tb_top.sv"]
+    design = rtl_sources()
+    if netlist:
+        design, share = netlist_sources(netlist)
+    sources = design + MODEL_FILES + [TB_DIR / "tb_top.sv"]
     flags = [
         "--binary", "--timing", "--timescale", "1ns/1ps", "--top-module", "tb_top",
         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SYMRSVDWORD",
@@ -173,6 +191,8 @@ def build(coverage=False, log=say):
     ]
     if coverage:
         flags += ["--coverage-line"]
+    if netlist:
+        flags += ["-I" + str(share), "-Wno-SPECIFYIGN", "-Wno-MULTIDRIVEN"]
 
     # Hash the tool, the flags and every source
     digest = hashlib.sha256()
@@ -180,9 +200,9 @@ def build(coverage=False, log=say):
     digest.update(version.encode())
     digest.update(" ".join(flags).encode())
     for path in sources:
-        digest.update(str(path.relative_to(REPO)).encode())
+        digest.update(str(path.relative_to(REPO) if path.is_relative_to(REPO) else path).encode())
         digest.update(path.read_bytes())
-    tag = ("coverage_" if coverage else "sim_") + digest.hexdigest()[:16]
+    tag = ("coverage_" if coverage else "netlist_" if netlist else "sim_") + digest.hexdigest()[:16]
     folder = BUILD / tag
     binary = folder / "obj" / "Vtb_top"
 
@@ -666,14 +686,14 @@ def latency_report(scenario, result):
 # ----------------------------------------------------------------------
 # one scenario
 # ----------------------------------------------------------------------
-def run_scenario(name, coverage=False, log=say):
+def run_scenario(name, coverage=False, log=say, netlist=None):
     scenario = SCENARIOS[name]
-    folder = BUILD / (f"run_coverage_{name}" if coverage else f"run_{name}")
+    folder = BUILD / (f"run_coverage_{name}" if coverage else f"run_netlist_{name}" if netlist else f"run_{name}")
     folder.mkdir(parents=True, exist_ok=True)
     if name == "xcheck":
         command = ["vvp", "-n", build_icarus(log=log)]
     else:
-        command = [build(coverage=coverage, log=log)]
+        command = [build(coverage=coverage, log=log, netlist=netlist)]
     frames = make_frames(scenario, folder / "frames", log)
     extra = [f"+verilator+coverage+file+{folder / 'coverage.dat'}"] if coverage else []
     replay_frames = None
@@ -757,6 +777,8 @@ def main(argv=None):
                         help=f"build with line coverage, summarize it per RTL file and fail below "
                              f"{COVERAGE_TARGET:.0f}%%")
     parser.add_argument("--list", action="store_true", help="list the scenarios")
+    parser.add_argument("--netlist", metavar="PATH",
+                        help="simulate this ECP5 netlist of tsd_top with the cell models instead of the RTL")
     args = parser.parse_args(argv)
 
     if args.list:
@@ -769,12 +791,14 @@ def main(argv=None):
         parser.error(f"unknown scenarios {', '.join(unknown)}")
     if args.coverage and "xcheck" in names:
         parser.error("xcheck runs in Icarus and has no line coverage")
+    if args.netlist and (args.coverage or "xcheck" in names):
+        parser.error("a netlist runs in Verilator without coverage, so not with --coverage or xcheck")
 
     # Build once, then run the scenarios side by side.
     if any(name != "xcheck" for name in names):
-        build(coverage=args.coverage)
+        build(coverage=args.coverage, netlist=args.netlist)
     with ThreadPoolExecutor(max_workers=len(names)) as pool:
-        futures = {name: pool.submit(run_scenario, name, args.coverage) for name in names}
+        futures = {name: pool.submit(run_scenario, name, args.coverage, say, args.netlist) for name in names}
         outcomes = {name: future.result() for name, future in futures.items()}
 
     passed = failed = expected = 0

@@ -50,6 +50,7 @@ The full-size runs are one target each, and `make release` runs them all.
 | `make xcheck` | four-state run in Icarus, no unknown control output after reset |
 | `make coverage` | line coverage of the CI scenarios, 90 % target |
 | `make labeler-full` | the long labeler sweeps |
+| `make netlist-smoke` | the `basic` scenario on the synthesized ECP5 netlist of `tsd_top` |
 | `make pnr-seeds` | place and route on four seeds side by side, with the crossing delays |
 | `make pack` | bitstream of the committed seed |
 | `make placement` | placement picture |
@@ -58,7 +59,11 @@ The full-size runs are one target each, and `make release` runs them all.
 
 ## Status
 
-The figures below come from commit 8a0cbc6 and the runs named with them.
+Each figure below names the run that made it, and each run record names its
+commit. The simulations ran at commit f473754. The place and route ran on the
+tree of commit 324609f with older versions of the labeler, memory subsystem
+and host bridge, before their timing fixes, so its clock figures are the best
+routed ones so far, not those of this commit.
 
 ### Met
 
@@ -78,6 +83,9 @@ The figures below come from commit 8a0cbc6 and the runs named with them.
   match the model. The record header is in SDRAM at most 100 us after the
   last pixel, against 2 ms (`runs/sim-01-top-level.md`).
 - Line coverage of the CI scenarios is 95.2 % (`runs/sim-01-top-level.md`).
+  `replay_pacer.sv` is the one file below 90 % (78.3 %).
+- The four-state run shows no unknown control output after reset
+  (`runs/sim-01-top-level.md`).
 - Every unit meets a third above its clock out of context, and in the whole
   design `core_clk`, the three pixel clocks and `usb_clkout` meet their
   targets (`runs/pnr-01-first-full.md`).
@@ -99,7 +107,7 @@ The figures below come from commit 8a0cbc6 and the runs named with them.
 | Camera timing at CEA-861 1080p30 | Its 280 pixel clocks of horizontal blanking keep up with rows of up to 457 merges. The worst row (511 merges) needs 383 at 75 MHz, and a mask that keeps exceeding 457 merges per row overflows the line bridge and is handled as a loss. |
 | Single-pass labeling capacity | At most 512 labels can be in use at once, so a row with more than 512 isolated runs overflows even when the runs later join into one region. |
 | Four-state run | Icarus 13 cannot read the RTL's named assignment patterns, so `make xcheck` simulates the netlist that yosys writes after elaboration instead of the RTL source. |
-| Netlist smoke test | Not built yet. |
+| Netlist smoke test | It passes (12 of 12 blocks on the ECP5-mapped netlist), but its first run takes 36 minutes, most of it the Verilator build, against 20 minutes for one run. The block RAM and multiplier models it needs are written in `tests/netlist/ecp5_cells.v`, because the tool's own models of those two cells have no behaviour. |
 | Clock gates | The wrapper exists, but no register of the subsystem is behind a clock gate yet. |
 | Replay corner cases | Looping, a stop inside a frame, skipped frames and a source switch with a stopped camera are not exercised at the top level. |
 | Front-end row cost | The labeler's share of the 64-cycle row budget is tested. The roughly 24 cycles of the front end and color pipeline in front of it are not. |
