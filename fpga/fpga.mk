@@ -12,7 +12,7 @@ FPGA_LPF    := fpga/tsd.lpf
 FPGA_CLOCKS ?= sdram_clk core_clk usb_clkout cam0_pclk cam1_pclk cam2_pclk
 
 # sources, with the ECP5 wrappers in place of the ASIC ones
-FPGA_PACKAGE := rtl/tsd_pkg.sv
+FPGA_PACKAGE := rtl/tsd_pkg.sv rtl/host/host_pkg.sv
 FPGA_SHARED  := rtl/lib/async_fifo.sv rtl/lib/reset_sync.sv rtl/lib/sync_bits.sv
 FPGA_LIB     := $(sort $(wildcard fpga/lib/*.sv))
 FPGA_RTL     ?= $(sort $(filter-out $(FPGA_PACKAGE) rtl/lib/%,$(shell find rtl -name '*.sv')))

@@ -231,84 +231,26 @@ module fpga_top #(
   end
 
   // register the SDRAM data, enable and read data in each I/O cell
-  for (genvar i = 0; i < 32; i++) begin : g_sdram_dq
-    logic data_out;
-    logic tristate;
-    logic data_in;
-
-    OFS1P3DX u_output (
-      .D   (core_sdram_dq_out[i]),
-      .SP  (1'b1),
-      .SCLK(sdram_clk),
-      .CD  (1'b0),
-      .Q   (data_out)
-    );
-
-    OFS1P3BX u_tristate (
-      .D   (!core_sdram_dq_oe),
-      .SP  (1'b1),
-      .SCLK(sdram_clk),
-      .PD  (1'b0),
-      .Q   (tristate)
-    );
-
-    BB u_buffer (
-      .I(data_out),
-      .T(tristate),
-      .O(data_in),
-      .B(sdram_dq[i])
-    );
-
-    IFS1P3DX u_input (
-      .D   (data_in),
-      .SP  (1'b1),
-      .SCLK(sdram_clk),
-      .CD  (1'b0),
-      .Q   (core_sdram_dq_in[i])
-    );
-  end
+  registered_bidir #(.WIDTH(32)) u_sdram_dq (
+    .clk          (sdram_clk),
+    .data_out     (core_sdram_dq_out),
+    .output_enable(core_sdram_dq_oe),
+    .data_in      (core_sdram_dq_in),
+    .pin          (sdram_dq)
+  );
 
   // register the USB data bus
   logic [7:0] core_usb_data_in;
   logic [7:0] core_usb_data_out;
   logic       core_usb_data_oe;
 
-  for (genvar i = 0; i < 8; i++) begin : g_usb_data
-    logic data_out;
-    logic tristate;
-    logic data_in;
-
-    OFS1P3DX u_output (
-      .D   (core_usb_data_out[i]),
-      .SP  (1'b1),
-      .SCLK(usb_clk),
-      .CD  (1'b0),
-      .Q   (data_out)
-    );
-
-    OFS1P3BX u_tristate (
-      .D   (!core_usb_data_oe),
-      .SP  (1'b1),
-      .SCLK(usb_clk),
-      .PD  (1'b0),
-      .Q   (tristate)
-    );
-
-    BB u_buffer (
-      .I(data_out),
-      .T(tristate),
-      .O(data_in),
-      .B(usb_data[i])
-    );
-
-    IFS1P3DX u_input (
-      .D   (data_in),
-      .SP  (1'b1),
-      .SCLK(usb_clk),
-      .CD  (1'b0),
-      .Q   (core_usb_data_in[i])
-    );
-  end
+  registered_bidir #(.WIDTH(8)) u_usb_data (
+    .clk          (usb_clk),
+    .data_out     (core_usb_data_out),
+    .output_enable(core_usb_data_oe),
+    .data_in      (core_usb_data_in),
+    .pin          (usb_data)
+  );
 
   // register the USB flags and strobes, which idle high
   logic [1:0] usb_flags_in;
