@@ -60,7 +60,7 @@ netlist-smoke:
 	$(PYTHON) tests/netlist/run_netlist.py
 
 # Route four seeds side by side, then summarize them all
-RELEASE_SEEDS := 1 2 3 4
+RELEASE_SEEDS := 2 1 3 4
 
 pnr-seeds: synth
 	@for seed in $(RELEASE_SEEDS); do \

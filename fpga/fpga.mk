@@ -1,7 +1,7 @@
 # FPGA flow for the LFE5U-85F-8 CABGA381
 
 FPGA_BUILD  ?= build/fpga
-SEED        ?= 1
+SEED        ?= 2
 UNIT        ?=
 FREQ        ?=
 YOSYS_SHARE := $(shell yosys-config --datdir)
@@ -41,7 +41,7 @@ pnr: $(SEED_BUILD)/fpga_top_routed.json
 
 $(SEED_BUILD)/fpga_top_routed.json: $(FPGA_BUILD)/fpga_top.json $(FPGA_LPF) scripts/timing_summary.py
 	mkdir -p $(SEED_BUILD)
-	nextpnr-ecp5 $(FPGA_DEVICE) --json $< --lpf $(FPGA_LPF) --placer heap --seed $(SEED) \
+	nextpnr-ecp5 $(FPGA_DEVICE) --json $< --lpf $(FPGA_LPF) --placer static --seed $(SEED) \
 	  --report $(SEED_BUILD)/report.json --write $(SEED_BUILD)/routed.json.tmp \
 	  --textcfg $(SEED_BUILD)/fpga_top.config -l $(SEED_BUILD)/pnr.log
 	$(PYTHON) scripts/timing_summary.py $(SEED_BUILD)/report.json $(FPGA_CLOCKS) --log $(SEED_BUILD)/pnr.log

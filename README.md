@@ -60,10 +60,10 @@ The full-size runs are one target each, and `make release` runs them all.
 ## Status
 
 Each figure below names the run that made it, and each run record names its
-commit. The simulations ran at commit f473754. The place and route ran on the
-tree of commit 324609f with older versions of the labeler, memory subsystem
-and host bridge, before their timing fixes, so its clock figures are the best
-routed ones so far, not those of this commit.
+commit. The simulations ran at commit f473754 and the place and route at
+commit 162e784. The RTL changes between them (a camera reset inside a frame
+is now lost at once, and the bridge drives zero on an idle bus) were
+simulated but not yet placed and routed.
 
 ### Met
 
@@ -86,12 +86,16 @@ routed ones so far, not those of this commit.
   `replay_pacer.sv` is the one file below 90 % (78.3 %).
 - The four-state run shows no unknown control output after reset
   (`runs/sim-01-top-level.md`).
-- Every unit meets a third above its clock out of context, and in the whole
-  design `core_clk`, the three pixel clocks and `usb_clkout` meet their
-  targets (`runs/pnr-01-first-full.md`).
+- Every unit meets a third above its clock out of context
+  (`runs/ooc-01-units.md`).
+- The whole design meets every clock on seed 2, with no hold violation
+  reported: `sdram_clk` 114.92 MHz, `core_clk` 70.40 MHz, `usb_clkout`
+  100.86 MHz and the pixel clocks 117 to 144 MHz. It uses 56,205 logic
+  cells, 172 of 208 block RAMs and 99 of 156 multipliers, and the
+  bitstream packs (`runs/pnr-02-seeds.md`, `doc/figures/placement.png`).
 - All 164 pins are checked against the bank plan and the Trellis database.
 - Every clock crossing's routed delay is below the period of the faster
-  clock (`runs/pnr-01-first-full.md`).
+  clock (`runs/pnr-02-seeds.md`).
 - Three planted faults are caught. A fourth was shown to be equivalent and
   stays listed in `tests/mutation/equivalent.tsv`.
 
@@ -99,8 +103,9 @@ routed ones so far, not those of this commit.
 
 | Item | Reason |
 |---|---|
-| `sdram_clk` misses 100 MHz in the whole design | The best routed figure is 87.80 MHz (`runs/pnr-01-first-full.md`). The SDRAM logic reaches 145 MHz out of context, so the loss is placement and routing in context. A floorplan that keeps the memory subsystem beside its pins is the next step. |
-| CI does not pack the bitstream | Place and route of the whole design takes 45 minutes or more, and nextpnr stops without output while `sdram_clk` misses. Packing runs in `make release`. |
+| Second seed | Only seed 2 has met timing. The static placer did not legalize 172 block RAMs on seeds 1, 3 and 4 within an hour, and the heap placer's placements routed too slowly to finish (`runs/pnr-02-seeds.md`). A floorplan or fewer block RAMs is the next step. |
+| I/O register on `hsync` | The camera `hsync` pins reach the fabric without an I/O register, because the capture unit registers `hsync` but nothing uses it, so synthesis removes the register. It belongs in the trace probe, which has no bit for it yet. |
+| CI does not pack the bitstream | Place and route of the whole design takes about 35 minutes on the seed that places, against a 20-minute CI. Packing runs in `make release`. |
 | SDRAM-domain reset | The controller cannot tell a reset of its domain from power-up, so the row of a cut access stays open through the 200 us power-up wait, beyond tRAS maximum. The `sdram_reset` scenario runs as an expected failure. |
 | USB FIFO interface timing | With the assumed bridge figures the budget fails by 2.7 ns of input hold and 1.33 ns of output setup (`doc/timing_budget.rst`). The fix needs a deskew PLL on the bridge clock, which the bank plan's PCLK pin cannot feed. |
 | Host transmit rate | The bridge sends one byte every two USB cycles, because the I/O registers make the TXE# to WR# loop two cycles long and TXE# can rise for a single cycle. |
