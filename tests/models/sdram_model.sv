@@ -307,7 +307,7 @@ module sdram_model #(
     end
   end
 
-  // timing check helper
+  // check one timing gap
   function automatic void check_gap(string name, string what, longint since, longint required);
     if (now - since < required)
       fail($sformatf("%s violated: %s %0d cycles after the previous command, %0d required",
