@@ -86,6 +86,9 @@ simulated but not yet placed and routed.
   `replay_pacer.sv` is the one file below 90 % (78.3 %).
 - The four-state run shows no unknown control output after reset
   (`runs/sim-01-top-level.md`).
+- The `basic` scenario passes on the synthesized ECP5 netlist of `tsd_top`,
+  12 of 12 blocks (`runs/sim-02-netlist.md`).
+- The CI set takes about 12 minutes in a clean clone.
 - Every unit meets a third above its clock out of context
   (`runs/ooc-01-units.md`).
 - The whole design meets every clock on seed 2, with no hold violation
