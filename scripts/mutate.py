@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import os
 import random
 import re
 import shutil
@@ -164,7 +165,6 @@ def run_check(row, folder, python):
         env = {}
     else:
         raise ValueError(f"unknown check {row['check']}")
-    import os
     full_env = dict(os.environ, **env)
     result = subprocess.run(command, cwd=ROOT, env=full_env, capture_output=True, text=True)
     return result.returncode, (result.stdout + result.stderr).strip().splitlines()[-3:]

@@ -39,18 +39,15 @@ module line_bridge
     .rd_count(unused_rd_count)
   );
 
-  // status into the core domain
-  sync_bits #(.WIDTH(2)) u_status_sync (
-    .clk(clk), .rst_n(rst_n), .d({overflow, alive}), .q({overflow_synced, alive_synced})
-  );
-
-  // Tell the front end at once when the write side is reset, so a frame cut by a camera
-  // reset is lost immediately and not only when the next start of frame arrives.
+  // Carry the status and the writer's reset into the core domain. The reset tells the front
+  // end at once that the write side restarted, so a frame cut by a camera reset is lost
+  // immediately and not only when the next start of frame arrives.
   logic writer_running;
 
   /* verilator lint_off SYNCASYNCNET */
-  sync_bits #(.WIDTH(1)) u_writer_reset_sync (
-    .clk(clk), .rst_n(rst_n), .d(wr_rst_n), .q(writer_running)
+  sync_bits #(.WIDTH(3)) u_status_sync (
+    .clk(clk), .rst_n(rst_n), .d({wr_rst_n, overflow, alive}),
+    .q({writer_running, overflow_synced, alive_synced})
   );
   /* verilator lint_on SYNCASYNCNET */
 
