@@ -4,6 +4,7 @@
 import argparse
 import fcntl
 import hashlib
+import os
 import re
 import shutil
 import subprocess
@@ -26,7 +27,8 @@ from tsd_model.blocks import block_mismatches, block_words  # noqa: E402
 from tsd_model.frames import write_frame  # noqa: E402
 from tsd_model.pipeline import Channel  # noqa: E402
 
-BUILD = REPO / "build" / "top"
+BUILD = Path(os.environ.get("TOP_BUILD_DIR", REPO / "build" / "top"))
+RTL_DIR = Path(os.environ.get("TOP_RTL_DIR", REPO / "rtl"))
 TB_DIR = REPO / "tests" / "top"
 MODEL_FILES = [
     REPO / "tests" / "models" / "sdram_model.sv",
@@ -145,7 +147,7 @@ CI_SCENARIOS = [name for name, scenario in SCENARIOS.items() if scenario.ci]
 # build
 # ----------------------------------------------------------------------
 def rtl_sources():
-    rtl = REPO / "rtl"
+    rtl = RTL_DIR
     files = sorted(rtl.glob("*.sv")) + sorted(rtl.glob("*/*.sv"))
     packages = [path for path in files if path.name.endswith("_pkg.sv")]
     packages.sort(key=lambda path: path.name != "tsd_pkg.sv")
