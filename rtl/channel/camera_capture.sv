@@ -18,7 +18,8 @@ module camera_capture
   input  logic         bridge_full,
 
   output logic         overflow,
-  output logic         alive
+  output logic         alive,
+  output logic         hsync_trace
 );
 
   // camera domain reset
@@ -80,10 +81,14 @@ module camera_capture
     end
   end
 
-  // hsync carries no timing
-  logic unused_hsync;
-
-  assign unused_hsync = hsync;
+  // Reset the hsync register with the camera domain only, so the trace also shows hsync while
+  // the capture is held. It carries no timing.
+  always_ff @(posedge pclk or negedge camera_rst_n) begin
+    if (!camera_rst_n)
+      hsync_trace <= 1'b0;
+    else
+      hsync_trace <= hsync;
+  end
 
   // edges
   logic vsync_prev;

@@ -45,6 +45,7 @@ module channel
   output logic                    loss,
   output logic                    overflow,
   output logic [31:0]             probe,
+  output logic                    hsync,
 
   // result writer
   output logic                    block_ready,
@@ -72,6 +73,7 @@ module channel
   logic         camera_overflow;
   logic         camera_alive;
   logic         camera_reset;
+  logic         capture_hsync;
 
   camera_capture u_capture (
     .pclk        (pclk),
@@ -86,7 +88,8 @@ module channel
     .bridge_word (bridge_write_word),
     .bridge_full (bridge_full),
     .overflow    (capture_overflow),
-    .alive       (capture_alive)
+    .alive       (capture_alive),
+    .hsync_trace (capture_hsync)
   );
 
   line_bridge u_bridge (
@@ -107,6 +110,39 @@ module channel
     .writer_reset   (camera_reset)
   );
 
+  // hsync for the trace only
+  sync_bits #(.WIDTH(1)) u_hsync_sync (.clk(clk), .rst_n(rst_n), .d(capture_hsync), .q(hsync));
+
+  // clock gate
+  logic       gated_clk;
+  logic       clock_enable;
+  logic       front_idle;
+  logic       hsv_idle;
+  logic [1:0] split_idle;
+  logic [1:0] otsu_idle;
+  logic [1:0] labeler_idle;
+  logic       channel_idle;
+
+  assign channel_idle = front_idle && hsv_idle && split_idle == 2'b11 && otsu_idle == 2'b11
+                     && labeler_idle == 2'b11;
+
+  // Keep the clock running after the host clears the enable until the last frame has
+  // left every unit and its region bank has been drained and released.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      clock_enable <= 1'b1;
+    else
+      clock_enable <= cfg.enable || !channel_idle;
+  end
+
+  // The subsystem has no scan chain, so the test enable is tied low.
+  clock_gate u_clock_gate (
+    .clk        (clk),
+    .enable     (clock_enable),
+    .test_enable(1'b0),
+    .gated_clk  (gated_clk)
+  );
+
   // front end
   logic             pair_valid;
   pair_tag_t        pair_tag;
@@ -124,12 +160,13 @@ module channel
   logic             front_block_replay;
   logic [7:0]       front_block_skipped;
   logic [7:0]       front_block_lost;
+  logic [5:0]       loss_cause_set;
 
   channel_front_end u_front_end (
-    .clk               (clk),
+    .clk               (gated_clk),
     .rst_n             (rst_n),
+    .clock_enable      (clock_enable),
     .cfg               (cfg),
-    .loss_cause_clear  (loss_cause_clear),
     .timestamp         (timestamp),
     .camera_word       (camera_word),
     .camera_empty      (camera_empty),
@@ -167,18 +204,27 @@ module channel
     .frame_count       (frame_count),
     .loss_count        (loss_count),
     .skip_count        (skip_count),
-    .loss_cause        (loss_cause),
-    .loss              (loss)
+    .loss_cause_set    (loss_cause_set),
+    .loss              (loss),
+    .idle              (front_idle)
   );
+
+  // sticky loss causes, clearable while the gated clock is stopped
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      loss_cause <= '0;
+    else
+      loss_cause <= (loss_cause & ~loss_cause_clear) | loss_cause_set;
+  end
 
   // Freeze the class windows at the frame start. The previous frame has left the
   // class split by then, because the front end waits for its last row.
   class_cfg_t frame_class_cfg [2];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n)
       frame_class_cfg <= '{default: '0};
-    else if (!frame_in_progress)
+    else if (clock_enable && !frame_in_progress)
       frame_class_cfg <= class_cfg;
   end
 
@@ -190,16 +236,18 @@ module channel
   logic [1:0][7:0] hsv_val;
 
   hsv_converter u_hsv (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .in_valid (pair_valid),
-    .in_tag   (pair_tag),
-    .in_pixels(pair_pixels),
-    .out_valid(hsv_valid),
-    .out_tag  (hsv_tag),
-    .out_hue  (hsv_hue),
-    .out_sat  (hsv_sat),
-    .out_val  (hsv_val)
+    .clk         (gated_clk),
+    .rst_n       (rst_n),
+    .clock_enable(clock_enable),
+    .in_valid    (pair_valid),
+    .in_tag      (pair_tag),
+    .in_pixels   (pair_pixels),
+    .out_valid   (hsv_valid),
+    .out_tag     (hsv_tag),
+    .out_hue     (hsv_hue),
+    .out_sat     (hsv_sat),
+    .out_val     (hsv_val),
+    .idle        (hsv_idle)
   );
 
   // class pipelines
@@ -211,10 +259,10 @@ module channel
   logic [1:0]        class_overflow;
   logic [7:0]        frame_threshold [2];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n)
       frame_done_prev <= '1;
-    else
+    else if (clock_enable)
       frame_done_prev <= frame_done;
   end
 
@@ -229,22 +277,25 @@ module channel
     logic [1:0]      otsu_foreground;
 
     class_split u_split (
-      .clk      (clk),
-      .rst_n    (rst_n),
-      .in_valid (hsv_valid),
-      .in_tag   (hsv_tag),
-      .in_hue   (hsv_hue),
-      .in_sat   (hsv_sat),
-      .in_val   (hsv_val),
-      .cfg      (frame_class_cfg[k]),
-      .out_valid(split_valid),
-      .out_tag  (split_tag),
-      .out_gray (split_gray)
+      .clk         (gated_clk),
+      .rst_n       (rst_n),
+      .clock_enable(clock_enable),
+      .in_valid    (hsv_valid),
+      .in_tag      (hsv_tag),
+      .in_hue      (hsv_hue),
+      .in_sat      (hsv_sat),
+      .in_val      (hsv_val),
+      .cfg         (frame_class_cfg[k]),
+      .out_valid   (split_valid),
+      .out_tag     (split_tag),
+      .out_gray    (split_gray),
+      .idle        (split_idle[k])
     );
 
     histogram_otsu u_otsu (
-      .clk              (clk),
+      .clk              (gated_clk),
       .rst_n            (rst_n),
+      .clock_enable     (clock_enable),
       .in_valid         (split_valid),
       .in_tag           (split_tag),
       .in_gray          (split_gray),
@@ -254,12 +305,14 @@ module channel
       .out_tag          (otsu_tag),
       .out_foreground   (otsu_foreground),
       .threshold_in_use (threshold_in_use[k]),
-      .threshold_ready  (threshold_ready[k])
+      .threshold_ready  (threshold_ready[k]),
+      .idle             (otsu_idle[k])
     );
 
     region_labeler #(.CHANNEL_INDEX(CHANNEL_INDEX), .CLASS_INDEX(k)) u_labeler (
-      .clk               (clk),
+      .clk               (gated_clk),
       .rst_n             (rst_n),
+      .clock_enable      (clock_enable),
       .in_valid          (otsu_valid),
       .in_tag            (otsu_tag),
       .in_foreground     (otsu_foreground),
@@ -275,26 +328,27 @@ module channel
       .drain_label       (drain_label),
       .drain_valid       (drain_valid[k]),
       .drain_live        (drain_live[k]),
-      .drain_record      (drain_record[k])
+      .drain_record      (drain_record[k]),
+      .idle              (labeler_idle[k])
     );
 
     // Take the threshold with the last pair of the frame, because the Otsu engine
     // cannot have replaced it before then.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n)
         frame_threshold[k] <= '0;
-      else if (otsu_valid && otsu_tag.eof && !otsu_tag.abort)
+      else if (clock_enable && otsu_valid && otsu_tag.eof && !otsu_tag.abort)
         frame_threshold[k] <= threshold_in_use[k];
     end
 
     // results of the last labeled frame
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
         region_count[k]   <= '0;
         dropped_runs[k]   <= '0;
         class_overflow[k] <= 1'b0;
         overflow_count[k] <= '0;
-      end else if (frame_done_edge[k]) begin
+      end else if (clock_enable && frame_done_edge[k]) begin
         region_count[k]   <= labeler_regions[k];
         dropped_runs[k]   <= labeler_dropped_runs[k];
         class_overflow[k] <= labeler_overflow[k];
@@ -305,11 +359,11 @@ module channel
   end
 
   // block summary for the result writer
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       block_ready <= 1'b0;
       block_info  <= '0;
-    end else begin
+    end else if (clock_enable) begin
       block_ready <= front_block_ready;
       if (front_block_ready) begin
         block_info                       <= '0;
@@ -335,11 +389,11 @@ module channel
   // trace probe and overflow trigger
   logic [1:0] overflow_flag;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       overflow_flag <= '0;
       overflow      <= 1'b0;
-    end else begin
+    end else if (clock_enable) begin
       overflow_flag <= frame_done_edge & labeler_overflow;
       overflow      <= (frame_done_edge & labeler_overflow) != '0;
     end

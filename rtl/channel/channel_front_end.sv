@@ -5,9 +5,9 @@ module channel_front_end
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              clock_enable,
 
   input  channel_cfg_t      cfg,
-  input  logic [5:0]        loss_cause_clear,
   input  logic [31:0]       timestamp,
 
   // camera line bridge
@@ -57,8 +57,9 @@ module channel_front_end
   output logic [31:0]       frame_count,
   output logic [31:0]       loss_count,
   output logic [31:0]       skip_count,
-  output logic [5:0]        loss_cause,
-  output logic              loss
+  output logic [5:0]        loss_cause_set,
+  output logic              loss,
+  output logic              idle
 );
 
   // loss cause bits
@@ -105,6 +106,8 @@ module channel_front_end
   logic         source_empty;
   bridge_word_t word;
   logic         head_valid;
+  logic [5:0]   cause;
+  logic         fail;
 
   assign live         = (state == START) || (state == RUN);
   assign live_camera  = live && !active_replay;
@@ -125,7 +128,7 @@ module channel_front_end
       row_done_prev        <= '1;
       threshold_ready_prev <= '1;
       frame_done_prev      <= '1;
-    end else begin
+    end else if (clock_enable) begin
       row_done_prev        <= row_done;
       threshold_ready_prev <= threshold_ready;
       frame_done_prev      <= frame_done;
@@ -161,19 +164,23 @@ module channel_front_end
   assign camera_read = live_camera ? fill : !camera_empty;
   assign replay_read = live_replay ? fill : !replay_empty;
 
+  // Drop the head word on a replay underrun, because replay flushes the stream and sends
+  // the frame again from a new marker, and a stale start of frame would begin a frame.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       head_valid <= 1'b0;
-    else if (!live || apply_select)
-      head_valid <= 1'b0;
-    else if (fill)
-      head_valid <= 1'b1;
-    else if (take)
-      head_valid <= 1'b0;
+    end else if (clock_enable) begin
+      if (!live || apply_select || (fail && cause[CAUSE_UNDERRUN]))
+        head_valid <= 1'b0;
+      else if (fill)
+        head_valid <= 1'b1;
+      else if (take)
+        head_valid <= 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (fill)
+    if (clock_enable && fill)
       word <= source_word;
   end
 
@@ -197,8 +204,6 @@ module channel_front_end
 
   // loss checks
   logic       clock_stopped;
-  logic [5:0] cause;
-  logic       fail;
   logic       count_loss;
   logic       abort;
 
@@ -249,7 +254,7 @@ module channel_front_end
       alive_prev    <= 1'b0;
       alive_timer   <= '0;
       clock_stopped <= 1'b0;
-    end else begin
+    end else if (clock_enable) begin
       alive_prev <= camera_alive;
       if (alive_edge)
         alive_timer <= '0;
@@ -271,14 +276,16 @@ module channel_front_end
     if (!rst_n) begin
       alive_edges  <= '0;
       settle_timer <= '0;
-    end else if (state != SETTLE || clock_stopped) begin
-      alive_edges  <= '0;
-      settle_timer <= '0;
-    end else begin
-      if (alive_edge && alive_edges != 2'd3)
-        alive_edges <= alive_edges + 1'b1;
-      if (alive_edges == 2'd3 && settle_timer != '1)
-        settle_timer <= settle_timer + 1'b1;
+    end else if (clock_enable) begin
+      if (state != SETTLE || clock_stopped) begin
+        alive_edges  <= '0;
+        settle_timer <= '0;
+      end else begin
+        if (alive_edge && alive_edges != 2'd3)
+          alive_edges <= alive_edges + 1'b1;
+        if (alive_edges == 2'd3 && settle_timer != '1)
+          settle_timer <= settle_timer + 1'b1;
+      end
     end
   end
 
@@ -297,7 +304,7 @@ module channel_front_end
       use_default_next  <= 1'b1;
       frame_use_default <= 1'b1;
       camera_hold       <= 1'b1;
-    end else begin
+    end else if (clock_enable) begin
       camera_hold <= !live_camera;
 
       if (apply_select) begin
@@ -345,29 +352,31 @@ module channel_front_end
       x          <= '0;
       y          <= '0;
       line_start <= 1'b1;
-    end else if (accept) begin
-      if (last_pair) begin
-        x          <= '0;
-        pairs_left <= line_pairs;
-        line_start <= 1'b1;
-        if (last_line) begin
-          y <= '0;
+    end else if (clock_enable) begin
+      if (accept) begin
+        if (last_pair) begin
+          x          <= '0;
+          pairs_left <= line_pairs;
+          line_start <= 1'b1;
+          if (last_line) begin
+            y <= '0;
+          end else begin
+            y          <= y + 1'b1;
+            lines_left <= lines_left - 1'b1;
+          end
         end else begin
-          y          <= y + 1'b1;
-          lines_left <= lines_left - 1'b1;
+          x          <= x + 1'b1;
+          pairs_left <= pairs_left - 1'b1;
+          line_start <= 1'b0;
         end
-      end else begin
-        x          <= x + 1'b1;
-        pairs_left <= pairs_left - 1'b1;
-        line_start <= 1'b0;
+      end else if (!in_frame || abort) begin
+        line_pairs <= cfg.width[X_BITS-1:1] - 1'b1;
+        pairs_left <= cfg.width[X_BITS-1:1] - 1'b1;
+        lines_left <= cfg.height - 1'b1;
+        x          <= '0;
+        y          <= '0;
+        line_start <= 1'b1;
       end
-    end else if (!in_frame || abort) begin
-      line_pairs <= cfg.width[X_BITS-1:1] - 1'b1;
-      pairs_left <= cfg.width[X_BITS-1:1] - 1'b1;
-      lines_left <= cfg.height - 1'b1;
-      x          <= '0;
-      y          <= '0;
-      line_start <= 1'b1;
     end
   end
 
@@ -383,7 +392,7 @@ module channel_front_end
       row_pending       <= '0;
       threshold_pending <= '0;
       done_pending      <= '0;
-    end else begin
+    end else if (clock_enable) begin
       if (abort)
         row_pending <= '0;
       else if (line_end && label_now)
@@ -419,7 +428,7 @@ module channel_front_end
       last_bank   <= 1'b1;
       frame_label <= 1'b0;
       frame_bank  <= 1'b0;
-    end else begin
+    end else if (clock_enable) begin
       if (accept_sof) begin
         frame_label <= candidate_free;
         frame_bank  <= candidate_bank;
@@ -456,7 +465,7 @@ module channel_front_end
       frame_lost      <= '0;
       skipped_since   <= '0;
       lost_since      <= '0;
-    end else begin
+    end else if (clock_enable) begin
       if (accept_sof) begin
         frame_number    <= frame_count + 1'b1;
         frame_timestamp <= timestamp;
@@ -492,7 +501,7 @@ module channel_front_end
       block_replay       <= 1'b0;
       block_skipped      <= '0;
       block_lost         <= '0;
-    end else begin
+    end else if (clock_enable) begin
       block_ready <= block_complete;
       if (block_complete) begin
         block_bank         <= frame_bank;
@@ -511,29 +520,36 @@ module channel_front_end
       frame_count <= '0;
       loss_count  <= '0;
       skip_count  <= '0;
-      loss_cause  <= '0;
       loss        <= 1'b0;
-    end else begin
+    end else if (clock_enable) begin
       if (accept_sof)
         frame_count <= frame_count + 1'b1;
       if (accept_sof && !candidate_free)
         skip_count <= skip_count + 1'b1;
       if (count_loss)
         loss_count <= loss_count + 1'b1;
-      loss_cause <= (loss_cause & ~loss_cause_clear) | (count_loss ? cause : 6'd0);
-      loss       <= count_loss;
+      loss <= count_loss;
     end
   end
 
+  // The sticky causes are kept by the channel on the free-running clock, so a clear
+  // written while this clock is stopped is not lost.
+  assign loss_cause_set = (clock_enable && count_loss) ? cause : 6'd0;
+
   assign frame_in_progress = in_frame;
   assign replay_active     = active_enable && active_replay;
+
+  // disabled, with every frame, handshake, bank and pulse finished
+  assign idle = (state == OFF) && !in_frame && row_pending == '0 && threshold_pending == '0
+             && done_pending == '0 && busy == '0 && !block_ready && !loss && !out_valid
+             && !out_tag.abort;
 
   // The abort marker is a tag without out_valid, so no stage counts it as a pair.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_tag   <= '0;
-    end else begin
+    end else if (clock_enable) begin
       out_valid <= accept;
       out_tag   <= '0;
       if (abort) begin
@@ -549,7 +565,7 @@ module channel_front_end
   end
 
   always_ff @(posedge clk) begin
-    if (accept)
+    if (clock_enable && accept)
       out_pixels <= {word.pixel1, word.pixel0};
   end
 

@@ -7,6 +7,7 @@ module class_split
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 clock_enable,
 
   input  logic                 in_valid,
   input  pair_tag_t            in_tag,
@@ -18,7 +19,8 @@ module class_split
 
   output logic                 out_valid,
   output pair_tag_t            out_tag,
-  output logic [1:0][7:0]      out_gray
+  output logic [1:0][7:0]      out_gray,
+  output logic                 idle
 );
 
   localparam int HUE = 0;
@@ -59,7 +61,7 @@ module class_split
     if (!rst_n) begin
       valid_pipe <= '0;
       tag_pipe   <= '0;
-    end else begin
+    end else if (clock_enable) begin
       valid_pipe <= {valid_pipe[LATENCY-2:0], in_valid};
       tag_pipe   <= {tag_pipe[LATENCY-2:0], in_tag};
     end
@@ -68,13 +70,21 @@ module class_split
   assign out_valid = valid_pipe[LATENCY-1];
   assign out_tag   = tag_pipe[LATENCY-1];
 
+  // empty pipeline, abort markers included
+  always_comb begin
+    idle = (valid_pipe == '0);
+    for (int i = 0; i < LATENCY; i++)
+      if (tag_pipe[i].abort)
+        idle = 1'b0;
+  end
+
   // Take the windows with the first pair of a frame
   window_t [2:0] window;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       window <= '0;
-    else if (in_valid && in_tag.sof)
+    else if (clock_enable && in_valid && in_tag.sof)
       window <= {cfg.val, cfg.sat, cfg.hue};
   end
 
@@ -85,17 +95,19 @@ module class_split
   logic [1:0][2:0][7:0] channel_1;
 
   always_ff @(posedge clk)
-    for (int lane = 0; lane < 2; lane++)
-      channel_1[lane] <= {in_val[lane], in_sat[lane], in_hue[lane]};
+    if (clock_enable)
+      for (int lane = 0; lane < 2; lane++)
+        channel_1[lane] <= {in_val[lane], in_sat[lane], in_hue[lane]};
 
   // The slopes travel with the pair, so a window change never meets a pair in flight.
   logic [2:0][7:0] slope_lo_2, slope_hi_2;
 
   always_ff @(posedge clk) begin
-    for (int axis = 0; axis < 3; axis++) begin
-      slope_lo_2[axis] <= window[axis].slope_lo;
-      slope_hi_2[axis] <= window[axis].slope_hi;
-    end
+    if (clock_enable)
+      for (int axis = 0; axis < 3; axis++) begin
+        slope_lo_2[axis] <= window[axis].slope_lo;
+        slope_hi_2[axis] <= window[axis].slope_hi;
+      end
   end
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
@@ -106,8 +118,9 @@ module class_split
       logic [7:0] below_2, above_2;
 
       always_ff @(posedge clk)
-        {below_2, above_2} <= ramp_distances(channel_1[lane][axis], window[axis].lo,
-                                             window[axis].hi, axis == HUE);
+        if (clock_enable)
+          {below_2, above_2} <= ramp_distances(channel_1[lane][axis], window[axis].lo,
+                                               window[axis].hi, axis == HUE);
 
       // Stage 3: weight the axis
       logic [7:0] ramp_lo, ramp_hi;
@@ -116,10 +129,12 @@ module class_split
       assign ramp_hi = ramp_weight(slope_hi_2[axis] * above_2, above_2 != 0);
 
       always_ff @(posedge clk) begin
-        if (below_2 == 0 && above_2 == 0)
-          weight_3[axis] <= 8'd255;
-        else
-          weight_3[axis] <= (ramp_lo > ramp_hi) ? ramp_lo : ramp_hi;
+        if (clock_enable) begin
+          if (below_2 == 0 && above_2 == 0)
+            weight_3[axis] <= 8'd255;
+          else
+            weight_3[axis] <= (ramp_lo > ramp_hi) ? ramp_lo : ramp_hi;
+        end
       end
     end
 
@@ -129,7 +144,8 @@ module class_split
     assign hue_sat = weight_3[HUE] * weight_3[SAT];
 
     always_ff @(posedge clk)
-      out_gray[lane] <= 8'((24'(hue_sat) * 24'(weight_3[VAL])) >> 16);
+      if (clock_enable)
+        out_gray[lane] <= 8'((24'(hue_sat) * 24'(weight_3[VAL])) >> 16);
   end
 
 endmodule

@@ -10,6 +10,7 @@ module histogram_otsu
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             clock_enable,
 
   input  logic             in_valid,
   input  pair_tag_t        in_tag,
@@ -23,7 +24,8 @@ module histogram_otsu
   output logic [1:0]       out_foreground,
 
   output logic [7:0]       threshold_in_use,
-  output logic             threshold_ready
+  output logic             threshold_ready,
+  output logic             idle
 );
 
   // Foreground decision, one cycle
@@ -39,7 +41,7 @@ module histogram_otsu
       out_tag          <= '0;
       out_foreground   <= '0;
       threshold_in_use <= '0;
-    end else begin
+    end else if (clock_enable) begin
       out_valid        <= in_valid;
       out_tag          <= in_tag;
       threshold_in_use <= pair_threshold;
@@ -68,7 +70,7 @@ module histogram_otsu
     if (!rst_n) begin
       count_bank   <= 1'b0;
       engine_start <= 1'b0;
-    end else begin
+    end else if (clock_enable) begin
       engine_start <= frame_end;
       if (frame_end)
         count_bank <= !count_bank;
@@ -81,14 +83,16 @@ module histogram_otsu
       clear_busy  <= 1'b1;
       clear_banks <= 2'b11;
       clear_index <= '0;
-    end else if (in_tag.abort) begin
-      clear_busy  <= 1'b1;
-      clear_banks <= count_bank ? 2'b10 : 2'b01;
-      clear_index <= '0;
-    end else if (clear_busy) begin
-      clear_index <= clear_index + 1'b1;
-      if (clear_index == 8'hff)
-        clear_busy <= 1'b0;
+    end else if (clock_enable) begin
+      if (in_tag.abort) begin
+        clear_busy  <= 1'b1;
+        clear_banks <= count_bank ? 2'b10 : 2'b01;
+        clear_index <= '0;
+      end else if (clear_busy) begin
+        clear_index <= clear_index + 1'b1;
+        if (clear_index == 8'hff)
+          clear_busy <= 1'b0;
+      end
     end
   end
 
@@ -96,7 +100,7 @@ module histogram_otsu
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       next_threshold <= '0;
-    else if (engine_done)
+    else if (clock_enable && engine_done)
       next_threshold <= engine_found ? engine_threshold : threshold_in_use;
   end
 
@@ -120,7 +124,7 @@ module histogram_otsu
     if (!rst_n) begin
       stage_valid   <= '0;
       stage_forward <= '0;
-    end else begin
+    end else if (clock_enable) begin
       stage_valid   <= {2{in_valid}};
       stage_forward <= forward;
     end
@@ -132,9 +136,11 @@ module histogram_otsu
   end
 
   always_ff @(posedge clk) begin
-    stage_bin     <= in_gray;
-    stage_bank    <= count_bank;
-    written_count <= stage_count;
+    if (clock_enable) begin
+      stage_bin     <= in_gray;
+      stage_bank    <= count_bank;
+      written_count <= stage_count;
+    end
   end
 
   // Memories, one per lane and bank
@@ -163,11 +169,11 @@ module histogram_otsu
     for (genvar bank = 0; bank < 2; bank++) begin : g_bank
       logic read_enable, write_enable;
 
-      assign read_enable  = (count_bank != 1'(bank)) ? engine_read :
-                            in_valid && !forward[lane];
-      assign write_enable = (stage_valid[lane] && stage_bank == 1'(bank)) ||
-                            (engine_clear && count_bank != 1'(bank)) ||
-                            (clear_busy && clear_banks[bank]);
+      assign read_enable  = clock_enable && ((count_bank != 1'(bank)) ? engine_read :
+                                             in_valid && !forward[lane]);
+      assign write_enable = clock_enable && ((stage_valid[lane] && stage_bank == 1'(bank)) ||
+                                             (engine_clear && count_bank != 1'(bank)) ||
+                                             (clear_busy && clear_banks[bank]));
 
       sram_1r1w #(.WIDTH(COUNT_BITS), .DEPTH(256)) u_bins (
         .clk,
@@ -187,6 +193,7 @@ module histogram_otsu
   otsu_engine #(.COUNT_BITS(COUNT_BITS)) u_engine (
     .clk,
     .rst_n,
+    .clock_enable,
     .start         (engine_start),
     .busy          (engine_busy),
     .read_enable   (engine_read),
@@ -198,5 +205,8 @@ module histogram_otsu
     .found         (engine_found),
     .threshold     (engine_threshold)
   );
+
+  // nothing in flight and the engine finished
+  assign idle = !out_valid && !out_tag.abort && stage_valid == '0 && threshold_ready;
 
 endmodule

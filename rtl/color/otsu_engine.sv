@@ -11,6 +11,7 @@ module otsu_engine #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  clock_enable,
 
   input  logic                  start,
   output logic                  busy,
@@ -117,7 +118,7 @@ module otsu_engine #(
       done           <= 1'b0;
       found          <= 1'b0;
       threshold      <= '0;
-    end else begin
+    end else if (clock_enable) begin
       done <= 1'b0;
       case (state)
         IDLE:
@@ -189,64 +190,65 @@ module otsu_engine #(
 
   // Datapath
   always_ff @(posedge clk) begin
-    case (state)
-      TOTAL:
-        if (index == 0) begin
-          total  <= '0;
-          spread <= '0;
-        end else if (total_valid) begin
-          // Sum w0(t) over t = 0 to 254, so M = 255 N minus that sum.
-          total  <= total + bin_count;
-          spread <= spread_next;
+    if (clock_enable)
+      case (state)
+        TOTAL:
+          if (index == 0) begin
+            total  <= '0;
+            spread <= '0;
+          end else if (total_valid) begin
+            // Sum w0(t) over t = 0 to 254, so M = 255 N minus that sum.
+            total  <= total + bin_count;
+            spread <= spread_next;
+          end
+        MEAN: begin
+          offset  <= OFFSET_BITS'({total, 8'h00}) - OFFSET_BITS'(total) -
+                     OFFSET_BITS'(spread[SUM_BITS-1:0]);
+          weight0 <= '0;
+          spread  <= '0;
         end
-      MEAN: begin
-        offset  <= OFFSET_BITS'({total, 8'h00}) - OFFSET_BITS'(total) -
-                   OFFSET_BITS'(spread[SUM_BITS-1:0]);
-        weight0 <= '0;
-        spread  <= '0;
-      end
-      FETCH:
-        bin <= bin_count;
-      ACCUMULATE: begin
-        // D grows by h[t] (M - N t), and the offset steps down by N.
-        weight0         <= weight0 + bin;
-        candidate_valid <= weight0 + bin != 0 && weight0 + bin != total;
-        bin_bits        <= bin;
-        offset_shifted  <= (SPREAD_BITS+3)'(offset);
-        offset          <= offset - OFFSET_BITS'(total);
-        weight_high     <= '0;
-        weight_low      <= weight0 + bin;
-        weight1         <= total - (weight0 + bin);
-      end
-      PRODUCT: begin
-        spread         <= spread_next;
-        bin_bits       <= bin_bits >> 1;
-        offset_shifted <= offset_shifted <<< 1;
-        {weight_high, weight_low} <= {weight_sum, weight_low[COUNT_BITS-1:1]};
-        square_high    <= '0;
-        square_low     <= spread_next[SPREAD_BITS-1:0];
-      end
-      DIFFERENCE: begin
-        weight_difference <= $signed({1'b0, best_weight}) - $signed({1'b0, candidate_weight});
-        cross_high        <= '0;
-        cross_sticky      <= 1'b0;
-      end
-      SQUARE: begin
-        // Feed the low bit back to the top while rotating, so the square is kept.
-        square_high  <= {square_sum[SPREAD_BITS] | (rotating & square_low[0]),
-                         square_sum[SPREAD_BITS-1:1]};
-        square_low   <= {square_sum[0], square_low[SPREAD_BITS-1:1]};
-        best_square  <= {best_square[0], best_square[SQUARE_BITS-1:1]};
-        cross_high   <= CROSS_BITS'(cross_sum >>> 1);
-        cross_sticky <= cross_sticky | cross_sum[0];
-      end
-      DECIDE:
-        if (candidate_valid && (!best_valid || better)) begin
-          best_square <= {square_low, square_high};
-          best_weight <= candidate_weight;
+        FETCH:
+          bin <= bin_count;
+        ACCUMULATE: begin
+          // D grows by h[t] (M - N t), and the offset steps down by N.
+          weight0         <= weight0 + bin;
+          candidate_valid <= weight0 + bin != 0 && weight0 + bin != total;
+          bin_bits        <= bin;
+          offset_shifted  <= (SPREAD_BITS+3)'(offset);
+          offset          <= offset - OFFSET_BITS'(total);
+          weight_high     <= '0;
+          weight_low      <= weight0 + bin;
+          weight1         <= total - (weight0 + bin);
         end
-      default: ;
-    endcase
+        PRODUCT: begin
+          spread         <= spread_next;
+          bin_bits       <= bin_bits >> 1;
+          offset_shifted <= offset_shifted <<< 1;
+          {weight_high, weight_low} <= {weight_sum, weight_low[COUNT_BITS-1:1]};
+          square_high    <= '0;
+          square_low     <= spread_next[SPREAD_BITS-1:0];
+        end
+        DIFFERENCE: begin
+          weight_difference <= $signed({1'b0, best_weight}) - $signed({1'b0, candidate_weight});
+          cross_high        <= '0;
+          cross_sticky      <= 1'b0;
+        end
+        SQUARE: begin
+          // Feed the low bit back to the top while rotating, so the square is kept.
+          square_high  <= {square_sum[SPREAD_BITS] | (rotating & square_low[0]),
+                           square_sum[SPREAD_BITS-1:1]};
+          square_low   <= {square_sum[0], square_low[SPREAD_BITS-1:1]};
+          best_square  <= {best_square[0], best_square[SQUARE_BITS-1:1]};
+          cross_high   <= CROSS_BITS'(cross_sum >>> 1);
+          cross_sticky <= cross_sticky | cross_sum[0];
+        end
+        DECIDE:
+          if (candidate_valid && (!best_valid || better)) begin
+            best_square <= {square_low, square_high};
+            best_weight <= candidate_weight;
+          end
+        default: ;
+      endcase
   end
 
 endmodule

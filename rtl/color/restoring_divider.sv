@@ -9,6 +9,7 @@ module restoring_divider #(
   localparam int TOP_BITS     = DIVIDEND_BITS - QUOTIENT_BITS
 ) (
   input  logic                     clk,
+  input  logic                     clock_enable,
   input  logic [DIVIDEND_BITS-1:0] dividend,
   input  logic [DIVISOR_BITS-1:0]  divisor,
   output logic [QUOTIENT_BITS-1:0] quotient
@@ -26,38 +27,40 @@ module restoring_divider #(
 
   // Shift in one dividend bit per step and keep the difference when it fits
   always_ff @(posedge clk) begin
-    for (int s = 0; s < STAGES; s++) begin
-      logic [DIVISOR_BITS-1:0]  current_remainder, current_divisor;
-      logic [QUOTIENT_BITS-1:0] current_bits;
-      logic [DIVISOR_BITS:0]    partial;
-      logic [DIVISOR_BITS+1:0]  difference;
+    if (clock_enable) begin
+      for (int s = 0; s < STAGES; s++) begin
+        logic [DIVISOR_BITS-1:0]  current_remainder, current_divisor;
+        logic [QUOTIENT_BITS-1:0] current_bits;
+        logic [DIVISOR_BITS:0]    partial;
+        logic [DIVISOR_BITS+1:0]  difference;
 
-      if (s == 0) begin
-        current_remainder = DIVISOR_BITS'(dividend[DIVIDEND_BITS-1:QUOTIENT_BITS]);
-        current_bits      = dividend[QUOTIENT_BITS-1:0];
-        current_divisor   = divisor;
-      end else begin
-        current_remainder = remainder[s];
-        current_bits      = bits[s];
-        current_divisor   = divisor_stage[s];
-      end
-
-      for (int i = 0; i < STEPS; i++) begin
-        if (s * STEPS + i < QUOTIENT_BITS) begin
-          partial      = {current_remainder, current_bits[QUOTIENT_BITS-1]};
-          difference   = {1'b0, partial} - {2'b00, current_divisor};
-          current_bits = {current_bits[QUOTIENT_BITS-2:0], ~difference[DIVISOR_BITS+1]};
-          if (!difference[DIVISOR_BITS+1])
-            current_remainder = difference[DIVISOR_BITS-1:0];
-          else
-            current_remainder = partial[DIVISOR_BITS-1:0];
+        if (s == 0) begin
+          current_remainder = DIVISOR_BITS'(dividend[DIVIDEND_BITS-1:QUOTIENT_BITS]);
+          current_bits      = dividend[QUOTIENT_BITS-1:0];
+          current_divisor   = divisor;
+        end else begin
+          current_remainder = remainder[s];
+          current_bits      = bits[s];
+          current_divisor   = divisor_stage[s];
         end
-      end
 
-      bits[s+1] <= current_bits;
-      if (s < STAGES - 1) begin
-        remainder[s+1]     <= current_remainder;
-        divisor_stage[s+1] <= current_divisor;
+        for (int i = 0; i < STEPS; i++) begin
+          if (s * STEPS + i < QUOTIENT_BITS) begin
+            partial      = {current_remainder, current_bits[QUOTIENT_BITS-1]};
+            difference   = {1'b0, partial} - {2'b00, current_divisor};
+            current_bits = {current_bits[QUOTIENT_BITS-2:0], ~difference[DIVISOR_BITS+1]};
+            if (!difference[DIVISOR_BITS+1])
+              current_remainder = difference[DIVISOR_BITS-1:0];
+            else
+              current_remainder = partial[DIVISOR_BITS-1:0];
+          end
+        end
+
+        bits[s+1] <= current_bits;
+        if (s < STAGES - 1) begin
+          remainder[s+1]     <= current_remainder;
+          divisor_stage[s+1] <= current_divisor;
+        end
       end
     end
   end

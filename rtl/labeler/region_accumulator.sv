@@ -4,6 +4,7 @@ module region_accumulator
   import tsd_pkg::*;
 (
   input  logic                 clk,
+  input  logic                 clock_enable,
 
   // pixel pair at the decision stage
   input  logic                 pair_valid,
@@ -61,7 +62,7 @@ module region_accumulator
   assign x_even   = {pair_x, 1'b0};
 
   always_ff @(posedge clk) begin
-    if (pair_valid) begin
+    if (clock_enable && pair_valid) begin
       x_square_reg <= x_square + (2*PAIR_BITS)'({pair_x, 1'b1});
       xy_reg       <= xy + (PAIR_BITS + Y_BITS + 1)'({row, 1'b0});
     end
@@ -95,7 +96,8 @@ module region_accumulator
   end
 
   always_ff @(posedge clk) begin
-    pixels <= pair_sums;
+    if (clock_enable)
+      pixels <= pair_sums;
   end
 
   // fetched, held and previous records
@@ -107,19 +109,21 @@ module region_accumulator
   assign fetched_now = fetched_from_write ? sums : fetched;
 
   always_ff @(posedge clk) begin
-    previous <= sums;
+    if (clock_enable) begin
+      previous <= sums;
 
-    if (fetch_from_write)
-      fetched <= sums;
-    else if (fetch_from_previous)
-      fetched <= previous;
-    else
-      fetched <= fetch_record;
+      if (fetch_from_write)
+        fetched <= sums;
+      else if (fetch_from_previous)
+        fetched <= previous;
+      else
+        fetched <= fetch_record;
 
-    if (hold_fetched)
-      held <= fetched_now;
-    else if (hold_from_write)
-      held <= sums;
+      if (hold_fetched)
+        held <= fetched_now;
+      else if (hold_from_write)
+        held <= sums;
+    end
   end
 
   // operands of the add, whose flags and y_max are not used
@@ -171,15 +175,15 @@ module region_accumulator
   end
 
   always_ff @(posedge clk) begin
-    if (add_valid)
+    if (clock_enable && add_valid)
       sums <= added;
   end
 
 `ifndef SYNTHESIS
   // Check the stepped terms against plain products.
   always_ff @(posedge clk) begin
-    if (pair_valid && (32'(x_square) != 32'(pair_x) * 32'(pair_x)
-                       || 32'(xy) != 2 * 32'(pair_x) * 32'(row)))
+    if (clock_enable && pair_valid && (32'(x_square) != 32'(pair_x) * 32'(pair_x)
+                                       || 32'(xy) != 2 * 32'(pair_x) * 32'(row)))
       $error("%m: stepped terms wrong at pair %0d of row %0d (%0d %0d)", pair_x, row, x_square, xy);
   end
 `endif

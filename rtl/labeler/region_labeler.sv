@@ -8,6 +8,7 @@ module region_labeler
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             clock_enable,
 
   input  logic             in_valid,
   input  pair_tag_t        in_tag,
@@ -27,7 +28,9 @@ module region_labeler
   input  logic [8:0]       drain_label,
   output logic             drain_valid,
   output logic             drain_live,
-  output region_record_t   drain_record
+  output region_record_t   drain_record,
+
+  output logic             idle
 );
 
   localparam int ROW_PAIRS = 1 << PAIR_BITS;
@@ -118,22 +121,24 @@ module region_labeler
       row        <= '0;
       row_square <= '0;
       row_last   <= 1'b0;
-    end else if (abort) begin
-      labeling <= 1'b0;
-    end else if (in_valid && in_tag.sof) begin
-      labeling   <= frame_label;
-      bank       <= frame_bank;
-      row        <= '0;
-      row_square <= '0;
-      row_last   <= in_tag.eof;
-    end else begin
-      if (accept && in_tag.eol)
-        row_last <= in_tag.eof;
-      if (row_end) begin
-        row        <= row + 1'b1;
-        row_square <= row_square + (2*Y_BITS)'({row, 1'b1});
-        if (row_last)
-          labeling <= 1'b0;
+    end else if (clock_enable) begin
+      if (abort) begin
+        labeling <= 1'b0;
+      end else if (in_valid && in_tag.sof) begin
+        labeling   <= frame_label;
+        bank       <= frame_bank;
+        row        <= '0;
+        row_square <= '0;
+        row_last   <= in_tag.eof;
+      end else begin
+        if (accept && in_tag.eol)
+          row_last <= in_tag.eof;
+        if (row_end) begin
+          row        <= row + 1'b1;
+          row_square <= row_square + (2*Y_BITS)'({row, 1'b1});
+          if (row_last)
+            labeling <= 1'b0;
+        end
       end
     end
   end
@@ -144,7 +149,7 @@ module region_labeler
       row_waiting <= 1'b0;
       pass_done   <= 1'b0;
       row_done    <= 1'b0;
-    end else begin
+    end else if (clock_enable) begin
       pass_done <= in_valid && in_tag.eol && !accept;
       row_done  <= pass_done || row_end || (abort && row_waiting);
       if (accept && in_tag.eol)
@@ -193,25 +198,29 @@ module region_labeler
     if (!rst_n) begin
       pending <= 1'b0;
       flush   <= 1'b0;
-    end else if (abort) begin
-      pending <= 1'b0;
-      flush   <= 1'b0;
-    end else begin
-      if (accept)
-        pending <= 1'b1;
-      else if (flush)
+    end else if (clock_enable) begin
+      if (abort) begin
         pending <= 1'b0;
-      flush <= accept && in_tag.eol;
+        flush   <= 1'b0;
+      end else begin
+        if (accept)
+          pending <= 1'b1;
+        else if (flush)
+          pending <= 1'b0;
+        flush <= accept && in_tag.eol;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      pending_pixels <= in_foreground;
-      pending_x      <= in_tag.x;
+    if (clock_enable) begin
+      if (accept) begin
+        pending_pixels <= in_foreground;
+        pending_x      <= in_tag.x;
+      end
+      if (form && !lead)
+        previous_odd <= pending_pixels[1];
     end
-    if (form && !lead)
-      previous_odd <= pending_pixels[1];
   end
 
   // row buffer with the previous row's pixels and run indices
@@ -227,10 +236,10 @@ module region_labeler
 
   sram_1r1w #(.WIDTH($bits(row_entry_t)), .DEPTH(ROW_PAIRS)) u_row_buffer (
     .clk    (clk),
-    .wr_en  (s1.valid && !s1.lead),
+    .wr_en  (clock_enable && s1.valid && !s1.lead),
     .wr_addr(s1.x),
     .wr_data(row_write),
-    .rd_en  (accept),
+    .rd_en  (clock_enable && accept),
     .rd_addr(in_tag.x),
     .rd_data(row_read)
   );
@@ -241,17 +250,19 @@ module region_labeler
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       row_return <= 1'b0;
-    else
+    else if (clock_enable)
       row_return <= accept;
   end
 
   always_ff @(posedge clk) begin
-    if (accept && in_tag.x == '0) begin
-      upper_before_odd <= 1'b0;
-      upper_here       <= '0;
-    end else if (row_return) begin
-      upper_before_odd <= upper_here.pixels[1];
-      upper_here       <= upper_read;
+    if (clock_enable) begin
+      if (accept && in_tag.x == '0) begin
+        upper_before_odd <= 1'b0;
+        upper_here       <= '0;
+      end else if (row_return) begin
+        upper_before_odd <= upper_here.pixels[1];
+        upper_here       <= upper_read;
+      end
     end
   end
 
@@ -299,11 +310,13 @@ module region_labeler
   assign row_write = '{run: run_index, pixels: s1.pixels};
 
   always_ff @(posedge clk) begin
-    if (s1.valid && s1.run_start) begin
-      run_current <= run_number;
-      run_count   <= run_number + 1'b1;
-    end else if (s1.valid && s1.lead) begin
-      run_count <= '0;
+    if (clock_enable) begin
+      if (s1.valid && s1.run_start) begin
+        run_current <= run_number;
+        run_count   <= run_number + 1'b1;
+      end else if (s1.valid && s1.lead) begin
+        run_count <= '0;
+      end
     end
   end
 
@@ -371,61 +384,65 @@ module region_labeler
       s5 <= '0;
       s6 <= '0;
       s7 <= '0;
-    end else if (abort) begin
-      s1 <= '0;
-      s2 <= '0;
-      s3 <= '0;
-      s4 <= '0;
-      s5 <= '0;
-      s6 <= '0;
-      s7 <= '0;
-    end else begin
-      s1 <= formed;
-      s2 <= s1_next;
-      s3 <= s2;
-      s4 <= s3;
-      s5 <= s4;
-      s6 <= s5;
-      s7 <= s6;
+    end else if (clock_enable) begin
+      if (abort) begin
+        s1 <= '0;
+        s2 <= '0;
+        s3 <= '0;
+        s4 <= '0;
+        s5 <= '0;
+        s6 <= '0;
+        s7 <= '0;
+      end else begin
+        s1 <= formed;
+        s2 <= s1_next;
+        s3 <= s2;
+        s4 <= s3;
+        s5 <= s4;
+        s6 <= s5;
+        s7 <= s6;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    s3_named  <= run_read.valid;
-    s3_hit    <= a_hit;
-    s3_bypass <= link_write_data.label;
+    if (clock_enable) begin
+      s3_named  <= run_read.valid;
+      s3_hit    <= a_hit;
+      s3_bypass <= link_write_data.label;
 
-    s4_named  <= s3_named;
-    s4_parent <= s3_parent;
+      s4_named  <= s3_named;
+      s4_parent <= s3_parent;
 
-    s5_named  <= s4_named;
-    s5_hit    <= b_hit;
-    s5_bypass <= link_write_data;
+      s5_named  <= s4_named;
+      s5_hit    <= b_hit;
+      s5_bypass <= link_write_data;
 
-    s6_named  <= s5_named;
-    s6_root   <= s5_root;
+      s6_named  <= s5_named;
+      s6_root   <= s5_root;
 
-    s7_named  <= s6_named;
-    s7_root   <= follow(s6_root, merge);
-    s7_hit    <= region_hit;
+      s7_named  <= s6_named;
+      s7_root   <= follow(s6_root, merge);
+      s7_hit    <= region_hit;
+    end
   end
 
   sram_1r1w #(.WIDTH($bits(link_t)), .DEPTH(NUM_LABELS)) u_links_a (
     .clk    (clk),
-    .wr_en  (link_write_en),
+    .wr_en  (clock_enable && link_write_en),
     .wr_addr(link_write_label),
     .wr_data(link_write_data),
-    .rd_en  (link_a_read_en),
+    .rd_en  (clock_enable && link_a_read_en),
     .rd_addr(link_a_read_label),
     .rd_data(link_a_read)
   );
 
   sram_1r1w #(.WIDTH($bits(link_t)), .DEPTH(NUM_LABELS)) u_links_b (
     .clk    (clk),
-    .wr_en  (link_write_en),
+    .wr_en  (clock_enable && link_write_en),
     .wr_addr(link_write_label),
     .wr_data(link_write_data),
-    .rd_en  (s4_lookup && !b_hit),
+    .rd_en  (clock_enable && s4_lookup && !b_hit),
     .rd_addr(s4_parent),
     .rd_data(link_b_read)
   );
@@ -557,48 +574,52 @@ module region_labeler
       merge        <= '0;
       merge_old    <= '0;
       previous_end <= 1'b0;
-    end else if (abort) begin
-      a            <= '0;
-      merge        <= '0;
-      merge_old    <= '0;
-      previous_end <= 1'b0;
-    end else begin
-      a            <= s7;
-      merge        <= '{valid: s7.valid && d_merge, loser: d_loser,
-                        winner: d_final.label, start: d_final.start};
-      merge_old    <= merge;
-      previous_end <= s7.valid && s7.run_end && d_final_valid;
+    end else if (clock_enable) begin
+      if (abort) begin
+        a            <= '0;
+        merge        <= '0;
+        merge_old    <= '0;
+        previous_end <= 1'b0;
+      end else begin
+        a            <= s7;
+        merge        <= '{valid: s7.valid && d_merge, loser: d_loser,
+                          winner: d_final.label, start: d_final.start};
+        merge_old    <= merge;
+        previous_end <= s7.valid && s7.run_end && d_final_valid;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    a_add_old        <= d_add_old;
-    a_add_new        <= d_add_new;
-    a_old_from_write <= d_old_from_write;
-    a_new_from_write <= d_new_from_write;
-    a_alloc          <= d_alloc_fresh || d_alloc_list;
-    a_alloc_fresh    <= d_alloc_fresh;
-    a_fresh_label    <= fresh[LABEL_BITS-1:0];
-    a_drop           <= d_drop;
-    a_survivor       <= d_final.label;
-    a_new_label      <= d_new.label;
-    a_start          <= {row, d_start_x};
+    if (clock_enable) begin
+      a_add_old        <= d_add_old;
+      a_add_new        <= d_add_new;
+      a_old_from_write <= d_old_from_write;
+      a_new_from_write <= d_new_from_write;
+      a_alloc          <= d_alloc_fresh || d_alloc_list;
+      a_alloc_fresh    <= d_alloc_fresh;
+      a_fresh_label    <= fresh[LABEL_BITS-1:0];
+      a_drop           <= d_drop;
+      a_survivor       <= d_final.label;
+      a_new_label      <= d_new.label;
+      a_start          <= {row, d_start_x};
 
-    if (s7.valid) begin
-      survivor_valid <= d_final_valid;
-      survivor       <= d_final;
-      if (s7.run_start)
-        run_start_x <= d_start_x;
-    end
+      if (s7.valid) begin
+        survivor_valid <= d_final_valid;
+        survivor       <= d_final;
+        if (s7.run_start)
+          run_start_x <= d_start_x;
+      end
 
-    // the last upper run that entered the window, for the next run's first contact
-    if (s7.valid && s7.upper_new) begin
-      old_valid <= s7_named;
-      old_root  <= d_new;
-    end else begin
-      if (s7.valid && s7.lead)
-        old_valid <= 1'b0;
-      old_root <= d_old;
+      // the last upper run that entered the window, for the next run's first contact
+      if (s7.valid && s7.upper_new) begin
+        old_valid <= s7_named;
+        old_root  <= d_new;
+      end else begin
+        if (s7.valid && s7.lead)
+          old_valid <= 1'b0;
+        old_root <= d_old;
+      end
     end
   end
 
@@ -615,10 +636,10 @@ module region_labeler
 
   sram_1r1w #(.WIDTH($bits(loser_entry_t)), .DEPTH(NUM_LABELS)) u_label_list (
     .clk    (clk),
-    .wr_en  (merge.valid),
+    .wr_en  (clock_enable && merge.valid),
     .wr_addr(tail),
     .wr_data(loser_entry_t'{winner: merge.winner, loser: merge.loser}),
-    .rd_en  (list_read_en),
+    .rd_en  (clock_enable && list_read_en),
     .rd_addr(list_read_address),
     .rd_data(list_read)
   );
@@ -636,10 +657,10 @@ module region_labeler
   // run table, one half per row parity
   sram_1r1w #(.WIDTH($bits(run_entry_t)), .DEPTH(2 * ROW_PAIRS)) u_run_table (
     .clk    (clk),
-    .wr_en  (run_write_en),
+    .wr_en  (clock_enable && run_write_en),
     .wr_addr({row[0], run_write_index}),
     .wr_data(run_write_data),
-    .rd_en  (s1.valid && s1_next.upper_new),
+    .rd_en  (clock_enable && s1.valid && s1_next.upper_new),
     .rd_addr({~row[0], upper_index}),
     .rd_data(run_read)
   );
@@ -654,16 +675,19 @@ module region_labeler
                         || (held_hit && merge.winner == write_back_label));
 
   always_ff @(posedge clk) begin
-    if (a.valid && a.upper_new)
-      held_label <= follow_label(a_new_label, merge);
-    else if (held_hit)
-      held_label <= merge.winner;
+    if (clock_enable) begin
+      if (a.valid && a.upper_new)
+        held_label <= follow_label(a_new_label, merge);
+      else if (held_hit)
+        held_label <= merge.winner;
+    end
   end
 
   region_record_t sums;
 
   region_accumulator u_accumulator (
     .clk                (clk),
+    .clock_enable       (clock_enable),
     .pair_valid         (s7.valid && !s7.lead),
     .pair_first         (s7.x == '0),
     .pair_pixels        (s7.pixels),
@@ -687,12 +711,13 @@ module region_labeler
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       write_back_en <= 1'b0;
-    else
+    else if (clock_enable)
       write_back_en <= !abort && a.valid && a.run_end && !a_drop;
   end
 
   always_ff @(posedge clk) begin
-    write_back_label <= result_label;
+    if (clock_enable)
+      write_back_label <= result_label;
   end
 
   // flatten the row's links, last loser first
@@ -718,32 +743,36 @@ module region_labeler
       flatten_busy <= 1'b0;
       f1_valid     <= 1'b0;
       f2_valid     <= 1'b0;
-    end else if (abort) begin
-      flatten_busy <= 1'b0;
-      f1_valid     <= 1'b0;
-      f2_valid     <= 1'b0;
-    end else begin
-      if (row_closing && (tail != row_tail || merge.valid))
-        flatten_busy <= 1'b1;
-      else if (flatten_busy && flatten_left == 9'd1)
+    end else if (clock_enable) begin
+      if (abort) begin
         flatten_busy <= 1'b0;
-      f1_valid <= flatten_busy;
-      f2_valid <= f1_valid;
+        f1_valid     <= 1'b0;
+        f2_valid     <= 1'b0;
+      end else begin
+        if (row_closing && (tail != row_tail || merge.valid))
+          flatten_busy <= 1'b1;
+        else if (flatten_busy && flatten_left == 9'd1)
+          flatten_busy <= 1'b0;
+        f1_valid <= flatten_busy;
+        f2_valid <= f1_valid;
+      end
     end
   end
 
   // The last loser was pushed in the add cycle, so the count below includes it.
   always_ff @(posedge clk) begin
-    if (row_closing) begin
-      flatten_pointer <= tail - 1'b1 + label_t'(merge.valid);
-      flatten_left    <= tail - row_tail + label_t'(merge.valid);
-    end else if (flatten_busy) begin
-      flatten_pointer <= flatten_pointer - 1'b1;
-      flatten_left    <= flatten_left - 1'b1;
+    if (clock_enable) begin
+      if (row_closing) begin
+        flatten_pointer <= tail - 1'b1 + label_t'(merge.valid);
+        flatten_left    <= tail - row_tail + label_t'(merge.valid);
+      end else if (flatten_busy) begin
+        flatten_pointer <= flatten_pointer - 1'b1;
+        flatten_left    <= flatten_left - 1'b1;
+      end
+      f2_hit    <= f1_hit;
+      f2_loser  <= list_read.loser;
+      f2_bypass <= link_write_data;
     end
-    f2_hit    <= f1_hit;
-    f2_loser  <= list_read.loser;
-    f2_bypass <= link_write_data;
   end
 
   assign row_end = (row_closing && tail == row_tail && !merge.valid)
@@ -787,35 +816,37 @@ module region_labeler
       live_count <= '0;
       overflow   <= 1'b0;
       dropped    <= '0;
-    end else if (in_valid && in_tag.sof) begin
-      fresh      <= '0;
-      head       <= '0;
-      tail       <= '0;
-      free_end   <= '0;
-      row_tail   <= '0;
-      live_count <= '0;
-      overflow   <= 1'b0;
-      dropped    <= '0;
-    end else if (!abort) begin
-      if (s7.valid && d_alloc_fresh)
-        fresh <= fresh + 1'b1;
-      if (s7.valid && d_alloc_list)
-        head <= head + 1'b1;
-      if (merge.valid)
-        tail <= tail + 1'b1;
-      if (s7.valid && (d_alloc_fresh || d_alloc_list) && !d_merge)
-        live_count <= live_count + 1'b1;
-      else if (s7.valid && d_merge)
-        live_count <= live_count - 1'b1;
-      if (s7.valid && d_drop) begin
-        overflow <= 1'b1;
-        if (dropped != '1)
-          dropped <= dropped + 1'b1;
-      end
-      // the losers of the previous row become free at the end of this one
-      if (row_end) begin
-        free_end <= row_tail;
-        row_tail <= tail;
+    end else if (clock_enable) begin
+      if (in_valid && in_tag.sof) begin
+        fresh      <= '0;
+        head       <= '0;
+        tail       <= '0;
+        free_end   <= '0;
+        row_tail   <= '0;
+        live_count <= '0;
+        overflow   <= 1'b0;
+        dropped    <= '0;
+      end else if (!abort) begin
+        if (s7.valid && d_alloc_fresh)
+          fresh <= fresh + 1'b1;
+        if (s7.valid && d_alloc_list)
+          head <= head + 1'b1;
+        if (merge.valid)
+          tail <= tail + 1'b1;
+        if (s7.valid && (d_alloc_fresh || d_alloc_list) && !d_merge)
+          live_count <= live_count + 1'b1;
+        else if (s7.valid && d_merge)
+          live_count <= live_count - 1'b1;
+        if (s7.valid && d_drop) begin
+          overflow <= 1'b1;
+          if (dropped != '1)
+            dropped <= dropped + 1'b1;
+        end
+        // the losers of the previous row become free at the end of this one
+        if (row_end) begin
+          free_end <= row_tail;
+          row_tail <= tail;
+        end
       end
     end
   end
@@ -832,7 +863,7 @@ module region_labeler
       frame_regions      <= '0;
       frame_overflow     <= 1'b0;
       frame_dropped_runs <= '0;
-    end else begin
+    end else if (clock_enable) begin
       frame_done <= frame_closing;
       if (frame_closing) begin
         frame_regions      <= live_count;
@@ -842,11 +873,18 @@ module region_labeler
     end
   end
 
+  // no row, frame end or write in flight
+  assign idle = !labeling && !row_waiting && !pending && !flush && !pass_done && !row_done
+             && !row_return && !s1.valid && !s2.valid && !s3.valid && !s4.valid && !s5.valid
+             && !s6.valid && !s7.valid && !a.valid && !merge.valid && !flatten_busy && !f1_valid
+             && !f2_valid && !write_back_en && !frame_done;
+
   // region banks
 
   region_table #(.CHANNEL_INDEX(CHANNEL_INDEX), .CLASS_INDEX(CLASS_INDEX)) u_table (
     .clk         (clk),
     .rst_n       (rst_n),
+    .clock_enable(clock_enable),
     .label_bank  (bank),
     .read_en     (region_read_en),
     .read_label  (s6_root.label),
@@ -882,48 +920,50 @@ module region_labeler
   endfunction
 
   always_ff @(posedge clk) begin
-    if (in_valid && in_tag.sof)
-      listed <= '1;
-    else begin
-      if (a.valid && a_alloc) begin
-        if (!listed[alloc_label])
-          $error("%m: label %0d allocated but not in the free list", alloc_label);
-        listed[alloc_label] <= 1'b0;
+    if (clock_enable) begin
+      if (in_valid && in_tag.sof)
+        listed <= '1;
+      else begin
+        if (a.valid && a_alloc) begin
+          if (!listed[alloc_label])
+            $error("%m: label %0d allocated but not in the free list", alloc_label);
+          listed[alloc_label] <= 1'b0;
+        end
+        if (merge.valid) begin
+          if (listed[merge.loser])
+            $error("%m: loser %0d is already in the free list", merge.loser);
+          listed[merge.loser] <= 1'b1;
+        end
       end
-      if (merge.valid) begin
-        if (listed[merge.loser])
-          $error("%m: loser %0d is already in the free list", merge.loser);
-        listed[merge.loser] <= 1'b1;
+
+      if (link_write_en) begin
+        shadow_parent[link_write_label] <= link_write_data.label;
+        if (link_write_data.label == link_write_label)
+          shadow_start[link_write_label] <= link_write_data.start;
       end
+
+      if (s7.valid && d_old_contact && !is_root(d_old))
+        $error("%m: row %0d pair %0d: old contact %0d is not a root", row, s7.x, d_old.label);
+      if (s7.valid && d_new_contact && !is_root(d_new))
+        $error("%m: row %0d pair %0d: new contact %0d is not a root", row, s7.x, d_new.label);
+
+      // the held record must belong to the root the decision stage used
+      old_label_used <= d_old.label;
+      if (a.valid && a_add_old && !a_old_from_write && held_label != old_label_used)
+        $error("%m: held record of %0d added for old contact %0d", held_label, old_label_used);
+
+      if (write_back_en && f2_valid)
+        $error("%m: write-back and flattening collide");
+      if (merge.valid && a.valid && a_alloc)
+        $error("%m: merge and new label in one cycle");
     end
-
-    if (link_write_en) begin
-      shadow_parent[link_write_label] <= link_write_data.label;
-      if (link_write_data.label == link_write_label)
-        shadow_start[link_write_label] <= link_write_data.start;
-    end
-
-    if (s7.valid && d_old_contact && !is_root(d_old))
-      $error("%m: row %0d pair %0d: old contact %0d is not a root", row, s7.x, d_old.label);
-    if (s7.valid && d_new_contact && !is_root(d_new))
-      $error("%m: row %0d pair %0d: new contact %0d is not a root", row, s7.x, d_new.label);
-
-    // the held record must belong to the root the decision stage used
-    old_label_used <= d_old.label;
-    if (a.valid && a_add_old && !a_old_from_write && held_label != old_label_used)
-      $error("%m: held record of %0d added for old contact %0d", held_label, old_label_used);
-
-    if (write_back_en && f2_valid)
-      $error("%m: write-back and flattening collide");
-    if (merge.valid && a.valid && a_alloc)
-      $error("%m: merge and new label in one cycle");
   end
 
   // Check the pair tags against the row and column counts.
   logic [PAIR_BITS-1:0] expected_x;
 
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (clock_enable && accept) begin
       if (in_tag.y != (in_tag.sof ? '0 : row) || in_tag.x != (in_tag.sof ? '0 : expected_x))
         $error("%m: pair tag (%0d, %0d) out of order", in_tag.x, in_tag.y);
       expected_x <= in_tag.eol ? '0 : in_tag.x + 1'b1;
@@ -934,24 +974,26 @@ module region_labeler
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_timing <= 1'b0;
-    end else if (abort) begin
-      row_timing <= 1'b0;
-    end else if (accept && in_tag.eol) begin
-      row_timing <= 1'b1;
-      row_cycles <= 0;
-      row_merges <= row_merges;
-    end else if (row_timing) begin
-      row_cycles <= row_cycles + 1;
-      if (row_done) begin
+    end else if (clock_enable) begin
+      if (abort) begin
         row_timing <= 1'b0;
-        if (row_cycles > row_merges + 40)
-          $error("%m: row %0d took %0d cycles after its eol with %0d merges",
-                 row - 1, row_cycles, row_merges);
+      end else if (accept && in_tag.eol) begin
+        row_timing <= 1'b1;
+        row_cycles <= 0;
+        row_merges <= row_merges;
+      end else if (row_timing) begin
+        row_cycles <= row_cycles + 1;
+        if (row_done) begin
+          row_timing <= 1'b0;
+          if (row_cycles > row_merges + 40)
+            $error("%m: row %0d took %0d cycles after its eol with %0d merges",
+                   row - 1, row_cycles, row_merges);
+        end
       end
     end
-    if (accept && in_tag.x == '0)
+    if (clock_enable && accept && in_tag.x == '0)
       row_merges <= 0;
-    else if (s7.valid && d_merge)
+    else if (clock_enable && s7.valid && d_merge)
       row_merges <= row_merges + 1;
   end
 `endif

@@ -8,6 +8,7 @@ module region_table
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  clock_enable,
 
   // labeling side, on the bank of the frame in progress
   input  logic                  label_bank,
@@ -47,12 +48,12 @@ module region_table
     logic [LABEL_BITS-1:0] address;
 
     assign bank_for_labeler[b] = read_en && (label_bank == 1'(b));
-    assign bank_read[b]        = bank_for_labeler[b] || (drain_read && drain_bank == 1'(b));
+    assign bank_read[b]        = clock_enable && (bank_for_labeler[b] || (drain_read && drain_bank == 1'(b)));
     assign address             = bank_for_labeler[b] ? read_label : drain_label;
 
     sram_1r1w #(.WIDTH(WORD_BITS), .DEPTH(NUM_LABELS)) u_bank (
       .clk    (clk),
-      .wr_en  (write_en && (label_bank == 1'(b))),
+      .wr_en  (clock_enable && write_en && (label_bank == 1'(b))),
       .wr_addr(write_label),
       .wr_data({write_live, write_record[RECORD_DATA_BITS-1:0]}),
       .rd_en  (bank_read[b]),
@@ -72,7 +73,7 @@ module region_table
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       used <= '0;
-    else if (close_en)
+    else if (clock_enable && close_en)
       used[label_bank] <= close_used;
   end
 
@@ -85,26 +86,28 @@ module region_table
     if (!rst_n) begin
       drain_pending <= 1'b0;
       drain_valid   <= 1'b0;
-    end else begin
+    end else if (clock_enable) begin
       drain_pending <= drain_read;
       drain_valid   <= drain_pending;
     end
   end
 
   always_ff @(posedge clk) begin
-    drain_pending_bank  <= drain_bank;
-    drain_pending_label <= drain_label;
-    if (drain_pending) begin
-      drain_live <= bank_data[drain_pending_bank][WORD_BITS-1]
-                    && ({1'b0, drain_pending_label} < used[drain_pending_bank]);
-      drain_record <= {FLAGS, bank_data[drain_pending_bank][RECORD_DATA_BITS-1:0]};
+    if (clock_enable) begin
+      drain_pending_bank  <= drain_bank;
+      drain_pending_label <= drain_label;
+      if (drain_pending) begin
+        drain_live <= bank_data[drain_pending_bank][WORD_BITS-1]
+                      && ({1'b0, drain_pending_label} < used[drain_pending_bank]);
+        drain_record <= {FLAGS, bank_data[drain_pending_bank][RECORD_DATA_BITS-1:0]};
+      end
     end
   end
 
 `ifndef SYNTHESIS
   // Flag a drain read that lost its bank to the labeler.
   always_ff @(posedge clk) begin
-    if (drain_read && read_en && drain_bank == label_bank)
+    if (clock_enable && drain_read && read_en && drain_bank == label_bank)
       $error("%m: drain read of bank %0d while it is being labeled", drain_bank);
   end
 `endif

@@ -41,6 +41,7 @@ module tb_region_labeler
   ) dut (
     .clk               (clk),
     .rst_n             (rst_n),
+    .clock_enable      (1'b1),
     .in_valid          (in_valid),
     .in_tag            (in_tag),
     .in_foreground     (in_foreground),
