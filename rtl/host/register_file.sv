@@ -163,15 +163,24 @@ module register_file
   assign geometry_bad = write_width[0] || write_width < X_BITS'(16) || write_width > X_BITS'(MAX_WIDTH)
                         || write_height < Y_BITS'(2) || write_height > Y_BITS'(MAX_HEIGHT);
 
+  // replay limits
+  logic replay_bad;
+
+  assign replay_bad = pwdata[5:4] >= 2'(NUM_CHANNELS) || pwdata[11:8] >= 4'(NUM_FRAME_SLOTS)
+                      || pwdata[15:12] >= 4'(NUM_FRAME_SLOTS);
+
   // read decode
   logic [31:0] read_value;
   logic        mapped;
   logic        is_geometry;
+  logic        is_replay_control;
+  logic        value_bad;
 
   always_comb begin
     read_value  = '0;
-    mapped      = 1'b0;
-    is_geometry = 1'b0;
+    mapped            = 1'b0;
+    is_geometry       = 1'b0;
+    is_replay_control = 1'b0;
 
     if (out_of_range) begin
       mapped = 1'b0;
@@ -184,8 +193,11 @@ module register_file
         ADDRESS_RING_RESERVED:     read_value = ring_reserved;
         ADDRESS_RING_COMPLETED:    read_value = ring_completed;
         ADDRESS_CAMERA_CONTROL:    read_value = {29'd0, camera_reset};
-        ADDRESS_REPLAY_CONTROL:    read_value = {16'd0, replay_last_slot, replay_first_slot,
-                                                 2'd0, replay_target, 2'd0, replay_loop, replay_run};
+        ADDRESS_REPLAY_CONTROL: begin
+          read_value        = {16'd0, replay_last_slot, replay_first_slot,
+                               2'd0, replay_target, 2'd0, replay_loop, replay_run};
+          is_replay_control = 1'b1;
+        end
         ADDRESS_REPLAY_TIMING:     read_value = {4'd0, replay_vblank, 4'd0, replay_hblank};
         ADDRESS_REPLAY_STATUS:     read_value = {replay_frames, 8'd0, replay_slot, 3'd0, replay_running};
         ADDRESS_TRACE_CONTROL:     read_value = {23'd0, trace_trigger_enable, 3'd0, trace_armed};
@@ -243,7 +255,8 @@ module register_file
 
   assign setup_phase  = psel && !penable;
   assign access_phase = psel && penable;
-  assign write_enable = access_phase && pwrite && mapped && !(is_geometry && geometry_bad);
+  assign value_bad    = (is_geometry && geometry_bad) || (is_replay_control && replay_bad);
+  assign write_enable = access_phase && pwrite && mapped && !value_bad;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -251,7 +264,7 @@ module register_file
       read_error <= 1'b0;
     end else if (setup_phase) begin
       read_data  <= pwrite ? '0 : read_value;
-      read_error <= !mapped || (pwrite && is_geometry && geometry_bad);
+      read_error <= !mapped || (pwrite && value_bad);
     end
   end
 

@@ -19,6 +19,7 @@ module memory_subsystem
   input  logic              core_rst_n,
   input  logic              sdram_clk,
   input  logic              sdram_rst_n,
+  input  logic              power_on_rst_n,
   input  logic              usb_clk,
   input  logic              usb_rst_n,
 
@@ -55,6 +56,7 @@ module memory_subsystem
   input  logic [2:0]        replay_read,
   output logic [2:0]        replay_underrun,
   output logic              replay_running,
+  output logic [1:0]        replay_channel,
   output logic [3:0]        replay_slot,
   output logic [15:0]       replay_frames,
 
@@ -102,24 +104,31 @@ module memory_subsystem
 
   // resets
   logic core_reset_n;
+  logic sdram_domain_rst_n;
   logic sdram_reset_n;
+  logic power_on_reset_n;
   logic sdram_running;
   logic record_reset_n;
   logic usb_running;
   logic replay_reset_n;
   logic replay_active;
 
-  reset_sync u_core_reset    (.clk(core_clk),  .rst_in_n(core_rst_n),  .rst_out_n(core_reset_n));
-  reset_sync u_sdram_reset   (.clk(sdram_clk), .rst_in_n(sdram_rst_n), .rst_out_n(sdram_reset_n));
+  // A power-on reset also resets the whole SDRAM domain.
+  assign sdram_domain_rst_n = sdram_rst_n & power_on_rst_n;
+
+  reset_sync u_core_reset     (.clk(core_clk),  .rst_in_n(core_rst_n),         .rst_out_n(core_reset_n));
+  reset_sync u_sdram_reset    (.clk(sdram_clk), .rst_in_n(sdram_domain_rst_n), .rst_out_n(sdram_reset_n));
+  reset_sync u_power_on_reset (.clk(sdram_clk), .rst_in_n(power_on_rst_n),     .rst_out_n(power_on_reset_n));
 
   // see the other domains' resets, released on this side's clock
-  reset_sync u_sdram_running (.clk(core_clk),  .rst_in_n(sdram_rst_n), .rst_out_n(sdram_running));
-  reset_sync u_usb_running   (.clk(sdram_clk), .rst_in_n(usb_rst_n),   .rst_out_n(usb_running));
+  reset_sync u_sdram_running  (.clk(core_clk),  .rst_in_n(sdram_domain_rst_n), .rst_out_n(sdram_running));
+  reset_sync u_usb_running    (.clk(sdram_clk), .rst_in_n(usb_rst_n),          .rst_out_n(usb_running));
 
   // Reset the SDRAM-side clients of core FIFOs with the core too, so a half-crossed block or frame is dropped.
-  reset_sync u_record_reset  (.clk(sdram_clk), .rst_in_n(sdram_rst_n & core_rst_n), .rst_out_n(record_reset_n));
-  reset_sync u_replay_reset  (.clk(sdram_clk), .rst_in_n(sdram_rst_n & core_rst_n & replay_active),
-                              .rst_out_n(replay_reset_n));
+  reset_sync u_record_reset   (.clk(sdram_clk), .rst_in_n(sdram_domain_rst_n & core_rst_n),
+                               .rst_out_n(record_reset_n));
+  reset_sync u_replay_reset   (.clk(sdram_clk), .rst_in_n(sdram_domain_rst_n & core_rst_n & replay_active),
+                               .rst_out_n(replay_reset_n));
 
   // FIFO and controller outputs left open
   logic [RECORD_DEPTH_LOG2:0]  unused_record_fifo_rd_count;
@@ -201,7 +210,7 @@ module memory_subsystem
     .wr_full (record_full),
     .wr_count(record_count),
     .rd_clk  (sdram_clk),
-    .rd_rst_n(sdram_rst_n),
+    .rd_rst_n(sdram_domain_rst_n),
     .rd_en   (record_pop),
     .rd_data (record_head),
     .rd_empty(record_empty),
@@ -210,7 +219,7 @@ module memory_subsystem
 
   async_fifo #(.WIDTH(1), .DEPTH_LOG2(2)) u_written_fifo (
     .wr_clk  (sdram_clk),
-    .wr_rst_n(sdram_rst_n),
+    .wr_rst_n(sdram_domain_rst_n),
     .wr_en   (header_written),
     .wr_data (1'b1),
     .wr_full (unused_written_fifo_wr_full),
@@ -270,6 +279,7 @@ module memory_subsystem
     .geometry_width   (geometry_width),
     .geometry_height  (geometry_height),
     .replay_running   (replay_running),
+    .replay_channel   (replay_channel),
     .replay_slot      (replay_slot),
     .replay_frames    (replay_frames),
     .replay_word      (replay_word),
@@ -294,7 +304,7 @@ module memory_subsystem
     .wr_full (command_full),
     .wr_count(unused_replay_command_fifo_wr_count),
     .rd_clk  (sdram_clk),
-    .rd_rst_n(sdram_rst_n),
+    .rd_rst_n(sdram_domain_rst_n),
     .rd_en   (command_pop),
     .rd_data (command_head),
     .rd_empty(command_empty),
@@ -303,7 +313,7 @@ module memory_subsystem
 
   async_fifo #(.WIDTH(BRIDGE_WORD_BITS), .DEPTH_LOG2(PAIR_DEPTH_LOG2)) u_replay_pair_fifo (
     .wr_clk  (sdram_clk),
-    .wr_rst_n(sdram_rst_n),
+    .wr_rst_n(sdram_domain_rst_n),
     .wr_en   (pair_push),
     .wr_data (pair_tail),
     .wr_full (unused_replay_pair_fifo_wr_full),
@@ -367,7 +377,7 @@ module memory_subsystem
     .wr_full (host_request_full),
     .wr_count(unused_host_request_fifo_wr_count),
     .rd_clk  (sdram_clk),
-    .rd_rst_n(sdram_rst_n),
+    .rd_rst_n(sdram_domain_rst_n),
     .rd_en   (host_request_pop),
     .rd_data (host_request_head),
     .rd_empty(host_request_empty),
@@ -382,7 +392,7 @@ module memory_subsystem
     .wr_full (host_write_full),
     .wr_count(unused_host_write_fifo_wr_count),
     .rd_clk  (sdram_clk),
-    .rd_rst_n(sdram_rst_n),
+    .rd_rst_n(sdram_domain_rst_n),
     .rd_en   (host_write_pop),
     .rd_data (host_write_head),
     .rd_empty(host_write_empty),
@@ -391,7 +401,7 @@ module memory_subsystem
 
   async_fifo #(.WIDTH(32), .DEPTH_LOG2(HOST_DEPTH_LOG2)) u_host_read_fifo (
     .wr_clk  (sdram_clk),
-    .wr_rst_n(sdram_rst_n),
+    .wr_rst_n(sdram_domain_rst_n),
     .wr_en   (host_read_push),
     .wr_data (host_read_tail),
     .wr_full (unused_host_read_fifo_wr_full),
@@ -406,7 +416,7 @@ module memory_subsystem
 
   async_fifo #(.WIDTH(1), .DEPTH_LOG2(2)) u_host_done_fifo (
     .wr_clk  (sdram_clk),
-    .wr_rst_n(sdram_rst_n),
+    .wr_rst_n(sdram_domain_rst_n),
     .wr_en   (host_done_push),
     .wr_data (1'b1),
     .wr_full (unused_host_done_fifo_wr_full),
@@ -475,6 +485,7 @@ module memory_subsystem
   ) u_sdram_controller (
     .clk            (sdram_clk),
     .rst_n          (sdram_reset_n),
+    .power_on_rst_n (power_on_reset_n),
     .request_valid  (request_valid),
     .request_ready  (request_ready),
     .request_write  (request_write),

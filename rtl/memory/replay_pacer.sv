@@ -23,6 +23,7 @@ module replay_pacer
   input  logic [2:0][10:0]          geometry_width,
   input  logic [2:0][10:0]          geometry_height,
   output logic                      replay_running,
+  output logic [1:0]                replay_channel,
   output logic [3:0]                replay_slot,
   output logic [15:0]               replay_frames,
 
@@ -131,22 +132,27 @@ module replay_pacer
 
   assign replay_word    = pair_word;
   assign replay_running = (state != IDLE) && !(state == FLUSH && !restart);
+  assign replay_channel = target;
   assign replay_slot    = current_slot;
   assign command_push   = command_pending && !command_full && replay_active;
   assign command_entry  = {queued_slot, queued_width, queued_height};
 
-  // slot after the given one in the range, which wraps past 15 when first is above last
+  // slot after the given one in the range, which wraps past the last frame slot when first is above last
   function automatic logic in_range(logic [3:0] slot);
     if (replay_first_slot <= replay_last_slot)
       return slot >= replay_first_slot && slot <= replay_last_slot;
     return slot >= replay_first_slot || slot <= replay_last_slot;
   endfunction
 
+  function automatic logic [3:0] next_frame_slot(logic [3:0] slot);
+    return (slot == 4'(NUM_FRAME_SLOTS - 1)) ? 4'd0 : slot + 1'b1;
+  endfunction
+
   function automatic logic [4:0] following_slot(logic [3:0] slot);
     if (slot == replay_last_slot)
       return replay_loop ? {1'b1, replay_first_slot} : 5'd0;
-    if (in_range(slot) && in_range(slot + 1'b1))
-      return {1'b1, slot + 1'b1};
+    if (in_range(slot) && in_range(next_frame_slot(slot)))
+      return {1'b1, next_frame_slot(slot)};
     return {1'b1, replay_first_slot};
   endfunction
 

@@ -16,6 +16,7 @@ module sdram_controller #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          power_on_rst_n,
 
   // clients, lower index first
   input  logic [NUM_CLIENTS-1:0]        request_valid,
@@ -56,6 +57,14 @@ module sdram_controller #(
   localparam int INIT_BITS    = $clog2(INIT_WAIT + 1);
   localparam int REFRESH_BITS = $clog2(REFRESH_INTERVAL + 1);
 
+  // Wait this long after a reset of the domain alone before the precharge, because the reset
+  // may have cut the controller right after an ACTIVE, a WRITE or a REFRESH.
+  localparam int CLOSE_WAIT   = (T_RAS > T_WR) ? T_RAS : T_WR;
+  localparam int RESTART_WAIT = (T_RFC > CLOSE_WAIT) ? T_RFC : CLOSE_WAIT;
+
+  // The length of the reset is unknown, so owe the eight refreshes that the SDRAM allows to be postponed.
+  localparam int RESTART_REFRESHES = 8;
+
   // commands as {cs_n, ras_n, cas_n, we_n}
   localparam logic [3:0] CMD_DESELECT  = 4'b1111;
   localparam logic [3:0] CMD_NOP       = 4'b0111;
@@ -70,6 +79,7 @@ module sdram_controller #(
   localparam logic [12:0] MODE_VALUE = {6'b000000, 3'(CAS_LATENCY), 4'b0000};
 
   typedef enum logic [2:0] {
+    RESTART,
     INIT_DELAY,
     INIT_SEQUENCE,
     IDLE,
@@ -80,6 +90,9 @@ module sdram_controller #(
   state_t                   state;
   logic [INIT_BITS-1:0]     init_count;
   logic [1:0]               init_step;
+  logic [7:0]               restart_count;
+  logic                     mode_loaded;
+  logic                     powering_up;
   logic [3:0]               command;
   logic [7:0]               command_wait;
   logic [7:0]               ras_wait;
@@ -131,17 +144,33 @@ module sdram_controller #(
       write_pop[active_client] = 1'b1;
   end
 
-  assign refresh_tick  = (state == IDLE || state == TRANSFER || state == CLOSE) && (refresh_timer == 0);
+  assign powering_up   = (state == INIT_DELAY || state == INIT_SEQUENCE);
+  assign refresh_tick  = !powering_up && (refresh_timer == 0);
   assign refresh_issue = (state == IDLE) && (command_wait == 0) && (refresh_owed != 0);
+
+  // SDRAM state kept through a reset of the domain alone
+  // Set the flag a cycle after MODE has left the command register. A reset that cuts the
+  // power-up sequence at its last step can then only repeat the whole sequence, never skip it.
+  always_ff @(posedge clk or negedge power_on_rst_n) begin
+    if (!power_on_rst_n) begin
+      sdram_cke   <= 1'b0;
+      initialized <= 1'b0;
+    end else begin
+      sdram_cke   <= 1'b1;
+      if (mode_loaded)
+        initialized <= 1'b1;
+    end
+  end
 
   // command sequencing
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state           <= INIT_DELAY;
+      state           <= RESTART;
       init_count      <= INIT_BITS'(INIT_WAIT);
       init_step       <= '0;
+      restart_count   <= 8'(RESTART_WAIT);
+      mode_loaded     <= 1'b0;
       command         <= CMD_DESELECT;
-      sdram_cke       <= 1'b0;
       sdram_dqm       <= 4'hF;
       sdram_addr      <= '0;
       sdram_ba        <= '0;
@@ -158,12 +187,12 @@ module sdram_controller #(
       remaining       <= '0;
       request_ready   <= '0;
       request_done    <= '0;
-      initialized     <= 1'b0;
     end else begin
       command       <= CMD_NOP;
       sdram_dq_oe   <= 1'b0;
       request_ready <= '0;
       request_done  <= '0;
+      mode_loaded   <= (command == CMD_MODE);
 
       if (command_wait != 0)    command_wait    <= command_wait - 1'b1;
       if (ras_wait != 0)        ras_wait        <= ras_wait - 1'b1;
@@ -172,9 +201,23 @@ module sdram_controller #(
       if (read_turnaround != 0) read_turnaround <= read_turnaround - 1'b1;
 
       unique case (state)
+        // precharge all after a reset of this domain alone, or start the power-up sequence
+        RESTART: begin
+          if (!initialized) begin
+            state <= INIT_DELAY;
+          end else if (restart_count != 0) begin
+            restart_count <= restart_count - 1'b1;
+          end else begin
+            command        <= CMD_PRECHARGE;
+            sdram_addr[10] <= 1'b1;
+            command_wait   <= 8'(T_RP - 1);
+            sdram_dqm      <= 4'h0;
+            state          <= IDLE;
+          end
+        end
+
         // hold NOP through the power-up wait
         INIT_DELAY: begin
-          sdram_cke <= 1'b1;
           if (init_count == 0)
             state <= INIT_SEQUENCE;
           else
@@ -201,7 +244,6 @@ module sdram_controller #(
                 sdram_ba     <= 2'b00;
                 command_wait <= 8'(T_MRD - 1);
                 sdram_dqm    <= 4'h0;
-                initialized  <= 1'b1;
                 state        <= IDLE;
               end
             endcase
@@ -273,20 +315,22 @@ module sdram_controller #(
           end
         end
 
-        default: state <= INIT_DELAY;
+        default: state <= RESTART;
       endcase
     end
   end
 
   // refresh timer and owed refreshes
+  // A reset owes the catch-up refreshes, which the power-up sequence clears again.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       refresh_timer <= REFRESH_BITS'(REFRESH_INTERVAL - 1);
+      refresh_owed  <= 4'(RESTART_REFRESHES);
+    end else if (powering_up) begin
+      refresh_timer <= REFRESH_BITS'(REFRESH_INTERVAL - 1);
       refresh_owed  <= '0;
     end else begin
-      if (state == INIT_DELAY || state == INIT_SEQUENCE)
-        refresh_timer <= REFRESH_BITS'(REFRESH_INTERVAL - 1);
-      else if (refresh_tick)
+      if (refresh_tick)
         refresh_timer <= REFRESH_BITS'(REFRESH_INTERVAL - 1);
       else
         refresh_timer <= refresh_timer - 1'b1;
