@@ -44,17 +44,21 @@ Clocks
      - camera, on a PCLKT pin
      - 75 MHz at most
      - 13.33 ns
+   * - ``usb_clkout``
+     - USB bridge CLKOUT, on a PLL input pin (C18)
+     - 60 MHz
+     - 16.67 ns
    * - ``usb_clk``
-     - ``usb_clkout`` from the USB bridge, on a PCLKT pin
+     - deskew PLL locked to ``usb_clkout``, VCO at 600 MHz, through a
+       global buffer
      - 60 MHz
      - 16.67 ns
 
-nextpnr derives the constraints of the three PLL outputs from the 25 MHz
-constraint of ``ref_clk``, including the 50 MHz of the cascaded second PLL.
-The clock divider ignores its reset, and its lock is not visible at the top
-level, so the top level holds every domain reset for 2\ :sup:`21` cycles of
-``sdram_clk`` (21 ms) after the first PLL locks. This is taken to exceed the
-lock time of the second PLL (assumed below 15 ms).
+nextpnr derives the constraints of the PLL outputs from the 25 MHz
+constraint of ``ref_clk`` and the 60 MHz constraint of ``usb_clkout``,
+including the 50 MHz of the cascaded second PLL. Every domain reset is held
+until the PLLs that clock the domain are locked, as the clock and reset plan
+describes.
 
 The phase of ``sdram_clk_out`` is set in steps of 7.5 degrees (1/8 of a VCO
 period, 208 ps) by the ``SDRAM_CLOCK_PHASE_STEPS`` parameter of ``fpga_top``.
@@ -87,6 +91,11 @@ Assumed figures
      - 2.5 ns
      - 4.0 ns
      - assumed, primary clock network without a PLL
+   * - FPGA clock offset with the deskew PLL, CLKOUT pin to I/O cell
+     - −0.5 ns
+     - 0.5 ns
+     - assumed, PLL phase error and jitter, reference path against
+       feedback path, clock branch skew
    * - FPGA skew between two outputs on the PLL clocks
      - −0.5 ns
      - 0.5 ns
@@ -152,8 +161,9 @@ the FPGA pin, and the data traces are matched to the clock.
 
 The capture holds at 75 MHz. Note that setup is the smaller margin, so a
 camera that changes its pins later than 5.0 ns after the falling edge needs a
-shorter clock insertion, which the free PLL input pins of banks 1, 6 and 7
-allow.
+shorter clock insertion. Only camera 1 can still get one from a PLL, on its
+free PLL input P3, after the clock-divider PLL is moved to the lower right
+site (see the FPGA pinout, section Clock pins).
 
 
 SDRAM at 100 MHz
@@ -236,19 +246,23 @@ toward the FPGA by 5 ns to 15 ns (10 ns is the middle of that range).
 USB bridge at 60 MHz
 --------------------
 
-The bridge drives CLKOUT, and the FPGA registers the data bus, the flags and
-the strobes on that clock after the primary clock network. The packet engine
-sees ``usb_rxf_n`` and ``usb_txe_n`` one cycle late, and its strobes reach the
-pins one cycle late, so it must allow a round trip of two cycles between a
-strobe and the flag that qualifies it. Time zero is a rising edge of CLKOUT at
-the FPGA pin for the inputs, and at the bridge pin for the outputs.
+The bridge drives CLKOUT into C18, a dedicated input of the upper right PLL.
+This deskew PLL runs its VCO at 600 MHz and divides it back to 60 MHz, and
+the FPGA registers the data bus, the flags and the strobes on its output
+``usb_clk``. The PLL takes its feedback after the global buffer, so the clock
+at the I/O cells lines up with CLKOUT at the pin within the assumed offset
+of ±0.5 ns. The packet engine sees ``usb_rxf_n`` and ``usb_txe_n`` one cycle
+late, and its strobes reach the pins one cycle late, so it must allow a round
+trip of two cycles between a strobe and the flag that qualifies it. Time zero
+is a rising edge of CLKOUT at the FPGA pin for the inputs, and at the bridge
+pin for the outputs.
 
 * Inputs change at the FPGA from 1.0 − 0.2 = 0.8 ns to 7.15 + 0.2 = 7.35 ns,
   so a word is stable at the input register from 9.35 ns to
   16.67 + 0.8 + 0.8 = 18.27 ns.
-* The next rising edge reaches the register between 19.17 ns and 20.67 ns.
+* The next rising edge reaches the register between 16.17 ns and 17.17 ns.
 * An output launched by the FPGA reaches the bridge between
-  0.5 + 2.5 + 1.5 + 0.5 = 5.0 ns and 1.0 + 4.0 + 4.0 + 1.0 = 10.0 ns after
+  0.5 − 0.5 + 1.5 + 0.5 = 2.0 ns and 1.0 + 0.5 + 4.0 + 1.0 = 6.5 ns after
   CLKOUT left the bridge.
 
 .. list-table::
@@ -258,42 +272,56 @@ the FPGA pin for the inputs, and at the bridge pin for the outputs.
      - Expression
      - Margin
    * - input setup
-     - 19.17 − 9.35 − 0.2
-     - 9.62 ns
+     - 16.17 − 9.35 − 0.2
+     - 6.62 ns
    * - input hold
-     - 18.27 − 20.67 − 0.3
-     - −2.70 ns
+     - 18.27 − 17.17 − 0.3
+     - 0.80 ns
    * - output setup at the bridge
-     - 16.67 − 10.0 − 8.0
-     - −1.33 ns
+     - 16.67 − 6.5 − 8.0
+     - 2.17 ns
    * - output hold at the bridge
-     - 5.0 − 0.0
-     - 5.00 ns
+     - 2.0 − 0.0
+     - 2.00 ns
 
-With the assumed figures, the USB interface fails. The clock insertion of up
-to 4.0 ns delays the input registers past the point where the bridge starts
-to change its outputs, and it delays the outputs so much that they miss the
-setup time of the bridge.
+The budget holds for any clock offset from 2.50 ns ahead of CLKOUT (output
+hold) to 1.30 ns behind it (input hold). Input hold is the tighter side, so
+check a measured offset against 1.30 ns first. Without the PLL, the primary
+clock network alone delays the clock by 2.5 ns to 4.0 ns, and the input hold
+fails by 2.70 ns and the output setup by 1.33 ns.
 
-The remedy is a PLL that removes the insertion delay. Drive ``usb_clk`` from
-a third PLL locked to CLKOUT with its feedback taken after the clock network,
-so the clock at the I/O cells lines up with the pin within an assumed
-±0.2 ns. The budget then becomes:
+The PLL runs with ``FEEDBK_PATH`` set to CLKOP and its CLKFB input on
+``usb_clk``, the output of a global buffer (DCCA) that ``fpga_top``
+instantiates. nextpnr-ecp5 0.11.1 routes that feedback from the horizontal
+clock branch of the tile next to the PLL into CLKFB, so the buffer, the
+centre multiplexers and the spine are inside the loop. Note that a buffer
+inserted by nextpnr itself would not do this, because nextpnr leaves a CLKFB
+load on the net ahead of the buffer and feeds the PLL output back through
+fabric routing. The feedback tap is not an I/O cell, and the assumed offset
+covers the difference between the two branches as well as the difference
+between the reference path from C18 and the feedback path.
 
-.. list-table::
-   :header-rows: 1
+If CLKOUT stops or its PLL loses lock, ``fpga_top`` resets the USB domain
+until the PLL locks again, with the effect that the specification gives for
+a USB reset.
 
-   * - Check
-     - Margin with a deskew PLL
-   * - input setup: 16.47 − 9.35 − 0.2
-     - 6.92 ns
-   * - input hold: 18.27 − 16.87 − 0.3
-     - 1.10 ns
-   * - output setup: 16.67 − (1.2 + 4.0 + 1.0) − 8.0
-     - 2.47 ns
-   * - output hold: 0.3 + 1.5 + 0.5
-     - 2.30 ns
+Transfer rate
+~~~~~~~~~~~~~
 
-The PLL needs CLKOUT on a dedicated PLL input. The nearest change to the pin
-plan is to swap ``usb_clkout`` (J20, PCLKT2_0) with ``usb_data[0]`` (C18,
-URC_GPLL0T_IN). Both stay in bank 2, and the upper right PLL is free.
+The bridge sends at most one byte every two ``usb_clk`` cycles, 30 MB/s,
+because a write waits for the TXE# answer to the previous one. Three cameras
+at 30 frames/s give at most 90 record blocks per second of 32,800 bytes
+(header and 512 red and 512 blue records), 2.95 MB/s of data. A memory read
+returns at most 256 words, so a block takes 33 reads. A response of w words
+has 4 + 4w bytes, and in the worst case the byte stuffing of the host
+protocol doubles every byte after the marker and the command code, which
+gives 6 + 8w bytes. A block then costs 32 × 2,054 + 70 = 65,798 bytes, and
+the records need 5.92 MB/s, 20 % of the half rate. A trace capture of 2,048
+samples of 144 bits is read as 10,240 words, each a write of
+``TRACE_READ_INDEX`` and a read of ``TRACE_READ_DATA``. Their responses take
+at most 6 and 14 bytes, 204,800 bytes per capture or 6.8 ms at the half
+rate. No capture rate is specified, so take one capture per frame period as
+the assumed worst case. Records and trace then need 12.07 MB/s, 40 % of the
+half rate. The requests share the bus, and if they too are counted at two
+cycles per byte (14 bytes per memory read, 16 and 8 bytes per trace word),
+the bus is busy 65 % of the time.

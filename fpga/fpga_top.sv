@@ -5,8 +5,8 @@ module fpga_top #(
   // SDRAM clock phase in steps of 7.5 degrees (1/8 of the 600 MHz VCO period)
   parameter int SDRAM_CLOCK_PHASE_STEPS = 24,
 
-  // domain resets are held for 2**RESET_HOLD_BITS sdram_clk cycles after lock
-  parameter int RESET_HOLD_BITS = 21
+  // domain resets are held for 2**RESET_HOLD_BITS cycles of their clock after lock
+  parameter int RESET_HOLD_BITS = 10
 ) (
   input  logic        ref_clk,
   input  logic        rst_n,
@@ -57,10 +57,10 @@ module fpga_top #(
   // generate the clocks
   logic sdram_clk;
   logic sdram_clk_out;
+  logic main_pll_locked;
+  logic usb_pll_clk;
   logic usb_clk;
-  logic pll_locked;
-
-  assign usb_clk = usb_clkout;
+  logic usb_pll_locked;
 
   // 25 MHz in, VCO at 600 MHz, 100 MHz out on CLKOP and a shifted copy on CLKOS
   (* FREQUENCY_PIN_CLKI = "25" *)
@@ -109,38 +109,125 @@ module fpga_top #(
     .CLKOS       (sdram_clk_out),
     .CLKOS2      (),
     .CLKOS3      (),
-    .LOCK        (pll_locked),
+    .LOCK        (main_pll_locked),
     .INTLOCK     (),
     .REFCLK      (),
     .CLKINTFB    ()
   );
 
-  // generate the domain resets
-  // The core clock comes from a second PLL inside the clock divider whose lock is not
-  // visible here, so every domain reset is held for 21 ms after this PLL locks, which
-  // is longer than the assumed PLL lock time.
-  logic                     reset_request_n;
-  logic [1:0]               reset_sync;
-  logic [RESET_HOLD_BITS:0] reset_hold;
-  logic                     system_rst_n;
+  // deskew the USB clock, 60 MHz in and out, VCO at 600 MHz
+  // The feedback is taken after the clock buffer, so the clock at the I/O registers follows
+  // CLKOUT at the pin. The buffer is instantiated here because nextpnr leaves a CLKFB load
+  // ahead of a buffer that it inserts itself.
+  (* FREQUENCY_PIN_CLKI = "60" *)
+  (* FREQUENCY_PIN_CLKOP = "60" *)
+  (* ICP_CURRENT = "12" *)
+  (* LPF_RESISTOR = "8" *)
+  (* MFG_ENABLE_FILTEROPAMP = "1" *)
+  (* MFG_GMCREF_SEL = "2" *)
+  EHXPLLL #(
+    .PLLRST_ENA      ("DISABLED"),
+    .INTFB_WAKE      ("DISABLED"),
+    .STDBY_ENABLE    ("DISABLED"),
+    .DPHASE_SOURCE   ("DISABLED"),
+    .OUTDIVIDER_MUXA ("DIVA"),
+    .OUTDIVIDER_MUXB ("DIVB"),
+    .OUTDIVIDER_MUXC ("DIVC"),
+    .OUTDIVIDER_MUXD ("DIVD"),
+    .CLKI_DIV        (1),
+    .CLKFB_DIV       (1),
+    .FEEDBK_PATH     ("CLKOP"),
+    .CLKOP_ENABLE    ("ENABLED"),
+    .CLKOP_DIV       (10),
+    .CLKOP_CPHASE    (4),
+    .CLKOP_FPHASE    (0)
+  ) u_usb_pll (
+    .CLKI        (usb_clkout),
+    .CLKFB       (usb_clk),
+    .PHASESEL1   (1'b0),
+    .PHASESEL0   (1'b0),
+    .PHASEDIR    (1'b1),
+    .PHASESTEP   (1'b1),
+    .PHASELOADREG(1'b1),
+    .STDBY       (1'b0),
+    .PLLWAKESYNC (1'b0),
+    .RST         (1'b0),
+    .ENCLKOP     (1'b0),
+    .ENCLKOS     (1'b0),
+    .ENCLKOS2    (1'b0),
+    .ENCLKOS3    (1'b0),
+    .CLKOP       (usb_pll_clk),
+    .CLKOS       (),
+    .CLKOS2      (),
+    .CLKOS3      (),
+    .LOCK        (usb_pll_locked),
+    .INTLOCK     (),
+    .REFCLK      (),
+    .CLKINTFB    ()
+  );
 
-  assign reset_request_n = rst_n & pll_locked;
+  DCCA u_usb_clock_buffer (
+    .CLKI(usb_pll_clk),
+    .CE  (1'b1),
+    .CLKO(usb_clk)
+  );
 
-  always_ff @(posedge sdram_clk or negedge reset_request_n) begin
-    if (!reset_request_n)
-      reset_sync <= '0;
-    else
-      reset_sync <= {reset_sync[0], 1'b1};
+  // release the main domains after the main PLL locks
+  // Each reset is held for 2**RESET_HOLD_BITS cycles after its request ends, so a glitch on
+  // rst_n or a short loss of lock still gives the minimum reset pulse. The core domain also
+  // waits inside tsd_top for the clock divider.
+  logic                     main_reset_request_n;
+  logic [1:0]               main_reset_sync;
+  logic [RESET_HOLD_BITS:0] main_reset_hold;
+  logic                     main_rst_n;
+
+  assign main_reset_request_n = rst_n & main_pll_locked;
+
+  always_ff @(posedge sdram_clk or negedge main_reset_request_n) begin
+    if (!main_reset_request_n) begin
+      main_reset_sync <= '0;
+      main_reset_hold <= '0;
+    end else begin
+      main_reset_sync <= {main_reset_sync[0], 1'b1};
+      if (main_reset_sync[1] && !main_reset_hold[RESET_HOLD_BITS])
+        main_reset_hold <= main_reset_hold + 1'b1;
+    end
   end
 
-  always_ff @(posedge sdram_clk or negedge reset_request_n) begin
-    if (!reset_request_n)
-      reset_hold <= '0;
-    else if (reset_sync[1] && !reset_hold[RESET_HOLD_BITS])
-      reset_hold <= reset_hold + 1'b1;
+  assign main_rst_n = main_reset_hold[RESET_HOLD_BITS];
+
+  // mark the first release after configuration as the SDRAM power-up
+  // The flag takes its zero from the configuration and is never cleared, so a later rst_n
+  // or loss of lock resets the SDRAM domain without repeating the device's power-up wait.
+  /* verilator lint_off PROCASSINIT */
+  logic power_on_done = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge sdram_clk) begin
+    if (main_rst_n)
+      power_on_done <= 1'b1;
   end
 
-  assign system_rst_n = reset_hold[RESET_HOLD_BITS];
+  // release the USB domain after the deskew PLL locks
+  logic                     usb_reset_request_n;
+  logic [1:0]               usb_reset_sync;
+  logic [RESET_HOLD_BITS:0] usb_reset_hold;
+  logic                     usb_domain_rst_n;
+
+  assign usb_reset_request_n = rst_n & usb_pll_locked;
+
+  always_ff @(posedge usb_clk or negedge usb_reset_request_n) begin
+    if (!usb_reset_request_n) begin
+      usb_reset_sync <= '0;
+      usb_reset_hold <= '0;
+    end else begin
+      usb_reset_sync <= {usb_reset_sync[0], 1'b1};
+      if (usb_reset_sync[1] && !usb_reset_hold[RESET_HOLD_BITS])
+        usb_reset_hold <= usb_reset_hold + 1'b1;
+    end
+  end
+
+  assign usb_domain_rst_n = usb_reset_hold[RESET_HOLD_BITS];
 
   // register the camera pins
   logic [2:0]       cam_pclk;
@@ -286,10 +373,11 @@ module fpga_top #(
     .sdram_clk    (sdram_clk),
     .usb_clk      (usb_clk),
     .cam_pclk     (cam_pclk),
-    .core_rst_n   (system_rst_n),
-    .sdram_rst_n  (system_rst_n),
-    .usb_rst_n    (system_rst_n),
-    .cam_rst_n    ({3{system_rst_n}}),
+    .power_on_rst_n(power_on_done),
+    .core_rst_n   (main_rst_n),
+    .sdram_rst_n  (main_rst_n),
+    .usb_rst_n    (usb_domain_rst_n),
+    .cam_rst_n    ({3{main_rst_n}}),
     .cam_data     (cam_data),
     .cam_vsync    (cam_vsync),
     .cam_hsync    (cam_hsync),

@@ -7,6 +7,7 @@ module tsd_top
   input  logic              usb_clk,
   input  logic [2:0]        cam_pclk,
 
+  input  logic              power_on_rst_n,
   input  logic              core_rst_n,
   input  logic              sdram_rst_n,
   input  logic              usb_rst_n,
@@ -47,19 +48,24 @@ module tsd_top
 
   // core clock from the SDRAM clock
   logic core_clk;
+  logic core_clock_ready;
 
   clock_divider u_core_clock (
     .clk        (sdram_clk),
     .rst_n      (core_rst_n),
-    .divided_clk(core_clk)
+    .divided_clk(core_clk),
+    .ready      (core_clock_ready)
   );
 
-  // core reset release
+  // core reset release, held until the divided clock runs
+  logic core_reset_request_n;
   logic core_rst_sync_n;
+
+  assign core_reset_request_n = core_rst_n & core_clock_ready;
 
   reset_sync u_core_reset (
     .clk      (core_clk),
-    .rst_in_n (core_rst_n),
+    .rst_in_n (core_reset_request_n),
     .rst_out_n(core_rst_sync_n)
   );
 
@@ -103,6 +109,7 @@ module tsd_top
   logic [NUM_CHANNELS-1:0] channel_loss;
   logic [NUM_CHANNELS-1:0] channel_overflow;
   logic [31:0]    channel_probe [NUM_CHANNELS];
+  logic [NUM_CHANNELS-1:0] channel_hsync;
 
   // replay
   logic        replay_run;
@@ -113,6 +120,7 @@ module tsd_top
   logic [11:0] replay_hblank;
   logic [11:0] replay_vblank;
   logic        replay_running;
+  logic [1:0]  replay_channel;
   logic [3:0]  replay_slot;
   logic [15:0] replay_frames;
   bridge_word_t replay_word;
@@ -194,7 +202,7 @@ module tsd_top
       .replay_word      (replay_word),
       .replay_empty     (replay_empty[c]),
       .replay_read      (replay_read[c]),
-      .replay_running   (replay_running && replay_target == 2'(c)),
+      .replay_running   (replay_running && replay_channel == 2'(c)),
       .replay_underrun  (replay_underrun[c]),
       .cfg              (channel_cfg[c]),
       .class_cfg        (channel_class_cfg),
@@ -215,6 +223,7 @@ module tsd_top
       .loss             (channel_loss[c]),
       .overflow         (channel_overflow[c]),
       .probe            (channel_probe[c]),
+      .hsync            (channel_hsync[c]),
       .block_ready      (block_ready[c]),
       .block_info       (block_info[c]),
       .bank_release     (bank_release[c]),
@@ -240,9 +249,10 @@ module tsd_top
   // SDRAM, result writer and replay
   memory_subsystem u_memory (
     .core_clk                    (core_clk),
-    .core_rst_n                  (core_rst_n),
+    .core_rst_n                  (core_reset_request_n),
     .sdram_clk                   (sdram_clk),
     .sdram_rst_n                 (sdram_rst_n),
+    .power_on_rst_n              (power_on_rst_n),
     .usb_clk                     (usb_clk),
     .usb_rst_n                   (usb_rst_n),
     .block_ready                 (block_ready),
@@ -271,6 +281,7 @@ module tsd_top
     .replay_read                 (replay_read),
     .replay_underrun             (replay_underrun),
     .replay_running              (replay_running),
+    .replay_channel              (replay_channel),
     .replay_slot                 (replay_slot),
     .replay_frames               (replay_frames),
     .host_request_valid          (host_request_valid),
@@ -307,7 +318,7 @@ module tsd_top
     .usb_clk                     (usb_clk),
     .usb_rst_n                   (usb_rst_n),
     .core_clk                    (core_clk),
-    .core_rst_n                  (core_rst_n),
+    .core_rst_n                  (core_reset_request_n),
     .usb_data_in                 (usb_data_in),
     .usb_data_out                (usb_data_out),
     .usb_data_oe                 (usb_data_oe),
@@ -401,7 +412,7 @@ module tsd_top
 
   // trace probe vector
   assign probe = {timestamp,
-                  9'd0,
+                  6'd0, channel_hsync,
                   trigger_pin, register_write, replay_running,
                   probe_host_access, probe_record_write, probe_replay_read, probe_refresh,
                   channel_probe[2], channel_probe[1], channel_probe[0]};
@@ -431,18 +442,20 @@ module tsd_top
     .trigger_out   (trigger_out)
   );
 
-  // frame-done pulse
+  // frame-done pulse, from a register so the pin never glitches
   logic [4:0] frame_done_count;
 
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n)
+    if (!core_rst_sync_n) begin
       frame_done_count <= '0;
-    else if (block_written)
-      frame_done_count <= 5'd16;
-    else if (frame_done_count != 0)
-      frame_done_count <= frame_done_count - 1'b1;
+      frame_done       <= 1'b0;
+    end else begin
+      if (block_written)
+        frame_done_count <= 5'd16;
+      else if (frame_done_count != 0)
+        frame_done_count <= frame_done_count - 1'b1;
+      frame_done <= block_written || frame_done_count > 5'd1;
+    end
   end
-
-  assign frame_done = (frame_done_count != 0);
 
 endmodule

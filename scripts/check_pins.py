@@ -18,14 +18,19 @@ IO_TYPE_VOLTAGE = {
     "LVCMOS18": "1.8", "LVCMOS15": "1.5", "LVCMOS12": "1.2",
 }
 
-# clock ports, their frequency in MHz and the pin kind they need
+# clock ports, their frequency in MHz, the pin kind they need and the bank voltage, if fixed
 CLOCKS = {
-    "ref_clk": (25.0, "pll"),
-    "cam0_pclk": (75.0, "pclk"),
-    "cam1_pclk": (75.0, "pclk"),
-    "cam2_pclk": (75.0, "pclk"),
-    "usb_clkout": (60.0, "pclk"),
+    "ref_clk": (25.0, "pll", None),
+    "cam0_pclk": (75.0, "pclk", "1.8"),
+    "cam1_pclk": (75.0, "pclk", "1.8"),
+    "cam2_pclk": (75.0, "pclk", "1.8"),
+    "usb_clkout": (60.0, "pll", "3.3"),
 }
+
+DIRECTIONS = {"input": "in", "output": "out", "inout": "in, out"}
+
+# columns of a pin table in the pinout document
+PIN_COLUMNS = ["Signal", "Site", "Bank", "VCCIO", "I/O type", "Direction", "Pin function"]
 
 # pins a quad SPI configuration flash can use
 FLASH_FUNCTIONS = {"CSSPIN", "SN", "CSN", "MOSI", "MISO", "IO0", "IO1", "IO2", "IO3"}
@@ -52,23 +57,24 @@ def planned_banks(port):
 
 
 def top_ports(source):
-    """Expand the ANSI port list of the top module into single bits."""
+    """Expand the ANSI port list of the top module into single bits and their directions."""
     text = re.sub(r"//[^\n]*", "", Path(source).read_text())
     header = re.search(r"module\s+fpga_top\b.*?\)\s*\((.*?)\);", text, re.DOTALL)
     if header is None:
         raise ValueError(f"no port list of fpga_top in {source}")
-    ports = []
+    ports = {}
     for declaration in header.group(1).split(","):
         match = re.match(r"\s*(input|output|inout)\s+(?:logic|wire)?\s*(\[(\d+):(\d+)\])?\s*(\w+)\s*$",
                          declaration)
         if match is None:
             raise ValueError(f"cannot read port declaration '{declaration.strip()}'")
-        name = match.group(5)
+        name, direction = match.group(5), DIRECTIONS[match.group(1)]
         if match.group(2):
             high, low = int(match.group(3)), int(match.group(4))
-            ports += [f"{name}[{i}]" for i in range(min(high, low), max(high, low) + 1)]
+            for i in range(min(high, low), max(high, low) + 1):
+                ports[f"{name}[{i}]"] = direction
         else:
-            ports.append(name)
+            ports[name] = direction
     return ports
 
 
@@ -103,6 +109,28 @@ def read_sites(database):
         entry = metadata[(location["row"], location["col"], location["pio"])]
         sites[site] = (entry["bank"], entry.get("function", ""))
     return sites
+
+
+def read_doc_tables(path):
+    """Rows of every list-table of an RST document, each a list of cell texts, header first."""
+    tables = []
+    rows = None
+    for line in Path(path).read_text().splitlines():
+        if line.lstrip().startswith(".. list-table::"):
+            rows = []
+            tables.append(rows)
+        elif rows is None:
+            continue
+        elif match := re.fullmatch(r"\s*\* -\s?(.*)", line):
+            rows.append([match.group(1).strip()])
+        elif match := re.fullmatch(r"\s*-\s?(.*)", line):
+            if rows:
+                rows[-1].append(match.group(1).strip())
+        elif line.strip() and rows and not line.lstrip().startswith(":"):
+            rows[-1][-1] = f"{rows[-1][-1]} {line.strip()}".strip()
+        elif not line.strip() and rows:
+            rows = None
+    return [table for table in tables if table]
 
 
 def check(args):
@@ -205,7 +233,7 @@ def check(args):
     for port in constrained:
         if port not in CLOCKS:
             fail(f"FREQUENCY PORT for {port}, which is not a clock input")
-    for port, (mhz, kind) in CLOCKS.items():
+    for port, (mhz, kind, volts) in CLOCKS.items():
         if port not in ports:
             fail(f"clock {port} is not a port of fpga_top")
             continue
@@ -214,11 +242,14 @@ def check(args):
         site = site_of.get(port)
         if site is None or site not in sites:
             continue
-        function = sites[site][1]
+        bank, function = sites[site]
         if kind == "pclk" and not function.startswith("PCLKT"):
             fail(f"clock {port} is on {site} ({function or 'no clock function'}), not a PCLKT pin")
         if kind == "pll" and not re.fullmatch(r"[UL][LR]C_GPLL\dT_IN", function):
-            fail(f"reference {port} is on {site} ({function or 'no clock function'}), not a PLL input")
+            fail(f"clock {port} is on {site} ({function or 'no clock function'}), not a PLL input")
+        if volts and BANK_VOLTAGE.get(bank) != volts:
+            fail(f"clock {port} is on {site} in bank {bank} at {BANK_VOLTAGE.get(bank)} V, "
+                 f"not in a {volts} V bank")
 
     # total
     print("checking the pin count")
@@ -227,14 +258,39 @@ def check(args):
 
     # document
     if args.doc:
-        print(f"checking {args.doc} against the constraints")
-        rows = set(re.findall(r"``([\w\[\]]+)``\s*\n\s*-\s*(\w+)", Path(args.doc).read_text()))
-        for port, site in site_of.items():
-            if (port, site) not in rows:
-                fail(f"{args.doc} does not list {port} on {site}")
-        for port, site in rows:
-            if site_of.get(port) != site:
-                fail(f"{args.doc} lists {port} on {site}, the constraints say {site_of.get(port)}")
+        print(f"checking {args.doc} against the constraints and the database")
+        listed = {}
+        for table in read_doc_tables(args.doc):
+            header = table[0]
+            if header[0] not in ("Signal", "Clock"):
+                continue
+            for row in table[1:]:
+                match = re.fullmatch(r"``([\w\[\]]+)``", row[0])
+                if match is None:
+                    continue
+                port = match.group(1)
+                if header == PIN_COLUMNS:
+                    if port in listed:
+                        fail(f"{args.doc} lists {port} in two pin table rows")
+                    listed[port] = row
+                    if port not in ports:
+                        fail(f"{args.doc} lists {port}, which is not a port of fpga_top")
+                        continue
+                elif port not in ports:
+                    continue
+                if len(row) != len(header):
+                    fail(f"{args.doc} has {len(row)} cells in the row of {port}, expected {len(header)}")
+                    continue
+                site = site_of.get(port)
+                bank, function = sites.get(site, (None, ""))
+                expected = {"Site": site, "Bank": str(bank), "VCCIO": f"{BANK_VOLTAGE.get(bank)} V",
+                            "I/O type": io_type.get(port), "Direction": ports[port], "Pin function": function}
+                for column, found in zip(header, row):
+                    if column in expected and found != expected[column]:
+                        fail(f"{args.doc} gives {column} '{found}' for {port}, expected '{expected[column]}'")
+        for port in ports:
+            if port not in listed:
+                fail(f"{args.doc} has no pin table row for {port}")
 
     for bank in sorted(used):
         print(f"  bank {bank} at {BANK_VOLTAGE.get(bank)} V: {len(used[bank])} pins")

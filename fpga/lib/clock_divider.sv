@@ -4,18 +4,17 @@
 module clock_divider (
   input  logic clk,
   input  logic rst_n,
-  output logic divided_clk
+  output logic divided_clk,
+  output logic ready
 );
 
-  // The PLL runs free and ignores rst_n, so the divided clock keeps running through
-  // a reset. Its lock is not visible outside, and the top level holds every domain
-  // reset for longer than the lock time instead.
+  // The PLL runs free and ignores rst_n, so the divided clock keeps running through a
+  // reset. The clock is ready while the PLL is locked.
   logic feedback;
-  logic locked;
   logic unused;
 
   assign divided_clk = feedback;
-  assign unused      = rst_n ^ locked;
+  assign unused      = rst_n;
 
   // 100 MHz in, VCO at 600 MHz, 50 MHz out
   (* FREQUENCY_PIN_CLKI = "100" *)
@@ -59,7 +58,7 @@ module clock_divider (
     .CLKOS       (),
     .CLKOS2      (),
     .CLKOS3      (),
-    .LOCK        (locked),
+    .LOCK        (ready),
     .INTLOCK     (),
     .REFCLK      (),
     .CLKINTFB    ()

@@ -1,28 +1,37 @@
-# Pin, bank and clock constraints of fpga_top
+# Pin constraints of fpga_top with cam1_pclk swapped onto a plain I/O pin
 
-# reference clock and control, bank 0 at 1.8 V
-# nextpnr derives sdram_clk, sdram_clk_out and core_clk from the PLL settings.
+# bank supplies
 BANK 0 VCCIO 1.8 V;
+BANK 1 VCCIO 1.8 V;
+BANK 6 VCCIO 1.8 V;
+BANK 7 VCCIO 1.8 V;
+BANK 2 VCCIO 3.3 V;
+BANK 3 VCCIO 3.3 V;
+BANK 8 VCCIO 3.3 V;
+
+# reference clock, bank 0
+# nextpnr derives sdram_clk, sdram_clk_out and core_clk from the PLL settings.
 FREQUENCY PORT "ref_clk" 25 MHZ;
 LOCATE COMP "ref_clk" SITE "A6";
 IOBUF PORT "ref_clk" IO_TYPE=LVCMOS18;
-LOCATE COMP "cam_reset[0]" SITE "C6";
-IOBUF PORT "cam_reset[0]" IO_TYPE=LVCMOS18;
-LOCATE COMP "cam_reset[1]" SITE "C7";
-IOBUF PORT "cam_reset[1]" IO_TYPE=LVCMOS18;
-LOCATE COMP "cam_reset[2]" SITE "E8";
-IOBUF PORT "cam_reset[2]" IO_TYPE=LVCMOS18;
-LOCATE COMP "frame_done" SITE "D7";
-IOBUF PORT "frame_done" IO_TYPE=LVCMOS18;
+
+# board control, bank 0
 LOCATE COMP "rst_n" SITE "E6";
 IOBUF PORT "rst_n" IO_TYPE=LVCMOS18;
 LOCATE COMP "trigger_in" SITE "D6";
 IOBUF PORT "trigger_in" IO_TYPE=LVCMOS18;
 LOCATE COMP "trigger_out" SITE "E7";
 IOBUF PORT "trigger_out" IO_TYPE=LVCMOS18;
+LOCATE COMP "frame_done" SITE "D7";
+IOBUF PORT "frame_done" IO_TYPE=LVCMOS18;
+LOCATE COMP "cam_reset[0]" SITE "C6";
+IOBUF PORT "cam_reset[0]" IO_TYPE=LVCMOS18;
+LOCATE COMP "cam_reset[1]" SITE "C7";
+IOBUF PORT "cam_reset[1]" IO_TYPE=LVCMOS18;
+LOCATE COMP "cam_reset[2]" SITE "E8";
+IOBUF PORT "cam_reset[2]" IO_TYPE=LVCMOS18;
 
-# camera 0, bank 7 at 1.8 V
-BANK 7 VCCIO 1.8 V;
+# camera 0 on cam0_pclk, bank 7
 FREQUENCY PORT "cam0_pclk" 75 MHZ;
 LOCATE COMP "cam0_pclk" SITE "F2";
 IOBUF PORT "cam0_pclk" IO_TYPE=LVCMOS18;
@@ -74,15 +83,14 @@ LOCATE COMP "cam0_d[22]" SITE "G5";
 IOBUF PORT "cam0_d[22]" IO_TYPE=LVCMOS18;
 LOCATE COMP "cam0_d[23]" SITE "H5";
 IOBUF PORT "cam0_d[23]" IO_TYPE=LVCMOS18;
-LOCATE COMP "cam0_de" SITE "E2";
-IOBUF PORT "cam0_de" IO_TYPE=LVCMOS18;
-LOCATE COMP "cam0_hsync" SITE "F3";
-IOBUF PORT "cam0_hsync" IO_TYPE=LVCMOS18;
 LOCATE COMP "cam0_vsync" SITE "H3";
 IOBUF PORT "cam0_vsync" IO_TYPE=LVCMOS18;
+LOCATE COMP "cam0_hsync" SITE "F3";
+IOBUF PORT "cam0_hsync" IO_TYPE=LVCMOS18;
+LOCATE COMP "cam0_de" SITE "E2";
+IOBUF PORT "cam0_de" IO_TYPE=LVCMOS18;
 
-# camera 1, bank 6 at 1.8 V
-BANK 6 VCCIO 1.8 V;
+# camera 1 on cam1_pclk, bank 6
 FREQUENCY PORT "cam1_pclk" 75 MHZ;
 LOCATE COMP "cam1_pclk" SITE "J5";
 IOBUF PORT "cam1_pclk" IO_TYPE=LVCMOS18;
@@ -134,15 +142,14 @@ LOCATE COMP "cam1_d[22]" SITE "N2";
 IOBUF PORT "cam1_d[22]" IO_TYPE=LVCMOS18;
 LOCATE COMP "cam1_d[23]" SITE "M1";
 IOBUF PORT "cam1_d[23]" IO_TYPE=LVCMOS18;
-LOCATE COMP "cam1_de" SITE "P1";
-IOBUF PORT "cam1_de" IO_TYPE=LVCMOS18;
-LOCATE COMP "cam1_hsync" SITE "N1";
-IOBUF PORT "cam1_hsync" IO_TYPE=LVCMOS18;
 LOCATE COMP "cam1_vsync" SITE "L1";
 IOBUF PORT "cam1_vsync" IO_TYPE=LVCMOS18;
+LOCATE COMP "cam1_hsync" SITE "N1";
+IOBUF PORT "cam1_hsync" IO_TYPE=LVCMOS18;
+LOCATE COMP "cam1_de" SITE "P1";
+IOBUF PORT "cam1_de" IO_TYPE=LVCMOS18;
 
-# camera 2, bank 1 at 1.8 V
-BANK 1 VCCIO 1.8 V;
+# camera 2 on cam2_pclk, bank 1
 FREQUENCY PORT "cam2_pclk" 75 MHZ;
 LOCATE COMP "cam2_pclk" SITE "B12";
 IOBUF PORT "cam2_pclk" IO_TYPE=LVCMOS18;
@@ -194,17 +201,70 @@ LOCATE COMP "cam2_d[22]" SITE "D16";
 IOBUF PORT "cam2_d[22]" IO_TYPE=LVCMOS18;
 LOCATE COMP "cam2_d[23]" SITE "B17";
 IOBUF PORT "cam2_d[23]" IO_TYPE=LVCMOS18;
-LOCATE COMP "cam2_de" SITE "B18";
-IOBUF PORT "cam2_de" IO_TYPE=LVCMOS18;
-LOCATE COMP "cam2_hsync" SITE "A17";
-IOBUF PORT "cam2_hsync" IO_TYPE=LVCMOS18;
 LOCATE COMP "cam2_vsync" SITE "C17";
 IOBUF PORT "cam2_vsync" IO_TYPE=LVCMOS18;
+LOCATE COMP "cam2_hsync" SITE "A17";
+IOBUF PORT "cam2_hsync" IO_TYPE=LVCMOS18;
+LOCATE COMP "cam2_de" SITE "B18";
+IOBUF PORT "cam2_de" IO_TYPE=LVCMOS18;
 
-# SDRAM clock and data, bank 3 at 3.3 V
-BANK 3 VCCIO 3.3 V;
+# SDRAM clock from sdram_clk_out, bank 3
 LOCATE COMP "sdram_clk_pad" SITE "T16";
 IOBUF PORT "sdram_clk_pad" IO_TYPE=LVCMOS33;
+
+# SDRAM command and address on sdram_clk, bank 2
+LOCATE COMP "sdram_cs_n" SITE "F20";
+IOBUF PORT "sdram_cs_n" IO_TYPE=LVCMOS33;
+LOCATE COMP "sdram_ras_n" SITE "G20";
+IOBUF PORT "sdram_ras_n" IO_TYPE=LVCMOS33;
+LOCATE COMP "sdram_cas_n" SITE "G19";
+IOBUF PORT "sdram_cas_n" IO_TYPE=LVCMOS33;
+LOCATE COMP "sdram_we_n" SITE "H20";
+IOBUF PORT "sdram_we_n" IO_TYPE=LVCMOS33;
+LOCATE COMP "sdram_cke" SITE "J18";
+IOBUF PORT "sdram_cke" IO_TYPE=LVCMOS33;
+LOCATE COMP "sdram_dqm[0]" SITE "K18";
+IOBUF PORT "sdram_dqm[0]" IO_TYPE=LVCMOS33;
+LOCATE COMP "sdram_dqm[1]" SITE "J19";
+IOBUF PORT "sdram_dqm[1]" IO_TYPE=LVCMOS33;
+LOCATE COMP "sdram_dqm[2]" SITE "K19";
+IOBUF PORT "sdram_dqm[2]" IO_TYPE=LVCMOS33;
+LOCATE COMP "sdram_dqm[3]" SITE "K20";
+IOBUF PORT "sdram_dqm[3]" IO_TYPE=LVCMOS33;
+LOCATE COMP "sdram_addr[0]" SITE "J17";
+IOBUF PORT "sdram_addr[0]" IO_TYPE=LVCMOS33;
+LOCATE COMP "sdram_addr[1]" SITE "J16";
+IOBUF PORT "sdram_addr[1]" IO_TYPE=LVCMOS33;
+LOCATE COMP "sdram_addr[2]" SITE "K16";
+IOBUF PORT "sdram_addr[2]" IO_TYPE=LVCMOS33;
+LOCATE COMP "sdram_addr[3]" SITE "K17";
+IOBUF PORT "sdram_addr[3]" IO_TYPE=LVCMOS33;
+LOCATE COMP "sdram_addr[4]" SITE "C20";
+IOBUF PORT "sdram_addr[4]" IO_TYPE=LVCMOS33;
+LOCATE COMP "sdram_addr[5]" SITE "D19";
+IOBUF PORT "sdram_addr[5]" IO_TYPE=LVCMOS33;
+LOCATE COMP "sdram_addr[6]" SITE "D20";
+IOBUF PORT "sdram_addr[6]" IO_TYPE=LVCMOS33;
+LOCATE COMP "sdram_addr[7]" SITE "E19";
+IOBUF PORT "sdram_addr[7]" IO_TYPE=LVCMOS33;
+LOCATE COMP "sdram_addr[8]" SITE "E20";
+IOBUF PORT "sdram_addr[8]" IO_TYPE=LVCMOS33;
+LOCATE COMP "sdram_addr[10]" SITE "F19";
+IOBUF PORT "sdram_addr[10]" IO_TYPE=LVCMOS33;
+
+# SDRAM address on sdram_clk, bank 8
+LOCATE COMP "sdram_addr[9]" SITE "T1";
+IOBUF PORT "sdram_addr[9]" IO_TYPE=LVCMOS33;
+LOCATE COMP "sdram_addr[11]" SITE "R1";
+IOBUF PORT "sdram_addr[11]" IO_TYPE=LVCMOS33;
+LOCATE COMP "sdram_addr[12]" SITE "U2";
+IOBUF PORT "sdram_addr[12]" IO_TYPE=LVCMOS33;
+LOCATE COMP "sdram_ba[0]" SITE "V1";
+IOBUF PORT "sdram_ba[0]" IO_TYPE=LVCMOS33;
+LOCATE COMP "sdram_ba[1]" SITE "U1";
+IOBUF PORT "sdram_ba[1]" IO_TYPE=LVCMOS33;
+
+# SDRAM data on sdram_clk, bank 3
 LOCATE COMP "sdram_dq[0]" SITE "L20";
 IOBUF PORT "sdram_dq[0]" IO_TYPE=LVCMOS33;
 LOCATE COMP "sdram_dq[1]" SITE "M20";
@@ -270,65 +330,12 @@ IOBUF PORT "sdram_dq[30]" IO_TYPE=LVCMOS33;
 LOCATE COMP "sdram_dq[31]" SITE "T17";
 IOBUF PORT "sdram_dq[31]" IO_TYPE=LVCMOS33;
 
-# SDRAM address and command, bank 2 at 3.3 V
-BANK 2 VCCIO 3.3 V;
-LOCATE COMP "sdram_addr[0]" SITE "J17";
-IOBUF PORT "sdram_addr[0]" IO_TYPE=LVCMOS33;
-LOCATE COMP "sdram_addr[1]" SITE "J16";
-IOBUF PORT "sdram_addr[1]" IO_TYPE=LVCMOS33;
-LOCATE COMP "sdram_addr[2]" SITE "K16";
-IOBUF PORT "sdram_addr[2]" IO_TYPE=LVCMOS33;
-LOCATE COMP "sdram_addr[3]" SITE "K17";
-IOBUF PORT "sdram_addr[3]" IO_TYPE=LVCMOS33;
-LOCATE COMP "sdram_addr[4]" SITE "C20";
-IOBUF PORT "sdram_addr[4]" IO_TYPE=LVCMOS33;
-LOCATE COMP "sdram_addr[5]" SITE "D19";
-IOBUF PORT "sdram_addr[5]" IO_TYPE=LVCMOS33;
-LOCATE COMP "sdram_addr[6]" SITE "D20";
-IOBUF PORT "sdram_addr[6]" IO_TYPE=LVCMOS33;
-LOCATE COMP "sdram_addr[7]" SITE "E19";
-IOBUF PORT "sdram_addr[7]" IO_TYPE=LVCMOS33;
-LOCATE COMP "sdram_addr[8]" SITE "E20";
-IOBUF PORT "sdram_addr[8]" IO_TYPE=LVCMOS33;
-LOCATE COMP "sdram_addr[10]" SITE "F19";
-IOBUF PORT "sdram_addr[10]" IO_TYPE=LVCMOS33;
-LOCATE COMP "sdram_cas_n" SITE "G19";
-IOBUF PORT "sdram_cas_n" IO_TYPE=LVCMOS33;
-LOCATE COMP "sdram_cke" SITE "J18";
-IOBUF PORT "sdram_cke" IO_TYPE=LVCMOS33;
-LOCATE COMP "sdram_cs_n" SITE "F20";
-IOBUF PORT "sdram_cs_n" IO_TYPE=LVCMOS33;
-LOCATE COMP "sdram_dqm[0]" SITE "K18";
-IOBUF PORT "sdram_dqm[0]" IO_TYPE=LVCMOS33;
-LOCATE COMP "sdram_dqm[1]" SITE "J19";
-IOBUF PORT "sdram_dqm[1]" IO_TYPE=LVCMOS33;
-LOCATE COMP "sdram_dqm[2]" SITE "K19";
-IOBUF PORT "sdram_dqm[2]" IO_TYPE=LVCMOS33;
-LOCATE COMP "sdram_dqm[3]" SITE "K20";
-IOBUF PORT "sdram_dqm[3]" IO_TYPE=LVCMOS33;
-LOCATE COMP "sdram_ras_n" SITE "G20";
-IOBUF PORT "sdram_ras_n" IO_TYPE=LVCMOS33;
-LOCATE COMP "sdram_we_n" SITE "H20";
-IOBUF PORT "sdram_we_n" IO_TYPE=LVCMOS33;
-
-# SDRAM address, bank 8 at 3.3 V
-BANK 8 VCCIO 3.3 V;
-LOCATE COMP "sdram_addr[9]" SITE "T1";
-IOBUF PORT "sdram_addr[9]" IO_TYPE=LVCMOS33;
-LOCATE COMP "sdram_addr[11]" SITE "R1";
-IOBUF PORT "sdram_addr[11]" IO_TYPE=LVCMOS33;
-LOCATE COMP "sdram_addr[12]" SITE "U2";
-IOBUF PORT "sdram_addr[12]" IO_TYPE=LVCMOS33;
-LOCATE COMP "sdram_ba[0]" SITE "V1";
-IOBUF PORT "sdram_ba[0]" IO_TYPE=LVCMOS33;
-LOCATE COMP "sdram_ba[1]" SITE "U1";
-IOBUF PORT "sdram_ba[1]" IO_TYPE=LVCMOS33;
-
-# USB bridge, bank 2 at 3.3 V
+# USB bridge on usb_clkout, bank 2
+# usb_clkout feeds the deskew PLL, and nextpnr derives usb_clk from it.
 FREQUENCY PORT "usb_clkout" 60 MHZ;
-LOCATE COMP "usb_clkout" SITE "J20";
+LOCATE COMP "usb_clkout" SITE "C18";
 IOBUF PORT "usb_clkout" IO_TYPE=LVCMOS33;
-LOCATE COMP "usb_data[0]" SITE "C18";
+LOCATE COMP "usb_data[0]" SITE "J20";
 IOBUF PORT "usb_data[0]" IO_TYPE=LVCMOS33;
 LOCATE COMP "usb_data[1]" SITE "D17";
 IOBUF PORT "usb_data[1]" IO_TYPE=LVCMOS33;
@@ -344,15 +351,15 @@ LOCATE COMP "usb_data[6]" SITE "E18";
 IOBUF PORT "usb_data[6]" IO_TYPE=LVCMOS33;
 LOCATE COMP "usb_data[7]" SITE "F18";
 IOBUF PORT "usb_data[7]" IO_TYPE=LVCMOS33;
-LOCATE COMP "usb_oe_n" SITE "H18";
-IOBUF PORT "usb_oe_n" IO_TYPE=LVCMOS33;
-LOCATE COMP "usb_rd_n" SITE "G16";
-IOBUF PORT "usb_rd_n" IO_TYPE=LVCMOS33;
 LOCATE COMP "usb_rxf_n" SITE "F17";
 IOBUF PORT "usb_rxf_n" IO_TYPE=LVCMOS33;
-LOCATE COMP "usb_siwu_n" SITE "H17";
-IOBUF PORT "usb_siwu_n" IO_TYPE=LVCMOS33;
 LOCATE COMP "usb_txe_n" SITE "G18";
 IOBUF PORT "usb_txe_n" IO_TYPE=LVCMOS33;
+LOCATE COMP "usb_rd_n" SITE "G16";
+IOBUF PORT "usb_rd_n" IO_TYPE=LVCMOS33;
 LOCATE COMP "usb_wr_n" SITE "H16";
 IOBUF PORT "usb_wr_n" IO_TYPE=LVCMOS33;
+LOCATE COMP "usb_oe_n" SITE "H18";
+IOBUF PORT "usb_oe_n" IO_TYPE=LVCMOS33;
+LOCATE COMP "usb_siwu_n" SITE "H17";
+IOBUF PORT "usb_siwu_n" IO_TYPE=LVCMOS33;
