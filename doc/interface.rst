@@ -32,6 +32,11 @@ the pins.
    * - ``core_rst_n``, ``sdram_rst_n``, ``usb_rst_n``, ``cam_rst_n[2:0]``
      - in
      - asynchronous domain resets, active low, each released on its own clock
+   * - ``power_on_rst_n``
+     - in
+     - asynchronous power-on reset, active low, released on ``sdram_clk``.
+       Asserted at power-up with the domain resets. It also resets the SDRAM
+       domain and makes the SDRAM controller run the power-up sequence
 
 .. list-table:: Camera c (``cam_`` prefix, sampled on ``cam_pclk[c]``)
    :header-rows: 1
@@ -148,7 +153,9 @@ Global registers
    * - ``0x020``
      - ``REPLAY_CONTROL``
      - RW
-     - 0 run, 1 loop, 5:4 target channel, 11:8 first slot, 15:12 last slot
+     - 0 run, 1 loop, 5:4 target channel, 11:8 first slot, 15:12 last slot.
+       A write with target 3 or a slot above 9 is ignored and returns the
+       bus error status
    * - ``0x024``
      - ``REPLAY_TIMING``
      - RW
@@ -205,7 +212,8 @@ class windows are shadowed and take effect at the channel's next frame start
    * - ``0x00``
      - ``CH_CONTROL``
      - RW
-     - 0 enable (reset 1), 1 source select (0 camera, 1 replay)
+     - 0 enable (reset 1, while clear the channel's clock stops once its
+       last frame is written), 1 source select (0 camera, 1 replay)
    * - ``0x04``
      - ``CH_STATUS``
      - RO
@@ -316,7 +324,8 @@ the faster clock (checked in the place-and-route records).
      - Structure
    * - ``cam_pclk[c]``
      - core
-     - bridge words, overflow flag, clock-alive toggle
+     - bridge words, overflow flag, clock-alive toggle, ``hsync`` for the
+       trace
      - line bridge asynchronous FIFO (512 x 52, Gray pointers), two-stage
        synchronizers
    * - core
@@ -349,7 +358,7 @@ the faster clock (checked in the place-and-route records).
      - read-data and completion FIFOs
    * - pins
      - each domain
-     - domain resets, trigger input
+     - domain resets, power-on reset, trigger input
      - reset synchronizers, two-stage synchronizer
 
 Each FIFO side resets itself at once with its own domain reset and clears
@@ -398,7 +407,10 @@ Colliding requests
        (status 2). An access after the reset ends is performed normally,
        also in its first cycle.
    * - Host memory access and an SDRAM reset
-     - The access is dropped and times out (status 2).
+     - An access in progress is dropped and times out (status 2). A request
+       sent during the reset waits in the bridge and is performed after the
+       reset ends, also when it is waiting in the first cycle after the
+       release, unless the bridge time-out ends it first.
    * - Host access and a USB reset
      - A request that has not fully crossed is dropped whole. One that has
        crossed is performed and its response is discarded. Bytes still in

@@ -74,10 +74,17 @@ the following effect.
        time out. The SDRAM keeps refreshing and its content is kept. A running
        replay stops.
    * - sdram
-     - The controller repeats its initialization sequence. A record block in
-       progress is abandoned without its header, so its slot keeps the old
-       header. A replay in progress underruns and its channel is lost. A host
-       memory access in progress is dropped and times out.
+     - The controller, the record sink, the replay reader and the host
+       memory port restart, and every FIFO with a side in this domain is
+       emptied. Meanwhile the core and USB sides see those FIFOs full or
+       empty, so no record word, replay pair or host memory request
+       crosses. A record block in progress is abandoned without its header,
+       so its slot keeps the old header, and the ring counters go on. A
+       replay in progress underruns and its channel is lost. A host memory
+       access in progress is dropped and times out, and one sent during the
+       reset waits in the bridge and is performed after it. Register
+       accesses are served as usual. The SDRAM keeps its contents and its
+       mode register (see Initialization and restart).
    * - usb
      - The packet parser discards bytes until the next packet marker. A
        register or memory access whose request has not fully crossed is
@@ -88,6 +95,12 @@ the following effect.
        loses the frame in progress at once, reports it as a frame-length
        loss and waits for a clean frame start. Other channels are not
        affected.
+
+The power-on reset ``power_on_rst_n`` is asserted at power-up together with
+every domain reset. It resets the SDRAM domain as ``sdram_rst_n`` does, and it
+also makes the controller run the power-up sequence of the SDRAM. Assert it
+only when the SDRAM itself is powered up, because that sequence waits 200 us
+before it closes a row that the reset may have left open.
 
 
 Camera input
@@ -631,6 +644,50 @@ channels end their frames together with 512 regions in every class, the
 the bank read time (1,024 cycles, 20 us) and the labeler's last row
 (30.7 us).
 
+Initialization and restart
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a power-on reset, the controller runs the power-up sequence of the
+SDRAM: CKE high and 200 us of NOP, PRECHARGE ALL, two refreshes and the mode
+register set (CAS latency 3, burst length 1). It then serves requests. The
+controller records that the SDRAM is initialized one cycle after the mode
+register set has left it, and only ``power_on_rst_n`` clears this record and
+drives CKE low. A reset that cuts the power-up sequence therefore repeats it
+whole.
+
+After a reset of the SDRAM domain alone, the record is still set and CKE stays
+high, so the controller restarts without the power-up wait:
+
+1. It issues NOP for 7 cycles after its reset synchronizer releases it, which
+   is 9 cycles after ``sdram_rst_n`` rises.
+2. It issues PRECHARGE ALL, which closes any row that the reset left open.
+3. After tRP, it issues eight refreshes, tRFC apart.
+4. It serves requests in the usual order.
+
+The restart assumes that ``sdram_clk`` runs through the reset and that the
+SDRAM has received only the controller's own commands, the last of them no
+later than the reset was asserted. The 9 cycles before the precharge then
+cover tRFC (7 cycles), the longest gap that any of those commands needs before
+a precharge, and with it tRAS and tWR.
+
+The controller cannot tell how long the reset lasted, so it issues the eight
+refreshes that the SDRAM allows to be postponed. The last refresh before the
+reset can be up to 8.3 us old (the controller's refresh interval of 7.5 us and
+one transfer of 63 words), and the SDRAM allows 70.3 us (nine intervals of
+7.8 us) between two refreshes. The SDRAM therefore keeps its contents if
+``sdram_rst_n`` is low for at most 60 us, and a row left open by such a reset
+is closed well within tRAS maximum (100 us).
+
+The mode register is not set again. The SDRAM keeps it until it is written or
+loses power, the controller always writes the same value, and the record of
+the initialization is set only after the write has left the controller.
+
+A request that is waiting when the reset ends opens its row 68 ``sdram_clk``
+cycles after ``sdram_rst_n`` rises: 2 for the reset synchronizer, 7 of NOP,
+the precharge and tRP (2), eight refreshes (56) and the ACTIVE. A host memory
+request sent during the reset waits in the bridge, because the request FIFO
+reports full, and it crosses while the controller restarts.
+
 
 Frame replay
 ------------
@@ -647,6 +704,21 @@ channel at a time.
 The replay stream uses the bridge word format, with a ``vsync`` marker before
 each frame. If the replay FIFO has no pair when the pacer releases one inside
 a frame, or replay is stopped inside a frame, the target channel is lost.
+
+After an underrun, replay drops every word in flight (the reader and both
+replay FIFOs are held in reset for 64 core cycles), then reads the same slot
+again from its start and sends it with a new ``vsync`` marker. The channel
+takes that marker as its clean start, so the retried frame is labeled in
+full. A stop inside a frame drops the words in the same way and does not
+retry.
+
+The next frame is queued at the start of the last line of the current one.
+A write of the slots, the target or ``loop`` takes effect at the first frame
+queued after it, so a write during the last line of a frame acts one frame
+later. When a range without ``loop`` has ended, ``REPLAY_STATUS`` shows
+replay stopped while the ``run`` bit stays set. A new run needs ``run``
+cleared and set again. The count of frames replayed is not cleared by a new
+run.
 
 
 Source select, loss and recovery
@@ -682,6 +754,49 @@ A loss discards the frame in progress with its histogram bank and region
 bank, increments the channel's loss counter and sets its sticky loss cause.
 The other channels, the SDRAM traffic and the host bridge are not disturbed.
 The first frame after a loss uses the default thresholds.
+
+
+Channel enable and clock gating
+-------------------------------
+
+Each channel has its own clock gate on ``core_clk``. Behind it are the front
+end, the color conversion, both class splits, both histograms with their Otsu
+engines, both labelers with their region tables and accumulators, and the
+channel's own pipeline registers. The capture unit and the write side of the
+line bridge run on the pixel clock, and the read side of the line bridge, the
+gate enable, the sticky loss causes and the ``hsync`` synchronizer run on the
+ungated ``core_clk``.
+
+The enable bit of ``CH_CONTROL`` is applied like a source select. When you
+clear it, the frame in progress finishes and its block is written, and then
+the clock stops. The gate enable is a register on ``core_clk`` that stays set
+until the channel is idle, which means that all of the following hold:
+
+* the front end is off and no frame is in progress,
+* no pixel pair and no abort marker is left in the color, class and labeling
+  pipelines,
+* both Otsu engines have finished, including a bank clear after an abort,
+* both labelers have finished their rows and their frame end,
+* neither region bank is waiting to be drained by the result writer.
+
+The Otsu run is normally the last of these, so the clock stops about 31,400
+core cycles after the last pair of the last frame. The last edge of the gated
+clock is the first ``core_clk`` edge after the
+cycle in which the channel becomes idle. While the clock is stopped, the
+status, counter and class registers keep their values, ``LOSS_CAUSE`` can
+still be cleared, the capture unit is held in reset, and words arriving in
+the line bridge or the replay FIFO for the channel are discarded.
+
+When you set the enable again, the gated clock restarts with the second
+``core_clk`` edge after the register write. The channel then waits for its
+first clean frame start, as after a source select, and that frame uses the
+default thresholds. If you set the enable before the clock has stopped, the
+clock keeps running.
+
+The prototype maps the clock gate to a plain clock, so every register and
+memory port behind a gate also takes the gate enable as a clock enable. The
+prototype therefore gives the same results as a gated clock. The test enable
+of the clock gates is tied low, because the subsystem has no scan chain.
 
 
 Host protocol
@@ -763,7 +878,11 @@ core cycles from the trigger. Sample 0 of the readout is the oldest sample.
    * - 96 to 102
      - refresh, replay read, record write, host access, replay running,
        register write, trigger pin
-   * - 111 to 103
+   * - 103 to 105
+     - ``hsync`` of cameras 0, 1 and 2, registered on the pixel clock and
+       synchronized into ``core_clk``, so it lags the port by one pixel clock
+       and two to three core cycles
+   * - 111 to 106
      - zero
    * - 143 to 112
      - timestamp bits 31:0
