@@ -10,6 +10,7 @@ import shutil
 import subprocess
 import sys
 import time
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -28,7 +29,24 @@ TARGETS = {
         "files": ["fpga/tsd.lpf"],
         "check": "pins",
     },
+    "color": {
+        "files": sorted(str(path.relative_to(ROOT)) for path in (ROOT / "rtl" / "color").glob("*.sv")),
+        "check": "top",
+    },
+    "memory": {
+        "files": sorted(str(path.relative_to(ROOT)) for path in (ROOT / "rtl" / "memory").glob("*.sv")),
+        "check": "top",
+    },
+    "host": {
+        "files": sorted(str(path.relative_to(ROOT)) for path in (ROOT / "rtl" / "host").glob("*.sv")
+                        if not path.name.endswith("_pkg.sv")),
+        "check": "top",
+    },
 }
+# top-level scenario that judges a fault in the color, memory or host RTL
+TOP_SCENARIO = "basic"
+PARALLEL_RUNS = 4
+BUILD_FAILURE = re.compile(r"verilator build failed|verilator failed with code")
 
 # Fixed list of operators: name, pattern, replacement, kinds of file.
 OPERATORS = [
@@ -143,7 +161,12 @@ def make_copy(row, folder):
     lines = path.read_text().splitlines(keepends=True)
     number = int(row["line"])
     if number > len(lines) or lines[number - 1].strip() != row["before"]:
-        return "line gone"
+        # Follow a line that edits above it have moved, as long as it is unique.
+        matches = [index + 1 for index, line in enumerate(lines) if line.strip() == row["before"]]
+        if len(matches) != 1:
+            return "line gone" if not matches else f"line now occurs {len(matches)} times"
+        print(f"run: mutant {row['id']}: line {number} has moved to {matches[0]}")
+        number = matches[0]
     mutated = apply(lines[number - 1].rstrip("\n"), kind_of(row["file"]), row["operator"])
     if mutated.strip() != row["after"]:
         return "operator no longer gives the recorded line"
@@ -158,6 +181,10 @@ def run_check(row, folder, python):
         command = [env_python, "-m", "pytest", "-x", "-q", str(ROOT / "tests" / "labeler")]
         env = {"LABELER_RTL_DIR": str(folder / "rtl" / "labeler"),
                "LABELER_BUILD_DIR": str(ROOT / "build" / "mutants" / f"labeler-{row['id']}")}
+    elif row["check"] == "top":
+        command = [env_python, str(ROOT / "tests" / "top" / "test_top.py"), TOP_SCENARIO]
+        env = {"TOP_RTL_DIR": str(folder / "rtl"),
+               "TOP_BUILD_DIR": str(ROOT / "build" / "mutants" / f"top-{row['id']}")}
     elif row["check"] == "pins":
         command = [env_python, str(folder / "scripts" / "check_pins.py"),
                    "--lpf", str(folder / "fpga" / "tsd.lpf"), "--top", str(folder / "fpga" / "fpga_top.sv"),
@@ -167,7 +194,11 @@ def run_check(row, folder, python):
         raise ValueError(f"unknown check {row['check']}")
     full_env = dict(os.environ, **env)
     result = subprocess.run(command, cwd=ROOT, env=full_env, capture_output=True, text=True)
-    return result.returncode, (result.stdout + result.stderr).strip().splitlines()[-3:]
+    output = (result.stdout + result.stderr).strip().splitlines()
+    # A copy that does not build has caught nothing.
+    if any(BUILD_FAILURE.search(line) for line in output):
+        return None, output[-3:]
+    return result.returncode, output[-3:]
 
 
 def read_equivalent():
@@ -197,24 +228,36 @@ def run(args):
         print("run: fewer than three live mutants, or none in the constraints", file=sys.stderr)
         return 1
 
-    survivors = 0
+    # Copy the trees one by one, then run the checks side by side.
     rows = live
+    checks = []
+    survivors = 0
     for row in rows:
         folder = ROOT / "build" / "mutants" / f"tree-{row['id']}"
-        started = time.time()
         problem = make_copy(row, folder)
         if problem:
             print(f"run: mutant {row['id']} {row['file']}:{row['line']}: {problem}")
             survivors += 1
-            continue
+        else:
+            checks.append((row, folder))
+
+    def check_one(item):
+        row, folder = item
+        started = time.time()
+        print(f"run: mutant {row['id']} {row['file']}:{row['line']} {row['operator']}: checking with "
+              f"{row['check']}", flush=True)
         code, tail = run_check(row, folder, args.python)
-        verdict = "caught" if code != 0 else "SURVIVED"
-        print(f"run: mutant {row['id']} {row['file']}:{row['line']} {row['operator']}: {verdict} "
-              f"by {row['check']} in {time.time() - started:.0f} s")
-        for line in tail:
-            print(f"run:   {line}")
-        if code == 0:
-            survivors += 1
+        return row, code, tail, time.time() - started
+
+    with ThreadPoolExecutor(max_workers=PARALLEL_RUNS) as pool:
+        for row, code, tail, seconds in pool.map(check_one, checks):
+            verdict = "DOES NOT BUILD" if code is None else "caught" if code != 0 else "SURVIVED"
+            print(f"run: mutant {row['id']} {row['file']}:{row['line']} {row['operator']}: {verdict} "
+                  f"by {row['check']} in {seconds:.0f} s")
+            for line in tail:
+                print(f"run:   {line}")
+            if code is None or code == 0:
+                survivors += 1
     print(f"{len(rows) - survivors} passed, {survivors} failed")
     return 1 if survivors else 0
 
