@@ -43,8 +43,8 @@ TARGETS = {
         "check": "top",
     },
 }
-# top-level scenario that judges a fault in the color, memory or host RTL
-TOP_SCENARIO = "basic"
+# top-level scenarios that judge a fault in the color, memory or host RTL
+TOP_SCENARIOS = ["basic", "replay", "replay_underrun"]
 PARALLEL_RUNS = 4
 BUILD_FAILURE = re.compile(r"verilator build failed|verilator failed with code")
 
@@ -182,7 +182,7 @@ def run_check(row, folder, python):
         env = {"LABELER_RTL_DIR": str(folder / "rtl" / "labeler"),
                "LABELER_BUILD_DIR": str(ROOT / "build" / "mutants" / f"labeler-{row['id']}")}
     elif row["check"] == "top":
-        command = [env_python, str(ROOT / "tests" / "top" / "test_top.py"), TOP_SCENARIO]
+        command = [env_python, str(ROOT / "tests" / "top" / "test_top.py"), *TOP_SCENARIOS]
         env = {"TOP_RTL_DIR": str(folder / "rtl"),
                "TOP_BUILD_DIR": str(ROOT / "build" / "mutants" / f"top-{row['id']}")}
     elif row["check"] == "pins":
