@@ -88,7 +88,9 @@ the plan added rows S1 to S4.
        FIFOs that reset as a whole, and the host sees a time-out.
      - ``resets`` scenario: register reads during a core reset time out,
        accesses in the first cycle after each reset, a USB reset inside a
-       memory write
+       memory write. ``sdram_reset`` scenario: an SDRAM-domain reset alone
+       with an access waiting at its release, with the SDRAM model's timing
+       checks on
    * - R9
      - 1920 previous-row entries of 10 bits or more do not fit the three
        block RAMs planned per labeler.
@@ -127,8 +129,9 @@ the plan added rows S1 to S4.
      - A pending select takes effect at the current source's frame
        boundary, or at once when no frame is in progress or the channel is
        lost.
-     - not covered at the top level yet; the front end's own testbench
-       switched a dead camera to replay
+     - ``select_dead_camera`` scenario (tests/top): the host selects replay
+       while the camera's pixel clock has stopped, and the camera again after
+       a range without loop has ended
    * - S3
      - A USB-domain reset in the middle of a memory write leaves payload
        bytes in the bridge, which the parser then reads as commands.

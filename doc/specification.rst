@@ -128,8 +128,8 @@ Otsu engine's run time, both derived below. In summary, at 75 MHz:
      - Minimum for any mask
      - CEA-861 1080p30 (74.25 MHz)
    * - horizontal
-     - 383 pixel clocks
-     - 280 pixel clocks (rows of up to 457 merges keep up)
+     - 321 pixel clocks
+     - 280 pixel clocks (rows of up to 498 merges keep up)
    * - vertical
      - 800 us (28 lines of 2200 pixel clocks)
      - 45 lines (1.33 ms)
@@ -415,20 +415,22 @@ same.
 Row time and horizontal blanking
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The labeler takes one pixel pair per cycle. Row ``y`` occupies it for
-``width / 2 + M_y + C`` core cycles, where ``M_y`` is the number of merges in
-the row (at most 511, since at most 512 regions can be open) and ``C`` is the
-fixed cost of the pipeline from the front end to the labeler and of the
-flattening pass. The design keeps ``C`` at 64 cycles or less, and the
-testbench asserts it. At 1920 pixels the worst row takes
-``960 + 511 + 64 = 1,535`` cycles, or 30.7 us. At a pixel clock of 75 MHz,
-that is 2,303 pixel clocks, so a horizontal blanking of 383 pixel clocks
-keeps up with any mask.
+The labeler takes one pixel pair per cycle. Row ``y`` occupies the channel
+for ``width / 2 + M_y + C`` core cycles, where ``M_y`` is the number of merges
+in the row (at most 511, since at most 512 regions can be open) and ``C`` is
+the fixed cost of a row. The front end starts a row only when both labelers
+have finished the row before it, so ``C`` covers the pipeline from the front
+end to the labelers and the flattening pass, and it is 23 cycles. At 1920
+pixels the worst row takes ``960 + 511 + 23 = 1,494`` cycles, or 29.9 us. At
+a pixel clock of 75 MHz that is 2,241 pixel clocks, so a horizontal blanking
+of 321 pixel clocks keeps up with any mask.
 
-CEA-861 1080p30 timing has 280 pixel clocks of blanking at 74.25 MHz, a line
-period of 1,481 core cycles, so rows with up to 457 merges keep up. The line
-bridge absorbs 512 words (690 core cycles at that rate) of backlog from
-heavier rows. A mask that overflows it makes the channel lost.
+A row that takes longer than the line period leaves a backlog in the line
+bridge, and a lighter row works it off. The bridge holds 512 words, which is
+690 core cycles of backlog at 74.25 MHz. When the backlog exceeds it, the
+bridge overflows and the channel is lost. CEA-861 1080p30 timing has 280
+pixel clocks of blanking, a line period of 1,481 core cycles, so rows with up
+to 498 merges keep up.
 
 Capacity limit
 ~~~~~~~~~~~~~~

@@ -7,6 +7,8 @@ import sys
 
 import numpy as np
 
+import region_grid
+
 # Sign geometry is given in fractions of the frame (x of the width, y and the
 # radius of the height), motion in pixels per frame at 1920 x 1080.
 SCENES = {
@@ -291,7 +293,15 @@ def draw_occluder(frame, occluder, rng, width, height):
     raise ValueError(f"unknown occluder {occluder['kind']!r}")
 
 
+# scenes drawn by their own generator
+GENERATED = {
+    "full_table": region_grid.region_grid_frame,
+}
+
+
 def make_frame(name, width, height, index=0):
+    if name in GENERATED:
+        return GENERATED[name](width, height, index)
     if name not in SCENES:
         raise KeyError(f"unknown scene {name!r}, choose from {', '.join(sorted(SCENES))}")
     if width < 1 or height < 1 or index < 0:

@@ -22,6 +22,9 @@ module sdram_model #(
   // backdoor byte address map, 1 for {row, bank, column}, 0 for {bank, row, column}
   parameter bit  ROW_BANK_COLUMN  = 1'b1,
 
+  // frame slots below this byte address, the record ring from it on
+  parameter int unsigned RING_BASE = 32'd62_208_000,
+
   parameter bit  TRACE            = 1'b0
 ) (
   input  logic        clk,
@@ -86,6 +89,15 @@ module sdram_model #(
   int write_count;
   int refresh_count;
   bit refresh_check_on;
+
+  // traffic by region in words, and the time of the last write of every ring word
+  longint slot_read_words;
+  longint slot_write_words;
+  longint ring_read_words;
+  longint ring_write_words;
+`ifndef __ICARUS__
+  real    ring_write_time [int unsigned];
+`endif
 
   // storage
   // Icarus has no associative arrays, so it gets a flat array that starts as X.
@@ -318,6 +330,41 @@ module sdram_model #(
     return {8'd0, bank, row, column};
   endfunction
 
+  function automatic int unsigned byte_address(logic [1:0] bank, logic [12:0] row, logic [8:0] column);
+    if (ROW_BANK_COLUMN)
+      return {4'd0, row, bank, column, 2'b00};
+    return {4'd0, bank, row, column, 2'b00};
+  endfunction
+
+  // Count the access of this edge, and keep the time of a ring write that changes a byte.
+  function automatic void monitor_access(bit write, int unsigned address, logic [3:0] mask);
+    if (address < RING_BASE) begin
+      if (write)
+        slot_write_words++;
+      else
+        slot_read_words++;
+      return;
+    end
+    if (!write) begin
+      ring_read_words++;
+      return;
+    end
+    ring_write_words++;
+`ifndef __ICARUS__
+    if (mask != 4'hf)
+      ring_write_time[address >> 2] = $realtime;
+`endif
+  endfunction
+
+  // Time of the last write of a ring word, negative if it was never written.
+  function automatic real ring_write_ns(int unsigned address);
+`ifndef __ICARUS__
+    if (ring_write_time.exists(address >> 2))
+      return ring_write_time[address >> 2];
+`endif
+    return -1.0;
+  endfunction
+
   // column of burst word i
   function automatic logic [8:0] burst_column(logic [8:0] start, int index);
     logic [8:0] mask;
@@ -472,6 +519,8 @@ module sdram_model #(
     if (!burst_active)
       return;
     index = column_index(burst_bank, bank_row[burst_bank], burst_column(burst_start, burst_index));
+    monitor_access(burst_write, byte_address(burst_bank, bank_row[burst_bank],
+                                             burst_column(burst_start, burst_index)), dqm);
     if (burst_write) begin
       memory_write(index, dq, ~dqm);
       bank_write_time[burst_bank] = now;

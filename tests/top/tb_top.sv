@@ -177,10 +177,21 @@ module tb_top;
   logic        trigger_out;
   logic        frame_done;
 
+  // Assert the power-on reset with the domain resets and release it with the first SDRAM release.
+  logic power_on_rst_n = 1'b1;
+
+  initial begin
+    #(1.0);
+    power_on_rst_n = 1'b0;
+    @(posedge sdram_rst_n);
+    power_on_rst_n = 1'b1;
+  end
+
   tsd_top dut (
     .sdram_clk    (sdram_clk),
     .usb_clk      (usb_clk),
     .cam_pclk     (cam_pclk),
+    .power_on_rst_n(power_on_rst_n),
     .core_rst_n   (core_rst_n),
     .sdram_rst_n  (sdram_rst_n),
     .usb_rst_n    (usb_rst_n),
@@ -616,6 +627,7 @@ module tb_top;
   int  ring_next      = 0;
   int  ring_phase     = 0;
   int  blocks_read    = 0;
+  int  block_frame [4] = '{0, 0, 0, 0};
   bit  reader_run     = 1'b0;
   bit  reader_hold    = 1'b0;
   bit  reader_busy    = 1'b0;
@@ -675,6 +687,7 @@ module tb_top;
     end
     record(line);
     blocks_read++;
+    block_frame[header[0][1:0]] = int'(header[1]);
     note($sformatf("block %0d: channel %0d frame %0d, %0d red and %0d blue records",
                    k, header[0][1:0], header[1], red_count, blue_count));
   endtask
@@ -982,24 +995,68 @@ module tb_top;
     return !pad_sdram_cs_n && pad_sdram_ras_n && !pad_sdram_cas_n && pad_sdram_we_n;
   endfunction
 
-  task automatic sdram_reset_pulse();
-    sdram.refresh_check_on = 1'b0;
+  // The SDRAM model keeps every timing check on, refresh included, through these resets.
+  // The restart limit is the specification's 68 cycles from the release to the first ACTIVE,
+  // plus the pad register.
+  localparam int SDRAM_RESTART_CYCLES = 69;
+  localparam int SDRAM_RESTART_WINDOW = 1_000;
+
+  bit sdram_reset_hold = 1'b0;
+
+  // Hold the SDRAM-domain reset for the given cycles and while sdram_reset_hold is set.
+  task automatic sdram_reset_pulse(input int cycles);
     @(negedge sdram_clk);
     sdram_rst_n = 1'b0;
-    repeat (100) @(negedge sdram_clk);
+    repeat (cycles) @(negedge sdram_clk);
+    while (sdram_reset_hold)
+      @(negedge sdram_clk);
     sdram_rst_n = 1'b1;
   endtask
 
-  // Turn the refresh check on again once the controller has set the mode register.
-  task automatic sdram_reinitialized();
-    real released;
-    released = $realtime;
-    do
-      @(posedge sdram_clk);
-    while (!(!pad_sdram_cs_n && !pad_sdram_ras_n && !pad_sdram_cas_n && !pad_sdram_we_n));
-    sdram.refresh_debt     = 0.0;
-    sdram.refresh_check_on = 1'b1;
-    note($sformatf("SDRAM mode register set %0.1f us after the reset", ($realtime - released) / 1000.0));
+  // Follow the SDRAM pads from the release up to the first ACTIVE. The first command must close
+  // every bank, the catch-up refreshes follow, the mode register is not set again, and a waiting
+  // access opens its row within the restart limit.
+  task automatic sdram_reinitialized(input string name, input bit access_waiting);
+    logic [3:0] command;
+    int         first_cycle;
+    int         active_cycle;
+    int         refreshes;
+    int         modes;
+    bit         precharge_all;
+    first_cycle   = -1;
+    active_cycle  = -1;
+    refreshes     = 0;
+    modes         = 0;
+    precharge_all = 1'b0;
+    for (int cycle = 1; cycle <= SDRAM_RESTART_WINDOW && active_cycle < 0; cycle++) begin
+      @(negedge sdram_clk);
+      command = {pad_sdram_cs_n, pad_sdram_ras_n, pad_sdram_cas_n, pad_sdram_we_n};
+      if (pad_sdram_cs_n !== 1'b0 || command == 4'b0111)
+        continue;
+      if (first_cycle < 0) begin
+        first_cycle   = cycle;
+        precharge_all = command == 4'b0010 && pad_sdram_addr[10] === 1'b1;
+      end
+      if (command == 4'b0001)
+        refreshes++;
+      if (command == 4'b0000)
+        modes++;
+      if (command == 4'b0011)
+        active_cycle = cycle;
+    end
+    note($sformatf("SDRAM restart: first command in cycle %0d, %0d refreshes, first ACTIVE in cycle %0d",
+                   first_cycle, refreshes, active_cycle));
+    check({name, "_precharge"}, first_cycle > 0 && precharge_all,
+          $sformatf("first command after the release in cycle %0d, PRECHARGE ALL %0d", first_cycle,
+                    precharge_all));
+    check({name, "_refresh"}, refreshes >= 8,
+          $sformatf("%0d refreshes before the first ACTIVE, 8 catch-up refreshes expected", refreshes));
+    check({name, "_mode"}, modes == 0,
+          $sformatf("mode register set %0d times after the release", modes));
+    if (access_waiting)
+      check({name, "_access"}, active_cycle > 0 && active_cycle <= SDRAM_RESTART_CYCLES,
+            $sformatf("waiting access opens its row at the pads in cycle %0d, %0d allowed",
+                      active_cycle, SDRAM_RESTART_CYCLES));
   endtask
 
   task automatic core_reset_event();
@@ -1173,26 +1230,69 @@ module tb_top;
   endtask
 
   task automatic sdram_reset_event();
+    logic [255:0][31:0] pattern;
     logic [255:0][31:0] words;
     logic [31:0]        value;
     logic [7:0]         status;
+    int                 consumed;
+    bit                 read_queued;
+    bit                 read_finished;
+    bit                 held_in_reset;
 
-    // plain reset, then a register and a memory access right after it
+    // fill the scratch words that must survive the resets
     hold_reader();
     read_new_blocks();
+    pattern = '0;
+    for (int i = 0; i < 64; i++)
+      pattern[i] = {8'(i), 8'h3C, 8'(i * 5), 8'hA5};
+    host_memory_write(SCRATCH_ADDRESS, 64, pattern, status);
+    check("sdram_reset_prefill", status == STATUS_DONE, $sformatf("memory write status %0d", status));
     while (!blocks_quiet(-1))
       #(2_000.0);
-    sdram_reset_pulse();
-    record($sformatf("event sdram_reset %0.1f", $realtime));
+
+    // Reset alone, with a register read during it and a memory read waiting at its release.
+    // The request FIFO is reset with the SDRAM side and reports full meanwhile, so no request
+    // can wait in it across the release. The read is therefore parked in the bridge before the
+    // release, enters the FIFO as soon as its write side leaves reset and reaches the controller
+    // while it restarts. The restart check counts from the release to the read's ACTIVE.
+    read_queued      = 1'b0;
+    read_finished    = 1'b0;
+    held_in_reset    = 1'b0;
+    consumed         = 0;
+    sdram_reset_hold = 1'b1;
     fork
-      sdram_reinitialized();
-    join_none
-    host_register_read(REG_RING_COMPLETED, value, status);
-    check("sdram_reset_first_access", status == STATUS_DONE,
-          $sformatf("RING_COMPLETED read right after the SDRAM reset: status %0d", status));
-    host_memory_read(SCRATCH_ADDRESS, 64, words, status);
-    check("sdram_reset_memory", status == STATUS_DONE,
-          $sformatf("memory read right after the SDRAM reset: status %0d", status));
+      begin
+        sdram_reset_pulse(100);
+        record($sformatf("event sdram_reset %0.1f", $realtime));
+        check("sdram_reset_held", held_in_reset && !read_finished,
+              "memory read still waiting when the SDRAM-domain reset is released");
+        sdram_reinitialized("sdram_reset_restart", 1'b1);
+      end
+      begin
+        while (sdram_rst_n !== 1'b0)
+          @(negedge sdram_clk);
+        host_register_read(REG_RING_COMPLETED, value, status);
+        check("sdram_reset_register_access", status == STATUS_DONE && sdram_rst_n === 1'b0,
+              $sformatf("RING_COMPLETED read during the SDRAM reset: status %0d", status));
+        consumed    = usb.bytes_to_fpga;
+        read_queued = 1'b1;
+        host_memory_read(SCRATCH_ADDRESS, 64, words, status);
+        read_finished = 1'b1;
+        check("sdram_reset_first_access", status == STATUS_DONE && words[63:0] == pattern[63:0],
+              $sformatf("memory read waiting at the SDRAM reset release: status %0d, contents kept %0d",
+                        status, words[63:0] == pattern[63:0]));
+      end
+      begin
+        while (!read_queued)
+          @(posedge usb_clk);
+        while (usb.bytes_to_fpga < consumed + 8)
+          @(posedge usb_clk);
+        repeat (40)
+          @(posedge usb_clk);
+        held_in_reset    = sdram_rst_n === 1'b0;
+        sdram_reset_hold = 1'b0;
+      end
+    join
 
     // reset while a host read is in the SDRAM
     read_new_blocks();
@@ -1209,14 +1309,15 @@ module tb_top;
         do
           @(posedge sdram_clk);
         while (!sdram_read_command());
-        sdram_reset_pulse();
+        sdram_reset_pulse(100);
         record($sformatf("event sdram_reset_read %0.1f", $realtime));
-        sdram_reinitialized();
+        sdram_reinitialized("sdram_reset_read_restart", 1'b0);
       end
     join
     host_memory_read(SCRATCH_ADDRESS, 8, words, status);
-    check("sdram_reset_recovered", status == STATUS_DONE,
-          $sformatf("memory read after the SDRAM resets: status %0d", status));
+    check("sdram_reset_recovered", status == STATUS_DONE && words[7:0] == pattern[7:0],
+          $sformatf("memory read after the SDRAM resets: status %0d, contents kept %0d", status,
+                    words[7:0] == pattern[7:0]));
     reader_hold = 1'b0;
   endtask
 
@@ -1246,7 +1347,7 @@ module tb_top;
           $sformatf("every reset done with frames %0d %0d %0d sent", frames_complete[0], frames_complete[1],
                     frames_complete[2]));
     wait_frames_sent();
-    finish_phase(1);
+    finish_phase(ring_phase);
   endtask
 
   // ------------------------------------------------------------------
@@ -1555,6 +1656,355 @@ module tb_top;
     record($sformatf("replay 0 %0d %0d", replay_channel, replay_frames));
   endtask
 
+  // ------------------------------------------------------------------
+  // source select, replay control and channel enable
+  // ------------------------------------------------------------------
+  localparam int GATED_CHANNEL = 1;
+
+  int gated_edges   = 0;
+  bit gate_counting = 1'b0;
+  bit gate_probe    = 1'b0;
+
+`ifdef CHANNEL_CLOCK_GATE
+  initial gate_probe = 1'b1;
+
+  always @(posedge dut.g_channel[GATED_CHANNEL].u_channel.u_clock_gate.gated_clk)
+    if (gate_counting)
+      gated_edges++;
+`endif
+
+  // Tell the runner what a channel was given, in order.
+  function automatic void feed(int channel, string item);
+    record($sformatf("feed %0d %0d %s", ring_phase, channel, item));
+  endfunction
+
+  function automatic logic [31:0] replay_command(bit run, bit loop, int channel, int first, int last);
+    return {16'd0, 4'(last), 4'(first), 2'd0, 2'(channel), 2'd0, loop, run};
+  endfunction
+
+  function automatic real clock_idle_ns(int camera);
+    case (camera)
+      0:       return $realtime - g_camera[0].last_edge;
+      1:       return $realtime - g_camera[1].last_edge;
+      default: return $realtime - g_camera[2].last_edge;
+    endcase
+  endfunction
+
+  // The next vsync edge of one camera is beyond the settle margin and its vsync is low.
+  function automatic bit vsync_far_from(int camera);
+    return vsync_rise_time[camera] + camera_period[camera] - $realtime > (SETTLE_MARGIN_US + 20.0) * 1000.0 &&
+           !cam_vsync_pin[camera] && $realtime - vsync_fall_time[camera] > 5_000.0;
+  endfunction
+
+  task automatic fill_replay_slots(input int channel, input int count);
+    int    file;
+    string path;
+    file = $fopen(replay_list, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open replay list %s", replay_list));
+      return;
+    end
+    for (int slot = 0; slot < count; slot++) begin
+      if ($fscanf(file, "%s\n", path) != 1) begin
+        fail($sformatf("replay list %s has fewer than %0d frames", replay_list, count));
+        break;
+      end
+      load_replay_slot(slot, path, 3 * camera_width[channel] * camera_height[channel]);
+    end
+    $fclose(file);
+    note($sformatf("%0d frames loaded for replay into channel %0d", count, channel));
+  endtask
+
+  task automatic wait_replayed(input int frames);
+    logic [31:0] value;
+    do begin
+      #(10_000.0);
+      read_register(REG_REPLAY_STATUS, value);
+    end while (value[31:16] < 16'(frames));
+  endtask
+
+  task automatic wait_replay_stopped(input int frames, input string name);
+    logic [31:0] value;
+    int          polls_left;
+    polls_left = 1_000;
+    do begin
+      #(10_000.0);
+      read_register(REG_REPLAY_STATUS, value);
+      polls_left--;
+    end while ((value[0] || value[31:16] < 16'(frames)) && polls_left > 0);
+    check(name, value[0] == 1'b0 && value[31:16] == 16'(frames),
+          $sformatf("REPLAY_STATUS reads 0x%08h, stopped after %0d frames expected", value, frames));
+  endtask
+
+  // Poll CH_STATUS until a frame is in progress. A short frame keeps it for tens of us.
+  task automatic wait_channel_frame(input int channel);
+    logic [31:0] value;
+    do
+      read_register(channel_register(channel, CH_STATUS), value);
+    while (!value[0]);
+  endtask
+
+  task automatic start_channels();
+    for (int c = 0; c < CAMERAS; c++)
+      phase_first[c] = 0;
+    configure_all();
+    start_reader();
+    start_cameras();
+  endtask
+
+  // Loop over the slots, stop inside a frame of the third pass, then run the first two slots once.
+  task automatic run_replay_loop();
+    logic [31:0] value;
+    int          last_slot;
+    int          stop_after;
+    int          replayed;
+    int          file;
+    string       path;
+    start_channels();
+    fill_replay_slots(replay_channel, replay_frames);
+    last_slot  = replay_frames - 1;
+    stop_after = 2 * replay_frames + 1;
+    write_register(REG_REPLAY_TIMING, {4'd0, 12'(replay_vblank), 4'd0, 12'(replay_hblank)});
+    write_register(channel_register(replay_channel, CH_CONTROL), 32'h3);
+    feed(replay_channel, "source replay");
+    write_register(REG_REPLAY_CONTROL, replay_command(1'b1, 1'b1, replay_channel, 0, last_slot));
+
+    // stop early in a frame
+    wait_replayed(stop_after);
+    wait_channel_frame(replay_channel);
+    write_register(REG_REPLAY_CONTROL, replay_command(1'b0, 1'b1, replay_channel, 0, last_slot));
+    read_register(REG_REPLAY_STATUS, value);
+    replayed = int'(value[31:16]);
+    note($sformatf("replay stopped after %0d frames", replayed));
+    for (int i = 0; i < replayed; i++)
+      feed(replay_channel, $sformatf("replay %0d", i % replay_frames));
+    feed(replay_channel, "lose");
+    check("replay_stopped", !value[0] && replayed == stop_after,
+          $sformatf("REPLAY_STATUS reads 0x%08h after the stop, %0d frames expected", value, stop_after));
+    read_register(channel_register(replay_channel, CH_STATUS), value);
+    check("replay_stop_lost", value[2] && !value[0],
+          $sformatf("CH_STATUS reads 0x%08h after the stop inside a frame", value));
+    read_register(channel_register(replay_channel, CH_LOSS_CAUSE), value);
+    check("replay_stop_cause", value == 32'h20,
+          $sformatf("LOSS_CAUSE reads 0x%08h after the stop, 0x20 (replay stopped) expected", value));
+
+    // Start again over the first two slots. In the blanking after the first frame, move the
+    // target to channel 2, which keeps its camera and drops the stream, and the vertical
+    // blanking to zero. The frame queued at the last line of the first frame stays on channel 1.
+    // The range runs from slot 9 to slot 0 and wraps, slot 9 holding the first frame again.
+    file = $fopen(replay_list, "r");
+    if (file == 0 || $fscanf(file, "%s\n", path) != 1)
+      fail($sformatf("cannot read the first frame of replay list %s", replay_list));
+    else
+      load_replay_slot(9, path, 3 * camera_width[replay_channel] * camera_height[replay_channel]);
+    if (file != 0)
+      $fclose(file);
+    #(100_000.0);
+    write_register(REG_REPLAY_CONTROL, replay_command(1'b1, 1'b1, replay_channel, 9, 0));
+    wait_replayed(replayed + 1);
+    write_register(REG_REPLAY_CONTROL, replay_command(1'b1, 1'b1, 2, 9, 0));
+
+    // Write the blanking well after the vsync marker of the second frame, which takes it.
+    #(50_000.0);
+    write_register(REG_REPLAY_TIMING, {4'd0, 12'd0, 4'd0, 12'(replay_hblank)});
+    wait_replayed(replayed + 4);
+    write_register(REG_REPLAY_CONTROL, replay_command(1'b0, 1'b1, 2, 9, 0));
+    #(20_000.0);
+    read_register(REG_REPLAY_STATUS, value);
+    check("replay_target_moved", !value[0] && value[31:16] >= 16'(replayed + 4),
+          $sformatf("REPLAY_STATUS reads 0x%08h after the frames for channel 2", value));
+    feed(replay_channel, "replay 0");
+    feed(replay_channel, "replay 0");
+    record($sformatf("replay 0 %0d %0d", replay_channel, replayed + 2));
+    wait_frames_sent();
+    finish_phase(0);
+  endtask
+
+  // Replay with a vertical blanking shorter than the Otsu engine's run. The channel holds the
+  // first pair of every later frame, so the pair FIFO runs dry and the frame is retried.
+  task automatic run_replay_underrun();
+    logic [31:0] value;
+    start_channels();
+    fill_replay_slots(replay_channel, replay_frames);
+    write_register(REG_REPLAY_TIMING, {4'd0, 12'(replay_vblank), 4'd0, 12'(replay_hblank)});
+    write_register(channel_register(replay_channel, CH_CONTROL), 32'h3);
+    feed(replay_channel, "source replay");
+    write_register(REG_REPLAY_CONTROL, replay_command(1'b1, 1'b0, replay_channel, 0, replay_frames - 1));
+    wait_replay_stopped(replay_frames, "replay_underrun_status");
+    feed(replay_channel, "replay 0");
+    for (int i = 1; i < replay_frames; i++) begin
+      feed(replay_channel, "lose_idle");
+      feed(replay_channel, $sformatf("replay %0d", i));
+    end
+    read_register(channel_register(replay_channel, CH_LOSS_CAUSE), value);
+    check("replay_underrun_cause", value == 32'h10,
+          $sformatf("LOSS_CAUSE reads 0x%08h, 0x10 (replay underrun) expected", value));
+    record($sformatf("replay 0 %0d %0d", replay_channel, replay_frames));
+    wait_frames_sent();
+    finish_phase(0);
+  endtask
+
+  // Select replay while the camera's clock is stopped, and the camera again once a range
+  // without loop has ended.
+  task automatic run_select_dead_camera();
+    logic [31:0] value;
+    int          channel;
+    int          stopped_frame;
+    int          first;
+    real         switched;
+    channel = replay_channel;
+    start_channels();
+    fill_replay_slots(channel, replay_frames);
+    write_register(REG_REPLAY_TIMING, {4'd0, 12'(replay_vblank), 4'd0, 12'(replay_hblank)});
+
+    // wait for the clock loss, then select replay at once
+    do begin
+      #(5_000.0);
+      read_register(channel_register(channel, CH_LOSS_CAUSE), value);
+    end while (!value[0]);
+    stopped_frame = frame_index[channel];
+    write_register(channel_register(channel, CH_CONTROL), 32'h3);
+    read_register(channel_register(channel, CH_STATUS), value);
+    check("dead_camera_select", !value[3] && value[1] && clock_idle_ns(channel) > 20_000.0,
+          $sformatf("CH_STATUS reads 0x%08h after selecting replay, pixel clock idle for %0.1f us", value,
+                    clock_idle_ns(channel) / 1000.0));
+    feed(channel, $sformatf("camera 0 %0d", stopped_frame + 1));
+    feed(channel, "source replay");
+
+    // replay the slots once
+    write_register(REG_REPLAY_CONTROL, replay_command(1'b1, 1'b0, channel, 0, replay_frames - 1));
+    wait_replay_stopped(replay_frames, "dead_camera_replay_status");
+    for (int i = 0; i < replay_frames; i++)
+      feed(channel, $sformatf("replay %0d", i));
+    record($sformatf("replay 0 %0d %0d", channel, replay_frames));
+
+    // back to the camera, away from its vsync
+    while (!vsync_far_from(channel))
+      #(2_000.0);
+    write_register(channel_register(channel, CH_CONTROL), 32'h1);
+    switched = $realtime;
+    first    = vsync_rises[channel];
+    read_register(channel_register(channel, CH_STATUS), value);
+    check("camera_select", !value[3] && !value[1],
+          $sformatf("CH_STATUS reads 0x%08h after selecting the camera with no frame in progress", value));
+    feed(channel, "source camera");
+    #(SETTLE_MARGIN_US * 1000.0);
+    check("camera_select_window", vsync_quiet(channel, switched, $realtime),
+          $sformatf("camera %0d has no vsync edge within %0.0f us of the select, restarts at frame %0d", channel,
+                    SETTLE_MARGIN_US, first));
+    wait_frames_sent();
+    feed(channel, $sformatf("camera %0d %0d", first, frames_complete[channel]));
+    finish_phase(0);
+  endtask
+
+  // Clear ENABLE inside a frame, count gated clock edges once its block is written, then set
+  // ENABLE again away from a vsync edge.
+  task automatic run_channel_enable();
+    logic [31:0] value;
+    int          channel;
+    int          last_frame;
+    int          running_edges;
+    int          polls_left;
+    int          first;
+    real         switched;
+    channel = GATED_CHANNEL;
+    start_channels();
+    check("gate_probe", gate_probe, $sformatf("channel %0d %s a u_clock_gate to probe", channel,
+                                              gate_probe ? "has" : "has no"));
+
+    // disable inside frame 2, with the clock seen running just before
+    while (!(frame_index[channel] == 2 && frame_open[channel] && line_index[channel] >= 2))
+      #(200.0);
+    gated_edges   = 0;
+    gate_counting = 1'b1;
+    #(2_000.0);
+    gate_counting = 1'b0;
+    running_edges = gated_edges;
+    write_register(channel_register(channel, CH_CONTROL), 32'h0);
+    last_frame = frame_index[channel];
+    feed(channel, $sformatf("camera 0 %0d", last_frame + 1));
+    check("gated_clock_running", running_edges > 0,
+          $sformatf("%0d gated clock edges in 2 us of a frame before the disable", running_edges));
+
+    // the frame in progress ends and its block is written
+    polls_left = 300;
+    while (block_frame[channel] < last_frame + 1 && polls_left > 0) begin
+      #(10_000.0);
+      polls_left--;
+    end
+    check("disable_last_block", block_frame[channel] == last_frame + 1,
+          $sformatf("last block of channel %0d has frame number %0d, %0d expected", channel,
+                    block_frame[channel], last_frame + 1));
+
+    // no edge while disabled and idle, for two frame periods
+    // The clock stops about 31,400 core cycles after the last pair, when the Otsu run ends,
+    // and the block was seen after that pair, so counting starts that long after it with
+    // 100 us of margin.
+    #(31_400 * 20.0 + 100_000.0);
+    gated_edges   = 0;
+    gate_counting = 1'b1;
+    #(2.0 * camera_period[channel]);
+    gate_counting = 1'b0;
+    check("gated_clock_idle", gate_probe && gated_edges == 0,
+          $sformatf("%0d gated clock edges in %0.0f us while disabled and idle", gated_edges,
+                    2.0 * camera_period[channel] / 1000.0));
+    read_register(channel_register(channel, CH_FRAME_COUNT), value);
+    check("disabled_frame_count", value == 32'(last_frame + 1),
+          $sformatf("FRAME_COUNT reads %0d while disabled, %0d expected", value, last_frame + 1));
+
+    // enable away from vsync, the clock running at once
+    while (!vsync_far_from(channel))
+      #(2_000.0);
+    gated_edges   = 0;
+    gate_counting = 1'b1;
+    write_register(channel_register(channel, CH_CONTROL), 32'h1);
+    switched = $realtime;
+    first    = vsync_rises[channel];
+    #(1_000.0);
+    gate_counting = 0;
+    check("gated_clock_restart", gate_probe && gated_edges > 0,
+          $sformatf("%0d gated clock edges up to 1 us after the enable write returned", gated_edges));
+    feed(channel, "restart");
+    #(SETTLE_MARGIN_US * 1000.0);
+    check("enable_window", vsync_quiet(channel, switched, $realtime),
+          $sformatf("camera %0d has no vsync edge within %0.0f us of the enable, restarts at frame %0d", channel,
+                    SETTLE_MARGIN_US, first));
+    wait_frames_sent();
+    feed(channel, $sformatf("camera %0d %0d", first, frames_complete[channel]));
+    finish_phase(0);
+  endtask
+
+  // Load the SDRAM with a looping replay into a channel that keeps its camera selected. The
+  // channel drops the stream, so only the read traffic remains, beside the other cameras' blocks.
+  task automatic run_replay_load();
+    logic [31:0] value;
+    logic [31:0] start_frames;
+    real         started;
+    for (int c = 0; c < CAMERAS; c++)
+      phase_first[c] = 0;
+    configure_all();
+    start_reader();
+    fill_replay_slots(replay_channel, 1);
+    write_register(REG_REPLAY_TIMING, {4'd0, 12'(replay_vblank), 4'd0, 12'(replay_hblank)});
+    write_register(REG_REPLAY_CONTROL, replay_command(1'b1, 1'b1, replay_channel, 0, 0));
+    #(100_000.0);
+    read_register(REG_REPLAY_STATUS, start_frames);
+    started = $realtime;
+    start_cameras();
+    wait_frames_sent();
+
+    // replay read rate over the camera frames
+    read_register(REG_REPLAY_STATUS, value);
+    check("replay_load_running", value[0] == 1'b1, $sformatf("REPLAY_STATUS reads 0x%08h", value));
+    record($sformatf("value replay_load %0d frames in %0.1f us, %0.1f MB/s", value[31:16] - start_frames[31:16],
+                     ($realtime - started) / 1000.0, 3.0 * camera_width[replay_channel] *
+                     camera_height[replay_channel] * (value[31:16] - start_frames[31:16]) /
+                     (($realtime - started) / 1000.0)));
+    write_register(REG_REPLAY_CONTROL, replay_command(1'b0, 1'b1, replay_channel, 0, 0));
+    record($sformatf("replay 0 %0d 0", replay_channel));
+    finish_phase(0);
+  endtask
+
   // Check the control outputs from a few cycles after each domain leaves reset.
   task automatic watch_unknown_outputs();
     fork
@@ -1569,6 +2019,194 @@ module tb_top;
         usb_checked = 1'b1;
       end
     join_none
+  endtask
+
+  // ------------------------------------------------------------------
+  // SDRAM reset longer than two frame periods
+  // ------------------------------------------------------------------
+  localparam int  LONG_RESET_CAMERA = 0;
+  localparam real OTSU_RUN_US       = 627.0;
+
+  // A slot header that no block writes, so an abandoned slot can be told by its old header
+  function automatic logic [31:0] old_header_word(int slot, int index);
+    return {16'hDEAD, 8'(slot), 8'(index)};
+  endfunction
+
+  function automatic bit sdram_banks_closed();
+    for (int b = 0; b < 4; b++)
+      if (sdram.bank_open[b])
+        return 1'b0;
+    return {pad_sdram_cs_n, pad_sdram_ras_n, pad_sdram_cas_n, pad_sdram_we_n} != 4'b0011;
+  endfunction
+
+  function automatic bit frames_pending();
+    for (int c = 0; c < CAMERAS; c++)
+      if (!hold_cameras[c] && frames_complete[c] < camera_frames[c])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Read the ring like read_new_blocks, taking a slot without its own header as abandoned. Only
+  // the block cut by the reset may be abandoned, and its slot must keep the old header.
+  task automatic read_ring_after_cut(input int abandoned);
+    logic [255:0][31:0] words;
+    logic [31:0]        completed;
+    logic [7:0]         status;
+    bit                 kept;
+    int                 slot;
+    read_register(REG_RING_COMPLETED, completed);
+    while (32'(ring_next) < completed) begin
+      slot = ring_next % RING_SLOTS;
+      host_memory_read(RING_BASE + slot * RING_SLOT_BYTES, 8, words, status);
+      if (status != STATUS_DONE) begin
+        fail($sformatf("memory read of block %0d header returned status %0d", ring_next, status));
+      end else if (words[7] == 32'(ring_next)) begin
+        read_block(ring_next);
+      end else begin
+        kept = 1'b1;
+        for (int i = 0; i < 8; i++)
+          kept &= words[i] == old_header_word(slot, i);
+        if (ring_next == abandoned)
+          check("skip_reset_old_header", kept,
+                $sformatf("abandoned block %0d leaves slot %0d with header words %08h ... %08h", ring_next, slot,
+                          words[0], words[7]));
+        else
+          record($sformatf("discard %0d %0d has no header of its own (words %08h ... %08h), and only block %0d was in progress at the SDRAM reset",
+                           ring_phase, ring_next, words[0], words[7], abandoned));
+      end
+      ring_next++;
+    end
+  endtask
+
+  // Cut a block of one camera with an SDRAM reset held for more than two frame periods, while
+  // every camera keeps sending frames.
+  task automatic run_skip_reset();
+    logic [31:0] value;
+    real         hold_us;
+    real         asserted;
+    int          camera;
+    int          frame;
+    int          cut_block;
+    int          done_before;
+    longint      words_before;
+    bit          cut;
+    camera  = LONG_RESET_CAMERA;
+    hold_us = 3_000.0;
+    void'($value$plusargs("sdram_hold_us=%f", hold_us));
+    for (int c = 0; c < CAMERAS; c++)
+      check("skip_reset_length", hold_us * 1000.0 > 2.0 * camera_period[c] + OTSU_RUN_US * 1000.0,
+            $sformatf("reset of %0.0f us against two frame periods of camera %0d and the Otsu run, %0.0f us",
+                      hold_us, c, (2.0 * camera_period[c]) / 1000.0 + OTSU_RUN_US));
+    for (int slot = 0; slot < RING_SLOTS; slot++)
+      for (int i = 0; i < 8; i++)
+        sdram.write_word(RING_BASE + slot * RING_SLOT_BYTES + 4 * i, old_header_word(slot, i));
+    start_channels();
+
+    // stop reading the ring, which no host memory access may cross during the reset
+    while (frames_complete[camera] < 2)
+      #(2_000.0);
+    stop_reader();
+    read_new_blocks();
+
+    // Assert the reset between two record bursts of the camera's block, once its first records
+    // are in SDRAM. A bank left open would exceed tRAS maximum during the reset.
+    cut = 1'b0;
+    while (!cut) begin
+      frame = frames_complete[camera];
+      while (frames_complete[camera] == frame)
+        #(100.0);
+      if (!blocks_quiet(camera))
+        continue;
+      done_before  = frame_done_count;
+      words_before = sdram.ring_write_words;
+      asserted     = $realtime;
+      while (!cut && frame_done_count == done_before && $realtime - asserted < 200_000.0) begin
+        @(negedge sdram_clk);
+        if (sdram.ring_write_words - words_before >= 64 && sdram_banks_closed() &&
+            frame_done_count == done_before) begin
+          // The refresh check stays off through the reset, because the controller cannot refresh
+          // in reset, and the specification keeps the contents only for resets up to 60 us.
+          sdram.refresh_check_on = 1'b0;
+          sdram_rst_n = 1'b0;
+          cut = 1'b1;
+        end
+      end
+    end
+    asserted = $realtime;
+    cut_block = done_before;
+    record($sformatf("event sdram_long_reset %0.1f camera %0d frame %0d block %0d", asserted, camera,
+                     frame_index[camera], cut_block));
+    record($sformatf("abandon %0d %0d %0d %0d", ring_phase, cut_block, camera, frame_index[camera]));
+    note($sformatf("SDRAM reset asserted in block %0d of camera %0d frame %0d after %0d record words", cut_block,
+                   camera, frame_index[camera], sdram.ring_write_words - words_before));
+
+    // the ring counters as seen in the reset
+    read_register(REG_RING_RESERVED, value);
+    check("skip_reset_reserved", value == 32'(cut_block + 1),
+          $sformatf("RING_RESERVED reads %0d in the reset, %0d expected", value, cut_block + 1));
+    read_register(REG_RING_COMPLETED, value);
+    check("skip_reset_completed", value == 32'(cut_block),
+          $sformatf("RING_COMPLETED reads %0d in the reset, %0d expected", value, cut_block));
+
+    // release, then count the refresh interval again from the catch-up refreshes
+    #(asserted + hold_us * 1000.0 - $realtime);
+    @(negedge sdram_clk);
+    sdram_rst_n = 1'b1;
+    record($sformatf("event sdram_long_release %0.1f", $realtime));
+    note($sformatf("SDRAM reset released after %0.1f us", ($realtime - asserted) / 1000.0));
+    sdram_reinitialized("skip_reset_restart", 1'b0);
+    sdram.refresh_debt     = 0.0;
+    sdram.refresh_check_on = 1'b1;
+
+    // read the ring up to the last frame's block
+    do begin
+      #(20_000.0);
+      read_ring_after_cut(cut_block);
+    end while (frames_pending());
+    note("every camera has sent its frames");
+    #(drain_us * 1000.0);
+    read_ring_after_cut(cut_block);
+    for (int c = 0; c < CAMERAS; c++)
+      record($sformatf("range %0d %0d %0d %0d", ring_phase, c, phase_first[c], frames_complete[c]));
+  endtask
+
+  // Start a replay while the SDRAM domain is in reset. The reset lasts longer than the pacer's
+  // prime wait (2,048 core cycles) but stays within the 60 us that keep the SDRAM contents.
+  localparam int REPLAY_RESET_CYCLES = 5_500;
+
+  task automatic run_replay_sdram_reset();
+    logic [31:0] value;
+    start_channels();
+    fill_replay_slots(replay_channel, replay_frames);
+    write_register(REG_REPLAY_TIMING, {4'd0, 12'(replay_vblank), 4'd0, 12'(replay_hblank)});
+    write_register(channel_register(replay_channel, CH_CONTROL), 32'h3);
+    feed(replay_channel, "source replay");
+
+    // no host memory access may cross the reset
+    stop_reader();
+    fork
+      begin
+        sdram_reset_pulse(REPLAY_RESET_CYCLES);
+        record($sformatf("event sdram_reset_replay %0.1f", $realtime));
+        sdram_reinitialized("replay_reset_restart", 1'b0);
+      end
+      begin
+        while (sdram_rst_n !== 1'b0)
+          @(negedge sdram_clk);
+        write_register(REG_REPLAY_CONTROL, replay_command(1'b1, 1'b0, replay_channel, 0, replay_frames - 1));
+        read_register(channel_register(replay_channel, CH_STATUS), value);
+        check("replay_reset_no_frame", sdram_rst_n === 1'b0 && !value[0] && !value[2],
+              $sformatf("CH_STATUS reads 0x%08h after the replay start in the SDRAM reset", value));
+      end
+    join
+    start_reader();
+
+    // every slot replayed in full once the SDRAM is back
+    wait_replay_stopped(replay_frames, "replay_reset_status");
+    for (int i = 0; i < replay_frames; i++)
+      feed(replay_channel, $sformatf("replay %0d", i));
+    record($sformatf("replay 0 %0d %0d", replay_channel, replay_frames));
+    finish_phase(0);
   endtask
 
   task automatic run_traffic();
@@ -1596,6 +2234,219 @@ module tb_top;
     finish_phase(0);
   endtask
 
+  // ------------------------------------------------------------------
+  // full-size replay runs
+  // ------------------------------------------------------------------
+  // Replay primes its FIFO with 512 pairs (768 words) before the first marker.
+  localparam longint PRIME_WORDS     = 768;
+  localparam real    TRAFFIC_STEP_NS = 10_000.0;
+
+  int  replay_slots;
+  bit  align_cameras;
+  real align_ns [CAMERAS];
+  real core_release_ns = 0.0;
+  bit  traffic_run     = 1'b0;
+  int  traffic_samples = 0;
+
+  initial begin
+    string text;
+    real   delay [CAMERAS];
+    replay_slots  = 0;
+    align_cameras = 1'b0;
+    void'($value$plusargs("replay_slots=%d", replay_slots));
+    if ($value$plusargs("align_us=%s", text)) begin
+      if ($sscanf(text, "%f,%f,%f", delay[0], delay[1], delay[2]) != 3)
+        $fatal(1, "align_us needs three delays in us");
+      for (int c = 0; c < CAMERAS; c++)
+        align_ns[c] = 1000.0 * delay[c];
+      align_cameras = 1'b1;
+    end
+  end
+
+  always @(posedge core_rst_n)
+    core_release_ns = $realtime;
+
+  function automatic logic [31:0] replay_control(bit loop);
+    return {16'd0, 4'(replay_slots - 1), 4'd0, 2'd0, 2'(replay_channel), 2'd0, loop, 1'b1};
+  endfunction
+
+  // Sample the SDRAM model's traffic counters at a fixed step.
+  task automatic sample_traffic();
+    while (traffic_run) begin
+      record($sformatf("value traffic_%0d %0.1f %0d %0d %0d %0d %0d %0d", traffic_samples, $realtime,
+                       sdram.slot_read_words, sdram.slot_write_words, sdram.ring_read_words,
+                       sdram.ring_write_words, sdram.activate_count, sdram.refresh_count));
+      traffic_samples++;
+      #(TRAFFIC_STEP_NS);
+    end
+  endtask
+
+  task automatic load_replay_slots();
+    int    file;
+    string path;
+    file = $fopen(replay_list, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open replay list %s", replay_list));
+      return;
+    end
+    for (int slot = 0; slot < replay_slots; slot++) begin
+      if ($fscanf(file, "%s\n", path) != 1) begin
+        fail($sformatf("replay list %s has fewer than %0d frames", replay_list, replay_slots));
+        break;
+      end
+      load_replay_slot(slot, path, 3 * camera_width[replay_channel] * camera_height[replay_channel]);
+      note($sformatf("frame slot %0d loaded through the host port", slot));
+    end
+    $fclose(file);
+  endtask
+
+  // Start the replay, then release every camera at its delay after the pacer starts.
+  task automatic start_aligned(input bit loop);
+    logic [31:0] held;
+    real         run_start;
+    real         next;
+    int          camera;
+    bit          released [CAMERAS];
+    held = 32'h7;
+    write_register(REG_CAMERA_CONTROL, held);
+    cameras_running = 1'b1;
+    #(SETTLE_MARGIN_US * 1000.0);
+    write_register(REG_REPLAY_CONTROL, replay_control(loop));
+    while (sdram.slot_read_words < PRIME_WORDS)
+      #(20.0);
+    run_start = $realtime;
+    record($sformatf("value replay_start %0.1f", run_start));
+    note("replay primed");
+
+    for (int c = 0; c < CAMERAS; c++)
+      released[c] = hold_cameras[c];
+    forever begin
+      camera = -1;
+      for (int c = 0; c < CAMERAS; c++)
+        if (!released[c] && (camera < 0 || align_ns[c] < align_ns[camera]))
+          camera = c;
+      if (camera < 0)
+        break;
+      next = run_start + align_ns[camera];
+      if (next > $realtime)
+        #(next - $realtime);
+      for (int c = 0; c < CAMERAS; c++)
+        if (!released[c] && align_ns[c] <= align_ns[camera]) begin
+          released[c] = 1'b1;
+          held[c]     = 1'b0;
+        end
+      write_register(REG_CAMERA_CONTROL, held);
+      note($sformatf("cameras released, CAMERA_CONTROL 0x%0h", held));
+    end
+  endtask
+
+  // Clear the loop bit inside the last frame, then wait for the replay to stop.
+  task automatic wait_replay_done(input bit loop, output int replayed);
+    logic [31:0] value;
+    int          polls_left;
+    bit          looping;
+    looping    = loop;
+    polls_left = 400 * replay_frames + 400;
+    do begin
+      #(100_000.0);
+      read_register(REG_REPLAY_STATUS, value);
+      if (looping && value[31:16] >= 16'(replay_frames - 1)) begin
+        write_register(REG_REPLAY_CONTROL, replay_control(1'b0));
+        looping = 1'b0;
+        note($sformatf("loop cleared after %0d replayed frames", value[31:16]));
+      end
+      polls_left--;
+    end while ((value[0] || value[31:16] < 16'(replay_frames)) && polls_left > 0);
+    replayed = int'(value[31:16]);
+    check("replay_status", value[0] == 1'b0 && value[31:16] == 16'(replay_frames),
+          $sformatf("REPLAY_STATUS reads 0x%08h, %0d frames replayed expected", value, replay_frames));
+  endtask
+
+  // Give the SDRAM write times of every block's records and header.
+  task automatic report_block_times();
+    logic [31:0] completed;
+    logic [31:0] counts;
+    int unsigned slot;
+    int          words;
+    real         time_ns;
+    real         first_record;
+    real         latest_record;
+    real         header;
+    read_register(REG_RING_COMPLETED, completed);
+    for (int k = 0; k < int'(completed); k++) begin
+      slot  = RING_BASE + (k % RING_SLOTS) * RING_SLOT_BYTES;
+      counts = sdram.read_word(slot + 20);
+      words = 8 * (int'(counts[9:0]) + int'(counts[25:16]));
+      first_record  = 1.0e18;
+      latest_record = -1.0;
+      for (int i = 0; i < words; i++) begin
+        time_ns = sdram.ring_write_ns(slot + 32 + 4 * i);
+        if (time_ns < first_record)
+          first_record = time_ns;
+        if (time_ns > latest_record)
+          latest_record = time_ns;
+      end
+      header = -1.0;
+      for (int i = 0; i < 8; i++) begin
+        time_ns = sdram.ring_write_ns(slot + 4 * i);
+        if (time_ns > header)
+          header = time_ns;
+      end
+      if (words == 0)
+        first_record = -1.0;
+      record($sformatf("value block_time_%0d %0d %0.1f %0.1f %0.1f %0.1f", k, words,
+                       words > 0 ? sdram.ring_write_ns(slot + 28 + 4 * words) : -1.0, latest_record,
+                       first_record, header));
+    end
+  endtask
+
+  // Replay full-size frames loaded through the host port into one channel, with the other
+  // cameras running. The replayed channel takes no camera frame, whether its sensor runs or not.
+  task automatic run_replay_acceptance();
+    logic [31:0] value;
+    bit          loop;
+    int          replayed;
+    for (int c = 0; c < CAMERAS; c++)
+      phase_first[c] = 0;
+    if (replay_slots == 0)
+      replay_slots = replay_frames;
+    loop = replay_slots < replay_frames;
+    configure_all();
+    load_replay_slots();
+
+    // select replay before any frame
+    write_register(REG_REPLAY_TIMING, {4'd0, 12'(replay_vblank), 4'd0, 12'(replay_hblank)});
+    write_register(channel_register(replay_channel, CH_CONTROL), 32'h3);
+    read_register(channel_register(replay_channel, CH_STATUS), value);
+    check("replay_selected", value[3] == 1'b0, $sformatf("CH_STATUS reads 0x%08h after the select", value));
+
+    start_reader();
+    traffic_run = 1'b1;
+    fork
+      sample_traffic();
+    join_none
+    if (align_cameras) begin
+      start_aligned(loop);
+    end else begin
+      start_cameras();
+      write_register(REG_REPLAY_CONTROL, replay_control(loop));
+    end
+    wait_replay_done(loop, replayed);
+    wait_frames_sent();
+
+    // read the last blocks once they are past their deadline
+    #(drain_us * 1000.0);
+    stop_reader();
+    read_new_blocks();
+    traffic_run = 1'b0;
+    for (int c = 0; c < CAMERAS; c++)
+      record($sformatf("range 0 %0d %0d %0d", c, c == replay_channel ? frames_complete[c] : 0,
+                       frames_complete[c]));
+    record($sformatf("replay 0 %0d %0d", replay_channel, replayed));
+    record($sformatf("value core_release %0.1f", core_release_ns));
+    report_block_times();
+  endtask
+
   initial begin : main
     #(1.0);
     note($sformatf("scenario %s", scenario));
@@ -1607,6 +2458,27 @@ module tb_top;
       run_resets();
     else if (scenario == "basic" || scenario == "stalls" || scenario == "bad_line" ||
              scenario == "stopped_clock" || scenario == "replay" || scenario == "full" || scenario == "xcheck")
+      run_traffic();
+    else if (scenario == "acceptance0" || scenario == "acceptance1" || scenario == "acceptance2" ||
+             scenario == "deadline")
+      run_replay_acceptance();
+    else if (scenario == "row_budget" || scenario == "row_budget_over")
+      run_traffic();
+    else if (scenario == "replay_loop")
+      run_replay_loop();
+    else if (scenario == "replay_underrun")
+      run_replay_underrun();
+    else if (scenario == "select_dead_camera")
+      run_select_dead_camera();
+    else if (scenario == "channel_enable")
+      run_channel_enable();
+    else if (scenario == "skip" || scenario == "no_skip")
+      run_replay_load();
+    else if (scenario == "skip_reset")
+      run_skip_reset();
+    else if (scenario == "replay_sdram_reset")
+      run_replay_sdram_reset();
+    else if (scenario == "masks")
       run_traffic();
     else
       fail($sformatf("unknown scenario %s", scenario));

@@ -2,8 +2,10 @@
 """Top-level testbench runner"""
 
 import argparse
+import bisect
 import fcntl
 import hashlib
+import math
 import os
 import re
 import shutil
@@ -22,9 +24,12 @@ for extra in (REPO / "model", REPO / "tests" / "cases"):
 
 import pytest  # noqa: E402
 
+import masks  # noqa: E402
+import merge_rows  # noqa: E402
 import scenes  # noqa: E402
 from tsd_model.blocks import block_mismatches, block_words  # noqa: E402
 from tsd_model.frames import write_frame  # noqa: E402
+from tsd_model.labeler import label_frame  # noqa: E402
 from tsd_model.pipeline import Channel  # noqa: E402
 
 BUILD = Path(os.environ.get("TOP_BUILD_DIR", REPO / "build" / "top"))
@@ -78,6 +83,12 @@ class Scenario:
     replay: tuple = None
     # reason of a known failure, which CI runs as an expected failure
     known_failure: str = ""
+    # camera frames lost without a fault at the pins, such as a line bridge overflow
+    lost_frames: set = field(default_factory=set)
+    # "none" or "infer": skipped frames are then taken from the gaps in the header frame numbers
+    skips: str = "none"
+    # at least this many skipped frames over all channels
+    min_skips: int = 0
 
 
 def short_cameras(frames, faults=None):
@@ -97,6 +108,127 @@ def short_cameras(frames, faults=None):
 # Loss causes as LOSS_CAUSE bits
 CAUSE_CLOCK = 1 << 0
 CAUSE_LINE = 1 << 1
+CAUSE_OVERFLOW = 1 << 3
+CAUSE_UNDERRUN = 1 << 4
+CAUSE_STOPPED = 1 << 5
+
+# Row cost of the specification (Row time and horizontal blanking), in core cycles beyond the
+# pairs and merges of the row, and the pixel clock of its CEA-861 case.
+ROW_FIXED_CYCLES = 23
+CORE_MHZ = 50.0
+PIXEL_MHZ = 74.25
+OTSU_BLANK_US = 800.0
+
+# Rows of 20 merges in a 128-wide frame, tall enough that a deficit of one core cycle a row
+# fills the line bridge.
+BUDGET_WIDTH = 128
+BUDGET_HEIGHT = 1080
+BUDGET_MERGES = 20
+
+
+def shortest_hblank(width, merges):
+    """Shortest horizontal blanking whose line period covers the row cost"""
+    cycles = width // 2 + merges + ROW_FIXED_CYCLES
+    return math.ceil(cycles * PIXEL_MHZ / CORE_MHZ - 1e-9) - width
+
+
+def row_budget_cameras(hblank, frames=2):
+    line_us = (BUDGET_WIDTH + hblank) / PIXEL_MHZ
+    vblank = math.ceil((OTSU_BLANK_US + 5.0) / line_us)
+    budget = Camera(f"merge_rows_{BUDGET_MERGES}", BUDGET_WIDTH, BUDGET_HEIGHT, frames, hblank, vblank,
+                    1e3 / PIXEL_MHZ, 0.0)
+    others = short_cameras(8)
+    return [budget, others[1], others[2]]
+
+
+def drain_cameras(frames, vblank):
+    """The replay load's own channel with its sensor held, and two cameras of full tables ending together"""
+    return [
+        Camera("dot_grid", 128, 32, 1, 176, vblank, 13.468, 0.0),
+        Camera("dot_grid", 128, 32, frames, 176, vblank, 13.468, 400.0, 0.0, 1.7e6),
+        Camera("dot_grid", 128, 32, frames, 176, vblank, 13.468, 600.0, 0.0, 2.3e6),
+    ]
+
+
+# channel 1 replays while its sensor is held in reset
+REPLAY_ONE = {"usb_stall": 0, "hold_cameras": 0b010, "replay_channel": 1, "replay_frames": 3,
+              "replay_hblank": 176}
+# the replay load of the drain scenarios, into channel 0 with its camera selected and held
+REPLAY_LOAD = {"usb_stall": 0, "hold_cameras": 0b001, "replay_channel": 0, "replay_frames": 1, "replay_hblank": 0}
+
+# Sensor raster of the camera model (its default sync widths and front porches)
+CAMERA_HSYNC = 44
+CAMERA_HFRONT = 88
+CAMERA_VSYNC = 5
+CAMERA_VFRONT = 4
+
+# Replay pacing, one pair per wrap of an accumulator that adds 297 modulo 400 at 50 MHz
+CORE_PERIOD_NS = 20.0
+REPLAY_TICK_NS = CORE_PERIOD_NS * 400 / 297
+
+# Time from the CAMERA_CONTROL write to the sensor leaving reset
+RELEASE_LATENCY_US = 2.0
+
+
+def cea_camera(scene, drift_ppm, phase, drift_period_ns, frames=3):
+    return Camera(scene, 1920, 1080, frames, 280, 45, 1e3 / 74.25, drift_ppm, phase, drift_period_ns)
+
+
+def camera_last_pixel_us(camera):
+    """Time from a sensor's release to the last pixel of its first frame"""
+    hsync = min(CAMERA_HSYNC, camera.hblank)
+    first_pixel = camera.hblank - min(CAMERA_HFRONT, camera.hblank - hsync)
+    vsync = min(CAMERA_VSYNC, camera.vblank)
+    first_line = camera.vblank - min(CAMERA_VFRONT, camera.vblank - vsync)
+    clocks = (first_line + camera.height - 1) * (camera.width + camera.hblank) + first_pixel + camera.width - 1
+    return clocks * camera.period_ns / 1000.0
+
+
+def replay_active_ns(camera, hblank):
+    """Time from the first to the last pair of a replayed frame"""
+    slots = camera.width // 2 + (hblank + 1) // 2
+    return ((camera.height - 1) * slots + camera.width // 2 - 1) * REPLAY_TICK_NS
+
+
+def aligned_releases(cameras, channel, hblank, vblank, lead_lines):
+    """Sensor release delays after the replay start, so camera frames end lead_lines before the replayed one"""
+    replayed = cameras[channel]
+    slots = replayed.width // 2 + (hblank + 1) // 2
+    first_pair_ns = vblank * slots * REPLAY_TICK_NS
+    line_us = slots * REPLAY_TICK_NS / 1000.0
+    target = (first_pair_ns + replay_active_ns(replayed, hblank)) / 1000.0 - lead_lines * line_us
+    delays = [max(0.0, target - camera_last_pixel_us(camera) - RELEASE_LATENCY_US) for camera in cameras]
+    return ",".join(f"{delay:.3f}" for delay in delays)
+
+
+def acceptance_scenario(name, channel, sequence, scenes_of_cameras, held):
+    """Three 1080p frames loaded through the host port and replayed, the other cameras at CEA timing"""
+    drifts = ((100.0, 7.0e6), (150.0, 11.0e6), (200.0, 13.0e6))
+    cameras = [cea_camera(scene, drift, 0.1 * index, period)
+               for index, (scene, (drift, period)) in enumerate(zip(scenes_of_cameras, drifts))]
+    plusargs = {"usb_stall": 0, "replay_channel": channel, "replay_frames": 3, "replay_hblank": 280,
+                "replay_vblank": 45}
+    if held:
+        plusargs["hold_cameras"] = 1 << channel
+    return Scenario(name, cameras, plusargs, limit_us=900_000.0, timeout_s=14_400.0, ci=False,
+                    replay=(channel, sequence))
+
+
+# End the replayed frame two lines after the camera frames, so its reader still fetches at the
+# line rate while the camera blocks drain. Its blanking follows at once and stops the reads.
+REPLAY_LEAD_LINES = 2
+
+
+def deadline_scenario():
+    """Three full tables ending within two lines, one replayed, while the host reads the ring"""
+    cameras = [cea_camera("full_table", 100.0, 0.0, 7.0e6), cea_camera("full_table", 150.0, 0.0, 11.0e6),
+               cea_camera("full_table", 0.0, 0.0, 0.0)]
+    plusargs = {"usb_stall": 0, "hold_cameras": 0b100, "replay_channel": 2, "replay_frames": 4, "replay_slots": 1,
+                "replay_hblank": 280, "replay_vblank": 45,
+                "align_us": aligned_releases(cameras, 2, 280, 45, REPLAY_LEAD_LINES)}
+    return Scenario("deadline", cameras, plusargs, limit_us=400_000.0, timeout_s=14_400.0, ci=False,
+                    replay=(2, "full_table"))
+
 
 SCENARIOS = {
     "basic": Scenario("basic", short_cameras(4), {"usb_stall": 0}),
@@ -115,12 +247,50 @@ SCENARIOS = {
     "sdram_reset": Scenario(
         "sdram_reset", short_cameras(16),
         {"usb_stall": 0, "no_core_reset": None, "no_camera_reset": None, "no_usb_reset": None},
-        limit_us=40_000.0, losses=None,
-        known_failure="an SDRAM-domain reset leaves the open row open through the power-up wait, "
-                      "beyond tRAS maximum"),
+        limit_us=40_000.0, losses=None),
     "stopped_clock": Scenario(
         "stopped_clock", short_cameras(5, {1: {"stop_clock": "2,4,10,200000"}}), {"usb_stall": 0},
         losses={(1, 2)}, causes={1: CAUSE_CLOCK}),
+    "replay_loop": Scenario(
+        "replay_loop", short_cameras(9), {**REPLAY_ONE, "replay_vblank": 185},
+        causes={1: CAUSE_STOPPED}, replay=(1, "blue_sky")),
+    "replay_underrun": Scenario(
+        "replay_underrun", short_cameras(5), {**REPLAY_ONE, "replay_vblank": 100},
+        causes={1: CAUSE_UNDERRUN}, replay=(1, "blue_sky")),
+    "select_dead_camera": Scenario(
+        "select_dead_camera", short_cameras(8, {0: {"stop_clock": "2,4,10,1500000"}}),
+        {"usb_stall": 0, "replay_channel": 0, "replay_frames": 2, "replay_hblank": 176, "replay_vblank": 185},
+        losses={(0, 2)}, causes={0: CAUSE_CLOCK}, replay=(0, "plain_signs")),
+    "channel_enable": Scenario("channel_enable", short_cameras(9), {"usb_stall": 0}),
+    "skip": Scenario(
+        "skip", drain_cameras(5, 160), {**REPLAY_LOAD, "replay_vblank": 0},
+        limit_us=40_000.0, replay=(0, "dot_grid"), skips="infer", min_skips=1, ci=False),
+    "no_skip": Scenario(
+        "no_skip", drain_cameras(5, 197), {**REPLAY_LOAD, "replay_vblank": 7},
+        limit_us=40_000.0, replay=(0, "dot_grid")),
+    "replay_sdram_reset": Scenario(
+        "replay_sdram_reset", short_cameras(1), {**REPLAY_ONE, "hold_cameras": 0b111, "replay_vblank": 185},
+        replay=(1, "blue_sky")),
+    # Labeler corner cases on camera 0, and on camera 1 a dot grid of 640 regions per class,
+    # beyond the 512 labels
+    "masks": Scenario(
+        "masks",
+        [
+            Camera("pathological", 128, 24, 8, 176, 205, 13.468, 400.0, 0.0, 1.7e6),
+            Camera("dot_grid", 128, 40, 3, 176, 197, 13.468, 600.0, 1.0 / 3.0, 2.3e6),
+            Camera("city_day", 128, 24, 3, 176, 200, 14.0, 900.0, 2.0 / 3.0, 3.1e6),
+        ],
+        {"usb_stall": 0}),
+    # An SDRAM reset of 3 ms stops the drain for more than two frame periods, so every channel
+    # finds both banks busy at least once.
+    "skip_reset": Scenario(
+        "skip_reset", short_cameras(9), {"usb_stall": 0, "sdram_hold_us": 3000},
+        skips="infer", min_skips=3),
+    "row_budget": Scenario(
+        "row_budget", row_budget_cameras(shortest_hblank(BUDGET_WIDTH, BUDGET_MERGES)), {"usb_stall": 0}),
+    "row_budget_over": Scenario(
+        "row_budget_over", row_budget_cameras(shortest_hblank(BUDGET_WIDTH, BUDGET_MERGES) - 2), {"usb_stall": 0},
+        lost_frames={(0, 0), (0, 1)}, causes={0: CAUSE_OVERFLOW}),
     "full": Scenario(
         "full",
         [
@@ -138,6 +308,13 @@ SCENARIOS = {
         ],
         {"usb_stall": 0, "check_unknown": None, "drain_us": 150}, limit_us=2_000.0, timeout_s=1800.0,
         ci=False),
+    "acceptance0": acceptance_scenario("acceptance0", 0, "city_day", ("city_day", "forest_road", "dusk"),
+                                       held=True),
+    "acceptance1": acceptance_scenario("acceptance1", 1, "forest_road", ("city_day", "cluttered", "dusk"),
+                                       held=False),
+    "acceptance2": acceptance_scenario("acceptance2", 2, "plain_signs", ("city_day", "forest_road", "blue_sky"),
+                                       held=False),
+    "deadline": deadline_scenario(),
 }
 
 CI_SCENARIOS = [name for name, scenario in SCENARIOS.items() if scenario.ci]
@@ -193,6 +370,10 @@ def build(coverage=False, log=say, netlist=None):
     ]
     if coverage:
         flags += ["--coverage-line"]
+    # Probe the channel clock gate only where the RTL has one, so the testbench builds either way.
+    channel_rtl = RTL_DIR / "channel" / "channel.sv"
+    if not netlist and channel_rtl.is_file() and "u_clock_gate" in channel_rtl.read_text():
+        flags += ["-DCHANNEL_CLOCK_GATE"]
     if netlist:
         flags += ["-I" + str(share), "-Wno-SPECIFYIGN", "-Wno-MULTIDRIVEN"]
 
@@ -280,6 +461,36 @@ def build_icarus(log=say):
 # ----------------------------------------------------------------------
 # frames and simulation
 # ----------------------------------------------------------------------
+def merge_rows_check(rgb, merges):
+    """Count the merges of every row with the model, on the red mask that the channel sees"""
+    outcome = Channel(0).process_frame(rgb)
+    counts = label_frame(outcome.masks[0]).merges_per_row
+    if outcome.masks[1].any() or counts[1:] != [merges] * (len(counts) - 1):
+        raise ValueError(f"merge_rows_{merges} frame gives merges per row {sorted(set(counts[1:]))} "
+                         f"and {int(outcome.masks[1].sum())} blue pixels")
+
+
+# Labeler corner cases in red, each at an even and an odd pair alignment, one per frame
+PATHOLOGICAL_FRAMES = [("notch", 0), ("notch", 1), ("two_region_start", 0), ("two_region_start", 1),
+                       ("successive_merges", 0), ("successive_merges", 1), ("comb", 0), ("comb", 1)]
+
+
+def pathological_frame(width, height, number):
+    name, offset = PATHOLOGICAL_FRAMES[number % len(PATHOLOGICAL_FRAMES)]
+    return masks.rgb_from_mask(masks.PATHOLOGICAL[name](width, height, offset=offset))
+
+
+def scene_frame(name, width, height, number):
+    if name == "pathological":
+        return pathological_frame(width, height, number)
+    rgb = merge_rows.make_frame(name, width, height, number)
+    if rgb is None:
+        return scenes.make_frame(name, width, height, number)
+    if name.startswith("merge_rows_") and number == 0:
+        merge_rows_check(rgb, int(name[len("merge_rows_"):]))
+    return rgb
+
+
 def make_frames(scenario, folder, log=say):
     frames = []
     for index, camera in enumerate(scenario.cameras):
@@ -287,7 +498,7 @@ def make_frames(scenario, folder, log=say):
         camera_dir.mkdir(parents=True, exist_ok=True)
         sequence = []
         for number in range(camera.frames):
-            rgb = scenes.make_frame(camera.scene, camera.width, camera.height, number)
+            rgb = scene_frame(camera.scene, camera.width, camera.height, number)
             path = camera_dir / scenes.frame_file_name(camera.scene, camera.width, camera.height, number)
             write_frame(path, rgb)
             sequence.append((path, rgb))
@@ -304,7 +515,7 @@ def make_replay_frames(scenario, folder, log=say):
     folder.mkdir(parents=True, exist_ok=True)
     sequence = []
     for number in range(count):
-        rgb = scenes.make_frame(scene, camera.width, camera.height, number)
+        rgb = scene_frame(scene, camera.width, camera.height, number)
         path = folder / scenes.frame_file_name(scene, camera.width, camera.height, number)
         write_frame(path, rgb)
         sequence.append((path, rgb))
@@ -393,8 +604,16 @@ class Output:
     frame_done: list = field(default_factory=list)
     events: list = field(default_factory=list)
     replays: dict = field(default_factory=dict)
+    feeds: dict = field(default_factory=dict)
     values: dict = field(default_factory=dict)
     unparsed: list = field(default_factory=list)
+    # blocks cut by an SDRAM reset: phase, sequence, camera, frame
+    abandons: list = field(default_factory=list)
+
+
+# Feed items and their argument counts: camera frames first to end, a replayed slot, a loss inside
+# a frame or outside one, a source switch and a restart after the channel was disabled.
+FEED_ITEMS = {"camera": 2, "replay": 1, "lose": 0, "lose_idle": 0, "source": 1, "restart": 0}
 
 
 def parse_output(path):
@@ -419,6 +638,10 @@ def parse_output(path):
                 result.blocks.append((int(parts[1]), int(parts[2]), words))
             elif kind == "discard":
                 result.discards.append((int(parts[1]), int(parts[2]), " ".join(parts[3:])))
+            elif kind == "abandon":
+                if len(parts) != 5:
+                    raise ValueError(line)
+                result.abandons.append(tuple(int(item) for item in parts[1:5]))
             elif kind == "register":
                 result.registers[(parts[1], int(parts[2]))] = int(parts[3], 16)
             elif kind == "range":
@@ -433,6 +656,12 @@ def parse_output(path):
                 result.frames[(camera, index)] = (float(parts[3]), float(parts[4]), int(parts[5]))
             elif kind == "frame_done":
                 result.frame_done.append(float(parts[2]))
+            elif kind == "feed":
+                # phase, channel, then one item of what the channel was given, in order
+                if parts[3] not in FEED_ITEMS or len(parts) != 4 + FEED_ITEMS[parts[3]]:
+                    raise ValueError(line)
+                item = (parts[3],) + tuple(int(value) if value.isdigit() else value for value in parts[4:])
+                result.feeds.setdefault((int(parts[1]), int(parts[2])), []).append(item)
             elif kind == "replay":
                 result.replays[(int(parts[1]), int(parts[2]))] = int(parts[3])
             elif kind == "event":
@@ -451,6 +680,7 @@ def parse_output(path):
 # ----------------------------------------------------------------------
 @dataclass
 class Expected:
+    skips: dict = field(default_factory=dict)
     blocks: dict = field(default_factory=dict)
     channels: dict = field(default_factory=dict)
     losses: dict = field(default_factory=dict)
@@ -466,38 +696,80 @@ def expected_blocks(scenario, result, frames, log=say, replay_frames=None):
                 continue
             first, end = result.ranges[(phase, camera)]
             lost = {frame for frame, _ in result.losses.get(camera, [])}
+            lost |= {frame for index, frame in scenario.lost_frames if index == camera}
             channel = Channel(camera)
             blocks = []
             numbers = []
             losses = 0
-            if (phase, camera) in result.replays:
+            skipped = []
+            written = {words[1] for block_phase, _, words in result.blocks
+                       if block_phase == phase and len(words) >= 8 and words[0] & 3 == camera}
+
+            cut = {frame for cut_phase, _, cut_camera, frame in result.abandons
+                   if cut_phase == phase and cut_camera == camera}
+
+            # A frame whose number has no block was skipped, when the scenario allows skips. A frame
+            # whose block an SDRAM reset cut was labeled, so it counts as no skip.
+            def take(rgb, label):
+                number = (channel.frame_count + 1) & 0xFFFFFFFF
+                skip = scenario.skips == "infer" and number not in written and label not in cut
+                outcome = channel.process_frame(rgb, skipped=skip)
+                if skip:
+                    skipped.append(label)
+                    return
+                if label in cut:
+                    return
+                words = block_words(outcome.block, 0)
+                words[7] = None
+                blocks.append(words)
+                numbers.append(label)
+
+            if (phase, camera) in result.feeds:
+                for item in result.feeds[(phase, camera)]:
+                    kind = item[0]
+                    if kind == "camera":
+                        for index in range(item[1], item[2]):
+                            if index in lost:
+                                channel.lose_frame()
+                                losses += 1
+                            else:
+                                take(frames[camera][index][1], index)
+                    elif kind == "replay":
+                        if replay_frames is None or item[1] >= len(replay_frames):
+                            raise ValueError(f"channel {camera} was fed replay slot {item[1]}, which was not loaded")
+                        take(replay_frames[item[1]][1], f"replay {item[1]}")
+                    elif kind in ("lose", "lose_idle"):
+                        channel.lose_frame(started=kind == "lose")
+                        losses += 1
+                    elif kind == "source":
+                        channel.switch_source(item[1] == "replay")
+                    else:
+                        channel.thresholds = None
+                source = "fed " + " ".join("".join(str(part) for part in item) for item in result.feeds[(phase, camera)])
+            elif (phase, camera) in result.replays:
                 if first != end or replay_frames is None:
                     raise ValueError(f"channel {camera} mixes camera and replay frames in phase {phase}")
                 channel.switch_source(True)
                 for index in range(result.replays[(phase, camera)]):
-                    outcome = channel.process_frame(replay_frames[index][1])
-                    words = block_words(outcome.block, 0)
-                    words[7] = None
-                    blocks.append(words)
-                    numbers.append(f"replay {index}")
-            for index in range(first, end):
-                if index in lost:
-                    channel.lose_frame()
-                    losses += 1
-                    continue
-                outcome = channel.process_frame(frames[camera][index][1])
-                words = block_words(outcome.block, 0)
-                words[7] = None
-                blocks.append(words)
-                numbers.append(index)
+                    take(replay_frames[index][1], f"replay {index}")
+                source = f"{result.replays[(phase, camera)]} replayed frames"
+            else:
+                source = f"camera frames {first} to {end - 1}"
+            if (phase, camera) not in result.feeds:
+                for index in range(first, end):
+                    if index in lost:
+                        channel.lose_frame()
+                        losses += 1
+                        continue
+                    take(frames[camera][index][1], index)
             expected.blocks[(phase, camera)] = blocks
             expected.channels[(phase, camera)] = channel
             expected.losses[(phase, camera)] = losses
             expected.frame_numbers[(phase, camera)] = numbers
-            source = (f"{result.replays[(phase, camera)]} replayed frames" if (phase, camera) in result.replays
-                      else f"camera frames {first} to {end - 1}")
+            expected.skips[(phase, camera)] = skipped
+            shown = f", skipped {skipped}" if skipped else ""
             log(f"{scenario.name}: phase {phase} channel {camera}: {source}, "
-                f"{len(blocks)} blocks expected, {losses} lost")
+                f"{len(blocks)} blocks expected, {losses} lost{shown}")
     return expected
 
 
@@ -562,8 +834,10 @@ def compare_registers(scenario, result, expected, causes):
 
     blocks_in_phase = sum(1 for phase, _, _ in result.blocks if phase == last_phase)
     discards_in_phase = sum(1 for phase, _, _ in result.discards if phase == last_phase)
-    want("RING_COMPLETED", 0, blocks_in_phase + discards_in_phase)
-    want("RING_RESERVED", 0, blocks_in_phase + discards_in_phase)
+    # An abandoned block keeps its slot and sequence number, so both counts go on past it.
+    abandoned_in_phase = sum(1 for phase, *_ in result.abandons if phase == last_phase)
+    want("RING_COMPLETED", 0, blocks_in_phase + discards_in_phase + abandoned_in_phase)
+    want("RING_RESERVED", 0, blocks_in_phase + discards_in_phase + abandoned_in_phase)
 
     for camera in range(len(scenario.cameras)):
         key = (last_phase, camera)
@@ -572,7 +846,7 @@ def compare_registers(scenario, result, expected, causes):
         channel = expected.channels[key]
         want("FRAME_COUNT", camera, channel.frame_count)
         want("LOSS_COUNT", camera, expected.losses[key])
-        want("SKIP_COUNT", camera, 0)
+        want("SKIP_COUNT", camera, len(expected.skips.get(key, [])))
         if causes.get(camera) is None:
             want("LOSS_CAUSE", camera, 0)
         elif causes[camera] == "any":
@@ -581,7 +855,10 @@ def compare_registers(scenario, result, expected, causes):
                 failures.append(f"register LOSS_CAUSE {camera} is zero after a loss")
         else:
             want("LOSS_CAUSE", camera, causes[camera])
-        want("CH_STATUS", camera, 0, mask=0xD)
+        # A channel whose last camera frame was lost still waits for a clean start.
+        last_frame = (camera, scenario.cameras[camera].frames - 1)
+        lost_at_end = last_frame in (scenario.lost_frames | (scenario.losses or set()))
+        want("CH_STATUS", camera, 0x4 if lost_at_end else 0, mask=0xD)
         blocks = expected.blocks[key]
         if blocks:
             # The threshold in use is the one the last frame started with.
@@ -643,7 +920,14 @@ def judge(scenario, result, frames, log=say, replay_frames=None):
         failures.append(str(error))
         return failures, Expected()
     failures += compare_blocks(scenario, result, expected)
+    for phase, sequence, camera, frame in result.abandons:
+        if any(block_phase == phase and block_sequence == sequence for block_phase, block_sequence, _ in result.blocks):
+            failures.append(f"block {sequence} of phase {phase} (camera {camera} frame {frame}) was read, "
+                            f"although the SDRAM reset cut it")
     failures += compare_registers(scenario, result, expected, scenario.causes)
+    skips = sum(len(items) for items in expected.skips.values())
+    if skips < scenario.min_skips:
+        failures.append(f"{skips} frames skipped, at least {scenario.min_skips} expected")
     total = sum(len(blocks) for blocks in expected.blocks.values())
     if total == 0:
         failures.append("no block was expected, so nothing was compared")
@@ -685,6 +969,160 @@ def latency_report(scenario, result):
     return lines, failures
 
 
+SDRAM_PEAK_MB_S = 400.0
+# the deadline run needs its three frames to end within this many lines
+TOGETHER_LINES = 5
+TRAFFIC_NAMES = ("replay read", "host write", "record write", "host read")
+
+
+def traffic_samples(result):
+    samples = []
+    for key, text in result.values.items():
+        if key.startswith("traffic_"):
+            fields = text.split()
+            samples.append((float(fields[0]), [int(item) for item in fields[1:7]]))
+    return sorted(samples)
+
+
+def traffic_between(samples, start, end):
+    """Bytes per client between two times, taken from the samples just before them"""
+    times = [time for time, _ in samples]
+
+    def counters(at):
+        return samples[max(0, bisect.bisect_right(times, at) - 1)][1]
+
+    first, last = counters(start), counters(end)
+    slot_read, slot_write, ring_read, ring_write = (4 * (last[i] - first[i]) for i in range(4))
+    return {"replay read": slot_read, "host write": slot_write, "record write": ring_write,
+            "host read": ring_read, "refreshes": last[5] - first[5]}
+
+
+def traffic_line(label, traffic, start, end):
+    seconds = (end - start) * 1e-9
+    rates = [f"{name} {traffic[name] / seconds / 1e6:.1f}" for name in TRAFFIC_NAMES]
+    total = sum(traffic[name] for name in TRAFFIC_NAMES) / seconds / 1e6
+    return (f"{label}, {(end - start) / 1000.0:.1f} us: " + ", ".join(rates) +
+            f" MB/s, total {total:.1f} MB/s ({100.0 * total / SDRAM_PEAK_MB_S:.0f}% of {SDRAM_PEAK_MB_S:.0f}), "
+            f"{traffic['refreshes']} refreshes")
+
+
+def record_timing_report(scenario, result, together=False):
+    """Time from each frame's last pixel to its block's last record word and header, and the SDRAM traffic"""
+    lines = []
+    failures = []
+    if "core_release" not in result.values:
+        return lines, ["the testbench reported no core reset release, so no block can be timed"]
+    release = float(result.values["core_release"])
+    hblank = scenario.plusargs.get("replay_hblank", 280)
+
+    # Place each frame's last pixel. A camera frame has it at the pins. A replayed frame has it
+    # from its header timestamp, the core cycle that took its first pair, plus the pacing.
+    timed = []
+    for phase, sequence, words in result.blocks:
+        camera = words[0] & 3
+        plan = scenario.cameras[camera]
+        taken = release + CORE_PERIOD_NS * words[2]
+        if words[3] & 1:
+            source = "replay"
+            last_pixel = taken + replay_active_ns(plan, hblank)
+        else:
+            index = result.ranges.get((phase, camera), (0, 0))[0] + words[1] - 1
+            if (camera, index) not in result.frames:
+                failures.append(f"block {sequence}: camera {camera} frame {index} has no timing")
+                continue
+            source = "camera"
+            first_pixel, last_pixel, _ = result.frames[(camera, index)]
+            line_ns = (plan.width + plan.hblank) * plan.period_ns
+            if not 0.0 <= taken - first_pixel <= line_ns:
+                failures.append(f"block {sequence}: its timestamp puts the first pixel "
+                                f"{(taken - first_pixel) / 1000.0:.2f} us after the pins, outside one line")
+
+        fields = result.values.get(f"block_time_{sequence}", "").split()
+        if len(fields) != 5:
+            failures.append(f"block {sequence}: no SDRAM write times")
+            continue
+        count = int(fields[0])
+        last_record, latest_record, first_record, header = (float(item) for item in fields[1:])
+        red, blue = words[5] & 0x3FF, (words[5] >> 16) & 0x3FF
+        if count != 8 * (red + blue):
+            failures.append(f"block {sequence}: {count} record words in SDRAM, {8 * (red + blue)} in its header")
+        if header < 0 or (count and first_record < 0):
+            failures.append(f"block {sequence}: a record or header word was never written")
+            continue
+        if header < latest_record:
+            failures.append(f"block {sequence}: header written {(latest_record - header) / 1000.0:.2f} us "
+                            f"before its last record word")
+        record_us = (max(last_record, latest_record) - last_pixel) / 1000.0 if count else None
+        header_us = (header - last_pixel) / 1000.0
+        timed.append((sequence, camera, source, words, last_pixel, record_us, header_us, header))
+        shown = f"last record word {record_us:.1f} us, " if count else "no records, "
+        lines.append(f"block {sequence}: channel {camera} {source} frame {words[1]}, {red} red and {blue} blue "
+                     f"records, {shown}header {header_us:.1f} us after the last pixel")
+        for name, latency in (("last record word", record_us), ("header", header_us)):
+            if latency is not None and not 0.0 < latency <= RECORD_DEADLINE_US:
+                failures.append(f"block {sequence}: {name} {latency:.1f} us after the last pixel, "
+                                f"0 to {RECORD_DEADLINE_US:.0f} us allowed")
+    if not timed:
+        return lines, failures + ["no block could be timed"]
+    worst = max(timed, key=lambda item: item[6])
+    lines.append(f"worst: block {worst[0]} (channel {worst[1]} {worst[2]}), last record word "
+                 f"{worst[5] or 0.0:.1f} us and header {worst[6]:.1f} us after the last pixel, "
+                 f"{RECORD_DEADLINE_US:.0f} us allowed")
+
+    # camera rates
+    for camera, plan in enumerate(scenario.cameras):
+        spans = sorted(value for (index, _), value in result.frames.items() if index == camera)
+        if len(spans) >= 2:
+            sustained = plan.width * plan.height * (len(spans) - 1) / (spans[-1][1] - spans[0][1]) * 1000.0
+            lines.append(f"camera {camera}: {len(spans)} frames at {sustained:.2f} Mpixel/s")
+
+    # traffic over each replayed frame period, and from each group of frame ends to its last header
+    samples = traffic_samples(result)
+    if len(samples) < 2:
+        return lines, failures + ["the testbench reported no SDRAM traffic samples"]
+    replayed = sorted(item[4] for item in timed if item[2] == "replay")
+    for start, end in zip(replayed, replayed[1:]):
+        lines.append(traffic_line(f"replayed frame period from {start / 1e6:.3f} ms",
+                                  traffic_between(samples, start, end), start, end))
+    # Group the frame ends that lie within a quarter of a frame period.
+    plan = scenario.cameras[0]
+    group_ns = (plan.width + plan.hblank) * (plan.height + plan.vblank) * plan.period_ns / 4
+    groups = []
+    for item in sorted(timed, key=lambda entry: entry[4]):
+        if groups and item[4] - groups[-1][0][4] < group_ns:
+            groups[-1].append(item)
+        else:
+            groups.append([item])
+    together_groups = 0
+    for group in groups:
+        start = min(item[4] for item in group)
+        end = max(item[7] for item in group)
+        spread = max(item[4] for item in group) - start
+        traffic = traffic_between(samples, start, end)
+        label = (f"frame ends at {start / 1e6:.3f} ms, {len(group)} blocks, last pixels within "
+                 f"{spread / 1000.0:.1f} us, to the last header")
+        lines.append(traffic_line(label, traffic, start, end))
+        if not together or len(group) < len(scenario.cameras):
+            continue
+
+        # Every channel ends a frame here, so this must be the worst case.
+        line_ns = (plan.width + plan.hblank) * plan.period_ns
+        full = all((item[3][5] & 0x3FF) == 512 and (item[3][5] >> 16) & 0x3FF == 512 and not item[3][3] & 6
+                   for item in group)
+        if (full and spread <= TOGETHER_LINES * line_ns and traffic["replay read"] > 0
+                and traffic["host read"] > 0):
+            together_groups += 1
+        else:
+            failures.append(f"frame ends at {start / 1e6:.3f} ms: {len(group)} blocks within "
+                            f"{spread / 1000.0:.1f} us, full tables {full}, replay read {traffic['replay read']} "
+                            f"bytes, host read {traffic['host read']} bytes, so not the worst case")
+    wanted = min(camera.frames for index, camera in enumerate(scenario.cameras)
+                 if not scenario.plusargs.get("hold_cameras", 0) >> index & 1)
+    if together and together_groups < wanted:
+        failures.append(f"{together_groups} frame ends had every channel with a full table, {wanted} planned")
+    return lines, failures
+
+
 # ----------------------------------------------------------------------
 # one scenario
 # ----------------------------------------------------------------------
@@ -710,10 +1148,24 @@ def run_scenario(name, coverage=False, log=say, netlist=None):
     failures += log_errors(sim_log)
     if name == "xcheck" and "unknown_outputs" not in result.checks:
         failures.append("the unknown-output check did not run")
+    if name == "masks":
+        overflowing = [words for words in expected.blocks.get((0, 1), []) if words[3] & 6 == 6]
+        if not overflowing or len(overflowing) != len(expected.blocks.get((0, 1), [])):
+            failures.append(f"{len(overflowing)} blocks of channel 1 overflow in both classes, every one expected")
+    if name == "skip_reset":
+        if len(result.abandons) != 1:
+            failures.append(f"{len(result.abandons)} blocks cut by the SDRAM reset reported, 1 expected")
+        if "skip_reset_old_header" not in result.checks:
+            failures.append("the ring reader never reached the abandoned block")
     if code != 0:
         failures.append(f"simulation exit code {code}, see {sim_log}")
     if name == "full":
         lines, late = latency_report(scenario, result)
+        for line in lines:
+            log(f"{name}: {line}")
+        failures += late
+    elif name == "deadline" or name.startswith("acceptance"):
+        lines, late = record_timing_report(scenario, result, together=name == "deadline")
         for line in lines:
             log(f"{name}: {line}")
         failures += late
@@ -981,6 +1433,37 @@ def test_checker_rejects_bad_output(tmp_path, report):
         report(f"top: checker rejects a {name}: {found[0][:100]}")
 
 
+def test_checker_follows_feeds_and_skips(tmp_path, report):
+    scenario, frames, lines = synthetic_output(tmp_path)
+
+    def failures_of(text_lines, **changes):
+        path = tmp_path / "tb_top.out"
+        path.write_text("\n".join(text_lines) + "\n")
+        changed = Scenario(scenario.name, scenario.cameras, **changes)
+        return judge(changed, parse_output(path), frames, log=lambda text: None)[0]
+
+    # The same frames given as feed items, and with skips allowed, still pass.
+    fed = lines + ["feed 0 1 camera 0 2"]
+    assert failures_of(fed) == [], failures_of(fed)
+    assert failures_of(lines, skips="infer") == []
+    report("top: clean synthetic output passes with feed items and with skips allowed")
+
+    # Each fault must be caught with a message that names it.
+    without_first = [line for line in lines if not line.startswith("block 0 0 ")]
+    faults = {
+        "loss fed before the frames": (["feed 0 1 lose"] + fed, {}, "words differ"),
+        "unknown feed item": (lines + ["feed 0 1 jump 3"], {}, "unparsed"),
+        "skip without its count": (without_first, {"skips": "infer"}, "words differ"),
+        "skip count register": (without_first, {"skips": "infer"}, "SKIP_COUNT"),
+        "missing skip": (lines, {"skips": "infer", "min_skips": 1}, "frames skipped"),
+        "frame that must be lost": (lines, {"lost_frames": {(2, 1)}}, "blocks read"),
+    }
+    for name, (text_lines, changes, needle) in faults.items():
+        found = failures_of(text_lines, **changes)
+        assert any(needle in failure for failure in found), f"{name}: {found}"
+        report(f"top: checker rejects a {name}: {next(item for item in found if needle in item)[:100]}")
+
+
 def test_simulator_errors_fail(tmp_path):
     log = tmp_path / "sim.log"
     log.write_text("tb_top: 1.0 us: resets released\n"
@@ -988,6 +1471,89 @@ def test_simulator_errors_fail(tmp_path):
     assert log_errors(log) and "Assertion failed" in log_errors(log)[0]
     log.write_text("tb_top: 1.0 us: resets released\n")
     assert log_errors(log) == []
+
+
+def synthetic_deadline_run(header_us=900.0):
+    """Output of a deadline run with three full tables ending together, made up from the pacing"""
+    scenario = SCENARIOS["deadline"]
+    result = Output()
+    release = 200.0
+    result.values["core_release"] = f"{release}"
+    camera = scenario.cameras[0]
+    active = (camera.width * (camera.height - 1) + camera.width - 1 + camera.hblank * (camera.height - 1))
+    active_ns = active * camera.period_ns
+    period_ns = (camera.width + camera.hblank) * (camera.height + camera.vblank) * camera.period_ns
+    sequence = 0
+    for frame in range(3):
+        end = 40.0e6 + frame * period_ns
+        for channel in range(3):
+            last_pixel = end + 10_000.0 * channel
+            if channel < 2:
+                first_pixel = last_pixel - active_ns
+                result.frames[(channel, frame)] = (first_pixel, last_pixel, camera.height)
+                timestamp, flags = round((first_pixel + 1_000.0 - release) / CORE_PERIOD_NS), 0
+            else:
+                taken = last_pixel - replay_active_ns(camera, 280)
+                timestamp, flags = round((taken - release) / CORE_PERIOD_NS), 1
+            words = [0x54530100 | channel, frame + 1, timestamp, flags, 0, 512 | 512 << 16, 0, sequence]
+            result.blocks.append((0, sequence, words))
+            header = last_pixel + 1000.0 * header_us
+            result.values[f"block_time_{sequence}"] = (f"8192 {header - 6_000.0} {header - 6_000.0} "
+                                                       f"{header - 400_000.0} {header}")
+            sequence += 1
+    for channel in range(2):
+        result.ranges[(0, channel)] = (0, 3)
+    for step in range(1200):
+        at = 39.0e6 + step * 100_000.0
+        result.values[f"traffic_{step}"] = f"{at} {47 * step} 0 {9 * step} {8 * step} {3 * step} {step}"
+    return scenario, result
+
+
+def test_record_timing_rejects_bad_runs(report):
+    scenario, result = synthetic_deadline_run()
+    lines, failures = record_timing_report(scenario, result, together=True)
+    assert failures == [], failures
+    assert any(line.startswith("worst: ") for line in lines), lines
+    report(f"top: clean deadline output passes: {lines[-5][:100]}")
+
+    # Each fault must be caught with a message that names it.
+    def late(result):
+        result.values["block_time_4"] = result.values["block_time_4"].rsplit(" ", 1)[0] + " 1.0e12"
+
+    def header_first(result):
+        fields = result.values["block_time_4"].split()
+        result.values["block_time_4"] = " ".join(fields[:4] + [str(float(fields[2]) - 10.0)])
+
+    def apart(result):
+        result.frames = {key: (first + 1.0e6, last + 1.0e6, lines_sent)
+                         for key, (first, last, lines_sent) in result.frames.items()}
+        result.blocks = [(phase, sequence, words[:2] + [words[2] + 50_000] + words[3:]) if words[0] & 3 < 2
+                         else (phase, sequence, words) for phase, sequence, words in result.blocks]
+
+    def no_replay(result):
+        for key in [key for key in result.values if key.startswith("traffic_")]:
+            fields = result.values[key].split()
+            result.values[key] = " ".join(fields[:1] + ["0"] + fields[2:])
+
+    def mapping(result):
+        phase, sequence, words = result.blocks[0]
+        result.blocks[0] = (phase, sequence, words[:2] + [words[2] - 100] + words[3:])
+
+    faults = {
+        "late header": (late, "allowed"),
+        "header before records": (header_first, "before its last record word"),
+        "missing write times": (lambda result: result.values.pop("block_time_5"), "no SDRAM write times"),
+        "frames apart": (apart, "not the worst case"),
+        "no replay reads": (no_replay, "not the worst case"),
+        "timestamp mapping": (mapping, "outside one line"),
+        "no core release": (lambda result: result.values.pop("core_release"), "core reset release"),
+    }
+    for name, (change, needle) in faults.items():
+        scenario, result = synthetic_deadline_run()
+        change(result)
+        found = record_timing_report(scenario, result, together=True)[1]
+        assert any(needle in failure for failure in found), f"{name}: {found}"
+        report(f"top: timing report rejects {name}: {found[0][:100]}")
 
 
 if __name__ == "__main__":
