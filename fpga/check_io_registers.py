@@ -9,19 +9,20 @@ UNREGISTERED = re.compile(r"(ref_clk|rst_n|trigger_in|trigger_out|frame_done|cam
 FORWARDED_CLOCK = "sdram_clk_pad"
 
 
-def expected_clock(port):
+def expected_clocks(port):
     if port == FORWARDED_CLOCK:
-        return "sdram_clk_out"
+        return ("sdram_clk_out",)
     if match := re.match(r"(cam\d)_", port):
-        return match.group(1) + "_pclk"
+        return (match.group(1) + "_pclk",)
     if port.startswith("sdram_"):
-        return "sdram_clk"
-    return "usb_clkout"
+        return ("sdram_clk",)
+    # The USB pins take the pin clock, or its copy from the deskew PLL where there is one.
+    return ("usb_clkout", "usb_clk")
 
 
-def clock_matches(net, clock):
+def clock_matches(net, clocks):
     name = net.removeprefix("$glbnet$").removesuffix("$TRELLIS_IO_IN")
-    return name == clock
+    return name in clocks
 
 
 def main():
@@ -95,8 +96,8 @@ def main():
 
         clock_bits = logic["connections"].get("CLK", [])
         clock_net = net_of_bit.get(clock_bits[0], "none") if clock_bits else "none"
-        if not clock_matches(clock_net, expected_clock(port)):
-            print(f"  ERROR {port} is clocked by {clock_net}, needs {expected_clock(port)}")
+        if not clock_matches(clock_net, expected_clocks(port)):
+            print(f"  ERROR {port} is clocked by {clock_net}, needs {' or '.join(expected_clocks(port))}")
             errors += 1
 
     print(f"check_io_registers: {counts['input']} inputs, {counts['output']} outputs and "

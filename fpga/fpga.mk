@@ -9,7 +9,7 @@ TRELLIS_DB  ?= /usr/local/share/trellis/database
 
 FPGA_DEVICE := --85k --package CABGA381 --speed 8
 FPGA_LPF    := fpga/tsd.lpf
-FPGA_CLOCKS ?= sdram_clk core_clk usb_clkout cam0_pclk cam1_pclk cam2_pclk
+FPGA_CLOCKS ?= sdram_clk core_clk 'usb_clk|usb_clkout' cam0_pclk cam1_pclk cam2_pclk
 
 # sources, with the ECP5 wrappers in place of the ASIC ones
 FPGA_PACKAGE := rtl/tsd_pkg.sv rtl/host/host_pkg.sv
@@ -22,7 +22,7 @@ FPGA_READ    := read_slang $(FPGA_SLANG_FLAGS) -I rtl -v $(YOSYS_SHARE)/ecp5/cel
 
 SEED_BUILD := $(FPGA_BUILD)/seed$(SEED)
 
-.PHONY: synth pnr iocheck pack pincheck fpga-lint ooc
+.PHONY: synth pnr iocheck pack pincheck fpga-lint ooc ci-bitstream
 
 # synthesis
 synth: $(FPGA_BUILD)/fpga_top.json
@@ -37,11 +37,18 @@ $(FPGA_BUILD)/fpga_top.json: $(FPGA_SOURCES) fpga/fpga_top.sv fpga/check_memorie
 	mv $@.tmp $@
 
 # place and route, one seed per folder so seeds can run side by side
+# The floorplan binds every block RAM and multiplier before the static placer
+# starts, because the placer cannot spread 82 % of the block RAMs below its
+# overlap limit on its own. One thread each keeps four seeds on four cores.
+FPGA_FLOORPLAN := fpga/floorplan.py
+PNR_THREADS    ?= 1
+
 pnr: $(SEED_BUILD)/fpga_top_routed.json
 
-$(SEED_BUILD)/fpga_top_routed.json: $(FPGA_BUILD)/fpga_top.json $(FPGA_LPF) scripts/timing_summary.py
+$(SEED_BUILD)/fpga_top_routed.json: $(FPGA_BUILD)/fpga_top.json $(FPGA_LPF) $(FPGA_FLOORPLAN) scripts/timing_summary.py
 	mkdir -p $(SEED_BUILD)
-	nextpnr-ecp5 $(FPGA_DEVICE) --json $< --lpf $(FPGA_LPF) --placer static --seed $(SEED) \
+	nextpnr-ecp5 $(FPGA_DEVICE) --json $< --lpf $(FPGA_LPF) --pre-place $(FPGA_FLOORPLAN) \
+	  --placer static --router router1 --seed $(SEED) --threads $(PNR_THREADS) \
 	  --report $(SEED_BUILD)/report.json --write $(SEED_BUILD)/routed.json.tmp \
 	  --textcfg $(SEED_BUILD)/fpga_top.config -l $(SEED_BUILD)/pnr.log
 	$(PYTHON) scripts/timing_summary.py $(SEED_BUILD)/report.json $(FPGA_CLOCKS) --log $(SEED_BUILD)/pnr.log
@@ -56,6 +63,14 @@ pack: $(SEED_BUILD)/fpga_top.bit
 
 $(SEED_BUILD)/fpga_top.bit: $(SEED_BUILD)/fpga_top_routed.json
 	ecppack --compress --input $(SEED_BUILD)/fpga_top.config --bit $@
+
+# bitstream of the committed seed in a folder of its own, beside make test
+CI_FPGA_BUILD ?= build/fpga-ci
+
+ci-bitstream:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory pack iocheck FPGA_BUILD=$(CI_FPGA_BUILD) SEED=$(SEED) PNR_THREADS=2 \
+	  && echo "ci-bitstream: seed $(SEED) placed, routed, packed and checked in $$(( $$(date +%s) - start )) s"
 
 # constraints against the bank plan
 pincheck:

@@ -13,8 +13,14 @@ def short_name(clock):
 
 
 def match_clock(expected, clocks):
-    """Report clocks whose name is the expected one, or ends in it after a hierarchy dot."""
-    return [c for c in clocks if short_name(c) == expected or short_name(c).endswith("." + expected)]
+    """Report clocks whose name is the expected one, or ends in it after a hierarchy dot.
+
+    An expected name may list alternatives separated by "|", for a clock that is renamed when
+    a PLL is put in front of it.
+    """
+    names = expected.split("|")
+    return [c for c in clocks if any(short_name(c) == name or short_name(c).endswith("." + name)
+                                     for name in names)]
 
 
 def worst_hold(report):
