@@ -15,10 +15,15 @@ include fpga/fpga.mk
 
 LINT_FLAGS := --lint-only -Wall -Wno-SYMRSVDWORD --top-module tsd_top
 
-.PHONY: test lint model-test labeler-test pin-test top-test mutation
+.PHONY: test lint model-test labeler-test pin-test gate-test top-test mutation
 
-# Run the continuous integration set
-test: lint model-test labeler-test pin-test top-test synth mutation
+# Run the continuous integration set, with the bitstream beside the simulations
+CI_TARGETS := ci-bitstream lint model-test labeler-test pin-test gate-test top-test mutation
+
+test:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j$(words $(CI_TARGETS)) $(CI_TARGETS) \
+	  && echo "test: CI set passed in $$(( $$(date +%s) - start )) s"
 
 lint:
 	@echo "lint: verilator on $(words $(RTL_SOURCES)) files"
@@ -29,6 +34,9 @@ model-test:
 
 pin-test: pincheck
 	$(PYTHON) -m pytest -v tests/test_check_pins.py
+
+gate-test:
+	$(PYTHON) -m pytest -v tests/test_check_clock_enables.py
 
 labeler-test:
 	$(PYTHON) -m pytest -v tests/labeler
@@ -42,10 +50,16 @@ mutation:
 # Run the full-size checks of a release, each one target
 .PHONY: release sim-full xcheck coverage labeler-full netlist-smoke pnr-seeds placement
 
-release: sim-full xcheck coverage labeler-full netlist-smoke pnr-seeds pack placement
+RELEASE_RUNS := sim-full xcheck coverage labeler-full netlist-smoke pnr-seeds
+
+release:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j$(words $(RELEASE_RUNS)) $(RELEASE_RUNS); status=$$?; \
+	$(MAKE) --no-print-directory pack iocheck placement || status=1; \
+	echo "release: finished in $$(( $$(date +%s) - start )) s with status $$status"; exit $$status
 
 sim-full:
-	$(PYTHON) tests/top/test_top.py full
+	$(PYTHON) tests/top/test_top.py full acceptance0 acceptance1 acceptance2 deadline
 
 xcheck:
 	$(PYTHON) tests/top/test_top.py xcheck
