@@ -70,7 +70,10 @@ the plan added rows S1 to S4.
      - Loss and clean-start rules follow the selected source, and the
        camera is held in reset while replay is selected.
      - ``replay`` scenario (tests/top): frames replayed into channel 1
-       while its sensor is held in reset
+       while its sensor is held in reset. ``acceptance0`` to
+       ``acceptance2`` (outside CI): three 1080p sequences replayed, one
+       per channel, with the replayed channel's sensor held in one run and
+       running in two
    * - R7
      - Short frames of 64 x 16 last 21.3 us, while a block of 256 regions
        per class drains in about 58 us, so frame n + 2 would overwrite the
@@ -79,7 +82,11 @@ the plan added rows S1 to S4.
      - A frame starts only in a drained bank, otherwise it is skipped and
        counted in the next header. The specification gives the margin
        ``2P - A``.
-     - not covered yet: no scenario drains slower than the frame period
+     - ``skip_reset`` scenario: an SDRAM-domain reset held for 3 ms stops
+       the drain, so frames are skipped and counted in the next header and
+       in ``SKIP_COUNT``. ``no_skip`` scenario: full tables with replay load
+       at the shortest vertical blanking, no frame skipped. ``skip`` (outside
+       CI) shows that no skip can be caused within the blanking limits
    * - R8
      - A USB-side reset 10 ns after a request clears the held address while
        the core samples it, so the core writes 0 to address 0.

@@ -396,8 +396,20 @@ Colliding requests
      - Take effect in the cycle after the write.
    * - ``REPLAY_CONTROL`` written while replay runs
      - Clearing the run bit stops the replay at once, and a stop inside a
-       frame makes the target channel lost. A change of target or slots
-       while the run bit stays set takes effect at the next replayed frame.
+       frame makes the target channel lost. A change of target, slots or
+       ``loop`` while the run bit stays set takes effect at the first frame
+       queued after the write, which is one frame later for a write during
+       the last line of a frame.
+   * - Host memory write into a frame slot that replay is reading
+     - The order is free. The replayed frame can mix old and new pixels, and
+       nothing flags it.
+   * - Replay running into a channel that has its camera selected, or is
+       disabled
+     - The channel reads and discards the replay stream, so replay neither
+       stalls nor underruns, and the channel is not affected.
+   * - A second host request before the response to the first
+     - The bridge takes one request at a time. The second waits in the
+       bridge until the first is answered or has timed out.
    * - ``LOSS_CAUSE`` cleared in the same cycle as a new loss sets a bit
      - The bit stays set.
    * - Two channels finish a frame in the same cycle

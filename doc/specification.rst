@@ -79,7 +79,10 @@ the following effect.
        emptied. Meanwhile the core and USB sides see those FIFOs full or
        empty, so no record word, replay pair or host memory request
        crosses. A record block in progress is abandoned without its header,
-       so its slot keeps the old header, and the ring counters go on. A
+       so its slot keeps the old header, and the ring counters go on.
+       Finished banks wait for the end of the reset before they are
+       drained, so a frame that starts meanwhile without a drained bank is
+       skipped. A
        replay in progress underruns and its channel is lost. A host memory
        access in progress is dropped and times out, and one sent during the
        reset waits in the bridge and is performed after it. Register
@@ -524,6 +527,10 @@ the next block counts it as skipped. Frame *n + 2* starts ``2P - A`` after
 frame *n* ends, where ``P`` is the frame period and ``A`` the active time.
 No frame is skipped while ``2P - A`` exceeds the drain time, which is at most
 1.11 ms (see the record deadline below). At 1080p30 that margin is 34.7 ms.
+Within the blanking limits above, ``P - A`` is at least 800 us, so
+``2P - A`` is at least ``A`` + 1.6 ms and no frame is skipped in normal
+operation. A frame is skipped only when the drain is held up, which happens
+during a reset of the SDRAM domain alone.
 
 
 SDRAM

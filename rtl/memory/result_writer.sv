@@ -119,7 +119,9 @@ module result_writer
   region_record_t tagged_record;
   logic [7:0][31:0] header_words;
 
-  assign order_pop = (state == IDLE) && (order_count != 0);
+  // Hold finished banks while the SDRAM domain is in reset, so later frames are skipped and
+  // counted instead of losing their blocks.
+  assign order_pop = (state == IDLE) && (order_count != 0) && sdram_running;
 
   // Read one label per cycle while every answer has a FIFO entry waiting for it.
   assign issue = (state == DRAIN) && !next_label[10] &&
@@ -205,7 +207,7 @@ module result_writer
       unique case (state)
         // take the slot of the oldest finished bank
         IDLE: begin
-          if (order_count != 0) begin
+          if (order_pop) begin
             channel         <= order[0][2:1];
             bank            <= order[0][0];
             info            <= pending_info[order[0][2:1]][order[0][0]];
@@ -213,7 +215,7 @@ module result_writer
             block_slot      <= ring_slot;
             ring_reserved   <= ring_reserved + 1'b1;
             ring_slot       <= (ring_slot == 8'(RING_SLOTS - 1)) ? 8'd0 : ring_slot + 1'b1;
-            abandon         <= !sdram_running;
+            abandon         <= 1'b0;
             next_label      <= '0;
             red_count       <= '0;
             blue_count      <= '0;

@@ -1668,8 +1668,14 @@ module tb_top;
 `ifdef CHANNEL_CLOCK_GATE
   initial gate_probe = 1'b1;
 
+  // The prototype's pass-through gate lets every edge through, so there an edge counts only
+  // while the gate enable is high, which is when the registers behind it may change.
   always @(posedge dut.g_channel[GATED_CHANNEL].u_channel.u_clock_gate.gated_clk)
+`ifdef CLOCK_GATE_PASS_THROUGH
+    if (gate_counting && dut.g_channel[GATED_CHANNEL].u_channel.u_clock_gate.enable)
+`else
     if (gate_counting)
+`endif
       gated_edges++;
 `endif
 

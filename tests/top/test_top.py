@@ -41,6 +41,7 @@ MODEL_FILES = [
     REPO / "tests" / "models" / "camera_model.sv",
 ]
 BUILD_JOBS = 6
+PASS_THROUGH_GATE = REPO / "fpga" / "lib" / "clock_gate.sv"
 # ECP5 cells that the yosys models leave as black boxes
 NETLIST_CELLS = REPO / "tests" / "netlist" / "ecp5_cells.v"
 
@@ -361,6 +362,10 @@ def build(coverage=False, log=say, netlist=None):
     design = rtl_sources()
     if netlist:
         design, share = netlist_sources(netlist)
+    # Measure coverage with the prototype's pass-through clock gate, because only there does a
+    # gated register see an edge with its clock enable low.
+    if coverage:
+        design = [PASS_THROUGH_GATE if path.name == "clock_gate.sv" else path for path in design]
     sources = design + MODEL_FILES + [TB_DIR / "tb_top.sv"]
     flags = [
         "--binary", "--timing", "--timescale", "1ns/1ps", "--top-module", "tb_top",
@@ -374,6 +379,8 @@ def build(coverage=False, log=say, netlist=None):
     channel_rtl = RTL_DIR / "channel" / "channel.sv"
     if not netlist and channel_rtl.is_file() and "u_clock_gate" in channel_rtl.read_text():
         flags += ["-DCHANNEL_CLOCK_GATE"]
+        if coverage:
+            flags += ["-DCLOCK_GATE_PASS_THROUGH"]
     if netlist:
         flags += ["-I" + str(share), "-Wno-SPECIFYIGN", "-Wno-MULTIDRIVEN"]
 
