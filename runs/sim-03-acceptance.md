@@ -6,7 +6,8 @@ on the working tree after commit 16c6822, on the developer machine (15
 cores) with other runs beside them. The tree also held uncommitted RTL
 changes that were still in progress, so the four simulations share one
 build of that moment (`sim_ca65f88da0766cfb`). A release needs them again
-from a clean checkout.
+from a clean checkout, which it got at commit a8d963a
+(`runs/release-1.0.md`).
 
 ## Acceptance
 
