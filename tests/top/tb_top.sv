@@ -1894,10 +1894,17 @@ module tb_top;
     check("camera_select", !value[3] && !value[1],
           $sformatf("CH_STATUS reads 0x%08h after selecting the camera with no frame in progress", value));
     feed(channel, "source camera");
+    resume_camera(channel, "camera_select_window", "select", switched, first);
+  endtask
+
+  // Check that the camera's next frame start comes after the settle time that followed a select
+  // or enable written at `switched`, then feed the frames from that one on.
+  task automatic resume_camera(input int channel, input string name, input string action,
+                               input real switched, input int first);
     #(SETTLE_MARGIN_US * 1000.0);
-    check("camera_select_window", vsync_quiet(channel, switched, $realtime),
-          $sformatf("camera %0d has no vsync edge within %0.0f us of the select, restarts at frame %0d", channel,
-                    SETTLE_MARGIN_US, first));
+    check(name, vsync_quiet(channel, switched, $realtime),
+          $sformatf("camera %0d has no vsync edge within %0.0f us of the %s, restarts at frame %0d", channel,
+                    SETTLE_MARGIN_US, action, first));
     wait_frames_sent();
     feed(channel, $sformatf("camera %0d %0d", first, frames_complete[channel]));
     finish_phase(0);
@@ -1971,13 +1978,7 @@ module tb_top;
     check("gated_clock_restart", gate_probe && gated_edges > 0,
           $sformatf("%0d gated clock edges up to 1 us after the enable write returned", gated_edges));
     feed(channel, "restart");
-    #(SETTLE_MARGIN_US * 1000.0);
-    check("enable_window", vsync_quiet(channel, switched, $realtime),
-          $sformatf("camera %0d has no vsync edge within %0.0f us of the enable, restarts at frame %0d", channel,
-                    SETTLE_MARGIN_US, first));
-    wait_frames_sent();
-    feed(channel, $sformatf("camera %0d %0d", first, frames_complete[channel]));
-    finish_phase(0);
+    resume_camera(channel, "enable_window", "enable", switched, first);
   endtask
 
   // Load the SDRAM with a looping replay into a channel that keeps its camera selected. The

@@ -65,8 +65,9 @@ side by side, then packs the committed seed and draws the placement.
 
 This is release 1.0. Every figure below comes from `make release` run from
 a clean checkout of commit a8d963a (`runs/release-1.0.md`), unless its row
-names another run. Later commits add only run records, this status and the
-placement picture of that run.
+names another run. Later commits add only run records, this status, the
+placement picture of that run, and one testbench task that two scenarios
+share, with their checks unchanged.
 
 ### Met
 
