@@ -19,6 +19,7 @@ for path in (os.path.join(REPO, "model"), os.path.join(REPO, "tests", "cases")):
 from tsd_model.labeler import label_frame, record_from_int, record_to_int  # noqa: E402
 
 BUILD = os.environ.get("LABELER_BUILD_DIR") or os.path.join(REPO, "build", "labeltest")
+BYPASS_COUNTS = os.environ.get("LABELER_BYPASS_COUNTS") == "1"
 
 # The specification allows 64 cycles for the front end, the color pipeline
 # (about 24) and the labeler, so the labeler itself gets 40 beyond the merges.
@@ -58,6 +59,7 @@ class Outcome:
     frame_done_latency: int = 0
     drain_latency: int = None
     records: int = 0
+    bypass_counts: dict = None
 
 
 def rtl_sources(rtl_dir=None):
@@ -82,6 +84,11 @@ def build(channel=2, class_index=1, rtl_dir=None, tag=None, report=print):
         raise RuntimeError("verilator is not on the path")
     variant = variant_name(rtl_dir)
     tag = tag or f"ch{channel}_class{class_index}" + (f"_{variant}" if variant else "")
+    defines = []
+    if BYPASS_COUNTS:
+        # Keep the counting build in a folder of its own to avoid replacing the normal binary.
+        tag += "_bypass"
+        defines.append("+define+BYPASS_COUNTS")
     obj_dir = os.path.join(BUILD, f"obj_{tag}")
     binary = os.path.join(obj_dir, "Vtb")
     command = [
@@ -89,7 +96,7 @@ def build(channel=2, class_index=1, rtl_dir=None, tag=None, report=print):
         "--top-module", "tb_region_labeler",
         f"-GCHANNEL_INDEX={channel}", f"-GCLASS_INDEX={class_index}",
         "--Mdir", obj_dir, "-o", "Vtb", "--build-jobs", str(min(8, os.cpu_count() or 1)),
-    ] + rtl_sources(rtl_dir)
+    ] + defines + rtl_sources(rtl_dir)
     os.makedirs(obj_dir, exist_ok=True)
     report(f"build: verilating {tag} into {obj_dir}")
     started = time.monotonic()
@@ -368,6 +375,9 @@ def run(binary, frames, name, channel=2, class_index=1, report=print, extra_args
                     report(f"{name}: {line.strip()}")
                 elif line.startswith("tb: error") or line.startswith("tb: fatal"):
                     report(f"{name}: {line.strip()}")
+                elif line.startswith("labeler: bypass counts"):
+                    words = line.split()
+                    outcome.bypass_counts = dict(zip(words[3::2], map(int, words[4::2])))
                 elif line.startswith("tb: frame") and time.monotonic() - shown > 2.0:
                     shown = time.monotonic()
                     report(f"{name}: {line[4:].strip()}")
@@ -384,6 +394,8 @@ def run(binary, frames, name, channel=2, class_index=1, report=print, extra_args
         outcome.problems.append(f"simulator exit code {code}")
     for line in simulator_errors:
         outcome.problems.append(f"simulator: {line}")
+    if BYPASS_COUNTS and outcome.bypass_counts is None:
+        outcome.problems.append("LABELER_BYPASS_COUNTS=1 but the simulator printed no bypass counts")
 
     per_frame, general = parse_output(out_path)
     if per_frame is None:
@@ -398,6 +410,8 @@ def run(binary, frames, name, channel=2, class_index=1, report=print, extra_args
            f"in {outcome.seconds:.1f} s; largest row_done margin over the merges "
            f"{outcome.worst_row_margin} ({outcome.worst_row}); frame_done {outcome.frame_done_latency} "
            f"cycles after eof at most; drain latency {outcome.drain_latency}")
+    if outcome.bypass_counts is not None:
+        report(f"{name}: bypass counts " + " ".join(f"{term} {count}" for term, count in outcome.bypass_counts.items()))
     for problem in outcome.problems[:40]:
         report(f"{name}: FAIL {problem}")
     if len(outcome.problems) > 40:

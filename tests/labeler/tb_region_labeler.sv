@@ -205,6 +205,24 @@ module tb_region_labeler
     cycle = cycle + 1;
   end
 
+`ifdef BYPASS_COUNTS
+  // merge bypass counts
+  longint d_new_hit_cycles = 0;
+  longint held_hit_cycles  = 0;
+
+  always @(posedge clk) begin
+    if (dut.clock_enable) begin
+      if (dut.d_new_hit)
+        d_new_hit_cycles++;
+      if (dut.held_hit)
+        held_hit_cycles++;
+    end
+  end
+
+  final
+    $display("labeler: bypass counts d_new_hit %0d held_hit %0d", d_new_hit_cycles, held_hit_cycles);
+`endif
+
   // Drive one cycle of the pair input, with random content when idle
   logic [31:0] noise_state = 32'h1234_5678;
 

@@ -2467,7 +2467,7 @@ module tb_top;
              scenario == "stopped_clock" || scenario == "replay" || scenario == "full" || scenario == "xcheck")
       run_traffic();
     else if (scenario == "acceptance0" || scenario == "acceptance1" || scenario == "acceptance2" ||
-             scenario == "deadline")
+             scenario == "deadline" || scenario == "deadline_line_rate")
       run_replay_acceptance();
     else if (scenario == "row_budget" || scenario == "row_budget_over")
       run_traffic();

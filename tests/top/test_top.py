@@ -90,6 +90,10 @@ class Scenario:
     skips: str = "none"
     # at least this many skipped frames over all channels
     min_skips: int = 0
+    # channels whose full-table frames must end together, and whether replay must read at its
+    # line rate while their blocks drain
+    together: tuple = ()
+    replay_at_line_rate: bool = False
 
 
 def short_cameras(frames, faults=None):
@@ -220,15 +224,20 @@ def acceptance_scenario(name, channel, sequence, scenes_of_cameras, held):
 REPLAY_LEAD_LINES = 2
 
 
-def deadline_scenario():
-    """Three full tables ending within two lines, one replayed, while the host reads the ring"""
+def deadline_scenario(name, lead_lines, together, replay_at_line_rate):
+    """Full tables on every channel, one replayed, the camera frames ending lead_lines before it"""
     cameras = [cea_camera("full_table", 100.0, 0.0, 7.0e6), cea_camera("full_table", 150.0, 0.0, 11.0e6),
                cea_camera("full_table", 0.0, 0.0, 0.0)]
     plusargs = {"usb_stall": 0, "hold_cameras": 0b100, "replay_channel": 2, "replay_frames": 4, "replay_slots": 1,
                 "replay_hblank": 280, "replay_vblank": 45,
-                "align_us": aligned_releases(cameras, 2, 280, 45, REPLAY_LEAD_LINES)}
-    return Scenario("deadline", cameras, plusargs, limit_us=400_000.0, timeout_s=14_400.0, ci=False,
-                    replay=(2, "full_table"))
+                "align_us": aligned_releases(cameras, 2, 280, 45, lead_lines)}
+    return Scenario(name, cameras, plusargs, limit_us=400_000.0, timeout_s=14_400.0, ci=False,
+                    replay=(2, "full_table"), together=together, replay_at_line_rate=replay_at_line_rate)
+
+
+# End the camera frames at line 540 of the next replayed frame, so two full camera blocks drain
+# while replay reads for the third channel at its line rate.
+MID_FRAME_LEAD_LINES = -(45 + 541)
 
 
 SCENARIOS = {
@@ -315,7 +324,8 @@ SCENARIOS = {
                                        held=False),
     "acceptance2": acceptance_scenario("acceptance2", 2, "plain_signs", ("city_day", "forest_road", "blue_sky"),
                                        held=False),
-    "deadline": deadline_scenario(),
+    "deadline": deadline_scenario("deadline", REPLAY_LEAD_LINES, (0, 1, 2), False),
+    "deadline_line_rate": deadline_scenario("deadline_line_rate", MID_FRAME_LEAD_LINES, (0, 1), True),
 }
 
 CI_SCENARIOS = [name for name, scenario in SCENARIOS.items() if scenario.ci]
@@ -977,8 +987,12 @@ def latency_report(scenario, result):
 
 
 SDRAM_PEAK_MB_S = 400.0
-# the deadline run needs its three frames to end within this many lines
+# the deadline runs need their frames to end within this many lines
 TOGETHER_LINES = 5
+# Replay reads 194.4 MB/s over its active lines (1920 x 1125 x 30 packed 24-bit pixels a second).
+# Its FIFO of 3 KB can run ahead or behind within a drain window of a few hundred microseconds,
+# so a window at the line rate is taken as one above 90 % of it.
+REPLAY_LINE_MB_S = 0.9 * 194.4
 TRAFFIC_NAMES = ("replay read", "host write", "record write", "host read")
 
 
@@ -1013,7 +1027,7 @@ def traffic_line(label, traffic, start, end):
             f"{traffic['refreshes']} refreshes")
 
 
-def record_timing_report(scenario, result, together=False):
+def record_timing_report(scenario, result):
     """Time from each frame's last pixel to its block's last record word and header, and the SDRAM traffic"""
     lines = []
     failures = []
@@ -1109,24 +1123,28 @@ def record_timing_report(scenario, result, together=False):
         label = (f"frame ends at {start / 1e6:.3f} ms, {len(group)} blocks, last pixels within "
                  f"{spread / 1000.0:.1f} us, to the last header")
         lines.append(traffic_line(label, traffic, start, end))
-        if not together or len(group) < len(scenario.cameras):
+        members = [item for item in group if item[1] in scenario.together]
+        if not scenario.together or len(members) < len(scenario.together):
             continue
 
-        # Every channel ends a frame here, so this must be the worst case.
+        # Every planned channel ends a frame here, so this must be the worst case.
         line_ns = (plan.width + plan.hblank) * plan.period_ns
         full = all((item[3][5] & 0x3FF) == 512 and (item[3][5] >> 16) & 0x3FF == 512 and not item[3][3] & 6
-                   for item in group)
-        if (full and spread <= TOGETHER_LINES * line_ns and traffic["replay read"] > 0
-                and traffic["host read"] > 0):
+                   for item in members)
+        spread = max(item[4] for item in members) - min(item[4] for item in members)
+        replay_rate = traffic["replay read"] / ((end - start) * 1e-9) / 1e6
+        replay_enough = replay_rate >= REPLAY_LINE_MB_S if scenario.replay_at_line_rate else replay_rate > 0
+        if full and spread <= TOGETHER_LINES * line_ns and replay_enough and traffic["host read"] > 0:
             together_groups += 1
         else:
-            failures.append(f"frame ends at {start / 1e6:.3f} ms: {len(group)} blocks within "
-                            f"{spread / 1000.0:.1f} us, full tables {full}, replay read {traffic['replay read']} "
-                            f"bytes, host read {traffic['host read']} bytes, so not the worst case")
+            failures.append(f"frame ends at {start / 1e6:.3f} ms: {len(members)} planned blocks within "
+                            f"{spread / 1000.0:.1f} us, full tables {full}, replay read {replay_rate:.1f} MB/s, "
+                            f"host read {traffic['host read']} bytes, so not the worst case")
     wanted = min(camera.frames for index, camera in enumerate(scenario.cameras)
                  if not scenario.plusargs.get("hold_cameras", 0) >> index & 1)
-    if together and together_groups < wanted:
-        failures.append(f"{together_groups} frame ends had every channel with a full table, {wanted} planned")
+    if scenario.together and together_groups < wanted:
+        failures.append(f"{together_groups} frame ends had channels {scenario.together} with full tables, "
+                        f"{wanted} planned")
     return lines, failures
 
 
@@ -1171,8 +1189,8 @@ def run_scenario(name, coverage=False, log=say, netlist=None):
         for line in lines:
             log(f"{name}: {line}")
         failures += late
-    elif name == "deadline" or name.startswith("acceptance"):
-        lines, late = record_timing_report(scenario, result, together=name == "deadline")
+    elif name.startswith("deadline") or name.startswith("acceptance"):
+        lines, late = record_timing_report(scenario, result)
         for line in lines:
             log(f"{name}: {line}")
         failures += late
@@ -1480,9 +1498,11 @@ def test_simulator_errors_fail(tmp_path):
     assert log_errors(log) == []
 
 
-def synthetic_deadline_run(header_us=900.0):
-    """Output of a deadline run with three full tables ending together, made up from the pacing"""
-    scenario = SCENARIOS["deadline"]
+def synthetic_deadline_run(name="deadline", header_us=900.0):
+    """Output of a deadline run with full tables ending as the scenario plans, made up from the pacing"""
+    scenario = SCENARIOS[name]
+    replay_offset_ns = 16.0e6 if scenario.replay_at_line_rate else 20_000.0
+    replay_words = 5_000 if scenario.replay_at_line_rate else 47
     result = Output()
     release = 200.0
     result.values["core_release"] = f"{release}"
@@ -1494,7 +1514,7 @@ def synthetic_deadline_run(header_us=900.0):
     for frame in range(3):
         end = 40.0e6 + frame * period_ns
         for channel in range(3):
-            last_pixel = end + 10_000.0 * channel
+            last_pixel = end + (10_000.0 if channel < 2 else replay_offset_ns)
             if channel < 2:
                 first_pixel = last_pixel - active_ns
                 result.frames[(channel, frame)] = (first_pixel, last_pixel, camera.height)
@@ -1512,16 +1532,17 @@ def synthetic_deadline_run(header_us=900.0):
         result.ranges[(0, channel)] = (0, 3)
     for step in range(1200):
         at = 39.0e6 + step * 100_000.0
-        result.values[f"traffic_{step}"] = f"{at} {47 * step} 0 {9 * step} {8 * step} {3 * step} {step}"
+        result.values[f"traffic_{step}"] = f"{at} {replay_words * step} 0 {9 * step} {8 * step} {3 * step} {step}"
     return scenario, result
 
 
-def test_record_timing_rejects_bad_runs(report):
-    scenario, result = synthetic_deadline_run()
-    lines, failures = record_timing_report(scenario, result, together=True)
+@pytest.mark.parametrize("name", ["deadline", "deadline_line_rate"])
+def test_record_timing_rejects_bad_runs(report, name):
+    scenario, result = synthetic_deadline_run(name)
+    lines, failures = record_timing_report(scenario, result)
     assert failures == [], failures
     assert any(line.startswith("worst: ") for line in lines), lines
-    report(f"top: clean deadline output passes: {lines[-5][:100]}")
+    report(f"top: clean {name} output passes: {lines[-5][:100]}")
 
     # Each fault must be caught with a message that names it.
     def late(result):
@@ -1532,35 +1553,44 @@ def test_record_timing_rejects_bad_runs(report):
         result.values["block_time_4"] = " ".join(fields[:4] + [str(float(fields[2]) - 10.0)])
 
     def apart(result):
-        result.frames = {key: (first + 1.0e6, last + 1.0e6, lines_sent)
-                         for key, (first, last, lines_sent) in result.frames.items()}
-        result.blocks = [(phase, sequence, words[:2] + [words[2] + 50_000] + words[3:]) if words[0] & 3 < 2
+        result.frames = {key: (first + 1.0e6, last + 1.0e6, lines_sent) if key[0] == 0
+                         else (first, last, lines_sent) for key, (first, last, lines_sent) in result.frames.items()}
+        result.blocks = [(phase, sequence, words[:2] + [words[2] + 50_000] + words[3:]) if words[0] & 3 == 0
                          else (phase, sequence, words) for phase, sequence, words in result.blocks]
 
-    def no_replay(result):
+    def replay_slowed(result):
         for key in [key for key in result.values if key.startswith("traffic_")]:
             fields = result.values[key].split()
-            result.values[key] = " ".join(fields[:1] + ["0"] + fields[2:])
+            step = int(key.split("_")[1])
+            result.values[key] = " ".join(fields[:1] + [str(47 * step if scenario.replay_at_line_rate else 0)]
+                                          + fields[2:])
 
     def mapping(result):
         phase, sequence, words = result.blocks[0]
         result.blocks[0] = (phase, sequence, words[:2] + [words[2] - 100] + words[3:])
+
+    def partial_table(result):
+        phase, sequence, words = result.blocks[3]
+        result.blocks[3] = (phase, sequence, words[:5] + [511 | 512 << 16] + words[6:])
+        fields = result.values["block_time_3"].split()
+        result.values["block_time_3"] = " ".join([str(8 * 1023)] + fields[1:])
 
     faults = {
         "late header": (late, "allowed"),
         "header before records": (header_first, "before its last record word"),
         "missing write times": (lambda result: result.values.pop("block_time_5"), "no SDRAM write times"),
         "frames apart": (apart, "not the worst case"),
-        "no replay reads": (no_replay, "not the worst case"),
+        "replay below the planned rate": (replay_slowed, "not the worst case"),
+        "table not full": (partial_table, "not the worst case"),
         "timestamp mapping": (mapping, "outside one line"),
         "no core release": (lambda result: result.values.pop("core_release"), "core reset release"),
     }
-    for name, (change, needle) in faults.items():
-        scenario, result = synthetic_deadline_run()
+    for fault, (change, needle) in faults.items():
+        scenario, result = synthetic_deadline_run(name)
         change(result)
-        found = record_timing_report(scenario, result, together=True)[1]
-        assert any(needle in failure for failure in found), f"{name}: {found}"
-        report(f"top: timing report rejects {name}: {found[0][:100]}")
+        found = record_timing_report(scenario, result)[1]
+        assert any(needle in failure for failure in found), f"{fault}: {found}"
+        report(f"top: {name} timing report rejects {fault}: {found[0][:100]}")
 
 
 if __name__ == "__main__":

@@ -50,7 +50,7 @@ side by side, then packs the committed seed and draws the placement.
 
 | Target | Run |
 |---|---|
-| `make sim-full` | three 1920 x 1080 frames per camera, the three acceptance runs and the record deadline run in Verilator, compared with the model |
+| `make sim-full` | three 1920 x 1080 frames per camera, the three acceptance runs and the two record deadline runs in Verilator, compared with the model |
 | `make xcheck` | four-state run in Icarus, no unknown control output after reset |
 | `make coverage` | line coverage of the CI scenarios, 90 % target per file |
 | `make labeler-full` | the long labeler sweeps |
@@ -65,9 +65,11 @@ side by side, then packs the committed seed and draws the placement.
 
 This is release 1.0. Every figure below comes from `make release` run from
 a clean checkout of commit a8d963a (`runs/release-1.0.md`), unless its row
-names another run. Later commits add only run records, this status, the
-placement picture of that run, and one testbench task that two scenarios
-share, with their checks unchanged.
+names another run. Later commits change no RTL, constraint or flow file.
+They add run records, this status, the placement picture of that run, one
+testbench task that two scenarios share, the record deadline run with replay
+at its line rate (`make sim-full`) and a count of the labeler's merge
+bypasses in its unit bench.
 
 ### Met
 
@@ -78,6 +80,7 @@ share, with their checks unchanged.
 | Three 1080p30 cameras in real time | three frames per camera at CEA-861 timing match the model, 62.20 Mpixel/s sustained per camera | `runs/release-1.0.md` |
 | Acceptance | three replayed 1080p sequences, one per channel, written through the host port, match the model record for record beside two cameras at CEA timing (27 of 27 blocks) | `runs/release-1.0.md` |
 | Records within 2 ms | worst block 291.7 us after its last pixel with full tables on all three channels, replay running and the host reading | `runs/release-1.0.md` |
+| Records within 2 ms, replay at its line rate | worst block 448.8 us after its last pixel with two full camera tables draining while replay reads 194 MB/s for the third channel | `runs/sim-05-deadline-line-rate.md` |
 | Loss, replay, resets and gating at the top level | 17 CI scenarios match the model: stalls, a short line, a stopped clock, replay loops, stops and underruns, a select with a stopped camera, the channel enable, skipped frames, the row budget, and every domain reset alone in mid-traffic with an access in the first cycle after it | CI |
 | Every clock, hold included, on four seeds | all four seeds meet every clock with no hold violation. Seed 2: `sdram_clk` 113.57 MHz, `core_clk` 68.17 MHz, `usb_clk` 85.94 MHz, pixel clocks 145.90 to 157.31 MHz | `runs/release-1.0.md` |
 | Clock crossings | every crossing of the interface document synchronized and its routed delay below the faster clock's period | `runs/release-1.0.md` |
@@ -98,12 +101,11 @@ share, with their checks unchanged.
 | CI duration | The CI set is longer than the 20 minutes it aims at, because the bitstream of the committed seed alone (`make ci-bitstream`, synthesis, place and route on one core, packing) took 55 minutes (`runs/pnr-03-floorplan.md`). The simulations and checks run beside it. |
 | Host transmit rate | The bridge sends one byte every two USB cycles (30 MB/s), because the I/O registers make the TXE# to WR# loop two cycles long. Records need at most 5.9 MB/s with worst-case byte stuffing, 20 % of that rate (`doc/timing_budget.rst`). |
 | USB deskew | The deskew PLL's residual offset of ±0.5 ns is an assumed figure. nextpnr does not time PLL compensation, and the feedback is taken from the clock branch next to the PLL, not at the I/O cells. |
-| Deadline with replay at line rate | The worst case of the specification has replay reading at its full rate while three full blocks drain. In the deadline run the replayed channel is one of the three, so replay is in its vertical blanking during the drain (34 to 36 MB/s). Two full camera blocks draining while replay reads for a third channel at line rate was not run. |
 | Skipped frames | Within the blanking limits no frame can be skipped, so the skip path is reached only through an SDRAM-domain reset held for 3 ms (`skip_reset`). The `skip` scenario, which tries it with full tables and replay load, stays outside CI as a failing run. |
 | Row cost | The row cost of 23 cycles brackets both measured edges to within 0.06 cycles a row. At 100 merges and 640 pixels the design loses one pixel clock of blanking earlier than the backlog rule predicts (`runs/sim-04-scenarios.md`). |
 | Camera timing at CEA-861 1080p30 | Its 280 pixel clocks of horizontal blanking keep up with rows of up to 498 merges. The worst row (511 merges) needs 321 at 75 MHz, and a mask that keeps exceeding 498 merges per row overflows the line bridge and is handled as a loss. |
 | Single-pass labeling capacity | At most 512 labels can be in use at once, so a row with more than 512 isolated runs overflows even when the runs later join into one region. |
-| Labeler bypass lines at the top level | Two merge-bypass lines of the labeler are not reached by any top-level scenario. The file is above 90 % all the same. |
+| Labeler bypass lines at the top level | No top-level scenario asserts the labeler's merge bypasses `d_new_hit` and `held_hit`, so the lines behind them are unreached there. The file is above 90 % all the same, and the labeler unit tests assert both thousands of times against the model (`runs/sim-06-labeler-bypass.md`). |
 | Acceptance sequence of channel 2 | It replays a plain scene with two or three regions per frame, because the busier generated scenes overflow at full size. |
 | Four-state run | Icarus 13 cannot read the RTL's named assignment patterns, so `make xcheck` simulates the netlist that yosys writes after elaboration instead of the RTL source. |
 | Netlist smoke test | It passes, but takes about an hour beside the other release runs, most of it the Verilator build. The block RAM and multiplier models it needs are written in `tests/netlist/ecp5_cells.v`, because the tool's own models of those two cells have no behaviour. |
