@@ -98,7 +98,7 @@ bypasses in its unit bench.
 
 | Item | Reason |
 |---|---|
-| CI duration | The CI set is longer than the 20 minutes it aims at, because the bitstream of the committed seed alone (`make ci-bitstream`, synthesis, place and route on one core, packing) took 55 minutes (`runs/pnr-03-floorplan.md`). The simulations and checks run beside it. |
+| CI duration | The CI set took 2,902 s in its run on commit a9dd2ff, against the 20 minutes it aims at, because the bitstream of the committed seed (`make ci-bitstream`) places and routes on one core (about 14 minutes of placement and 32 of router1). Three attempts missed: the floorplan, a second placer thread, and four threads with parallel refinement and router2, which does not converge on this design (`runs/pnr-04-ci-time.md`). The simulations and checks run beside it. |
 | Host transmit rate | The bridge sends one byte every two USB cycles (30 MB/s), because the I/O registers make the TXE# to WR# loop two cycles long. Records need at most 5.9 MB/s with worst-case byte stuffing, 20 % of that rate (`doc/timing_budget.rst`). |
 | USB deskew | The deskew PLL's residual offset of ±0.5 ns is an assumed figure. nextpnr does not time PLL compensation, and the feedback is taken from the clock branch next to the PLL, not at the I/O cells. |
 | Skipped frames | Within the blanking limits no frame can be skipped, so the skip path is reached only through an SDRAM-domain reset held for 3 ms (`skip_reset`). The `skip` scenario, which tries it with full tables and replay load, stays outside CI as a failing run. |
