@@ -65,11 +65,11 @@ side by side, then packs the committed seed and draws the placement.
 
 This is release 1.0. Every figure below comes from `make release` run from
 a clean checkout of commit a8d963a (`runs/release-1.0.md`), unless its row
-names another run. Later commits change no RTL, constraint or flow file.
-They add run records, this status, the placement picture of that run, one
-testbench task that two scenarios share, the record deadline run with replay
-at its line rate (`make sim-full`) and a count of the labeler's merge
-bypasses in its unit bench.
+names another run. Later commits change no RTL, constraint or place-and-route
+setting. They add run records, this status, the placement picture of that
+run, one testbench task that two scenarios share, the record deadline run
+with replay at its line rate (`make sim-full`) and a count of the labeler's
+merge bypasses in its unit bench.
 
 ### Met
 
