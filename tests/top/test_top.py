@@ -1131,14 +1131,14 @@ def record_timing_report(scenario, result):
         line_ns = (plan.width + plan.hblank) * plan.period_ns
         full = all((item[3][5] & 0x3FF) == 512 and (item[3][5] >> 16) & 0x3FF == 512 and not item[3][3] & 6
                    for item in members)
-        spread = max(item[4] for item in members) - min(item[4] for item in members)
+        member_spread = max(item[4] for item in members) - min(item[4] for item in members)
         replay_rate = traffic["replay read"] / ((end - start) * 1e-9) / 1e6
         replay_enough = replay_rate >= REPLAY_LINE_MB_S if scenario.replay_at_line_rate else replay_rate > 0
-        if full and spread <= TOGETHER_LINES * line_ns and replay_enough and traffic["host read"] > 0:
+        if full and member_spread <= TOGETHER_LINES * line_ns and replay_enough and traffic["host read"] > 0:
             together_groups += 1
         else:
             failures.append(f"frame ends at {start / 1e6:.3f} ms: {len(members)} planned blocks within "
-                            f"{spread / 1000.0:.1f} us, full tables {full}, replay read {replay_rate:.1f} MB/s, "
+                            f"{member_spread / 1000.0:.1f} us, full tables {full}, replay read {replay_rate:.1f} MB/s, "
                             f"host read {traffic['host read']} bytes, so not the worst case")
     wanted = min(camera.frames for index, camera in enumerate(scenario.cameras)
                  if not scenario.plusargs.get("hold_cameras", 0) >> index & 1)
@@ -1498,11 +1498,16 @@ def test_simulator_errors_fail(tmp_path):
     assert log_errors(log) == []
 
 
+# replay words per 100 us sample of the made-up runs, in the blanking and at the line rate
+SYNTHETIC_BLANKING_WORDS = 47
+SYNTHETIC_LINE_RATE_WORDS = 5_000
+
+
 def synthetic_deadline_run(name="deadline", header_us=900.0):
     """Output of a deadline run with full tables ending as the scenario plans, made up from the pacing"""
     scenario = SCENARIOS[name]
     replay_offset_ns = 16.0e6 if scenario.replay_at_line_rate else 20_000.0
-    replay_words = 5_000 if scenario.replay_at_line_rate else 47
+    replay_words = SYNTHETIC_LINE_RATE_WORDS if scenario.replay_at_line_rate else SYNTHETIC_BLANKING_WORDS
     result = Output()
     release = 200.0
     result.values["core_release"] = f"{release}"
@@ -1562,7 +1567,7 @@ def test_record_timing_rejects_bad_runs(report, name):
         for key in [key for key in result.values if key.startswith("traffic_")]:
             fields = result.values[key].split()
             step = int(key.split("_")[1])
-            result.values[key] = " ".join(fields[:1] + [str(47 * step if scenario.replay_at_line_rate else 0)]
+            result.values[key] = " ".join(fields[:1] + [str(SYNTHETIC_BLANKING_WORDS * step if scenario.replay_at_line_rate else 0)]
                                           + fields[2:])
 
     def mapping(result):
