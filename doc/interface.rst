@@ -133,7 +133,7 @@ Global registers
    * - ``0x004``
      - ``VERSION``
      - RO
-     - ``0x00010000``
+     - ``0x00020000``: 23:16 block header version (2), 15:0 zero
    * - ``0x008``
      - ``TIMESTAMP``
      - RO
@@ -150,6 +150,11 @@ Global registers
      - ``CAMERA_CONTROL``
      - RW
      - 2:0 sensor reset outputs, reset value 0
+   * - ``0x018``
+     - ``RING_GEOMETRY``
+     - RO
+     - ``0x0071A800``: 15:0 ring slot size in bytes (43,008), 31:16 ring
+       slots (113)
    * - ``0x020``
      - ``REPLAY_CONTROL``
      - RW
@@ -382,13 +387,15 @@ Colliding requests
        sequence word.
    * - Host memory read of a block that is being replaced
      - The order is free. The read returns a mix of old and new words. The
-       ring rule of the specification (``RING_RESERVED`` and the header
-       sequence word checked after the read) tells the host to discard it.
+       ring rule of the specification (the header version, ``RING_RESERVED``
+       and the header sequence word checked after the read) tells the host
+       to discard it.
    * - Register write of a class window, ``GEOMETRY`` or ``CH_CONTROL``
        during a frame
-     - The frame in progress keeps the values it started with. The new
-       values take effect at the channel's next frame start, and the source
-       select follows the rule of the specification.
+     - The frame in progress keeps the values it started with, and its
+       block header carries the hue centre of the hue window it started
+       with. The new values take effect at the channel's next frame start,
+       and the source select follows the rule of the specification.
    * - Register write of a default threshold during a frame
      - It is used by the next frame that takes the default threshold.
    * - ``CLOCK_TIMEOUT``, ``CLOCK_SETTLE``, ``CAMERA_CONTROL`` and the trace

@@ -6,7 +6,7 @@ The subsystem finds red and blue sign-border candidates in the video of three
 class pipelines, one for red and one for blue. A class pipeline weights every
 pixel into a gray value, thresholds it with the Otsu threshold of the previous
 frame, labels its connected regions in a single pass and accumulates one
-256-bit moment record per region. When a frame ends, the channel writes one
+320-bit record of moments, bounding box and color sums per region. When a frame ends, the channel writes one
 record block with both classes to SDRAM. You read the records, the registers
 and the trace buffer over the USB FIFO bridge. Frame replay feeds a recorded
 sequence from SDRAM into any one channel at camera timing.
@@ -15,7 +15,8 @@ The detection chain and its moment set follow *A Hardware Accelerated
 Configurable ASIP Architecture for Embedded Real-Time Video-Based Driver
 Assistance Applications*, Section IV.A (color splitting, histogram generation
 and analysis, thresholding and labeling, Eq. 1) and Section IV.B (the 256-bit
-feature vector of moments and bounding box).
+feature vector of moments and bounding box). The hue and saturation sums that
+extend it to 320 bits are defined here.
 
 The Python model in ``model/`` is bit-exact with this specification. Where the
 text and the model disagree, the disagreement is a defect of one of them and
@@ -266,6 +267,23 @@ has a plateau from ``lo`` to ``hi`` and a ramp on each side with slopes
 A red window with ``lo > hi`` wraps across zero. For a linear axis with
 ``lo > hi``, no input is on the plateau, and the two ramps overlap.
 
+The hue centre of a class is the middle of the plateau of its hue window,
+``c = (lo + ((hi - lo) mod 256) / 2) mod 256`` with the division rounded
+down. Only the plateau limits count, not the points where the ramps reach
+zero, so a window with asymmetric slopes keeps the centre of its plateau. The
+default red window (240 to 8) has ``c = 252`` and the default blue window (156
+to 184) has ``c = 170``. Each pixel carries its hue offset
+``dH = ((H - c) mod 256) - 256`` when that exceeds 127, and
+``(H - c) mod 256`` otherwise, so ``dH`` lies in -128 to 127. In 8-bit
+arithmetic this is ``H - c`` read as a two's-complement byte. ``dH`` and
+``S`` travel with the pixel's mask bit into the labeler.
+
+A class takes its three windows, and with them ``c``, at the first pixel of a
+frame, so a register write during a frame acts from the next one. The block
+header carries each class's ``c`` beside its threshold, so the mean hue of a
+region is ``c + sum_dh / count`` (mod 256) without the register values of
+that frame.
+
 The gray value is ``G = (wh * ws * wv) >> 16``, with the product formed as
 ``(wh * ws) * wv``. It lies in 0 to 253.
 
@@ -452,8 +470,11 @@ Region records
 --------------
 
 A region's record holds the sums over its counted pixels ``(x, y)``, with
-``x`` below 1920 and ``y`` below 1080. The widths come from a region covering
-the whole frame, which gives the largest value of every sum.
+``x`` below 1920 and ``y`` below 1080. The counted pixels are the pixels of
+the runs that were added to the region, so a dropped run adds to none of its
+sums. The widths come from a region covering the whole frame, which gives the
+largest value of every sum: 2,073,600 pixels of ``S = 255`` for ``sum_s``,
+and 2,073,600 pixels of ``dH = -128`` for ``sum_dh``.
 
 .. list-table:: Region record, bit 0 first
    :header-rows: 1
@@ -506,11 +527,29 @@ the whole frame, which gives the largest value of every sum.
      - ``flags``
      -
      - 7
+   * - 284:256
+     - ``sum_s``, sum of ``S``
+     - 528,768,000
+     - 29
+   * - 287:285
+     - zero
+     -
+     - 3
+   * - 316:288
+     - ``sum_dh``, sum of ``dH``, two's complement
+     - -265,420,800
+     - 29
+   * - 319:317
+     - zero
+     -
+     - 3
 
 The flags are ``valid`` (bit 0, always 1 in a written record), ``class``
 (bit 1, 0 for red and 1 for blue) and ``channel`` (bits 3:2). Bits 6:4 are
-zero. In SDRAM, a record is eight 32-bit words, word ``i`` holding record bits
-``32 i + 31`` to ``32 i``.
+zero. In SDRAM, a record is ten 32-bit words, word ``i`` holding record bits
+``32 i + 31`` to ``32 i``. Words 0 to 7 have the layout of the 256-bit record
+of version 1. Word 8 holds ``sum_s`` and word 9 holds ``sum_dh``, which you
+sign-extend from bit 28.
 
 Region banks and skipped frames
 -------------------------------
@@ -526,7 +565,8 @@ labeled, no block is written for it, its histogram and Otsu still run, and
 the next block counts it as skipped. Frame *n + 2* starts ``2P - A`` after
 frame *n* ends, where ``P`` is the frame period and ``A`` the active time.
 No frame is skipped while ``2P - A`` exceeds the drain time, which is at most
-1.11 ms (see the record deadline below). At 1080p30 that margin is 34.7 ms.
+1.49 ms (see the record deadline below). At 1080p30 ``2P - A`` is 34.7 ms, so
+it exceeds the drain bound by 33.2 ms.
 Within the blanking limits above, ``P - A`` is at least 800 us, so
 ``2P - A`` is at least ``A`` + 1.6 ms and no frame is skipped in normal
 operation. A frame is skipped only when the drain is held up, which happens
@@ -549,9 +589,9 @@ addresses are used throughout, and a 32-bit word is little-endian.
      - Contents
    * - 0 to 62,207,999
      - ten frame slots of 6,220,800 bytes, slot ``f`` at ``f * 6,220,800``
-   * - 62,208,000 to 67,082,239
-     - record ring, 140 slots of 34,816 bytes
-   * - 67,082,240 to 67,108,863
+   * - 62,208,000 to 67,067,903
+     - record ring, 113 slots of 43,008 bytes
+   * - 67,067,904 to 67,108,863
      - unused
 
 A byte address maps to the SDRAM as row (bits 25:13), bank (bits 12:11),
@@ -568,7 +608,9 @@ Record blocks
 
 A block holds one labeled frame of one channel: a header of eight words, the
 red records from byte 32 on and the blue records right after them. The
-largest block is 32,800 bytes, and the ring slot is 17 SDRAM rows.
+largest block is 32 + 1,024 x 40 = 40,992 bytes. A ring slot is the 21 SDRAM
+rows of 2 KB that hold it, 43,008 bytes, and 113 slots fit between the frame
+slots and the end of the SDRAM.
 
 .. list-table:: Block header
    :header-rows: 1
@@ -578,7 +620,7 @@ largest block is 32,800 bytes, and the ring slot is 17 SDRAM rows.
      - Field
    * - 0
      - 31:16, 15:8, 1:0
-     - magic ``0x5453``, version 1, channel
+     - magic ``0x5453``, version 2, channel
    * - 1
      - 31:0
      - frame number: frames started on the channel since its reset,
@@ -592,8 +634,9 @@ largest block is 32,800 bytes, and the ring slot is 17 SDRAM rows.
        previous block, losses since the previous block (both saturate at
        255)
    * - 4
-     - 7:0, 15:8
-     - red threshold used, blue threshold used
+     - 7:0, 15:8, 23:16, 31:24
+     - red threshold used, blue threshold used, red hue centre ``c``, blue
+       hue centre ``c``
    * - 5
      - 9:0, 25:16
      - red region count, blue region count
@@ -609,7 +652,7 @@ Unlisted header bits are zero.
 Ring rule
 ~~~~~~~~~
 
-Block ``k`` goes to ring slot ``k mod 140``. The writer never waits for the
+Block ``k`` goes to ring slot ``k mod 113``. The writer never waits for the
 host and overwrites the oldest blocks. It publishes two running counts:
 ``RING_RESERVED`` is incremented when a block's slot is taken, and
 ``RING_COMPLETED`` is set to ``k + 1`` when the header of block ``k`` has been
@@ -617,11 +660,23 @@ written. After a block abandoned by an SDRAM reset, the completed count
 therefore jumps past it. A block counts as
 written when its last record word and then its header are in SDRAM.
 
+Before you read any block, read ``VERSION`` and ``RING_GEOMETRY``. A reader
+written for another version must stop there, because the record size and
+the ring geometry differ between versions.
+
 To read block ``k``, wait until ``RING_COMPLETED > k``, read the block, and
-then check that ``RING_RESERVED <= k + 140`` and that header word 7 equals
-``k``. If either check fails, the slot was reused or the block was abandoned
-by an SDRAM reset, and the block must be discarded. Three cameras with full
-tables fill the ring in 1.55 s.
+then check that header word 0 holds the magic and version 2, that
+``RING_RESERVED <= k + 113`` and that header word 7 equals ``k``. If the
+version check fails, the reader does not match the design. If one of the
+other checks fails, the slot was reused or the block was abandoned by an
+SDRAM reset, and the block must be discarded. Three cameras with full tables
+fill the ring in 1.26 s.
+
+The version check matters because a ring slot of version 1 (140 slots of
+34,816 bytes) can start at the same address as a slot of version 2: 21 x
+34,816 = 17 x 43,008, so block ``k`` of both versions lies at the same address
+for ``k = 0`` and for some later ``k`` (2,345 and 4,102, for example), and
+header word 7 then equals ``k`` in both.
 
 Arbitration and bandwidth
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -639,19 +694,28 @@ Arbitration and bandwidth
      - 222.75 MB/s within a line, 186.6 MB/s per frame
      - 2
    * - record write
-     - up to 32,800 bytes per camera frame
+     - up to 40,992 bytes per camera frame
      - 3
    * - host read and write
      - up to about 40 MB/s
      - 4
 
 At 100 MHz and 32 bits the SDRAM gives 400 MB/s, and 280 MB/s at 70%
-efficiency. With replay running, 93.4 MB/s is left for records. If all three
-channels end their frames together with 512 regions in every class, the
-98,400 bytes of their blocks are written within 1.06 ms, and the deadline of
-2 ms after the last pixel holds. The drain bound of 1.11 ms used above adds
-the bank read time (1,024 cycles, 20 us) and the labeler's last row
-(30.7 us).
+efficiency. Within an active line, replay reads 222.75 x 1920 / 2200 =
+194.4 MB/s, so 85.6 MB/s is left for records while replay runs (its frame
+average of 186.6 MB/s would leave more, but a drain can fall entirely inside
+active lines). If all three channels end their frames together with 512
+regions in every class, the 122,976 bytes of their blocks are written within
+1.44 ms. The drain bound of 1.49 ms adds the bank read time (1,024 cycles,
+20 us) and the labeler's last row (30.7 us), and the deadline of 2 ms after
+the last pixel holds.
+
+Host memory accesses have the lowest priority, so a host access issued when
+three such frames end waits for the whole drain. Its longest wait is the
+drain bound plus its own transfer: 256 words at 85.6 MB/s take 12 us, so the
+longest wait is 1.50 ms. The bridge time-out of 131,072 ``usb_clk`` cycles
+(2.18 ms) is above it and above the 2 ms deadline, so a host access never
+times out while the design meets its deadline.
 
 Initialization and restart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -851,7 +915,8 @@ bytes and a memory read adds 4 bytes per word when its status is 0.
    * - 1
      - register bus error (unmapped address)
    * - 2
-     - time-out: no response within 65,536 ``usb_clk`` cycles
+     - time-out: no response within 131,072 ``usb_clk`` cycles of the
+       request's last byte
    * - 3
      - unknown command
    * - 4

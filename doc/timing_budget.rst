@@ -310,18 +310,18 @@ Transfer rate
 
 The bridge sends at most one byte every two ``usb_clk`` cycles, 30 MB/s,
 because a write waits for the TXE# answer to the previous one. Three cameras
-at 30 frames/s give at most 90 record blocks per second of 32,800 bytes
-(header and 512 red and 512 blue records), 2.95 MB/s of data. A memory read
-returns at most 256 words, so a block takes 33 reads. A response of w words
+at 30 frames/s give at most 90 record blocks per second of 40,992 bytes
+(header and 512 red and 512 blue records), 3.69 MB/s of data. A memory read
+returns at most 256 words, so a block takes 41 reads. A response of w words
 has 4 + 4w bytes, and in the worst case the byte stuffing of the host
 protocol doubles every byte after the marker and the command code, which
-gives 6 + 8w bytes. A block then costs 32 × 2,054 + 70 = 65,798 bytes, and
-the records need 5.92 MB/s, 20 % of the half rate. A trace capture of 2,048
+gives 6 + 8w bytes. A block then costs 40 × 2,054 + 70 = 82,230 bytes, and
+the records need 7.40 MB/s, 25 % of the half rate. A trace capture of 2,048
 samples of 144 bits is read as 10,240 words, each a write of
 ``TRACE_READ_INDEX`` and a read of ``TRACE_READ_DATA``. Their responses take
 at most 6 and 14 bytes, 204,800 bytes per capture or 6.8 ms at the half
 rate. No capture rate is specified, so take one capture per frame period as
-the assumed worst case. Records and trace then need 12.07 MB/s, 40 % of the
+the assumed worst case. Records and trace then need 13.55 MB/s, 45 % of the
 half rate. The requests share the bus, and if they too are counted at two
 cycles per byte (14 bytes per memory read, 16 and 8 bytes per trace word),
-the bus is busy 65 % of the time.
+the bus is busy 70 % of the time.

@@ -53,6 +53,51 @@ def flood_fill_regions(mask):
     return regions
 
 
+def region_pixels(mask):
+    """8-connected regions of a mask as lists of (y, x), in raster order of their first pixel."""
+    mask = np.asarray(mask, dtype=bool)
+    height, width = mask.shape
+    seen = bytearray(height * width)
+    flat = mask.ravel().tolist()
+    for start in np.flatnonzero(mask).tolist():
+        if seen[start]:
+            continue
+        seen[start] = 1
+        stack = [start]
+        pixels = []
+        while stack:
+            p = stack.pop()
+            y, x = divmod(p, width)
+            pixels.append((y, x))
+            for ny in (y - 1, y, y + 1):
+                if ny < 0 or ny >= height:
+                    continue
+                for nx in (x - 1, x, x + 1):
+                    if nx < 0 or nx >= width:
+                        continue
+                    q = ny * width + nx
+                    if flat[q] and not seen[q]:
+                        seen[q] = 1
+                        stack.append(q)
+        yield pixels
+
+
+def flood_fill_colour_sums(mask, saturation, hue_offset):
+    """(moments, sum of S, sum of dH) of every 8-connected region, summed pixel by pixel."""
+    saturation = np.asarray(saturation).tolist()
+    hue_offset = np.asarray(hue_offset).tolist()
+    regions = []
+    for pixels in region_pixels(mask):
+        regions.append((moments_of_pixels(pixels),
+                        sum(saturation[y][x] for y, x in pixels),
+                        sum(hue_offset[y][x] for y, x in pixels)))
+    return regions
+
+
+def record_colour_sums(result):
+    return [(record_moments(record), record.sum_s, record.sum_dh) for _, record in result.records]
+
+
 def record_moments(record):
     return tuple(getattr(record, name) for name in MOMENT_FIELDS)
 
@@ -210,6 +255,21 @@ def hsv_vector(r, g, b):
     q = np.where(r == v, red_q, np.where(g == v, 2 * d + b - r, 4 * d + r - g))
     h = np.where(d == 0, 0, ((256 * q + 3 * d) // np.maximum(6 * d, 1)) % 256)
     return h, s, v
+
+
+# Hue centre and offset
+
+def plateau_centre(lo, hi):
+    """Middle hue of the plateau, found by walking it from lo to hi."""
+    plateau = [lo]
+    while plateau[-1] != hi:
+        plateau.append((plateau[-1] + 1) % 256)
+    return plateau[(len(plateau) - 1) // 2]
+
+
+def hue_offset_bytes(h, centre):
+    """H - c in 8 bits, read as a two's-complement byte."""
+    return ((np.asarray(h, dtype=np.int64) - centre) & 0xFF).astype(np.uint8).view(np.int8).astype(np.int64)
 
 
 # Class weights

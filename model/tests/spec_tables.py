@@ -48,8 +48,17 @@ def number(cell):
     return int(plain(cell).replace(",", ""))
 
 
+def field_name(cell):
+    """First literal of a field cell, or the plain text of a cell without one (zero)."""
+    literal = re.search(r"``([^`]+)``", cell)
+    return literal.group(1) if literal else plain(cell)
+
+
 def record_layout():
-    """(field, low bit, width, largest value or None) from the region record table."""
+    """(field, low bit, width, largest value or None) from the region record table.
+
+    Reserved bit groups are named zero.
+    """
     rows = list_table(SPECIFICATION, "Region record, bit 0 first")
     layout = []
     for bits, name, largest, width in rows[1:]:
@@ -57,8 +66,19 @@ def record_layout():
         width = number(width)
         if high - low + 1 != width:
             raise ValueError(f"record field {name}: bits {bits} do not match width {width}")
-        layout.append((plain(name), low, width, number(largest) if plain(largest) else None))
+        layout.append((field_name(name), low, width, number(largest) if plain(largest) else None))
     return layout
+
+
+def record_fields():
+    """Record layout without the reserved groups."""
+    return [entry for entry in record_layout() if entry[0] != "zero"]
+
+
+def signed_fields():
+    """Fields that the region record table marks as two's complement."""
+    rows = list_table(SPECIFICATION, "Region record, bit 0 first")
+    return {field_name(name) for _, name, _, _ in rows[1:] if "two's complement" in name}
 
 
 def class_reset_values():

@@ -16,10 +16,13 @@ from tsd_model.ring import pack_frame, slot_address, unpack_frame
 
 CONFIGS = (RED_DEFAULT, BLUE_DEFAULT)
 DEFAULTS = tuple(cfg.threshold_default for cfg in CONFIGS)
+CENTRES = (252, 170)
+RECORD_WORDS = 10
 
 
 def expected_frame(rgb, thresholds):
-    """Gray, histogram, mask and next threshold of each class from the reference."""
+    """Gray, histogram, mask, next threshold, S and dH of each class from the reference."""
+    h, s, _ = reference.hsv_vector(rgb[..., 0], rgb[..., 1], rgb[..., 2])
     classes = []
     for cfg, threshold in zip(CONFIGS, thresholds):
         gray = reference.gray_of_rgb(rgb, cfg)
@@ -28,6 +31,8 @@ def expected_frame(rgb, thresholds):
             "hist": hist,
             "mask": gray > threshold,
             "next": reference.otsu_reference(hist.tolist(), threshold),
+            "saturation": s,
+            "hue_offset": reference.hue_offset_bytes(h, reference.plateau_centre(cfg.hue.lo, cfg.hue.hi)),
         })
     return classes
 
@@ -42,6 +47,8 @@ def check_result(result, rgb, thresholds, channel_index):
         labels = result.label_results[k]
         assert not labels.overflow
         assert Counter(reference.model_regions(labels)) == Counter(reference.flood_fill_regions(want["mask"]))
+        colours = reference.flood_fill_colour_sums(want["mask"], want["saturation"], want["hue_offset"])
+        assert Counter(reference.record_colour_sums(labels)) == Counter(colours), f"class {k} colour sums"
     check_block(result, channel_index)
     return tuple(want["next"] for want in classes)
 
@@ -49,7 +56,7 @@ def check_result(result, rgb, thresholds, channel_index):
 def check_block(result, channel_index, sequence=5):
     red, blue = result.label_results
     words = list(block_words(result.block, sequence))
-    assert len(words) == 8 + 8 * (len(red.records) + len(blue.records))
+    assert len(words) == 8 + RECORD_WORDS * (len(red.records) + len(blue.records))
 
     # The model cannot know the cycle count, so it leaves the timestamp open
     # unless the block carries one
@@ -58,12 +65,13 @@ def check_block(result, channel_index, sequence=5):
     assert all(0 <= word <= 0xFFFFFFFF for n, word in enumerate(words) if n != 2)
 
     # Check the header fields word by word
-    assert words[0] == (0x5453 << 16) | (1 << 8) | channel_index
+    assert words[0] == (0x5453 << 16) | (2 << 8) | channel_index
     assert words[1] == result.frame_number
     status = (int(result.source_replay) | int(red.overflow) << 1 | int(blue.overflow) << 2
               | min(result.skipped_before, 255) << 8 | min(result.lost_before, 255) << 16)
     assert words[3] == status
-    assert words[4] == result.thresholds_used[0] | result.thresholds_used[1] << 8
+    assert words[4] == (result.thresholds_used[0] | result.thresholds_used[1] << 8
+                        | CENTRES[0] << 16 | CENTRES[1] << 24)
     assert words[5] == len(red.records) | len(blue.records) << 16
     assert words[6] == min(red.dropped_runs, 0xFFFF) | min(blue.dropped_runs, 0xFFFF) << 16
     assert words[7] == sequence
@@ -72,11 +80,14 @@ def check_block(result, channel_index, sequence=5):
     position = 8
     for class_index, labels in enumerate((red, blue)):
         for _, record in labels.records:
-            packed = sum(word << (32 * i) for i, word in enumerate(words[position:position + 8]))
+            packed = sum(word << (32 * i) for i, word in enumerate(words[position:position + RECORD_WORDS]))
             moments = record_to_int(record) & ((1 << 249) - 1)
             assert packed & ((1 << 249) - 1) == moments
-            assert packed >> 249 == 1 | class_index << 1 | channel_index << 2
-            position += 8
+            assert (packed >> 249) & 0x7F == 1 | class_index << 1 | channel_index << 2
+            assert (packed >> 256) & ((1 << 29) - 1) == record.sum_s
+            assert (packed >> 288) & ((1 << 29) - 1) == record.sum_dh & ((1 << 29) - 1)
+            assert (packed >> 285) & 7 == 0 and packed >> 317 == 0
+            position += RECORD_WORDS
 
 
 @pytest.mark.parametrize("scene", ["city_day", "forest_road", "cluttered"])
@@ -134,27 +145,28 @@ def test_pure_colour_masks_pass_unchanged():
 
 def test_header_fields_saturate():
     block = Block(channel=3, frame_number=0x1234_5678, source_replay=True, skipped=300, lost=256,
-                  red_threshold=7, blue_threshold=250, red_overflow=True, blue_overflow=False,
+                  red_threshold=7, blue_threshold=250, red_hue_centre=252, blue_hue_centre=170,
+                  red_overflow=True, blue_overflow=False,
                   red_dropped=70000, blue_dropped=65535, timestamp=0x9ABC_DEF0)
     words = list(block_words(block, 0xFFFF_FFFF))
 
     assert words == [
-        (0x5453 << 16) | (1 << 8) | 3,
+        (0x5453 << 16) | (2 << 8) | 3,
         0x1234_5678,
         0x9ABC_DEF0,
         1 | 1 << 1 | 255 << 8 | 255 << 16,
-        7 | 250 << 8,
+        7 | 250 << 8 | 252 << 16 | 170 << 24,
         0,
         0xFFFF | 0xFFFF << 16,
         0xFFFF_FFFF,
     ]
 
 
-@pytest.mark.parametrize("k", [0, 1, 139, 140, 141, 279, 280, 12345, 0xFFFF_FFFF])
+@pytest.mark.parametrize("k", [0, 1, 112, 113, 114, 225, 226, 12345, 0xFFFF_FFFF])
 def test_ring_slot_addresses(k):
     address = slot_address(k)
-    assert address == 62_208_000 + (k % 140) * 34_816
-    assert address + 32_800 <= 67_082_240
+    assert address == 62_208_000 + (k % 113) * 43_008
+    assert address + 40_992 <= 67_067_904
 
 
 def test_frame_slot_packing():

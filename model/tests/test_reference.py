@@ -55,3 +55,32 @@ def test_weight_reference_by_hand():
     assert reference.weight_scalar(128, 240, 8, 16, 16, True) == 0
     assert reference.weight_scalar(50, 96, 255, 4, 0, False) == 255 - 4 * 46
     assert reference.weight_scalar(100, 200, 100, 1, 2, False) == 155
+
+
+def test_colour_sums_by_hand():
+    mask = np.array([
+        [1, 0, 0, 1],
+        [0, 1, 0, 0],
+        [0, 0, 0, 1],
+    ], dtype=bool)
+    saturation = np.array([
+        [10, 99, 99, 40],
+        [99, 20, 99, 99],
+        [99, 99, 99, 255],
+    ])
+    offset = np.array([
+        [-128, 5, 5, 127],
+        [5, -3, 5, 5],
+        [5, 5, 5, -1],
+    ])
+    assert [sums[1:] for sums in reference.flood_fill_colour_sums(mask, saturation, offset)] == [
+        (30, -131), (40, 127), (255, -1)]
+
+
+def test_hue_centre_and_offset_by_hand():
+    assert reference.plateau_centre(240, 8) == 252
+    assert reference.plateau_centre(156, 184) == 170
+    assert reference.plateau_centre(150, 185) == 167
+    assert reference.plateau_centre(10, 10) == 10
+    assert reference.plateau_centre(9, 8) == 136
+    assert reference.hue_offset_bytes([250, 6, 124, 123, 252], 252).tolist() == [-2, 10, -128, 127, 0]

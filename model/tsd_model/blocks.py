@@ -5,7 +5,7 @@ from dataclasses import dataclass, field
 from .labeler import record_words
 
 MAGIC = 0x5453
-VERSION = 1
+VERSION = 2
 HEADER_WORDS = 8
 TIMESTAMP_WORD = 2
 SEQUENCE_WORD = 7
@@ -20,6 +20,8 @@ class Block:
     lost: int = 0
     red_threshold: int = 0
     blue_threshold: int = 0
+    red_hue_centre: int = 0
+    blue_hue_centre: int = 0
     red_overflow: bool = False
     blue_overflow: bool = False
     red_dropped: int = 0
@@ -49,6 +51,8 @@ class Block:
             lost=result.lost_before,
             red_threshold=result.thresholds_used[0],
             blue_threshold=result.thresholds_used[1],
+            red_hue_centre=result.hue_centres[0],
+            blue_hue_centre=result.hue_centres[1],
             red_overflow=red.overflow,
             blue_overflow=blue.overflow,
             red_dropped=red.dropped_runs,
@@ -72,7 +76,10 @@ def header_words(block, sequence):
         block.frame_number & 0xFFFFFFFF,
         timestamp,
         status,
-        (block.red_threshold & 0xFF) | (block.blue_threshold & 0xFF) << 8,
+        (block.red_threshold & 0xFF)
+        | (block.blue_threshold & 0xFF) << 8
+        | (block.red_hue_centre & 0xFF) << 16
+        | (block.blue_hue_centre & 0xFF) << 24,
         block.red_count | block.blue_count << 16,
         min(block.red_dropped, 0xFFFF) | min(block.blue_dropped, 0xFFFF) << 16,
         sequence & 0xFFFFFFFF,

@@ -69,6 +69,11 @@ def _weight_formula(u, window, circular):
     return np.where((dl == 0) & (dh == 0), 255, np.maximum(rl, rh)).astype(np.uint8)
 
 
+def hue_centre(window):
+    """Centre of the plateau of a hue window, which may wrap across zero"""
+    return (window.lo + ((window.hi - window.lo) % 256) // 2) % 256
+
+
 @lru_cache(maxsize=64)
 def weight_table(window, circular):
     table = _weight_formula(np.arange(256, dtype=np.int32), window, bool(circular))

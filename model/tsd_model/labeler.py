@@ -24,7 +24,15 @@ RECORD_LAYOUT = (
     ("y_min", 11),
     ("y_max", 11),
     ("flags", 7),
+    ("sum_s", 29),
+    ("reserved_s", 3),
+    ("sum_dh", 29),
+    ("reserved_dh", 3),
 )
+
+RECORD_BITS = sum(width for _, width in RECORD_LAYOUT)
+RECORD_WORDS = RECORD_BITS // 32
+SIGNED_FIELDS = ("sum_dh",)
 
 
 class TranslationError(RuntimeError):
@@ -44,6 +52,8 @@ class Record:
     y_min: int = 0
     y_max: int = 0
     flags: int = 1 << FLAG_VALID
+    sum_s: int = 0
+    sum_dh: int = 0
 
 
 @dataclass
@@ -62,8 +72,12 @@ def record_to_int(rec):
     value = 0
     position = 0
     for name, width in RECORD_LAYOUT:
-        item = int(getattr(rec, name))
-        if not 0 <= item < (1 << width):
+        item = int(getattr(rec, name, 0))
+        if name in SIGNED_FIELDS:
+            if not -(1 << (width - 1)) <= item < (1 << (width - 1)):
+                raise ValueError(f"record {name} = {item} does not fit in {width} signed bits")
+            item &= (1 << width) - 1
+        elif not 0 <= item < (1 << width):
             raise ValueError(f"record {name} = {item} does not fit in {width} bits")
         value |= item << position
         position += width
@@ -71,19 +85,26 @@ def record_to_int(rec):
 
 
 def record_from_int(value):
-    if not 0 <= value < (1 << 256):
-        raise ValueError("record value is outside 256 bits")
+    if not 0 <= value < (1 << RECORD_BITS):
+        raise ValueError(f"record value is outside {RECORD_BITS} bits")
     items = {}
     position = 0
     for name, width in RECORD_LAYOUT:
-        items[name] = (value >> position) & ((1 << width) - 1)
+        item = (value >> position) & ((1 << width) - 1)
         position += width
+        if name.startswith("reserved"):
+            if item:
+                raise ValueError(f"record {name} = {item} is not zero")
+            continue
+        if name in SIGNED_FIELDS and item >> (width - 1):
+            item -= 1 << width
+        items[name] = item
     return Record(**items)
 
 
 def record_words(rec):
     value = record_to_int(rec)
-    return [(value >> (32 * i)) & 0xFFFFFFFF for i in range(8)]
+    return [(value >> (32 * i)) & 0xFFFFFFFF for i in range(RECORD_WORDS)]
 
 
 def _runs(mask):
@@ -117,11 +138,32 @@ def _run_moments(row, start, end):
     return count, sum_x, row * count, sum_xx, row * row * count, row * sum_x
 
 
-def label_frame(mask, class_index=0, channel=0):
+def _pixel_values(values, shape, name, low, high):
+    if values is None:
+        return np.zeros(shape, dtype=np.int64)
+    array = np.asarray(values)
+    if array.shape != shape:
+        raise ValueError(f"{name} has shape {array.shape}, the mask {shape}")
+    if not np.issubdtype(array.dtype, np.integer):
+        raise TypeError(f"{name} must be an integer array, got {array.dtype}")
+    if array.size and (array.min() < low or array.max() > high):
+        raise ValueError(f"{name} is outside {low} to {high}")
+    return array.astype(np.int64)
+
+
+def hue_offsets(h, centre):
+    """Signed offset of each hue from the window centre, -128 to 127"""
+    d = (np.asarray(h).astype(np.int64) - int(centre)) % 256
+    return np.where(d > 127, d - 256, d)
+
+
+def label_frame(mask, class_index=0, channel=0, hue_offset=None, saturation=None):
     mask = np.asarray(mask, dtype=bool)
     if mask.ndim != 2 or mask.shape[1] < 1:
         raise ValueError(f"mask must be 2-D with width >= 1, got shape {mask.shape}")
     height, width = mask.shape
+    offsets = _pixel_values(hue_offset, mask.shape, "hue offset", -128, 127)
+    saturations = _pixel_values(saturation, mask.shape, "saturation", 0, 255)
 
     row, start, end = _runs(mask)
     first, last = _contact_ranges(row, start, end, width)
@@ -231,7 +273,8 @@ def label_frame(mask, class_index=0, channel=0):
         losers_previous = losers
         merges_per_row.append(merges)
 
-    records = _gather(row, start, end, run_incarnation, parent, find, class_index, channel)
+    colors = _run_color_sums(row, start, end, saturations, offsets)
+    records = _gather(row, start, end, colors, run_incarnation, parent, find, class_index, channel)
     live = {incarnation[label]: label for label in range(NUM_LABELS) if in_use[label] and link[label] == label}
     if set(live) != set(records):
         raise TranslationError("live roots and gathered regions differ")
@@ -239,20 +282,33 @@ def label_frame(mask, class_index=0, channel=0):
     return LabelResult(labelled, dropped > 0, dropped, merges_per_row)
 
 
-def _gather(row, start, end, run_incarnation, parent, find, class_index, channel):
+def _run_color_sums(row, start, end, saturations, offsets):
+    # prefix sums along each row, one leading zero per row
+    sums = []
+    for values in (saturations, offsets):
+        prefix = np.zeros((values.shape[0], values.shape[1] + 1), dtype=np.int64)
+        np.cumsum(values, axis=1, out=prefix[:, 1:])
+        sums.append(prefix[row, end + 1] - prefix[row, start])
+    return sums
+
+
+def _gather(row, start, end, colors, run_incarnation, parent, find, class_index, channel):
     owners = np.array(run_incarnation, dtype=np.int64)
     kept = owners >= 0
     if not kept.any():
         return {}
     roots = np.array([find(item) for item in range(len(parent))], dtype=np.int64)[owners[kept]]
     row, start, end = row[kept], start[kept], end[kept]
+    colors = [item[kept] for item in colors]
 
     # sum the runs of each region
     order = np.argsort(roots, kind="stable")
     roots = roots[order]
     row, start, end = row[order], start[order], end[order]
+    colors = [item[order] for item in colors]
     heads = np.flatnonzero(np.r_[True, roots[1:] != roots[:-1]])
     sums = [np.add.reduceat(item, heads).tolist() for item in _run_moments(row, start, end)]
+    sum_s, sum_dh = (np.add.reduceat(item, heads).tolist() for item in colors)
     x_min = np.minimum.reduceat(start, heads).tolist()
     x_max = np.maximum.reduceat(end, heads).tolist()
     y_min = np.minimum.reduceat(row, heads).tolist()
@@ -262,6 +318,7 @@ def _gather(row, start, end, run_incarnation, parent, find, class_index, channel
     records = {}
     for k, key in enumerate(roots[heads].tolist()):
         records[key] = Record(
-            *(item[k] for item in sums), x_min[k], x_max[k], y_min[k], y_max[k], flags
+            *(item[k] for item in sums), x_min[k], x_max[k], y_min[k], y_max[k], flags,
+            sum_s[k], sum_dh[k]
         )
     return records

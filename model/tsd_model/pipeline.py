@@ -5,9 +5,9 @@ from dataclasses import dataclass
 import numpy as np
 
 from .blocks import Block
-from .classes import BLUE_DEFAULT, RED_DEFAULT, gray
+from .classes import BLUE_DEFAULT, RED_DEFAULT, gray, hue_centre
 from .hsv import rgb_to_hsv
-from .labeler import label_frame
+from .labeler import hue_offsets, label_frame
 from .otsu import otsu_threshold
 
 @dataclass
@@ -19,6 +19,7 @@ class FrameResult:
     skipped_before: int
     lost_before: int
     thresholds_used: tuple
+    hue_centres: tuple
     masks: tuple
     label_results: tuple
     next_thresholds: tuple
@@ -54,6 +55,7 @@ class Channel:
         histograms = []
         labels = []
         following = []
+        centres = tuple(hue_centre(cfg.hue) for cfg in self.configs)
         for class_index, (cfg, threshold) in enumerate(zip(self.configs, used)):
             values = gray(h, s, v, cfg)
             histogram = np.bincount(values.ravel(), minlength=256).tolist()
@@ -62,7 +64,8 @@ class Channel:
             histograms.append(histogram)
             following.append(otsu_threshold(histogram, threshold))
             if not skipped:
-                labels.append(label_frame(mask, class_index, self.channel_index))
+                offsets = hue_offsets(h, centres[class_index])
+                labels.append(label_frame(mask, class_index, self.channel_index, offsets, s))
             else:
                 labels.append(None)
 
@@ -77,6 +80,7 @@ class Channel:
             skipped_before=self.skipped_count,
             lost_before=self.lost_count,
             thresholds_used=tuple(used),
+            hue_centres=centres,
             masks=tuple(masks),
             label_results=tuple(labels),
             next_thresholds=tuple(following),

@@ -6,16 +6,28 @@ SDRAM_BYTES = 64 * 1024 * 1024
 FRAME_SLOT_BYTES = 6_220_800
 NUM_FRAME_SLOTS = 10
 RING_BASE = 62_208_000
-RING_SLOT_BYTES = 34_816
-RING_SLOTS = 140
-RING_END = RING_BASE + RING_SLOTS * RING_SLOT_BYTES
+SDRAM_ROW_BYTES = 2048
 HEADER_BYTES = 32
-RECORD_BYTES = 32
+RECORD_BYTES = 40
 MAX_BLOCK_BYTES = HEADER_BYTES + 2 * 512 * RECORD_BYTES
+RING_SLOT_BYTES = -(-MAX_BLOCK_BYTES // SDRAM_ROW_BYTES) * SDRAM_ROW_BYTES
+RING_SLOTS = (SDRAM_BYTES - RING_BASE) // RING_SLOT_BYTES
+RING_END = RING_BASE + RING_SLOTS * RING_SLOT_BYTES
 
 
 def slot_address(k):
     return RING_BASE + (k % RING_SLOTS) * RING_SLOT_BYTES
+
+
+def ring_rule_accepts(header, k, reserved, version):
+    """Ring rule for block k, read after RING_COMPLETED passed k"""
+    magic = header[0] >> 16
+    return (
+        magic == 0x5453
+        and (header[0] >> 8) & 0xFF == version
+        and reserved <= k + RING_SLOTS
+        and header[7] == k & 0xFFFFFFFF
+    )
 
 
 def frame_slot_address(f):
