@@ -19,16 +19,20 @@ package tsd_pkg;
   localparam int RUN_BITS     = 10;
 
   // record format
-  localparam int RECORD_BITS  = 256;
+  localparam int RECORD_BITS  = 320;
   localparam int RECORD_WORDS = RECORD_BITS / 32;
   localparam int HEADER_WORDS = 8;
+
+  // record FIFO entry: header flag, first record of a block, ring slot, data
+  localparam int RING_SLOT_BITS   = 8;
+  localparam int RING_ENTRY_BITS  = 2 + RING_SLOT_BITS + RECORD_BITS;
 
   // SDRAM map, in bytes
   localparam int unsigned FRAME_SLOT_BYTES = 32'd6_220_800;
   localparam int unsigned NUM_FRAME_SLOTS  = 10;
   localparam int unsigned RING_BASE        = 32'd62_208_000;
-  localparam int unsigned RING_SLOT_BYTES  = 32'd34_816;
-  localparam int unsigned RING_SLOTS       = 140;
+  localparam int unsigned RING_SLOT_BYTES  = 32'd43_008;
+  localparam int unsigned RING_SLOTS       = 113;
 
   // line bridge word, also used by the replay stream
   typedef struct packed {
@@ -76,8 +80,18 @@ package tsd_pkg;
     logic [23:0]       clock_settle;
   } channel_cfg_t;
 
+  // hue offset from the class's window centre and saturation of one pixel
+  typedef struct packed {
+    logic signed [7:0] hue_offset;
+    logic [7:0]        saturation;
+  } pixel_color_t;
+
   // region record, bit 0 is the LSB of count
   typedef struct packed {
+    logic [2:0]        reserved_dh;
+    logic [28:0]       sum_dh;
+    logic [2:0]        reserved_s;
+    logic [28:0]       sum_s;
     logic [6:0]        flags;
     logic [Y_BITS-1:0] y_max;
     logic [Y_BITS-1:0] y_min;
@@ -116,6 +130,8 @@ package tsd_pkg;
     block_status_t     status;
     logic [7:0]        red_threshold;
     logic [7:0]        blue_threshold;
+    logic [7:0]        red_hue_centre;
+    logic [7:0]        blue_hue_centre;
     logic [9:0]        red_regions;
     logic [9:0]        blue_regions;
     logic [15:0]       red_dropped_runs;
@@ -123,7 +139,7 @@ package tsd_pkg;
   } block_info_t;
 
   localparam logic [15:0] BLOCK_MAGIC   = 16'h5453;
-  localparam logic [7:0]  BLOCK_VERSION = 8'd1;
+  localparam logic [7:0]  BLOCK_VERSION = 8'd2;
 
   /* verilator lint_on UNUSEDPARAM */
 

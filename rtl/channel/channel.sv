@@ -258,6 +258,8 @@ module channel
   logic [15:0]       labeler_dropped_runs [2];
   logic [1:0]        class_overflow;
   logic [7:0]        frame_threshold [2];
+  logic [7:0]        split_hue_centre [2];
+  logic [7:0]        frame_hue_centre [2];
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n)
@@ -272,9 +274,11 @@ module channel
     logic            split_valid;
     pair_tag_t       split_tag;
     logic [1:0][7:0] split_gray;
+    pixel_color_t [1:0] split_color;
     logic            otsu_valid;
     pair_tag_t       otsu_tag;
     logic [1:0]      otsu_foreground;
+    pixel_color_t [1:0] otsu_color;
 
     class_split u_split (
       .clk         (gated_clk),
@@ -289,6 +293,8 @@ module channel
       .out_valid   (split_valid),
       .out_tag     (split_tag),
       .out_gray    (split_gray),
+      .out_color   (split_color),
+      .hue_centre  (split_hue_centre[k]),
       .idle        (split_idle[k])
     );
 
@@ -299,11 +305,13 @@ module channel
       .in_valid         (split_valid),
       .in_tag           (split_tag),
       .in_gray          (split_gray),
+      .in_color         (split_color),
       .default_threshold(frame_class_cfg[k].threshold_default),
       .frame_use_default(frame_use_default),
       .out_valid        (otsu_valid),
       .out_tag          (otsu_tag),
       .out_foreground   (otsu_foreground),
+      .out_color        (otsu_color),
       .threshold_in_use (threshold_in_use[k]),
       .threshold_ready  (threshold_ready[k]),
       .idle             (otsu_idle[k])
@@ -316,6 +324,7 @@ module channel
       .in_valid          (otsu_valid),
       .in_tag            (otsu_tag),
       .in_foreground     (otsu_foreground),
+      .in_color          (otsu_color),
       .frame_label       (frame_label),
       .frame_bank        (frame_bank),
       .row_done          (row_done[k]),
@@ -332,13 +341,16 @@ module channel
       .idle              (labeler_idle[k])
     );
 
-    // Take the threshold with the last pair of the frame, because the Otsu engine
-    // cannot have replaced it before then.
+    // Take the threshold and the hue centre with the last pair of the frame, because
+    // neither the Otsu engine nor the next frame start can have replaced them before then.
     always_ff @(posedge gated_clk or negedge rst_n) begin
-      if (!rst_n)
-        frame_threshold[k] <= '0;
-      else if (clock_enable && otsu_valid && otsu_tag.eof && !otsu_tag.abort)
-        frame_threshold[k] <= threshold_in_use[k];
+      if (!rst_n) begin
+        frame_threshold[k]  <= '0;
+        frame_hue_centre[k] <= '0;
+      end else if (clock_enable && otsu_valid && otsu_tag.eof && !otsu_tag.abort) begin
+        frame_threshold[k]  <= threshold_in_use[k];
+        frame_hue_centre[k] <= split_hue_centre[k];
+      end
     end
 
     // results of the last labeled frame
@@ -378,6 +390,8 @@ module channel
         block_info.status.lost_frames    <= front_block_lost;
         block_info.red_threshold         <= frame_threshold[0];
         block_info.blue_threshold        <= frame_threshold[1];
+        block_info.red_hue_centre        <= frame_hue_centre[0];
+        block_info.blue_hue_centre       <= frame_hue_centre[1];
         block_info.red_regions           <= region_count[0];
         block_info.blue_regions          <= region_count[1];
         block_info.red_dropped_runs      <= dropped_runs[0];

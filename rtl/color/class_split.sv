@@ -20,6 +20,8 @@ module class_split
   output logic                 out_valid,
   output pair_tag_t            out_tag,
   output logic [1:0][7:0]      out_gray,
+  output pixel_color_t [1:0]   out_color,
+  output logic [7:0]           hue_centre,
   output logic                 idle
 );
 
@@ -54,38 +56,28 @@ module class_split
   endfunction
 
   // Delay the stream flags
-  logic [LATENCY-1:0]      valid_pipe;
-  pair_tag_t [LATENCY-1:0] tag_pipe;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid_pipe <= '0;
-      tag_pipe   <= '0;
-    end else if (clock_enable) begin
-      valid_pipe <= {valid_pipe[LATENCY-2:0], in_valid};
-      tag_pipe   <= {tag_pipe[LATENCY-2:0], in_tag};
-    end
-  end
-
-  assign out_valid = valid_pipe[LATENCY-1];
-  assign out_tag   = tag_pipe[LATENCY-1];
-
-  // empty pipeline, abort markers included
-  always_comb begin
-    idle = (valid_pipe == '0);
-    for (int i = 0; i < LATENCY; i++)
-      if (tag_pipe[i].abort)
-        idle = 1'b0;
-  end
+  pair_tag_delay #(.LATENCY(LATENCY)) u_delay (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .clock_enable(clock_enable),
+    .in_valid    (in_valid),
+    .in_tag      (in_tag),
+    .out_valid   (out_valid),
+    .out_tag     (out_tag),
+    .idle        (idle)
+  );
 
   // Take the windows with the first pair of a frame
   window_t [2:0] window;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      window <= '0;
-    else if (clock_enable && in_valid && in_tag.sof)
-      window <= {cfg.val, cfg.sat, cfg.hue};
+    if (!rst_n) begin
+      window     <= '0;
+      hue_centre <= '0;
+    end else if (clock_enable && in_valid && in_tag.sof) begin
+      window     <= {cfg.val, cfg.sat, cfg.hue};
+      hue_centre <= cfg.hue.lo + ((cfg.hue.hi - cfg.hue.lo) >> 1);
+    end
   end
 
   logic [7:0] unused_threshold;
@@ -112,6 +104,18 @@ module class_split
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic [2:0][7:0] weight_3;
+
+    // Offset the hue from the plateau centre, which wraps like the hue itself
+    pixel_color_t color_2, color_3;
+
+    always_ff @(posedge clk) begin
+      if (clock_enable) begin
+        color_2.hue_offset <= channel_1[lane][HUE] - hue_centre;
+        color_2.saturation <= channel_1[lane][SAT];
+        color_3            <= color_2;
+        out_color[lane]    <= color_3;
+      end
+    end
 
     for (genvar axis = 0; axis < 3; axis++) begin : g_axis
       // Stage 2: find the distances to the plateau

@@ -15,6 +15,7 @@ module histogram_otsu
   input  logic             in_valid,
   input  pair_tag_t        in_tag,
   input  logic [1:0][7:0]  in_gray,
+  input  pixel_color_t [1:0] in_color,
 
   input  logic [7:0]       default_threshold,
   input  logic             frame_use_default,
@@ -22,6 +23,7 @@ module histogram_otsu
   output logic             out_valid,
   output pair_tag_t        out_tag,
   output logic [1:0]       out_foreground,
+  output pixel_color_t [1:0] out_color,
 
   output logic [7:0]       threshold_in_use,
   output logic             threshold_ready,
@@ -49,6 +51,10 @@ module histogram_otsu
         out_foreground[lane] <= in_valid && in_gray[lane] > pair_threshold;
     end
   end
+
+  always_ff @(posedge clk)
+    if (clock_enable)
+      out_color <= in_color;
 
   // Bank control
   logic       count_bank;

@@ -26,29 +26,16 @@ module hsv_converter
   // LATENCY = 5 with the default DIVIDER_STAGES = 3.
 
   // Delay the stream flags
-  logic [LATENCY-1:0]            valid_pipe;
-  pair_tag_t [LATENCY-1:0]       tag_pipe;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid_pipe <= '0;
-      tag_pipe   <= '0;
-    end else if (clock_enable) begin
-      valid_pipe <= {valid_pipe[LATENCY-2:0], in_valid};
-      tag_pipe   <= {tag_pipe[LATENCY-2:0], in_tag};
-    end
-  end
-
-  assign out_valid = valid_pipe[LATENCY-1];
-  assign out_tag   = tag_pipe[LATENCY-1];
-
-  // empty pipeline, abort markers included
-  always_comb begin
-    idle = (valid_pipe == '0);
-    for (int i = 0; i < LATENCY; i++)
-      if (tag_pipe[i].abort)
-        idle = 1'b0;
-  end
+  pair_tag_delay #(.LATENCY(LATENCY)) u_delay (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .clock_enable(clock_enable),
+    .in_valid    (in_valid),
+    .in_tag      (in_tag),
+    .out_valid   (out_valid),
+    .out_tag     (out_tag),
+    .idle        (idle)
+  );
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic [7:0] red, green, blue;

@@ -67,7 +67,7 @@ module host_packet_engine
   logic [23:0] word_low_bytes;
   logic [8:0]  response_words;
   logic [2:0]  header_index;
-  logic [15:0] timer;
+  logic [16:0] timer;
   logic        write_done_seen;
   logic        escape;
 
@@ -121,7 +121,7 @@ module host_packet_engine
 
   assign waiting   = state inside {REGISTER_PUSH, REGISTER_WAIT, MEMORY_REQUEST, MEMORY_WRITE,
                                    MEMORY_DONE, MEMORY_READ};
-  assign timed_out = waiting && timer == 16'hFFFF;
+  assign timed_out = waiting && timer == '1;
 
   // register crossing
   logic response_match;

@@ -79,6 +79,7 @@ module register_file
   localparam logic [7:0] ADDRESS_RING_RESERVED     = 8'h0C;
   localparam logic [7:0] ADDRESS_RING_COMPLETED    = 8'h10;
   localparam logic [7:0] ADDRESS_CAMERA_CONTROL    = 8'h14;
+  localparam logic [7:0] ADDRESS_RING_GEOMETRY     = 8'h18;
   localparam logic [7:0] ADDRESS_REPLAY_CONTROL    = 8'h20;
   localparam logic [7:0] ADDRESS_REPLAY_TIMING     = 8'h24;
   localparam logic [7:0] ADDRESS_REPLAY_STATUS     = 8'h28;
@@ -110,7 +111,8 @@ module register_file
   localparam logic [4:0] OFFSET_OVERFLOW      = 5'h14;
 
   localparam logic [31:0] ID_VALUE      = 32'h5453_4431;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+  localparam logic [31:0] VERSION_VALUE = {8'd0, BLOCK_VERSION, 16'd0};
+  localparam logic [31:0] RING_GEOMETRY_VALUE = {16'(RING_SLOTS), 16'(RING_SLOT_BYTES)};
 
   // reset values
   localparam channel_cfg_t CHANNEL_RESET = '{
@@ -192,6 +194,7 @@ module register_file
         ADDRESS_TIMESTAMP:         read_value = timestamp;
         ADDRESS_RING_RESERVED:     read_value = ring_reserved;
         ADDRESS_RING_COMPLETED:    read_value = ring_completed;
+        ADDRESS_RING_GEOMETRY:     read_value = RING_GEOMETRY_VALUE;
         ADDRESS_CAMERA_CONTROL:    read_value = {29'd0, camera_reset};
         ADDRESS_REPLAY_CONTROL: begin
           read_value        = {16'd0, replay_last_slot, replay_first_slot,

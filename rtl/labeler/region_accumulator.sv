@@ -10,6 +10,7 @@ module region_accumulator
   input  logic                 pair_valid,
   input  logic                 pair_first,
   input  logic [1:0]           pair_pixels,
+  input  pixel_color_t [1:0]   pair_color,
   input  logic [PAIR_BITS-1:0] pair_x,
   input  logic [Y_BITS-1:0]    row,
   input  logic [2*Y_BITS-1:0]  row_square,
@@ -42,6 +43,8 @@ module region_accumulator
     logic [X_BITS-1:0] x_min;
     logic [X_BITS-1:0] x_max;
     logic [Y_BITS-1:0] y;
+    logic [8:0]        sum_s;
+    logic [8:0]        sum_dh;
   } pair_sums_t;
 
   localparam region_record_t EMPTY = '{
@@ -83,6 +86,17 @@ module region_accumulator
   assign odd_xx  = even_xx + 24'({pair_x, 2'b01});
   assign odd_xy  = 24'(xy) + 24'(row);
 
+  // widen the color values, the hue offset with its sign
+  logic [8:0] even_s;
+  logic [8:0] odd_s;
+  logic [8:0] even_dh;
+  logic [8:0] odd_dh;
+
+  assign even_s  = {1'b0, pair_color[0].saturation};
+  assign odd_s   = {1'b0, pair_color[1].saturation};
+  assign even_dh = {pair_color[0].hue_offset[7], pair_color[0].hue_offset};
+  assign odd_dh  = {pair_color[1].hue_offset[7], pair_color[1].hue_offset};
+
   always_comb begin
     pair_sums.count  = 2'(even) + 2'(odd);
     pair_sums.sum_x  = (even ? 12'(x_even) : '0) + (odd ? 12'(x_even) + 12'd1 : '0);
@@ -93,6 +107,8 @@ module region_accumulator
     pair_sums.x_min  = even ? x_even : {pair_x, 1'b1};
     pair_sums.x_max  = odd ? {pair_x, 1'b1} : x_even;
     pair_sums.y      = row;
+    pair_sums.sum_s  = (even ? even_s : '0) + (odd ? odd_s : '0);
+    pair_sums.sum_dh = (even ? even_dh : '0) + (odd ? odd_dh : '0);
   end
 
   always_ff @(posedge clk) begin
@@ -126,7 +142,7 @@ module region_accumulator
     end
   end
 
-  // operands of the add, whose flags and y_max are not used
+  // operands of the add, whose flags, zero fields and y_max are not used
   /* verilator lint_off UNUSEDSIGNAL */
   region_record_t first_operand;
   region_record_t second_operand;
@@ -172,6 +188,9 @@ module region_accumulator
     added.x_max  = max3(first_operand.x_max, second_operand.x_max, pixels.x_max);
     added.y_min  = min3(first_operand.y_min, second_operand.y_min, pixels.y);
     added.y_max  = pixels.y;
+    added.sum_s  = first_operand.sum_s + second_operand.sum_s + 29'(pixels.sum_s);
+    added.sum_dh = first_operand.sum_dh + second_operand.sum_dh
+                 + {{20{pixels.sum_dh[8]}}, pixels.sum_dh};
   end
 
   always_ff @(posedge clk) begin

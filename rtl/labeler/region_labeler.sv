@@ -13,6 +13,7 @@ module region_labeler
   input  logic             in_valid,
   input  pair_tag_t        in_tag,
   input  logic [1:0]       in_foreground,
+  input  pixel_color_t [1:0] in_color,
 
   input  logic             frame_label,
   input  logic             frame_bank,
@@ -163,6 +164,7 @@ module region_labeler
 
   logic                 pending;
   logic [1:0]           pending_pixels;
+  pixel_color_t [1:0]   pending_color;
   logic [PAIR_BITS-1:0] pending_x;
   logic                 flush;
   logic                 previous_odd;
@@ -216,6 +218,7 @@ module region_labeler
     if (clock_enable) begin
       if (accept) begin
         pending_pixels <= in_foreground;
+        pending_color  <= in_color;
         pending_x      <= in_tag.x;
       end
       if (form && !lead)
@@ -334,6 +337,7 @@ module region_labeler
   run_entry_t run_read;
 
   step_t      s2, s3, s4, s5, s6, s7;
+  pixel_color_t [1:0] s1_color, s2_color, s3_color, s4_color, s5_color, s6_color, s7_color;
   logic       s3_named, s4_named, s5_named, s6_named, s7_named;
   logic       s3_hit, s5_hit, s7_hit;
   label_t     s3_bypass;
@@ -402,6 +406,19 @@ module region_labeler
         s6 <= s5;
         s7 <= s6;
       end
+    end
+  end
+
+  // Move the colors along with the steps. They are data only, so they take no reset or abort.
+  always_ff @(posedge clk) begin
+    if (clock_enable) begin
+      s1_color <= pending_color;
+      s2_color <= s1_color;
+      s3_color <= s2_color;
+      s4_color <= s3_color;
+      s5_color <= s4_color;
+      s6_color <= s5_color;
+      s7_color <= s6_color;
     end
   end
 
@@ -691,6 +708,7 @@ module region_labeler
     .pair_valid         (s7.valid && !s7.lead),
     .pair_first         (s7.x == '0),
     .pair_pixels        (s7.pixels),
+    .pair_color         (s7_color),
     .pair_x             (s7.x),
     .row                (row),
     .row_square         (row_square),

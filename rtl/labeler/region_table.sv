@@ -19,7 +19,7 @@ module region_table
   input  logic [LABEL_BITS-1:0] write_label,
   input  logic                  write_live,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  region_record_t        write_record,   // flags are added at the drain port
+  input  region_record_t        write_record,   // flags and zero fields are added at the ports
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                  close_en,
   input  logic [LABEL_BITS:0]   close_used,
@@ -33,16 +33,43 @@ module region_table
   output region_record_t        drain_record
 );
 
-  // The flags are constant, so a bank word keeps the 249 record bits and a live bit.
-  localparam int RECORD_DATA_BITS = RECORD_BITS - 7;
-  localparam int WORD_BITS        = RECORD_DATA_BITS + 1;
+  // The flags are constant and the zero fields need no storage, so a bank word keeps the
+  // 249 record bits below the flags, the two color sums and a live bit.
+  localparam int LOW_BITS = 249;
+
+  typedef struct packed {
+    logic [28:0]         sum_dh;
+    logic [28:0]         sum_s;
+    logic [LOW_BITS-1:0] low;
+  } stored_record_t;
+
+  typedef struct packed {
+    logic           live;
+    stored_record_t record;
+  } bank_word_t;
 
   localparam logic [6:0] FLAGS = 7'((1 << FLAG_VALID) | ((CLASS_INDEX & 1) << FLAG_CLASS)
                                     | ((CHANNEL_INDEX & 3) << FLAG_CHANNEL));
 
-  logic [1:0][WORD_BITS-1:0] bank_data;
+  // rebuild a record around the stored bits
+  function automatic region_record_t record_of(stored_record_t stored, logic [6:0] flags);
+    region_record_t record;
+    record               = '0;
+    record[LOW_BITS-1:0] = stored.low;
+    record.flags         = flags;
+    record.sum_s         = stored.sum_s;
+    record.sum_dh        = stored.sum_dh;
+    return record;
+  endfunction
+
+  bank_word_t                write_word;
+  bank_word_t [1:0]          bank_data;
   logic [1:0]                bank_read;
   logic [1:0]                bank_for_labeler;
+
+  assign write_word = '{live: write_live,
+                        record: '{sum_dh: write_record.sum_dh, sum_s: write_record.sum_s,
+                                  low: write_record[LOW_BITS-1:0]}};
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic [LABEL_BITS-1:0] address;
@@ -51,21 +78,18 @@ module region_table
     assign bank_read[b]        = clock_enable && (bank_for_labeler[b] || (drain_read && drain_bank == 1'(b)));
     assign address             = bank_for_labeler[b] ? read_label : drain_label;
 
-    sram_1r1w #(.WIDTH(WORD_BITS), .DEPTH(NUM_LABELS)) u_bank (
+    sram_1r1w #(.WIDTH($bits(bank_word_t)), .DEPTH(NUM_LABELS)) u_bank (
       .clk    (clk),
       .wr_en  (clock_enable && write_en && (label_bank == 1'(b))),
       .wr_addr(write_label),
-      .wr_data({write_live, write_record[RECORD_DATA_BITS-1:0]}),
+      .wr_data(write_word),
       .rd_en  (bank_read[b]),
       .rd_addr(address),
       .rd_data(bank_data[b])
     );
   end
 
-  always_comb begin
-    read_record = '0;
-    read_record[RECORD_DATA_BITS-1:0] = bank_data[label_bank][RECORD_DATA_BITS-1:0];
-  end
+  assign read_record = record_of(bank_data[label_bank].record, '0);
 
   // Labels at or above the number handed out in a frame were never written in it.
   logic [1:0][LABEL_BITS:0] used;
@@ -97,9 +121,9 @@ module region_table
       drain_pending_bank  <= drain_bank;
       drain_pending_label <= drain_label;
       if (drain_pending) begin
-        drain_live <= bank_data[drain_pending_bank][WORD_BITS-1]
+        drain_live <= bank_data[drain_pending_bank].live
                       && ({1'b0, drain_pending_label} < used[drain_pending_bank]);
-        drain_record <= {FLAGS, bank_data[drain_pending_bank][RECORD_DATA_BITS-1:0]};
+        drain_record <= record_of(bank_data[drain_pending_bank].record, FLAGS);
       end
     end
   end

@@ -168,10 +168,10 @@ module memory_subsystem
 
   // record path
   logic                        record_push;
-  logic [265:0]                record_tail;
+  logic [RING_ENTRY_BITS-1:0]  record_tail;
   logic                        record_full;
   logic [RECORD_DEPTH_LOG2:0]  record_count;
-  logic [265:0]                record_head;
+  logic [RING_ENTRY_BITS-1:0]  record_head;
   logic                        record_empty;
   logic                        record_pop;
   logic                        header_written;
@@ -202,7 +202,7 @@ module memory_subsystem
     .written_pop   (written_pop)
   );
 
-  async_fifo #(.WIDTH(266), .DEPTH_LOG2(RECORD_DEPTH_LOG2)) u_record_fifo (
+  async_fifo #(.WIDTH(RING_ENTRY_BITS), .DEPTH_LOG2(RECORD_DEPTH_LOG2)) u_record_fifo (
     .wr_clk  (core_clk),
     .wr_rst_n(core_rst_n),
     .wr_en   (record_push),

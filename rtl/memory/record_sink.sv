@@ -7,7 +7,7 @@ module record_sink
   input  logic         rst_n,
 
   // record FIFO head, show-ahead
-  input  logic [265:0] entry,
+  input  logic [RING_ENTRY_BITS-1:0] entry,
   input  logic         entry_empty,
   output logic         entry_pop,
 
@@ -25,10 +25,13 @@ module record_sink
   input  logic         write_pop
 );
 
-  // ring slots are whole rows, 17 rows of 512 words each
+  // ring slots are whole rows, 21 rows of 512 words each
   localparam logic [23:0] RING_WORD_BASE = 24'(RING_BASE / 4);
   localparam logic [23:0] SLOT_WORDS     = 24'(RING_SLOT_BYTES / 4);
   localparam logic [13:0] FIRST_RECORD   = 14'(HEADER_WORDS);
+  localparam logic [3:0]  HEADER_LAST    = 4'(HEADER_WORDS - 1);
+  localparam logic [3:0]  RECORD_LAST    = 4'(RECORD_WORDS - 1);
+  localparam int          SLOT_LSB       = RECORD_BITS;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -41,18 +44,18 @@ module record_sink
   state_t       state;
   logic [7:0]   slot;
   logic [13:0]  offset;
-  logic [2:0]   word_index;
+  logic [3:0]   word_index;
   logic         header_burst;
   logic         burst_start;
   logic [23:0]  slot_base;
 
   // Two staged entries: the FIFO is read from flops only, so the controller's word pop
   // never reaches the wide FIFO output register.
-  logic [1:0][265:0] staged;
+  logic [1:0][RING_ENTRY_BITS-1:0] staged;
   logic [1:0]        staged_valid;
   logic              current;
   logic              load_into;
-  logic [265:0]      head;
+  logic [RING_ENTRY_BITS-1:0] head;
   logic              head_valid;
   logic              head_first;
   logic              head_header;
@@ -60,11 +63,11 @@ module record_sink
 
   assign head        = staged[current];
   assign head_valid  = staged_valid[current];
-  assign head_first  = head[264];
-  assign head_header = head[265];
+  assign head_first  = head[RING_ENTRY_BITS-2];
+  assign head_header = head[RING_ENTRY_BITS-1];
   assign load_into   = staged_valid[current] ? !current : current;
   assign entry_pop   = !entry_empty && staged_valid != 2'b11;
-  assign word_last   = write_pop && (word_index == 3'd7);
+  assign word_last   = write_pop && (word_index == (head_header ? HEADER_LAST : RECORD_LAST));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -109,10 +112,10 @@ module record_sink
       // With a tRCD of one cycle the first word leaves before the grant is seen.
       if (write_pop) begin
         burst_start <= 1'b0;
-        word_index  <= word_index + 1'b1;
+        word_index  <= word_last ? 4'd0 : word_index + 1'b1;
         if (!header_burst)
           offset <= offset + 1'b1;
-        if (header_burst && word_index == 3'd7)
+        if (header_burst && word_index == HEADER_LAST)
           header_written <= 1'b1;
       end
 
@@ -120,7 +123,7 @@ module record_sink
         // take the slot of the next entry
         IDLE: begin
           if (head_valid) begin
-            slot         <= head[263:256];
+            slot         <= head[SLOT_LSB +: RING_SLOT_BITS];
             header_burst <= head_header;
             burst_start  <= 1'b1;
             if (head_first)

@@ -31,7 +31,7 @@ module result_writer
 
   // record FIFO tail: header, first record, slot, data
   output logic                        entry_push,
-  output logic [265:0]                entry,
+  output logic [RING_ENTRY_BITS-1:0]  entry,
   input  logic                        entry_full,
   input  logic [RECORD_DEPTH_LOG2:0]  entry_count,
 
@@ -155,7 +155,8 @@ module result_writer
     header_words[2] = info.timestamp;
     header_words[3] = {8'd0, info.status.lost_frames, info.status.skipped_frames, 5'd0,
                        info.status.blue_overflow, info.status.red_overflow, info.status.source_replay};
-    header_words[4] = {16'd0, info.blue_threshold, info.red_threshold};
+    header_words[4] = {info.blue_hue_centre, info.red_hue_centre, info.blue_threshold,
+                       info.red_threshold};
     header_words[5] = {6'd0, blue_count, 6'd0, red_count};
     header_words[6] = {info.blue_dropped_runs, info.red_dropped_runs};
     header_words[7] = sequence_number;
@@ -169,7 +170,7 @@ module result_writer
       entry      = {1'b0, !record_pushed, block_slot, tagged_record};
     end else if (state == HEADER && !abandon) begin
       entry_push = !entry_full;
-      entry      = {1'b1, 1'b0, block_slot, header_words};
+      entry      = {1'b1, 1'b0, block_slot, (RECORD_BITS)'(header_words)};
     end
   end
 
