@@ -78,6 +78,16 @@ is the PLL that the pin serves, and the clock divider's PLL at another free
 site. Every PLL runs free: RST and STDBY are tied
 low, the phase is static, and LOCK goes to the reset logic.
 
+Each PLL is an instance of the wrapper ``ecp5_pll`` in ``fpga/lib``, which
+holds everything that the three have in common: the tie-offs, the output
+divider multiplexers, the disabled standby and dynamic phase, and the loop
+filter attributes. Its parameters give the dividers, the phases, whether
+CLKOS is used, the feedback path and the frequency attributes. A PLL without
+CLKOS has no net on that pin and no CLKOS frequency attribute, so the
+wrapper places the primitive in one of two generate branches. nextpnr
+therefore names the cells ``u_pll.g_clkos.u_pll``,
+``u_usb_pll.g_clkop.u_pll`` and ``u_tsd.u_core_clock.u_pll.g_clkop.u_pll``.
+
 .. list-table::
    :header-rows: 1
 
@@ -122,7 +132,8 @@ set in steps of 7.5 degrees by the ``SDRAM_CLOCK_PHASE_STEPS`` parameter of
 ``fpga_top`` (24 steps, CLKOS_CPHASE 5). The loop filter settings are the
 same for all three (ICP_CURRENT 12, LPF_RESISTOR 8, MFG_ENABLE_FILTEROPAMP 1,
 MFG_GMCREF_SEL 2), the values that the Trellis PLL calculator gives for these
-ratios.
+ratios. If a new PLL needs other loop filter values, they must become
+parameters of the wrapper.
 
 Where the feedback is taken matters only for the USB clock. The main PLL and
 the divider's PLL feed CLKOP back through fabric routing ahead of the global
@@ -180,17 +191,35 @@ edge of its own clock after the input rises (``reset_sync``). A domain whose
 clock does not run stays in reset.
 
 ``fpga_top`` builds two resets from the reset pin ``rst_n`` (E6, active
-low). ``main_rst_n`` follows ``rst_n`` and the LOCK of the main PLL and is
-released on ``sdram_clk``. ``usb_domain_rst_n`` follows ``rst_n`` and the
-LOCK of the deskew PLL and is released on ``usb_clk``. Each is released
-2\ :sup:`10` + 2 cycles of its clock after both inputs are high, 10.26 us for
-``main_rst_n`` and 17.1 us for ``usb_domain_rst_n``. The stretch exists
-because a glitch on ``rst_n`` or a short loss of lock must still give the
-specification's minimum reset pulse, four cycles of the slowest clock that
-the domain crosses to. It covers every crossing clock above 391 kHz. The
-PLL lock time itself is not relied on. In the ASIC, the chip's reset
-controller takes this role: it must hold each reset input until the clock of
-its domain is stable and give every assertion the minimum pulse.
+low), each in one pass of the generate loop ``g_reset``. Both are active low
+and are asserted while ``rst_n`` is low or the PLL is unlocked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Stretcher
+     - Clock
+     - PLL LOCK
+     - Released after both inputs are high
+   * - ``main_rst_n``
+     - ``g_reset[0]``
+     - ``sdram_clk``
+     - main PLL
+     - 2\ :sup:`10` + 2 cycles, 10.26 us
+   * - ``usb_domain_rst_n``
+     - ``g_reset[1]``
+     - ``usb_clk``
+     - deskew PLL
+     - 2\ :sup:`10` + 2 cycles, 17.1 us
+
+The length is set by the ``RESET_HOLD_BITS`` parameter of ``fpga_top``
+(10). The stretch exists because a glitch on ``rst_n`` or a short loss of
+lock must still give the specification's minimum reset pulse, four cycles of
+the slowest clock that the domain crosses to. It covers every crossing clock
+above 391 kHz. The PLL lock time itself is not relied on. In the ASIC, the
+chip's reset controller takes this role: it must hold each reset input until
+the clock of its domain is stable and give every assertion the minimum pulse.
 
 The clock divider has a ``ready`` output, and ``tsd_top`` holds the core
 reset synchronizer ``u_core_reset`` until it is high.

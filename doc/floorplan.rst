@@ -13,9 +13,9 @@ regions only when it legalizes, after its global placement has ignored them.
 The floorplan is the nextpnr script ``fpga/floorplan.py``, which ``make pnr``
 passes with ``--pre-place``. It sorts the cells into units by their
 hierarchical names, takes the sites of each unit's region from the device
-grid, and prints the result on the output of ``make pnr`` (lines that begin
-with ``floorplan:``). nextpnr's own log, ``pnr.log`` in the seed folder, does
-not contain them.
+grid, and prints the result and the free sites on the output of ``make pnr``
+(lines that begin with ``floorplan:``). nextpnr's own log, ``pnr.log`` in the
+seed folder, does not contain them.
 
 
 Device grid
@@ -134,102 +134,98 @@ Sites per unit
 
 The units are placed in the order of the table. Within a unit the cells are
 sorted by name, with the region table banks last. A class pipeline owns 28
-block RAM sites, and the ones it does not use follow its region table.
+block RAM sites and uses all of them. If a unit has fewer block RAMs than its
+sites, the rest stay reserved right after its region table banks.
+
+The figures below are from the floorplan output of ``make pnr`` with seed 2
+on the working tree after 7dd826f, whose synthesis maps 197 DP16KD and 99
+MULT18X18D cells.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Block RAMs
-     - Reserved
      - Multipliers
      - Columns (rows)
    * - host
      - 1
      - 0
-     - 0
      - 120 (22)
    * - memory
      - 6
-     - 0
      - 3
      - 116 to 120 (70, 82), multipliers 115 to 119 (58)
    * - channel 0 bridge
      - 2
      - 0
-     - 0
      - 4 (22, 46)
    * - channel 0 class 0
-     - 24
-     - 4
+     - 28
      - 16
      - 6 to 35 (22, 46), multipliers 4 to 18 (10, 34)
    * - channel 0 class 1
-     - 24
-     - 4
+     - 28
      - 16
      - 37 to 69 (22, 46), multipliers 22 to 36 (10, 34)
    * - channel 1 bridge
      - 2
      - 0
-     - 0
      - 4 (70, 82)
    * - channel 1 class 0
-     - 24
-     - 4
+     - 28
      - 16
      - 6 to 35 (70, 82), multipliers 4 to 36 (58)
    * - channel 1 class 1
-     - 24
-     - 4
+     - 28
      - 16
      - 37 to 69 (70, 82), multipliers 40 to 74 (58)
    * - channel 2 bridge
      - 2
      - 0
-     - 0
      - 118 to 120 (22, 46)
    * - channel 2 class 0
-     - 24
-     - 4
+     - 28
      - 16
      - 96 to 118 (22, 46, 70), multipliers 106 to 119 (10, 34, 58)
    * - channel 2 class 1
-     - 24
-     - 4
+     - 28
      - 16
      - 75 to 96 (22, 46, 70), multipliers 96 to 106 (10, 34, 58)
    * - trace
-     - 15
+     - 16
      - 0
-     - 0
-     - 71 to 96 (70, 82)
+     - 71 to 98 (70, 82)
    * - total
-     - 172 of 208
-     - 24
+     - 197 of 208
      - 99 of 156
      -
 
-A class pipeline uses 24 block RAMs: 14 region table banks, two each for the
-run table, two for the histogram of each Otsu lane, and one each for the row buffer,
-the two link tables and the label list. Its 16 multipliers are those of the
-class split.
+A class pipeline uses 28 block RAMs: 18 for the two banks of its region
+table, two for the run table, four for the Otsu histograms (two per lane),
+and one each for the row buffer, the two link tables and the label list. A
+region table bank holds a 308-bit word of the 320-bit region record, which
+takes nine block RAMs of 512 x 36. Its 16 multipliers are those of the class
+split.
+
+Release 1.0 stored the 256-bit record in a 250-bit word, seven block RAMs per
+bank, 24 per class pipeline and 173 in all. The floorplan already owned 28 sites per class
+pipeline then, so the wider record fills the same columns and no other unit
+has moved.
 
 
-Reserve for the wider region record
------------------------------------
+Free sites
+----------
 
-The region record with hue and saturation sums widens the region table by
-about four block RAMs per class pipeline, 24 in all, which brings the design
-to about 196 of the 208 block RAMs. The four reserved sites of each class
-pipeline sit right after its region table banks, so the wider table can stay
-in the same columns without moving any other unit, and the change can be
-routed with the same floorplan, clocks and pins. A class pipeline that needs
-more than 28 block RAMs stops place and route with an error.
+Eleven block RAM sites stay free, four in columns 71 and 73 of rows 22 and
+46 and seven in columns 100 to 114 of row 82. Of the multipliers, 57 sites
+stay free, 24 in each of rows 10 and 34 (columns 40 to 92) and nine in row 58
+(columns 78 to 96), none of them in the region of channel 1. The floorplan
+output lists the free sites of every row.
 
-Twelve block RAM sites stay free beyond the reserve, four in columns 71 and 73
-of rows 22 and 46 and eight in columns 98 to 114 of row 82. Of the
-multipliers, 57 sites stay free, none of them in the region of channel 1.
+A class pipeline that needs more than 28 block RAMs stops place and route
+with an error. Its row in the ``UNITS`` table then needs more sites, and its
+region must have them free.
 
 
 Changing the floorplan

@@ -16,8 +16,8 @@ REGIONS = {
 }
 
 # units in the order they are placed, first matching pattern wins
-# A class pipeline owns 28 block RAM sites, four more than it uses today, and
-# the free ones follow its region table so the wider region record fits.
+# A class pipeline owns 28 block RAM sites, which the 320-bit region record
+# fills. Sites that a unit leaves unused stay reserved after its region table.
 UNITS = [
     # unit                 region       cell pattern                                     RAM sites
     ("host",               "host",      r"^u_tsd\.(u_host|u_registers)\.",               0),
@@ -45,7 +45,7 @@ def natural_key(name):
 
 
 def cell_order(name):
-    # Put the region table last, so the spare sites follow it.
+    # Put the region table last, so any spare sites follow it.
     return ("u_table." in name, natural_key(name))
 
 
@@ -145,6 +145,13 @@ def place(context):
         taken = sum(unit[2] for unit in summary if unit[1] == kind)
         spare = sum(unit[3] for unit in summary if unit[1] == kind)
         print(f"floorplan: {kind} {taken} placed, {spare} spare, {total - taken - spare} free of {total}")
+
+    # list the free sites by row
+    for kind in PLACED_TYPES:
+        free = [(x, y) for x, y, _, bel in device[kind] if bel not in used]
+        for row in sorted({y for _, y in free}):
+            columns = sorted(x for x, y in free if y == row)
+            print(f"floorplan: {kind} free in row {row}: columns {','.join(str(x) for x in columns)}")
     print("floorplan: done", flush=True)
 
 

@@ -63,107 +63,43 @@ module fpga_top #(
   logic usb_pll_locked;
 
   // 25 MHz in, VCO at 600 MHz, 100 MHz out on CLKOP and a shifted copy on CLKOS
-  (* FREQUENCY_PIN_CLKI = "25" *)
-  (* FREQUENCY_PIN_CLKOP = "100" *)
-  (* FREQUENCY_PIN_CLKOS = "100" *)
-  (* ICP_CURRENT = "12" *)
-  (* LPF_RESISTOR = "8" *)
-  (* MFG_ENABLE_FILTEROPAMP = "1" *)
-  (* MFG_GMCREF_SEL = "2" *)
-  EHXPLLL #(
-    .PLLRST_ENA      ("DISABLED"),
-    .INTFB_WAKE      ("DISABLED"),
-    .STDBY_ENABLE    ("DISABLED"),
-    .DPHASE_SOURCE   ("DISABLED"),
-    .OUTDIVIDER_MUXA ("DIVA"),
-    .OUTDIVIDER_MUXB ("DIVB"),
-    .OUTDIVIDER_MUXC ("DIVC"),
-    .OUTDIVIDER_MUXD ("DIVD"),
-    .CLKI_DIV        (1),
-    .CLKFB_DIV       (4),
-    .FEEDBK_PATH     ("CLKOP"),
-    .CLKOP_ENABLE    ("ENABLED"),
-    .CLKOP_DIV       (6),
-    .CLKOP_CPHASE    (2),
-    .CLKOP_FPHASE    (0),
-    .CLKOS_ENABLE    ("ENABLED"),
-    .CLKOS_DIV       (6),
-    .CLKOS_CPHASE    (2 + SDRAM_CLOCK_PHASE_STEPS / 8),
-    .CLKOS_FPHASE    (SDRAM_CLOCK_PHASE_STEPS % 8)
+  ecp5_pll #(
+    .CLKI_FREQUENCY ("25"),
+    .CLKOP_FREQUENCY("100"),
+    .CLKOS_FREQUENCY("100"),
+    .CLKI_DIV       (1),
+    .CLKFB_DIV      (4),
+    .CLKOP_DIV      (6),
+    .CLKOP_CPHASE   (2),
+    .CLKOS_ENABLE   (1'b1),
+    .CLKOS_DIV      (6),
+    .CLKOS_CPHASE   (2 + SDRAM_CLOCK_PHASE_STEPS / 8),
+    .CLKOS_FPHASE   (SDRAM_CLOCK_PHASE_STEPS % 8)
   ) u_pll (
-    .CLKI        (ref_clk),
-    .CLKFB       (sdram_clk),
-    .PHASESEL1   (1'b0),
-    .PHASESEL0   (1'b0),
-    .PHASEDIR    (1'b1),
-    .PHASESTEP   (1'b1),
-    .PHASELOADREG(1'b1),
-    .STDBY       (1'b0),
-    .PLLWAKESYNC (1'b0),
-    .RST         (1'b0),
-    .ENCLKOP     (1'b0),
-    .ENCLKOS     (1'b0),
-    .ENCLKOS2    (1'b0),
-    .ENCLKOS3    (1'b0),
-    .CLKOP       (sdram_clk),
-    .CLKOS       (sdram_clk_out),
-    .CLKOS2      (),
-    .CLKOS3      (),
-    .LOCK        (main_pll_locked),
-    .INTLOCK     (),
-    .REFCLK      (),
-    .CLKINTFB    ()
+    .reference(ref_clk),
+    .feedback (sdram_clk),
+    .clkop    (sdram_clk),
+    .clkos    (sdram_clk_out),
+    .locked   (main_pll_locked)
   );
 
   // deskew the USB clock, 60 MHz in and out, VCO at 600 MHz
   // The feedback is taken after the clock buffer, so the clock at the I/O registers follows
   // CLKOUT at the pin. The buffer is instantiated here because nextpnr leaves a CLKFB load
   // ahead of a buffer that it inserts itself.
-  (* FREQUENCY_PIN_CLKI = "60" *)
-  (* FREQUENCY_PIN_CLKOP = "60" *)
-  (* ICP_CURRENT = "12" *)
-  (* LPF_RESISTOR = "8" *)
-  (* MFG_ENABLE_FILTEROPAMP = "1" *)
-  (* MFG_GMCREF_SEL = "2" *)
-  EHXPLLL #(
-    .PLLRST_ENA      ("DISABLED"),
-    .INTFB_WAKE      ("DISABLED"),
-    .STDBY_ENABLE    ("DISABLED"),
-    .DPHASE_SOURCE   ("DISABLED"),
-    .OUTDIVIDER_MUXA ("DIVA"),
-    .OUTDIVIDER_MUXB ("DIVB"),
-    .OUTDIVIDER_MUXC ("DIVC"),
-    .OUTDIVIDER_MUXD ("DIVD"),
-    .CLKI_DIV        (1),
-    .CLKFB_DIV       (1),
-    .FEEDBK_PATH     ("CLKOP"),
-    .CLKOP_ENABLE    ("ENABLED"),
-    .CLKOP_DIV       (10),
-    .CLKOP_CPHASE    (4),
-    .CLKOP_FPHASE    (0)
+  ecp5_pll #(
+    .CLKI_FREQUENCY ("60"),
+    .CLKOP_FREQUENCY("60"),
+    .CLKI_DIV       (1),
+    .CLKFB_DIV      (1),
+    .CLKOP_DIV      (10),
+    .CLKOP_CPHASE   (4)
   ) u_usb_pll (
-    .CLKI        (usb_clkout),
-    .CLKFB       (usb_clk),
-    .PHASESEL1   (1'b0),
-    .PHASESEL0   (1'b0),
-    .PHASEDIR    (1'b1),
-    .PHASESTEP   (1'b1),
-    .PHASELOADREG(1'b1),
-    .STDBY       (1'b0),
-    .PLLWAKESYNC (1'b0),
-    .RST         (1'b0),
-    .ENCLKOP     (1'b0),
-    .ENCLKOS     (1'b0),
-    .ENCLKOS2    (1'b0),
-    .ENCLKOS3    (1'b0),
-    .CLKOP       (usb_pll_clk),
-    .CLKOS       (),
-    .CLKOS2      (),
-    .CLKOS3      (),
-    .LOCK        (usb_pll_locked),
-    .INTLOCK     (),
-    .REFCLK      (),
-    .CLKINTFB    ()
+    .reference(usb_clkout),
+    .feedback (usb_clk),
+    .clkop    (usb_pll_clk),
+    .clkos    (),
+    .locked   (usb_pll_locked)
   );
 
   DCCA u_usb_clock_buffer (
@@ -172,29 +108,40 @@ module fpga_top #(
     .CLKO(usb_clk)
   );
 
-  // release the main domains after the main PLL locks
+  // release each domain after its PLL locks
   // Each reset is held for 2**RESET_HOLD_BITS cycles after its request ends, so a glitch on
-  // rst_n or a short loss of lock still gives the minimum reset pulse. The core domain also
-  // waits inside tsd_top for the clock divider.
-  logic                     main_reset_request_n;
-  logic [1:0]               main_reset_sync;
-  logic [RESET_HOLD_BITS:0] main_reset_hold;
-  logic                     main_rst_n;
+  // rst_n or a short loss of lock still gives the minimum reset pulse. Stretcher 0 releases
+  // the main domains on sdram_clk, and the core domain also waits inside tsd_top for the
+  // clock divider. Stretcher 1 releases the USB domain on usb_clk.
+  logic [1:0] stretched_rst_n;
+  logic       main_rst_n;
+  logic       usb_domain_rst_n;
 
-  assign main_reset_request_n = rst_n & main_pll_locked;
+  for (genvar d = 0; d < 2; d++) begin : g_reset
+    logic                     clk;
+    logic                     request_n;
+    logic [1:0]               sync;
+    logic [RESET_HOLD_BITS:0] hold;
 
-  always_ff @(posedge sdram_clk or negedge main_reset_request_n) begin
-    if (!main_reset_request_n) begin
-      main_reset_sync <= '0;
-      main_reset_hold <= '0;
-    end else begin
-      main_reset_sync <= {main_reset_sync[0], 1'b1};
-      if (main_reset_sync[1] && !main_reset_hold[RESET_HOLD_BITS])
-        main_reset_hold <= main_reset_hold + 1'b1;
+    assign clk       = (d == 0) ? sdram_clk : usb_clk;
+    assign request_n = rst_n & ((d == 0) ? main_pll_locked : usb_pll_locked);
+
+    always_ff @(posedge clk or negedge request_n) begin
+      if (!request_n) begin
+        sync <= '0;
+        hold <= '0;
+      end else begin
+        sync <= {sync[0], 1'b1};
+        if (sync[1] && !hold[RESET_HOLD_BITS])
+          hold <= hold + 1'b1;
+      end
     end
+
+    assign stretched_rst_n[d] = hold[RESET_HOLD_BITS];
   end
 
-  assign main_rst_n = main_reset_hold[RESET_HOLD_BITS];
+  assign main_rst_n       = stretched_rst_n[0];
+  assign usb_domain_rst_n = stretched_rst_n[1];
 
   // mark the first release after configuration as the SDRAM power-up
   // The flag takes its zero from the configuration and is never cleared, so a later rst_n
@@ -207,27 +154,6 @@ module fpga_top #(
     if (main_rst_n)
       power_on_done <= 1'b1;
   end
-
-  // release the USB domain after the deskew PLL locks
-  logic                     usb_reset_request_n;
-  logic [1:0]               usb_reset_sync;
-  logic [RESET_HOLD_BITS:0] usb_reset_hold;
-  logic                     usb_domain_rst_n;
-
-  assign usb_reset_request_n = rst_n & usb_pll_locked;
-
-  always_ff @(posedge usb_clk or negedge usb_reset_request_n) begin
-    if (!usb_reset_request_n) begin
-      usb_reset_sync <= '0;
-      usb_reset_hold <= '0;
-    end else begin
-      usb_reset_sync <= {usb_reset_sync[0], 1'b1};
-      if (usb_reset_sync[1] && !usb_reset_hold[RESET_HOLD_BITS])
-        usb_reset_hold <= usb_reset_hold + 1'b1;
-    end
-  end
-
-  assign usb_domain_rst_n = usb_reset_hold[RESET_HOLD_BITS];
 
   // register the camera pins
   logic [2:0]       cam_pclk;
