@@ -42,6 +42,17 @@ TARGETS = {
                         if not path.name.endswith("_pkg.sv")),
         "check": "top",
     },
+    # only the lines of the hue and saturation sums
+    "color-sums": {
+        "files": ["rtl/labeler/region_accumulator.sv", "rtl/labeler/region_table.sv"],
+        "lines": r"sum_s|sum_dh|hue_offset|saturation",
+        "check": "labeler",
+    },
+    "hue-offset": {
+        "files": ["rtl/color/class_split.sv"],
+        "lines": r"hue_offset|hue_centre|saturation",
+        "check": "top",
+    },
 }
 # top-level scenarios that judge a fault in the color, memory or host RTL
 TOP_SCENARIOS = ["basic", "replay", "replay_underrun"]
@@ -134,8 +145,10 @@ def draw(args):
         pool = []
         for path in target["files"]:
             kind = kind_of(path)
+            lines = (ROOT / path).read_text().splitlines()
             pool += [(path, number, name) for number, name in candidates(path, kind)
-                     if (path, str(number)) not in taken]
+                     if (path, str(number)) not in taken
+                     and re.search(target.get("lines", ""), lines[number - 1])]
         if not pool:
             print(f"draw: no candidate line left in {group}", file=sys.stderr)
             return 1
