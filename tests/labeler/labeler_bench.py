@@ -16,7 +16,8 @@ for path in (os.path.join(REPO, "model"), os.path.join(REPO, "tests", "cases")):
     if path not in sys.path:
         sys.path.append(path)
 
-from tsd_model.labeler import label_frame, record_from_int, record_to_int  # noqa: E402
+from tsd_model.labeler import RECORD_BITS, RECORD_LAYOUT, RECORD_WORDS, SIGNED_FIELDS  # noqa: E402
+from tsd_model.labeler import label_frame, record_to_int  # noqa: E402
 
 BUILD = os.environ.get("LABELER_BUILD_DIR") or os.path.join(REPO, "build", "labeltest")
 BYPASS_COUNTS = os.environ.get("LABELER_BYPASS_COUNTS") == "1"
@@ -33,6 +34,15 @@ GAP_PROFILES = {
     "bursty": (0.02, (20, 200), (0, 200), (0, 300)),
 }
 
+# Pixel color sets: uniform over the whole range, the largest sums of either
+# sign, random extremes, and values that follow the pixel position
+COLOR_KINDS = ("random", "extreme", "ceiling", "sign", "position")
+
+# A stimulus token holds the gap before a pair and its foreground bits
+GAP_SHIFT = 2
+TOKEN_DIGITS = 3
+HEX_DIGITS = np.frombuffer(b"0123456789abcdef", dtype=np.uint8)
+
 
 @dataclass
 class FrameCase:
@@ -45,6 +55,7 @@ class FrameCase:
     defer: bool = False
     cut: tuple = None  # ("abort", row, pairs, delay) or ("reset", row, pairs, delay, hold)
     start_delay: int = None
+    colors: object = "random"  # a kind from COLOR_KINDS or (hue_offset, saturation) arrays
 
 
 @dataclass
@@ -60,6 +71,7 @@ class Outcome:
     drain_latency: int = None
     records: int = 0
     bypass_counts: dict = None
+    drained: dict = field(default_factory=dict)
 
 
 def rtl_sources(rtl_dir=None):
@@ -118,6 +130,39 @@ def pair_values(mask):
     return mask[:, 0::2].astype(np.int64) | (mask[:, 1::2].astype(np.int64) << 1)
 
 
+def pixel_colors(frame):
+    """Return the hue offset and saturation of every pixel of a frame."""
+    height, width = frame.mask.shape
+    if not isinstance(frame.colors, str):
+        hue_offset, saturation = (np.asarray(item, dtype=np.int64) for item in frame.colors)
+        if hue_offset.shape != (height, width) or saturation.shape != (height, width):
+            raise ValueError(f"frame {frame.name}: color arrays do not match the mask {frame.mask.shape}")
+        return hue_offset, saturation
+
+    kind = frame.colors
+    rng = np.random.default_rng([frame.seed & 0x7fffffff, 9])
+    if kind == "random":
+        return rng.integers(-128, 128, (height, width)), rng.integers(0, 256, (height, width))
+    if kind == "extreme":
+        return np.full((height, width), -128, dtype=np.int64), np.full((height, width), 255, dtype=np.int64)
+    if kind == "ceiling":
+        return np.full((height, width), 127, dtype=np.int64), np.full((height, width), 255, dtype=np.int64)
+    if kind == "sign":
+        hue_offset = np.where(rng.random((height, width)) < 0.5, -128, 127)
+        saturation = np.where(rng.random((height, width)) < 0.5, 0, 255)
+        return hue_offset.astype(np.int64), saturation.astype(np.int64)
+    if kind == "position":
+        y, x = np.mgrid[0:height, 0:width]
+        return ((x // 2 + 7 * y) % 256) - 128, (x + 3 * y) % 256
+    raise ValueError(f"unknown color kind {kind}")
+
+
+def color_pairs(hue_offset, saturation):
+    """Pack the colors of each pixel pair as in_color: {dH1, S1, dH0, S0}."""
+    lanes = (np.asarray(hue_offset, dtype=np.int64) & 0xFF) << 8 | np.asarray(saturation, dtype=np.int64)
+    return lanes[:, 0::2] | (lanes[:, 1::2] << 16)
+
+
 def assign_banks(frames):
     """Give every labeled frame the bank after the previous labeled one."""
     bank = 1
@@ -128,53 +173,93 @@ def assign_banks(frames):
     return frames
 
 
-def write_stimulus(frames, path):
-    lines = []
+def hex_rows(rows, per_line=32):
+    """Format the tokens of each row in hexadecimal, per_line to a line, and return one text per row."""
+    counts = np.array([len(row) for row in rows], dtype=np.int64)
+    if not counts.sum():
+        return [b""] * len(rows)
+    tokens = np.concatenate(rows).astype(np.uint64)
+    if int(tokens.max()) >> (4 * TOKEN_DIGITS):
+        raise ValueError("a stimulus token does not fit in its digits")
+
+    # all digits, then the significant ones and a separator after each token
+    shifts = np.arange(4 * (TOKEN_DIGITS - 1), -1, -4, dtype=np.uint64)
+    chars = np.empty((len(tokens), TOKEN_DIGITS + 1), dtype=np.uint8)
+    chars[:, :TOKEN_DIGITS] = HEX_DIGITS[((tokens[:, None] >> shifts) & np.uint64(15)).astype(np.intp)]
+    limits = np.uint64(16) ** np.arange(1, TOKEN_DIGITS, dtype=np.uint64)
+    digits = 1 + (tokens[:, None] >= limits).sum(axis=1)
+    position = np.arange(len(tokens)) - np.repeat(np.cumsum(counts) - counts, counts)
+    line_end = (position % per_line == per_line - 1) | (position == np.repeat(counts, counts) - 1)
+    chars[:, TOKEN_DIGITS] = np.where(line_end, ord("\n"), ord(" "))
+    keep = np.arange(TOKEN_DIGITS + 1) >= (TOKEN_DIGITS - digits)[:, None]
+    text = chars[keep].tobytes()
+
+    # split the text at the row ends
+    row_bytes = np.zeros(len(rows), dtype=np.int64)
+    np.add.at(row_bytes, np.repeat(np.arange(len(rows)), counts), digits + 1)
+    ends = np.cumsum(row_bytes)
+    return [text[stop - size:stop] for stop, size in zip(ends.tolist(), row_bytes.tolist())]
+
+
+def write_stimulus(frames, path, colors_path):
+    chunks = []
+    color_words = []
     for fid, frame in enumerate(frames):
         probability, pair_gap, row_delay, frame_delay = GAP_PROFILES[frame.gaps]
         rng = np.random.default_rng([frame.seed, 7])
         pairs_of = pair_values(frame.mask)
+        colors_of = color_pairs(*pixel_colors(frame))
         height, pairs = pairs_of.shape
         if pairs > 960 or height > 1080:
             raise ValueError(f"frame {frame.name} is larger than 1920 x 1080")
         start = frame.start_delay if frame.start_delay is not None else int(rng.integers(frame_delay[0], frame_delay[1] + 1))
-        lines.append(f"frame {fid} {pairs} {height} {int(frame.label)} {frame.bank} {int(frame.defer)} "
-                     f"{frame.seed & 0x7fffffff} {start}")
+        chunks.append(f"frame {fid} {pairs} {height} {int(frame.label)} {frame.bank} {int(frame.defer)} "
+                      f"{frame.seed & 0x7fffffff} {start}\n".encode())
 
+        # draw the gaps row by row, then format the rows in batches
         cut_row, cut_pairs = (frame.cut[1], frame.cut[2]) if frame.cut else (height, 0)
+        headers = []
+        rows = []
         for y in range(min(height, cut_row + 1)):
             count = pairs if y < cut_row else cut_pairs
             gaps = np.where(rng.random(count) < probability,
                             rng.integers(pair_gap[0], pair_gap[1] + 1, count), 0)
             delay = int(rng.integers(row_delay[0], row_delay[1] + 1))
-            tokens = (gaps << 2) | pairs_of[y, :count]
-            lines.append(f"row {y} {delay} {count}")
-            for first in range(0, count, 32):
-                lines.append(" ".join(f"{value:x}" for value in tokens[first:first + 32]))
+            headers.append(f"row {y} {delay} {count}\n".encode())
+            rows.append((gaps << GAP_SHIFT) | pairs_of[y, :count])
+            color_words.append(colors_of[y, :count].astype(">u4"))
+        batch = max(1, 65536 // max(pairs, 1))
+        for first in range(0, len(rows), batch):
+            for header, body in zip(headers[first:first + batch], hex_rows(rows[first:first + batch])):
+                chunks += (header, body)
 
         if frame.cut:
             if frame.cut[0] == "abort":
-                lines.append(f"abort {frame.cut[3]}")
+                chunks.append(f"abort {frame.cut[3]}\n".encode())
             elif frame.cut[0] == "reset":
-                lines.append(f"reset {frame.cut[3]} {frame.cut[4]}")
+                chunks.append(f"reset {frame.cut[3]} {frame.cut[4]}\n".encode())
             else:
                 raise ValueError(f"unknown cut {frame.cut[0]}")
-    lines.append("end")
-    with open(path, "w") as handle:
-        handle.write("\n".join(lines) + "\n")
+    chunks.append(b"end\n")
+    with open(path, "wb") as handle:
+        handle.write(b"".join(chunks))
+    with open(colors_path, "wb") as handle:
+        handle.write(b"".join(words.tobytes() for words in color_words))
 
 
 def expectations(frames, channel, class_index):
     expected = []
     for frame in frames:
-        result = label_frame(frame.mask, class_index, channel)
+        hue_offset, saturation = pixel_colors(frame)
+        result = label_frame(frame.mask, class_index, channel, hue_offset, saturation)
         expected.append(result)
     return expected
 
 
 def describe(frame):
     height, width = frame.mask.shape
-    text = f"{frame.name} {width}x{height} gaps={frame.gaps} seed={frame.seed} bank={frame.bank}"
+    colors = frame.colors if isinstance(frame.colors, str) else "given"
+    text = f"{frame.name} {width}x{height} gaps={frame.gaps} colors={colors} seed={frame.seed} bank={frame.bank}"
     if not frame.label:
         text += " unlabeled"
     if frame.defer:
@@ -184,11 +269,49 @@ def describe(frame):
     return text
 
 
+def record_fields(value):
+    """Split a record into its fields, the zero fields included."""
+    items = {}
+    position = 0
+    for name, width in RECORD_LAYOUT:
+        item = (value >> position) & ((1 << width) - 1)
+        if name in SIGNED_FIELDS and item >> (width - 1):
+            item -= 1 << width
+        items[name] = item
+        position += width
+    return items
+
+
+def words_of(value):
+    return [(value >> (32 * index)) & 0xFFFFFFFF for index in range(RECORD_WORDS)]
+
+
 def record_difference(expected, actual):
-    want = record_from_int(expected)
-    got = record_from_int(actual)
-    fields = [name for name in vars(want) if getattr(want, name) != getattr(got, name)]
-    return ", ".join(f"{name} {getattr(got, name)} (model {getattr(want, name)})" for name in fields)
+    words = [index for index, (want, got) in enumerate(zip(words_of(expected), words_of(actual))) if want != got]
+    want = record_fields(expected)
+    got = record_fields(actual)
+    fields = [name for name in want if want[name] != got[name]]
+    return (f"words {words}: " + ", ".join(f"{name} {got[name]} (model {want[name]})" for name in fields))
+
+
+def zero_field_mask():
+    mask = 0
+    position = 0
+    for name, width in RECORD_LAYOUT:
+        if name.startswith("reserved"):
+            mask |= ((1 << width) - 1) << position
+        position += width
+    return mask
+
+
+ZERO_FIELDS = zero_field_mask()
+
+
+def reserved_bits(value):
+    """Name the zero fields of a record that hold ones."""
+    if not value & ZERO_FIELDS:
+        return []
+    return [f"{name} = {item}" for name, item in record_fields(value).items() if name.startswith("reserved") and item]
 
 
 def parse_output(path):
@@ -219,6 +342,8 @@ def parse_output(path):
                     item(fid)["frame"].append((regions, overflow, dropped, latency))
                 elif kind == "record":
                     fid, label = int(words[1]), int(words[2])
+                    if len(words) != 4 or len(words[3]) != RECORD_BITS // 4:
+                        raise ValueError("record width")
                     item(fid)["records"].append((label, int(words[3], 16)))
                 elif kind == "drained":
                     fid, live, latency = map(int, words[1:4])
@@ -316,6 +441,13 @@ def check(frames, expected, per_frame, general, outcome):
                 outcome.drain_latency = found["drained"][0][1]
             got = found["records"]
             outcome.records += len(got)
+            outcome.drained[fid] = got
+            for label, value in got:
+                ones = reserved_bits(value)
+                if ones:
+                    frame_problems.append(f"label {label}: zero bits set, {', '.join(ones)}")
+                    break
+            # compare whole records, and report a difference by word
             if got != want:
                 frame_problems.append(f"{len(got)} live records, model {len(want)}")
                 got_labels = [label for label, _ in got]
@@ -346,6 +478,7 @@ def run(binary, frames, name, channel=2, class_index=1, report=print, extra_args
     work = work_folder(name)
     os.makedirs(work, exist_ok=True)
     stim_path = os.path.join(work, "stimulus.txt")
+    colors_path = os.path.join(work, "colors.bin")
     out_path = os.path.join(work, "output.txt")
     log_path = os.path.join(work, "sim.log")
     for path in (out_path, log_path):
@@ -354,7 +487,7 @@ def run(binary, frames, name, channel=2, class_index=1, report=print, extra_args
 
     report(f"{name}: {len(frames)} frames, model and stimulus")
     expected = expectations(frames, channel, class_index)
-    write_stimulus(frames, stim_path)
+    write_stimulus(frames, stim_path, colors_path)
 
     outcome = Outcome(frames=len(frames))
     if not os.path.isfile(binary):
@@ -362,7 +495,7 @@ def run(binary, frames, name, channel=2, class_index=1, report=print, extra_args
         return outcome
     started = time.monotonic()
     shown = started
-    command = [binary, f"+stim={stim_path}", f"+out={out_path}"] + list(extra_args)
+    command = [binary, f"+stim={stim_path}", f"+colors={colors_path}", f"+out={out_path}"] + list(extra_args)
     report(f"{name}: simulating")
     with open(log_path, "w") as log:
         process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, cwd=work)
@@ -406,6 +539,8 @@ def run(binary, frames, name, channel=2, class_index=1, report=print, extra_args
     for fid in outcome.failed_frames:
         frame = frames[fid]
         np.save(os.path.join(work, f"failed_frame_{fid}.npy"), frame.mask)
+        hue_offset, saturation = pixel_colors(frame)
+        np.savez(os.path.join(work, f"failed_frame_{fid}_colors.npz"), hue_offset=hue_offset, saturation=saturation)
     report(f"{name}: {outcome.frames} frames, {outcome.cycles} cycles, {outcome.records} records "
            f"in {outcome.seconds:.1f} s; largest row_done margin over the merges "
            f"{outcome.worst_row_margin} ({outcome.worst_row}); frame_done {outcome.frame_done_latency} "
@@ -419,18 +554,19 @@ def run(binary, frames, name, channel=2, class_index=1, report=print, extra_args
     return outcome
 
 
-def shrink(binary, mask, gaps="none", seed=0, name="shrink", report=print, budget=600):
-    """Make a failing mask smaller while it keeps failing."""
+def shrink(binary, mask, gaps="none", seed=0, name="shrink", report=print, budget=600, colors="random"):
+    """Make a failing mask smaller while it keeps failing, cropping its colors with it."""
     attempts = 0
+    mask = np.asarray(mask, dtype=bool)
+    hue_offset, saturation = pixel_colors(FrameCase(name, mask, seed=seed, colors=colors))
 
-    def fails(candidate):
+    def fails(candidate, hue, sat):
         nonlocal attempts
         attempts += 1
-        frame = FrameCase(name, candidate, gaps=gaps, seed=seed)
+        frame = FrameCase(name, candidate, gaps=gaps, seed=seed, colors=(hue, sat))
         return bool(run(binary, [frame], name, report=lambda message: None).problems)
 
-    mask = np.asarray(mask, dtype=bool)
-    if not fails(mask):
+    if not fails(mask, hue_offset, saturation):
         raise ValueError("the mask does not fail")
     changed = True
     while changed and attempts < budget:
@@ -443,9 +579,11 @@ def shrink(binary, mask, gaps="none", seed=0, name="shrink", report=print, budge
             while step >= 1 and attempts < budget:
                 trimmed = False
                 for keep in (slice(step * unit, None), slice(None, (size - step) * unit)):
-                    candidate = mask[keep] if axis == 0 else mask[:, keep]
-                    if candidate.shape[axis] >= unit and fails(candidate):
-                        mask, size, trimmed, changed = candidate, size - step, True, True
+                    index = keep if axis == 0 else (slice(None), keep)
+                    candidate = mask[index]
+                    if candidate.shape[axis] >= unit and fails(candidate, hue_offset[index], saturation[index]):
+                        mask, hue_offset, saturation = candidate, hue_offset[index], saturation[index]
+                        size, trimmed, changed = size - step, True, True
                         report(f"shrink: {mask.shape[1]}x{mask.shape[0]} after {attempts} runs")
                         break
                 if not trimmed:
@@ -462,7 +600,7 @@ def shrink(binary, mask, gaps="none", seed=0, name="shrink", report=print, budge
                 candidate = mask.copy()
                 chosen = pixels[first:first + block]
                 candidate[chosen[:, 0], chosen[:, 1]] = False
-                if fails(candidate):
+                if fails(candidate, hue_offset, saturation):
                     mask, cleared, changed = candidate, True, True
                     pixels = np.argwhere(mask)
                     report(f"shrink: {int(mask.sum())} pixels after {attempts} runs")
@@ -472,11 +610,19 @@ def shrink(binary, mask, gaps="none", seed=0, name="shrink", report=print, budge
             if not cleared:
                 block //= 2
     report(f"shrink: stopped at {mask.shape[1]}x{mask.shape[0]}, {int(mask.sum())} pixels, {attempts} runs")
-    return mask
+    return mask, hue_offset, saturation
 
 
 def mask_text(mask):
     return "\n".join("".join("#" if value else "." for value in row) for row in mask)
+
+
+def load_colors(option):
+    """Return a color kind or the arrays of a saved color file."""
+    if option in COLOR_KINDS:
+        return option
+    saved = np.load(option)
+    return saved["hue_offset"], saved["saturation"]
 
 
 def main(argv=None):
@@ -484,22 +630,28 @@ def main(argv=None):
     parser.add_argument("masks", nargs="+", help=".npy masks")
     parser.add_argument("--gaps", default="none", choices=sorted(GAP_PROFILES))
     parser.add_argument("--seed", type=int, default=0)
+    parser.add_argument("--colors", default="random",
+                        help=f"color kind ({', '.join(COLOR_KINDS)}) or a saved _colors.npz file")
     parser.add_argument("--rtl", help="folder with the labeler RTL")
     parser.add_argument("--name", default="rerun")
     parser.add_argument("--shrink", action="store_true", help="shrink the first mask while it fails")
     args = parser.parse_args(argv)
+    colors = load_colors(args.colors)
 
     binary = build(rtl_dir=args.rtl, tag=f"{args.name}_build")
     if args.shrink:
-        smallest = shrink(binary, np.load(args.masks[0]), args.gaps, args.seed, f"{args.name}_shrink")
+        smallest, hue_offset, saturation = shrink(binary, np.load(args.masks[0]), args.gaps, args.seed,
+                                                  f"{args.name}_shrink", colors=colors)
         path = os.path.join(BUILD, f"{args.name}_minimal.npy")
         np.save(path, smallest)
+        np.savez(os.path.join(BUILD, f"{args.name}_minimal_colors.npz"), hue_offset=hue_offset, saturation=saturation)
         print(f"minimal mask {smallest.shape[1]} x {smallest.shape[0]}, gaps {args.gaps}, seed {args.seed}, saved to {path}")
         print(mask_text(smallest))
-        frames = [FrameCase("minimal", smallest, gaps=args.gaps, seed=args.seed)]
+        frames = [FrameCase("minimal", smallest, gaps=args.gaps, seed=args.seed, colors=(hue_offset, saturation))]
         return 1 if run(binary, frames, args.name).problems else 0
 
-    frames = [FrameCase(os.path.basename(path), np.load(path), gaps=args.gaps, seed=args.seed) for path in args.masks]
+    frames = [FrameCase(os.path.basename(path), np.load(path), gaps=args.gaps, seed=args.seed, colors=colors)
+              for path in args.masks]
     outcome = run(binary, assign_banks(frames), args.name)
     print("PASS" if not outcome.problems else f"FAIL, {len(outcome.problems)} problems")
     return 0 if not outcome.problems else 1

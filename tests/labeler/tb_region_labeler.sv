@@ -13,12 +13,14 @@ module tb_region_labeler
   localparam int FRAME_TIMEOUT = 20000;
   localparam int DRAIN_TIMEOUT = 200;
   localparam int ABORT_GRACE   = 200;
+  localparam int ROW_PAIRS     = 1 << PAIR_BITS;
 
   logic           clk = 1'b0;
   logic           rst_n = 1'b0;
   logic           in_valid = 1'b0;
   pair_tag_t      in_tag = '0;
   logic [1:0]     in_foreground = '0;
+  pixel_color_t [1:0] in_color = '0;
   logic           frame_label = 1'b0;
   logic           frame_bank = 1'b0;
   logic           row_done;
@@ -45,6 +47,7 @@ module tb_region_labeler
     .in_valid          (in_valid),
     .in_tag            (in_tag),
     .in_foreground     (in_foreground),
+    .in_color          (in_color),
     .frame_label       (frame_label),
     .frame_bank        (frame_bank),
     .row_done          (row_done),
@@ -62,6 +65,7 @@ module tb_region_labeler
 
   // files and options
   int     stim;
+  int     colors;
   int     out;
   logic   noise = 1'b1;
   longint max_cycles = 64'd50_000_000;
@@ -197,7 +201,7 @@ module tb_region_labeler
             report_error($sformatf("drain latency %0d, earlier %0d", latency, drain_latency));
           if (drain_live) begin
             drain_live_count++;
-            $fdisplay(out, "record %0d %0d %064h", read_item.fid, read_item.label, drain_record);
+            $fdisplay(out, "record %0d %0d %h", read_item.fid, read_item.label, drain_record);
           end
         end
       end
@@ -206,9 +210,14 @@ module tb_region_labeler
   end
 
 `ifdef BYPASS_COUNTS
-  // merge bypass counts
-  longint d_new_hit_cycles = 0;
-  longint held_hit_cycles  = 0;
+  // merge bypass and record path counts
+  longint d_new_hit_cycles           = 0;
+  longint held_hit_cycles            = 0;
+  longint fetch_from_write_cycles    = 0;
+  longint fetch_from_previous_cycles = 0;
+  longint held_from_write_cycles     = 0;
+  longint fetched_from_write_cycles  = 0;
+  longint hold_from_write_cycles     = 0;
 
   always @(posedge clk) begin
     if (dut.clock_enable) begin
@@ -216,18 +225,33 @@ module tb_region_labeler
         d_new_hit_cycles++;
       if (dut.held_hit)
         held_hit_cycles++;
+      if (dut.u_accumulator.fetch_from_write)
+        fetch_from_write_cycles++;
+      if (dut.u_accumulator.fetch_from_previous)
+        fetch_from_previous_cycles++;
+      if (dut.u_accumulator.add_valid && dut.u_accumulator.add_run_start && dut.u_accumulator.add_held
+          && dut.u_accumulator.held_from_write)
+        held_from_write_cycles++;
+      if (dut.u_accumulator.add_valid && dut.u_accumulator.add_fetched && dut.u_accumulator.fetched_from_write)
+        fetched_from_write_cycles++;
+      if (!dut.u_accumulator.hold_fetched && dut.u_accumulator.hold_from_write)
+        hold_from_write_cycles++;
     end
   end
 
   final
-    $display("labeler: bypass counts d_new_hit %0d held_hit %0d", d_new_hit_cycles, held_hit_cycles);
+    $display("labeler: bypass counts d_new_hit %0d held_hit %0d fetch_from_write %0d fetch_from_previous %0d",
+             d_new_hit_cycles, held_hit_cycles, fetch_from_write_cycles, fetch_from_previous_cycles,
+             " held_from_write %0d fetched_from_write %0d hold_from_write %0d", held_from_write_cycles,
+             fetched_from_write_cycles, hold_from_write_cycles);
 `endif
 
   // Drive one cycle of the pair input, with random content when idle
   logic [31:0] noise_state = 32'h1234_5678;
 
   task automatic drive(logic valid, logic abort, logic [9:0] x, logic [10:0] y, logic [1:0] fg,
-                       logic sof, logic eol, logic eof, logic label, logic bank);
+                       pixel_color_t [1:0] color, logic sof, logic eol, logic eof, logic label,
+                       logic bank);
     if (valid || abort || !noise) begin
       in_valid      = valid;
       in_tag.abort  = abort;
@@ -237,12 +261,25 @@ module tb_region_labeler
       in_tag.x      = x;
       in_tag.y      = y;
       in_foreground = fg;
+      in_color      = color;
     end else begin
       noise_state   = next_random(noise_state);
       in_valid      = 1'b0;
       in_tag        = pair_tag_t'(noise_state);
       in_tag.abort  = 1'b0;
       in_foreground = noise_state[31:30];
+      noise_state   = next_random(noise_state);
+      in_color      = noise_state;
+    end
+
+    // give background pixels random colors, which no sum may take
+    if (valid && noise) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (!fg[lane]) begin
+          noise_state    = next_random(noise_state);
+          in_color[lane] = noise_state[15:0];
+        end
+      end
     end
     if (valid && sof) begin
       frame_label = label;
@@ -256,7 +293,7 @@ module tb_region_labeler
   endtask
 
   task automatic idle_cycles(int count);
-    repeat (count) drive(1'b0, 1'b0, '0, '0, '0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0);
+    repeat (count) drive(1'b0, 1'b0, '0, '0, '0, '0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0);
   endtask
 
   // Wait for the row handshake of the last eol
@@ -348,11 +385,14 @@ module tb_region_labeler
   // Run the commands of the stimulus file
   initial begin : stream_process
     string  stim_path;
+    string  colors_path;
     string  out_path;
     string  command;
     int     count;
     int     fid, pairs, height, label, bank, defer, seed, delay, hold;
     int     y, items, token;
+    int     color_bytes;
+    pixel_color_t [1:0] row_colors [ROW_PAIRS];
     int     previous_fid;
     logic   previous_labeled;
     logic   previous_defer;
@@ -364,6 +404,8 @@ module tb_region_labeler
 
     if (!$value$plusargs("stim=%s", stim_path))
       $fatal(1, "tb: +stim=<file> is missing");
+    if (!$value$plusargs("colors=%s", colors_path))
+      $fatal(1, "tb: +colors=<file> is missing");
     if (!$value$plusargs("out=%s", out_path))
       $fatal(1, "tb: +out=<file> is missing");
     if ($test$plusargs("quiet_idle"))
@@ -373,6 +415,9 @@ module tb_region_labeler
     stim = $fopen(stim_path, "r");
     if (stim == 0)
       $fatal(1, "tb: cannot read %s", stim_path);
+    colors = $fopen(colors_path, "rb");
+    if (colors == 0)
+      $fatal(1, "tb: cannot read %s", colors_path);
     out = $fopen(out_path, "w");
     if (out == 0)
       $fatal(1, "tb: cannot write %s", out_path);
@@ -417,6 +462,8 @@ module tb_region_labeler
         previous_fid = -1;
 
         if (command == "end") begin
+          if ($fgetc(colors) != -1)
+            stop_fatal("the color file holds more pairs than the stimulus");
           if (deferred)
             drain_queue.push_back(deferred_request);
           wait_drains_idle();
@@ -453,14 +500,24 @@ module tb_region_labeler
         count = $fscanf(stim, "%d %d %d", y, delay, items);
         if (count != 3)
           stop_fatal("bad row command");
+        if (items > ROW_PAIRS)
+          stop_fatal($sformatf("row %0d of frame %0d has %0d pairs", y, fid, items));
+
+        // read the row's colors, one word per pair
+        if (items > 0) begin
+          color_bytes = $fread(row_colors, colors, 0, items);
+          if (color_bytes != 4 * items)
+            stop_fatal($sformatf("colors of row %0d of frame %0d are short", y, fid));
+        end
+
         wait_row_done();
         idle_cycles(delay);
         for (int x = 0; x < items; x++) begin
           if ($fscanf(stim, "%h", token) != 1)
             stop_fatal($sformatf("row %0d of frame %0d is short", y, fid));
           idle_cycles(token >> 2);
-          drive(1'b1, 1'b0, x[9:0], y[10:0], token[1:0], y == 0 && x == 0, x == pairs - 1,
-                x == pairs - 1 && y == height - 1, label != 0, bank[0]);
+          drive(1'b1, 1'b0, x[9:0], y[10:0], token[1:0], row_colors[x], y == 0 && x == 0,
+                x == pairs - 1, x == pairs - 1 && y == height - 1, label != 0, bank[0]);
         end
 
       end else if (command == "abort") begin
@@ -468,7 +525,7 @@ module tb_region_labeler
         if (count != 1)
           stop_fatal("bad abort command");
         idle_cycles(delay);
-        drive(1'b0, 1'b1, '0, '0, '0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0);
+        drive(1'b0, 1'b1, '0, '0, '0, '0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0);
         previous_cut = 1'b1;
         stream_labeled = 1'b0;
 

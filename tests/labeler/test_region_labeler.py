@@ -6,12 +6,13 @@ import numpy as np
 import pytest
 
 import labeler_bench as bench
-from labeler_bench import FrameCase, assign_banks
+from labeler_bench import COLOR_KINDS, FrameCase, assign_banks
 
 import masks
 import scenes
-from tsd_model.classes import BLUE_DEFAULT, RED_DEFAULT, gray
+from tsd_model.classes import BLUE_DEFAULT, RED_DEFAULT, Window, gray, hue_centre, weight_table
 from tsd_model.hsv import rgb_to_hsv
+from tsd_model.labeler import hue_offsets, label_frame
 from tsd_model.otsu import otsu_threshold
 
 FULL = os.environ.get("FULL") == "1"
@@ -51,6 +52,7 @@ def random_mask(rng, width, height, fill, kind="pixels"):
 
 
 def scene_masks(width, height, indices):
+    """Yield the thresholded masks of every scene with the pixels' own hue offsets and saturations."""
     for name in sorted(scenes.SCENES):
         for index in indices:
             rgb = scenes.make_frame(name, width, height, index)
@@ -58,7 +60,18 @@ def scene_masks(width, height, indices):
             for color, cfg in (("red", RED_DEFAULT), ("blue", BLUE_DEFAULT)):
                 level = gray(hue, sat, val, cfg)
                 threshold = otsu_threshold(np.bincount(level.ravel(), minlength=256), cfg.threshold_default)
-                yield f"{name}[{index}] {color} T={threshold}", level > threshold
+                colors = (hue_offsets(hue, hue_centre(cfg.hue)), sat.astype(np.int64))
+                yield f"{name}[{index}] {color} T={threshold}", level > threshold, colors
+
+
+def color_kind(number):
+    return COLOR_KINDS[number % len(COLOR_KINDS)]
+
+
+def region_sums(outcome, fid):
+    """Return the decoded records that the RTL drained for one frame, by label."""
+    assert fid in outcome.drained, f"frame {fid} was not drained"
+    return {label: bench.record_fields(value) for label, value in outcome.drained[fid]}
 
 
 def dots(width, height, offset=0):
@@ -83,6 +96,8 @@ def test_basic_masks(simulators, report):
     }
     for name, mask in single.items():
         frames += with_gaps(name, mask.astype(bool), ("none", "heavy"), SEED)
+    for kind in COLOR_KINDS:
+        frames += with_gaps(f"all one, {kind} colors", np.ones((6, 32), dtype=bool), ("none",), SEED, colors=kind)
 
     # Diagonal contacts, each at every offset in a pair
     for x in range(1, 9):
@@ -156,13 +171,13 @@ def test_random_masks(simulators, report):
             seed = int(rng.integers(1 << 30))
             mask = random_mask(np.random.default_rng(seed), width, height, fill, kind)
             frames.append(FrameCase(f"random {kind} fill={fill} mask_seed={seed}", mask,
-                                    gaps=profiles[number % len(profiles)], seed=seed))
+                                    gaps=profiles[number % len(profiles)], seed=seed, colors=color_kind(number)))
         for number in range(6 if FULL else 0):
             seed = int(rng.integers(1 << 30))
             mask = random_mask(np.random.default_rng(seed), 1920, int(rng.choice((8, 24, 48))), fill,
                                ("pixels", "blobs")[number % 2])
             frames.append(FrameCase(f"random 1920 fill={fill} mask_seed={seed}", mask,
-                                    gaps=profiles[number % len(profiles)], seed=seed))
+                                    gaps=profiles[number % len(profiles)], seed=seed, colors=color_kind(number)))
     assert_clean(simulate(simulators, report, "random", assign_banks(frames)))
 
 
@@ -171,8 +186,9 @@ def test_scene_masks(simulators, report):
     indices = (0, 1, 2, 3) if FULL else (0, 1)
     profiles = tuple(bench.GAP_PROFILES)
     frames = []
-    for number, (name, mask) in enumerate(scene_masks(*size, indices)):
-        frames.append(FrameCase(f"scene {name}", mask, gaps=profiles[number % len(profiles)], seed=SEED + number))
+    for number, (name, mask, colors) in enumerate(scene_masks(*size, indices)):
+        frames.append(FrameCase(f"scene {name}", mask, gaps=profiles[number % len(profiles)], seed=SEED + number,
+                                colors=colors))
     assert_clean(simulate(simulators, report, "scenes", assign_banks(frames)))
 
 
@@ -215,20 +231,219 @@ def test_full_width_masks(simulators, report):
     for offset in (range(50) if FULL else range(0, 50, 7)):
         frames += with_gaps(f"S1 successive_merges 1920 offset={offset}", masks.successive_merges(1920, 5, offset),
                             ("none",), SEED)
+    for number, frame in enumerate(frames):
+        frame.colors = color_kind(number)
     assert_clean(simulate(simulators, report, "full_width", assign_banks(frames)))
 
 
 def test_large_frames(simulators, report):
     rng = np.random.default_rng([SEED, 18])
     frames = [
-        FrameCase("whole 1920 x 1080 frame, largest sums", np.ones((1080, 1920), dtype=bool), gaps="none"),
-        FrameCase("tall blobs", random_mask(rng, 64, 1080, 0.5, "blobs"), gaps="light", seed=SEED),
-        FrameCase("tall pixels", random_mask(rng, 32, 1080, 0.55), gaps="heavy", seed=SEED),
-        FrameCase("one-pair column", np.ones((1080, 2), dtype=bool), gaps="none"),
-        FrameCase("dropped runs beyond 16 bits", dots(1920, 160), gaps="none"),
+        FrameCase("whole 1920 x 1080 frame, largest moment sums", np.ones((1080, 1920), dtype=bool), gaps="none"),
+        FrameCase("tall blobs", random_mask(rng, 64, 1080, 0.5, "blobs"), gaps="light", seed=SEED, colors="extreme"),
+        FrameCase("tall pixels", random_mask(rng, 32, 1080, 0.55), gaps="heavy", seed=SEED, colors="position"),
+        FrameCase("one-pair column", np.ones((1080, 2), dtype=bool), gaps="none", colors="sign"),
+        FrameCase("dropped runs beyond 16 bits", dots(1920, 160), gaps="none", colors="extreme"),
         FrameCase("after saturation", random_mask(rng, 64, 16, 0.4), gaps="none"),
     ]
     assert_clean(simulate(simulators, report, "large", assign_banks(frames)))
+
+
+def check_whole_frames(outcome, frames, report, name):
+    """Check the one record of each all-foreground frame against the sums of its colors."""
+    records = []
+    for fid, frame in enumerate(frames):
+        hue_offset, saturation = bench.pixel_colors(frame)
+        labels = region_sums(outcome, fid)
+        assert list(labels) == [0], f"{frame.name}: labels {list(labels)}"
+        record = labels[0]
+        report(f"{name}: {frame.name}: count {record['count']}, sum_s {record['sum_s']}, sum_dh {record['sum_dh']}")
+        assert record["count"] == frame.mask.size
+        assert record["sum_s"] == int(saturation.sum())
+        assert record["sum_dh"] == int(hue_offset.sum())
+        records.append(record)
+    return records
+
+
+def test_largest_sums(simulators, report):
+    whole = np.ones((1080, 1920), dtype=bool)
+    frames = [FrameCase("whole 1920 x 1080 frame, S 255, dH -128", whole, gaps="none", colors="extreme")]
+    outcome = simulate(simulators, report, "largest_sums", assign_banks(frames))
+    assert_clean(outcome)
+    record = check_whole_frames(outcome, frames, report, "largest_sums")[0]
+
+    # the largest sums of the record table in the specification
+    assert record["count"] == 2_073_600
+    assert record["sum_s"] == 528_768_000
+    assert record["sum_dh"] == -265_420_800
+
+
+@pytest.mark.full
+def test_largest_frame_sums(simulators, report):
+    whole = np.ones((1080, 1920), dtype=bool)
+    frames = assign_banks([
+        FrameCase("whole 1920 x 1080 frame, S 255, dH 127", whole, gaps="none", colors="ceiling"),
+        FrameCase("whole 1920 x 1080 frame, random extremes", whole, gaps="light", seed=SEED, colors="sign"),
+        FrameCase("whole 1920 x 1080 frame, colors by position", whole, gaps="none", colors="position"),
+    ])
+    outcome = simulate(simulators, report, "largest_frame_sums", frames)
+    assert_clean(outcome)
+    highest = check_whole_frames(outcome, frames, report, "largest_frame_sums")[0]
+    assert highest["sum_s"] == 528_768_000
+    assert highest["sum_dh"] == 127 * 2_073_600
+
+
+# Hue offsets around a window that wraps across zero
+
+STRADDLE_WINDOW = Window(240, 8, 16, 64)
+STRADDLE_HUES = (250, 6)
+
+
+def straddle_frames(offset):
+    """Red regions whose pixels take hue 250 or 6, each region with as many of one as of the other."""
+    width, height = 96, 20
+    hue = np.zeros((height, width), dtype=np.int64)
+    mask = np.zeros((height, width), dtype=bool)
+    low, high = STRADDLE_HUES
+    y, x = np.mgrid[0:height, 0:width]
+
+    # alternate along the row, so each lane keeps one hue
+    mask[1:7, 2:18] = True
+    hue[1:7, 2:18] = np.where(x[1:7, 2:18] % 2, high, low)
+
+    # checkerboard of hues
+    mask[1:7, 20:36] = True
+    hue[1:7, 20:36] = np.where((x + y)[1:7, 20:36] % 2, high, low)
+
+    # left half and right half
+    mask[1:7, 38:54] = True
+    hue[1:7, 38:46] = low
+    hue[1:7, 46:54] = high
+
+    # two arms of different hue that merge in their last row
+    mask[1:9, 56:60] = True
+    mask[1:9, 64:68] = True
+    mask[9, 56:68] = True
+    hue[1:10, 56:62] = low
+    hue[1:10, 62:68] = high
+
+    # teeth of alternating hue joined by one row, many merges in it
+    mask[11:17, 2:42:2] = True
+    mask[17, 2:42] = True
+    hue[11:18, 2:42] = np.where((x[11:18, 2:42] // 2) % 2, high, low)
+    hue[17, 2:42] = np.where(x[17, 2:42] % 2, high, low)
+
+    mask = np.roll(mask, offset, axis=1)
+    hue = np.roll(hue, offset, axis=1)
+    hue[~mask] = np.where(x[~mask] % 2, high, low)
+    return mask, hue
+
+
+def test_hue_straddle(simulators, report):
+    centre = hue_centre(STRADDLE_WINDOW)
+    table = weight_table(STRADDLE_WINDOW, True)
+    low, high = STRADDLE_HUES
+
+    # The centre is the middle of the plateau 240 to 8, whatever the slopes
+    assert centre == 252
+    assert centre == hue_centre(Window(240, 8, 16, 16))
+    assert table[low] == 255 and table[high] == 255
+
+    rng = np.random.default_rng([SEED, 21])
+    frames = []
+    plain_means = []
+    for offset in (0, 1):
+        for gaps in ("none", "light"):
+            mask, hue = straddle_frames(offset)
+            saturation = rng.integers(0, 256, mask.shape)
+            frames.append(FrameCase(f"straddle offset={offset}", mask, gaps=gaps, seed=SEED + offset,
+                                    colors=(hue_offsets(hue, centre), saturation)))
+
+            # the plain hue mean of each region, from the model with the hue shifted into range
+            shifted = label_frame(mask, hue_offset=hue - 128)
+            plain_means.append({label: 128 + rec.sum_dh / rec.count for label, rec in shifted.records})
+
+    blobs = random_mask(rng, 96, 24, 0.5, "blobs")
+    hue = rng.choice(STRADDLE_HUES, blobs.shape)
+    frames.append(FrameCase("straddle random hues", blobs, gaps="heavy", seed=SEED,
+                            colors=(hue_offsets(hue, centre), rng.integers(0, 256, blobs.shape))))
+    assign_banks(frames)
+    outcome = simulate(simulators, report, "hue_straddle", frames)
+    assert_clean(outcome)
+
+    expected = bench.expectations(frames, CHANNEL, CLASS_INDEX)
+    for fid, frame in enumerate(frames):
+        records = region_sums(outcome, fid)
+        model = {label: rec for label, rec in expected[fid].records}
+        assert sorted(records) == sorted(model), f"{frame.name}: labels differ"
+        means = []
+        for label, record in records.items():
+            assert record["sum_dh"] == model[label].sum_dh, f"{frame.name} label {label}: sum_dh"
+            mean = record["sum_dh"] / record["count"]
+            means.append(mean)
+
+            # every offset is -2 or +10, so the mean hue lies within 10 of zero
+            hue_mean = (centre + mean) % 256
+            assert abs(mean) <= 10, f"{frame.name} label {label}: mean dH {mean}"
+            assert min(hue_mean, 256 - hue_mean) <= 10, f"{frame.name} label {label}: mean hue {hue_mean}"
+            if fid < len(plain_means):
+                assert abs(plain_means[fid][label] - 128) <= 8, f"{frame.name} label {label}: region is not balanced"
+
+        line = (f"hue_straddle: {frame.name} gaps={frame.gaps}: {len(records)} regions, "
+                f"mean dH {min(means):+.2f} to {max(means):+.2f}")
+        if fid < len(plain_means):
+            plain = list(plain_means[fid].values())
+            line += f", plain hue mean {min(plain):.1f} to {max(plain):.1f}"
+        report(line)
+
+
+# Merged color sums
+
+def test_merge_color_sums(simulators, report):
+    # Send the review masks at every pair alignment, back to back and with
+    # gaps, so that the color sums of merging regions pass the fetch, held,
+    # forwarding and write-back paths of the accumulator.
+    shapes = []
+    for offset in range(8):
+        for mirror in (False, True):
+            shapes.append((f"R1 two_region_start offset={offset} mirror={mirror}",
+                           masks.two_region_start(96, 6, offset, mirror)))
+    for offset in range(10):
+        shapes.append((f"R2 notch offset={offset}", masks.notch(100, 5, offset)))
+    for offset in range(4):
+        shapes.append((f"R3 comb offset={offset}", masks.comb(64, 9, offset)))
+    for offset in (0, 1):
+        shapes.append((f"R5 columns offset={offset}", masks.columns(320, 8, offset)))
+        shapes.append((f"R5 checkerboard offset={offset}", masks.checkerboard(64, 8, offset)))
+    for offset in range(50):
+        shapes.append((f"S1 successive_merges offset={offset}", masks.successive_merges(150, 5, offset)))
+
+    # every mask must merge, or it tests nothing here
+    merges = [sum(label_frame(mask).merges_per_row) for _, mask in shapes]
+    idle = [name for (name, _), count in zip(shapes, merges) if count == 0]
+    assert not idle, f"masks without merges: {idle[:5]}"
+
+    kinds = ("random", "sign", "position")
+    frames = []
+    for name, mask in shapes:
+        for gaps in ("none", "heavy"):
+            kind = kinds[len(frames) % 3]
+            frames.append(FrameCase(f"{name} {kind}", mask, gaps=gaps, seed=SEED + len(frames), colors=kind))
+
+    # No review mask reloads the held record from the write-back, so add
+    # random 18 x 3 masks at both pair alignments, which do.
+    rng = np.random.default_rng([SEED, 22])
+    count = 1500
+    tiles = list(rng.random((count, 3, 18)) < 0.5)
+    spans = np.full(count, 18)
+    blanks = np.ones(count, dtype=int)
+    columns = np.r_[band_columns(spans, 640, blanks), band_columns(spans, 640, blanks, first=1)]
+    packed = dense_frames("merge tiles", pack_tiles(tiles + tiles, 640, columns))
+    for number, frame in enumerate(packed):
+        frame.colors = ("random", "sign")[number % 2]
+    report(f"merge_color_sums: {len(shapes)} review masks with {sum(merges)} merges, each with and without gaps, "
+           f"{2 * count} random 18 x 3 masks in {len(packed)} frames")
+    assert_clean(simulate(simulators, report, "merge_colors", assign_banks(frames + packed)))
 
 
 # Small masks packed into wide frames
@@ -471,7 +686,8 @@ def test_random_sequence(simulators, report):
         fill = float(rng.uniform(0.1, 0.9))
         mask = random_mask(rng, width, height, fill, ("pixels", "blobs")[number % 2])
         frame = FrameCase(f"sequence item fill={fill:.2f}", mask, gaps=str(rng.choice(tuple(bench.GAP_PROFILES))),
-                          seed=SEED * 10000 + number, start_delay=int(rng.choice((0, 1, 2, 17))))
+                          seed=SEED * 10000 + number, start_delay=int(rng.choice((0, 1, 2, 17))),
+                          colors=color_kind(number))
         pairs = width // 2
         frame.label = rng.random() >= 0.12
         cut = rng.random()
@@ -515,12 +731,26 @@ def test_checker_catches_wrong_output(simulators, report, tmp_path):
             return general
         return bench.check(frames, expected, per_frame, general, bench.Outcome(frames=len(frames))).problems
 
-    def flip_record_bit(items):
-        index = next(n for n, line in enumerate(items) if line.startswith("record "))
-        words = items[index].split()
-        words[3] = f"{int(words[3], 16) ^ (1 << 40):064x}"
-        items[index] = " ".join(words)
-        return items
+    digits = bench.RECORD_BITS // 4
+
+    def edit_record(change):
+        def edit(items):
+            index = next(n for n, line in enumerate(items) if line.startswith("record "))
+            words = items[index].split()
+            words[3] = change(words[3])
+            items[index] = " ".join(words)
+            return items
+        return edit
+
+    def flip(bit):
+        return edit_record(lambda value: f"{int(value, 16) ^ (1 << bit):0{digits}x}")
+
+    def add_to_sum_dh(step):
+        def change(value):
+            record = int(value, 16)
+            field = ((record >> 288) + step) & ((1 << 29) - 1)
+            return f"{(record & ~(((1 << 29) - 1) << 288)) | (field << 288):0{digits}x}"
+        return edit_record(change)
 
     def drop(prefix):
         def edit(items):
@@ -545,7 +775,14 @@ def test_checker_catches_wrong_output(simulators, report, tmp_path):
 
     cases = {
         "unchanged": lambda items: items,
-        "flipped record bit": flip_record_bit,
+        "flipped record bit": flip(40),
+        "flipped sum_s bit": flip(256),
+        "sum_dh one higher": add_to_sum_dh(1),
+        "sum_dh one lower": add_to_sum_dh(-1),
+        "sum_dh sign bit": flip(316),
+        "zero bit 287 set": flip(287),
+        "zero bit 319 set": flip(319),
+        "record of 256 bits": edit_record(lambda value: value[-64:]),
         "missing record": drop("record "),
         "missing row_done": drop("row "),
         "missing frame_done": drop("frame "),
@@ -555,6 +792,16 @@ def test_checker_catches_wrong_output(simulators, report, tmp_path):
         "testbench error": lambda items: items[:-1] + ["error 10 row_done without a pending eol"] + items[-1:],
         "unparsed line": lambda items: items + ["garbage"],
     }
+    # the problem each color edit must be named by
+    named = {
+        "flipped sum_s bit": "sum_s",
+        "sum_dh one higher": "sum_dh",
+        "sum_dh one lower": "sum_dh",
+        "sum_dh sign bit": "sum_dh",
+        "zero bit 287 set": "reserved_s = 4",
+        "zero bit 319 set": "reserved_dh = 4",
+        "record of 256 bits": "unparsed",
+    }
     for name, edit in cases.items():
         problems = problems_after(edit)
         report(f"checker: {name}: {len(problems)} problems" + (f", first: {problems[0]}" if problems else ""))
@@ -562,6 +809,8 @@ def test_checker_catches_wrong_output(simulators, report, tmp_path):
             assert not problems
         else:
             assert problems, f"the checker missed a {name}"
+        if name in named:
+            assert any(named[name] in problem for problem in problems), f"{name}: {problems[:2]}"
 
     assert bench.parse_output(str(tmp_path / "absent.txt"))[0] is None
 
@@ -591,7 +840,14 @@ def test_second_parameter_set(simulators, report):
                             SEED)
         frames += with_gaps(f"S1 successive_merges offset={offset}", masks.successive_merges(150, 5, offset), ("none",),
                             SEED)
-    frames += with_gaps("overflow dots", dots(320, 64), ("light",), SEED)
+    frames += with_gaps("overflow dots", dots(320, 64), ("light",), SEED, colors="extreme")
+
+    # red regions around the wrapping hue window, as the class 0 pipeline would send them
+    centre = hue_centre(STRADDLE_WINDOW)
+    for offset in (0, 1):
+        mask, hue = straddle_frames(offset)
+        frames.append(FrameCase(f"straddle offset={offset}", mask, gaps="light", seed=SEED + offset,
+                                colors=(hue_offsets(hue, centre), np.full(mask.shape, 255))))
     outcome = simulate(simulators, report, "channel1_class0", assign_banks(frames), channel=1, class_index=0)
     assert_clean(outcome)
 
@@ -599,7 +855,8 @@ def test_second_parameter_set(simulators, report):
 @pytest.mark.full
 def test_full_frame_scene(simulators, report):
     frames = []
-    for number, (name, mask) in enumerate(scene_masks(1920, 1080, (0,))):
-        frames.append(FrameCase(f"scene {name}", mask, gaps=("none", "light")[number % 2], seed=SEED + number))
+    for number, (name, mask, colors) in enumerate(scene_masks(1920, 1080, (0,))):
+        frames.append(FrameCase(f"scene {name}", mask, gaps=("none", "light")[number % 2], seed=SEED + number,
+                                colors=colors))
     outcome = simulate(simulators, report, "full_frame", assign_banks(frames))
     assert_clean(outcome)
