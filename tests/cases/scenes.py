@@ -2,6 +2,7 @@
 """Synthetic traffic-sign scenes"""
 
 import argparse
+import functools
 import os
 import sys
 
@@ -293,9 +294,163 @@ def draw_occluder(frame, occluder, rng, width, height):
     raise ValueError(f"unknown occluder {occluder['kind']!r}")
 
 
+# Busy scenes hold a few hundred small red and blue shapes on a grey wall. Most
+# shapes start as several runs that join further down, so every frame has
+# merges and a block of hundreds of records per class. The grid has the same
+# cells at every frame size, so a reduced frame holds as many regions as a full
+# one.
+BUSY_SEEDS = {"busy_0": 811, "busy_1": 823, "busy_2": 839}
+BUSY_COLUMNS = 48
+BUSY_ROWS = 30
+BUSY_PER_CLASS = (290, 410)
+BUSY_KINDS = ("ring", "u_shape", "comb", "cross", "hash", "disc")
+BUSY_KIND_SHARES = (0.2, 0.2, 0.2, 0.15, 0.15, 0.1)
+BUSY_SMALLEST_CELL = 10
+
+# Every paint lies on the plateau of the default windows of its class, and the
+# wall has no saturation, so its gray value is 0 in both classes.
+BUSY_RED = ((185, 235), (8, 30), (8, 30))
+BUSY_BLUE = ((10, 35), (30, 60), (165, 225))
+BUSY_PAINT_NOISE = 3.0
+BUSY_WALL_NOISE = 2.0
+
+
+def busy_shape(kind, width, height, rng):
+    """Mask of one shape, a single 8-connected region filling its box"""
+    ys = (np.arange(height) + 0.5)[:, None]
+    xs = (np.arange(width) + 0.5)[None, :]
+    thick = max(1, int(round(0.18 * min(width, height))))
+    mask = np.zeros((height, width), dtype=bool)
+    if kind in ("ring", "disc"):
+        distance = np.hypot((xs - width / 2) / (width / 2), (ys - height / 2) / (height / 2))
+        mask |= distance <= 1.0
+        if kind == "ring":
+            mask &= distance >= 1.0 - 2.0 * thick / min(width, height)
+    elif kind == "u_shape":
+        mask[:, :thick] = True
+        mask[:, -thick:] = True
+        mask[-thick:, :] = True
+    elif kind == "comb":
+        # Teeth start in different rows, so the oldest tooth survives, not the leftmost.
+        teeth = min(int(rng.integers(2, 6)), (width + thick) // (2 * thick))
+        for x in np.linspace(0, width - thick, max(2, teeth)).round().astype(int):
+            top = int(rng.integers(0, max(1, height // 2)))
+            mask[top:, x:x + thick] = True
+        mask[-thick:, :] = True
+    elif kind == "cross":
+        slack = 0.75 * thick / min(width, height)
+        u, v = xs / width, ys / height
+        mask |= np.abs(u - v) <= slack
+        mask |= np.abs(u + v - 1.0) <= slack
+    elif kind == "hash":
+        for position in (width // 3, 2 * width // 3):
+            left = min(max(0, position - thick // 2), width - thick)
+            mask[:, left:left + thick] = True
+        for position in (height // 3, 2 * height // 3):
+            mask[position:position + thick, :] = True
+    else:
+        raise ValueError(f"unknown busy shape {kind!r}")
+    return mask
+
+
+def busy_layout(name, width, height):
+    """Shapes of a busy scene: class, kind, box, step per frame, paint and their own seed"""
+    if name not in BUSY_SEEDS:
+        raise KeyError(f"unknown busy scene {name!r}")
+    cell_width, cell_height = width // BUSY_COLUMNS, height // BUSY_ROWS
+    if min(cell_width, cell_height) < BUSY_SMALLEST_CELL:
+        raise ValueError(f"a {width} x {height} frame has cells below {BUSY_SMALLEST_CELL} pixels")
+    rng = np.random.default_rng(BUSY_SEEDS[name])
+    counts = [int(rng.integers(BUSY_PER_CLASS[0], BUSY_PER_CLASS[1] + 1)) for _ in range(2)]
+    cells = rng.permutation(BUSY_COLUMNS * BUSY_ROWS)
+    owners = [0] * counts[0] + [1] * counts[1]
+
+    # Keep a free pixel around every shape at every position of its motion.
+    step_x, step_y = max(1, cell_width // 20), max(1, cell_height // 20)
+    margin_x, margin_y = 1 + 2 * step_x, 1 + 2 * step_y
+    room_x, room_y = cell_width - 2 * margin_x, cell_height - 2 * margin_y
+    shapes = []
+    for cell, class_index in zip(cells, owners):
+        row, column = divmod(int(cell), BUSY_COLUMNS)
+        kind = BUSY_KINDS[int(rng.choice(len(BUSY_KINDS), p=BUSY_KIND_SHARES))]
+        box_width = int(rng.integers((room_x + 1) // 2, room_x + 1))
+        box_height = int(rng.integers((room_y + 1) // 2, room_y + 1))
+        x0 = column * cell_width + margin_x + int(rng.integers(0, room_x - box_width + 1))
+        y0 = row * cell_height + margin_y + int(rng.integers(0, room_y - box_height + 1))
+        moves = (int(rng.integers(-1, 2)) * step_x, int(rng.integers(-1, 2)) * step_y)
+        ranges = BUSY_RED if class_index == 0 else BUSY_BLUE
+        paint = tuple(int(rng.integers(low, high + 1)) for low, high in ranges)
+        shapes.append({"class": class_index, "kind": kind, "box": (x0, y0, box_width, box_height),
+                       "moves": moves, "paint": paint, "seed": int(rng.integers(1 << 30))})
+    return shapes
+
+
+def busy_counts(name, width, height):
+    """Red and blue regions that a busy frame must give"""
+    shapes = busy_layout(name, width, height)
+    return tuple(sum(1 for shape in shapes if shape["class"] == index) for index in range(2))
+
+
+def busy_frame(name, width, height, index=0):
+    if index < 0:
+        raise ValueError(f"bad frame index {index}")
+    shapes = busy_layout(name, width, height)
+    seed = BUSY_SEEDS[name]
+
+    # grey wall, the same in every channel
+    wall_rng = np.random.default_rng([seed, 1])
+    wall = 70.0 + 60.0 * fractal_noise(wall_rng, height, width, 10, 3)
+
+    # Shapes swing back and forth over two steps.
+    swing = (0, 1, 2, 1)[index % 4]
+    paint = np.zeros((height, width, 3), dtype=np.float32)
+    painted = np.zeros((height, width), dtype=bool)
+    for shape in shapes:
+        x0, y0, box_width, box_height = shape["box"]
+        x0 += shape["moves"][0] * swing
+        y0 += shape["moves"][1] * swing
+        mask = busy_shape(shape["kind"], box_width, box_height, np.random.default_rng(shape["seed"]))
+        paint[y0:y0 + box_height, x0:x0 + box_width][mask] = shape["paint"]
+        painted[y0:y0 + box_height, x0:x0 + box_width] |= mask
+
+    # sensor noise, grey on the wall
+    noise_rng = np.random.default_rng([seed, 2, index])
+    colour_noise = noise_rng.normal(0.0, BUSY_PAINT_NOISE, (height, width, 3)).astype(np.float32)
+    grey_noise = noise_rng.normal(0.0, BUSY_WALL_NOISE, (height, width)).astype(np.float32)
+    frame = np.where(painted[..., None], paint + colour_noise, (wall + grey_noise)[..., None])
+    return np.clip(np.rint(frame), 0, 255).astype(np.uint8)
+
+
+def label_peak(mask, merges_per_row):
+    """Most labels in use at once while a mask is labeled without a dropped run
+
+    A run without upper contact takes a label, and the losers of row y are
+    freed at the end of row y + 1.
+    """
+    mask = np.asarray(mask, dtype=bool)
+    height, width = mask.shape
+    above = np.zeros_like(mask)
+    above[1:] = mask[:-1]
+    near = above.copy()
+    near[:, 1:] |= above[:, :-1]
+    near[:, :-1] |= above[:, 1:]
+    padded = np.zeros((height, width + 2), dtype=bool)
+    padded[:, 1:-1] = mask
+    starts = padded[:, 1:-1] & ~padded[:, :-2]
+    ends = padded[:, 1:-1] & ~padded[:, 2:]
+    touched = np.zeros((height, width + 1), dtype=np.int64)
+    np.cumsum(near, axis=1, out=touched[:, 1:])
+    rows, first = np.nonzero(starts)
+    _, last = np.nonzero(ends)
+    new_runs = np.bincount(rows[touched[rows, last + 1] == touched[rows, first]], minlength=height)
+    freed = np.concatenate([[0, 0], np.cumsum(merges_per_row)[:-2]])
+    return int((np.cumsum(new_runs) - freed[:height]).max()) if height else 0
+
+
 # scenes drawn by their own generator
 GENERATED = {
     "full_table": region_grid.region_grid_frame,
+    **{name: functools.partial(busy_frame, name) for name in BUSY_SEEDS},
 }
 
 
@@ -354,15 +509,15 @@ def read_frame(path, width, height):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write a synthetic scene sequence as raw RGB frames.")
-    parser.add_argument("--scene", required=True, help="one of: " + ", ".join(sorted(SCENES)))
+    parser.add_argument("--scene", required=True, help="one of: " + ", ".join(sorted(SCENES) + sorted(GENERATED)))
     parser.add_argument("--width", type=int, default=1920)
     parser.add_argument("--height", type=int, default=1080)
     parser.add_argument("--count", type=int, default=1)
     parser.add_argument("--out", required=True)
     args = parser.parse_args(argv)
 
-    if args.scene not in SCENES:
-        parser.error(f"unknown scene {args.scene!r}, choose from {', '.join(sorted(SCENES))}")
+    if args.scene not in SCENES and args.scene not in GENERATED:
+        parser.error(f"unknown scene {args.scene!r}, choose from {', '.join(sorted(SCENES) + sorted(GENERATED))}")
     if args.width < 1 or args.height < 1 or args.count < 1:
         parser.error("width, height and count must be positive")
     write_sequence(args.scene, args.width, args.height, args.count, args.out)

@@ -11,6 +11,7 @@ module tb_top;
   localparam logic [15:0] REG_RING_RESERVED  = 16'h00C;
   localparam logic [15:0] REG_RING_COMPLETED = 16'h010;
   localparam logic [15:0] REG_CAMERA_CONTROL = 16'h014;
+  localparam logic [15:0] REG_RING_GEOMETRY  = 16'h018;
   localparam logic [15:0] REG_REPLAY_CONTROL = 16'h020;
   localparam logic [15:0] REG_REPLAY_TIMING  = 16'h024;
   localparam logic [15:0] REG_REPLAY_STATUS  = 16'h028;
@@ -39,8 +40,11 @@ module tb_top;
   localparam logic [15:0] CLASS_REGION_COUNT   = 16'h10;
   localparam logic [15:0] CLASS_OVERFLOW_COUNT = 16'h14;
 
-  localparam logic [31:0] ID_VALUE      = 32'h5453_4431;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+  localparam logic [31:0] ID_VALUE    = 32'h5453_4431;
+  localparam logic [15:0] BLOCK_MAGIC = 16'h5453;
+
+  // the block version of the previous release, whose ring rule must reject every block
+  localparam logic [7:0] OLD_VERSION = 8'd1;
 
   // response status
   localparam logic [7:0] STATUS_DONE      = 8'd0;
@@ -48,11 +52,15 @@ module tb_top;
   localparam logic [7:0] STATUS_TIMEOUT   = 8'd2;
 
   // record ring
-  localparam int unsigned RING_BASE       = 32'd62_208_000;
-  localparam int unsigned RING_SLOT_BYTES = 32'd34_816;
-  localparam int unsigned RING_SLOTS      = 140;
+  localparam int unsigned RING_BASE        = 32'd62_208_000;
   localparam int unsigned FRAME_SLOT_BYTES = 32'd6_220_800;
   localparam int unsigned SCRATCH_ADDRESS  = FRAME_SLOT_BYTES * 9;
+
+  // ring geometry and block format, given by the runner from the model
+  int unsigned ring_slots;
+  int unsigned ring_slot_bytes;
+  int          record_words;
+  logic [7:0]  block_version;
 
   localparam int CAMERAS = 3;
 
@@ -113,6 +121,14 @@ module tb_top;
       $fatal(1);
     end
     $fdisplay(out, "scenario %s", scenario);
+
+    // Take the format from the runner, and stop without it.
+    if (!$value$plusargs("ring_slots=%d", ring_slots) || !$value$plusargs("ring_slot_bytes=%d", ring_slot_bytes) ||
+        !$value$plusargs("record_words=%d", record_words) || !$value$plusargs("block_version=%d", block_version)) begin
+      $fdisplay(out, "error the ring geometry and block format were not given");
+      $fclose(out);
+      $fatal(1, "tb_top: +ring_slots, +ring_slot_bytes, +record_words and +block_version are needed");
+    end
   end
 
   // ------------------------------------------------------------------
@@ -511,6 +527,25 @@ module tb_top;
   int                 host_count;
   logic [255:0][31:0] host_words;
   logic [7:0]         host_status;
+  bit                 host_timeout_allowed;
+
+  // Time each request from its last byte taken by the bridge to the end of its response, as
+  // the bridge time-out counts, and count the time-outs.
+  int          usb_bytes_seen      = 0;
+  real         usb_last_byte_ns    = 0.0;
+  real         host_wait_ns        = 0.0;
+  int          host_wait_kind      = 0;
+  logic [31:0] host_wait_address   = '0;
+  real         host_wait_at_ns     = 0.0;
+  int          host_responses      = 0;
+  int          timeouts_expected   = 0;
+  int          timeouts_unexpected = 0;
+
+  always @(posedge usb_clk)
+    if (usb.bytes_to_fpga != usb_bytes_seen) begin
+      usb_bytes_seen   = usb.bytes_to_fpga;
+      usb_last_byte_ns = $realtime;
+    end
 
   initial forever begin
     wait (host_pending);
@@ -520,11 +555,28 @@ module tb_top;
       HOST_MEMORY_WRITE:   usb.memory_write(host_address, host_count, host_words, host_status);
       default:             usb.memory_read(host_address, host_count, host_words, host_status);
     endcase
+    host_responses++;
+    if ($realtime - usb_last_byte_ns > host_wait_ns) begin
+      host_wait_ns      = $realtime - usb_last_byte_ns;
+      host_wait_kind    = host_kind;
+      host_wait_address = host_address;
+      host_wait_at_ns   = $realtime;
+    end
+
+    // A time-out is an error unless the caller expects one, as in a core or SDRAM reset.
+    if (host_status == STATUS_TIMEOUT && host_timeout_allowed) begin
+      timeouts_expected++;
+    end else if (host_status == STATUS_TIMEOUT) begin
+      timeouts_unexpected++;
+      fail($sformatf("request %0d to 0x%08h answered with status 2 (time-out)", host_kind, host_address));
+    end
     host_pending = 1'b0;
   end
 
+  // Keep this task short, because Verilator copies it into every call site.
   task automatic host_access(input int kind, input logic [31:0] address, input int count,
-                             inout logic [255:0][31:0] words, output logic [7:0] status);
+                             inout logic [255:0][31:0] words, output logic [7:0] status,
+                             input bit timeout_allowed);
     while (host_claimed)
       @(posedge usb_clk);
     host_claimed = 1'b1;
@@ -532,6 +584,7 @@ module tb_top;
     host_address = address;
     host_count   = count;
     host_words   = words;
+    host_timeout_allowed = timeout_allowed;
     host_pending = 1'b1;
     wait (!host_pending);
     words        = host_words;
@@ -544,14 +597,14 @@ module tb_top;
     logic [255:0][31:0] words;
     words    = '0;
     words[0] = value;
-    host_access(HOST_REGISTER_WRITE, 32'(address), 1, words, status);
+    host_access(HOST_REGISTER_WRITE, 32'(address), 1, words, status, 1'b0);
   endtask
 
   task automatic host_register_read(input logic [15:0] address, output logic [31:0] value,
                                     output logic [7:0] status);
     logic [255:0][31:0] words;
     words = '0;
-    host_access(HOST_REGISTER_READ, 32'(address), 1, words, status);
+    host_access(HOST_REGISTER_READ, 32'(address), 1, words, status, 1'b0);
     value = words[0];
   endtask
 
@@ -559,13 +612,28 @@ module tb_top;
                                    input logic [255:0][31:0] words, output logic [7:0] status);
     logic [255:0][31:0] copy;
     copy = words;
-    host_access(HOST_MEMORY_WRITE, address, count, copy, status);
+    host_access(HOST_MEMORY_WRITE, address, count, copy, status, 1'b0);
   endtask
 
   task automatic host_memory_read(input logic [31:0] address, input int count,
                                   output logic [255:0][31:0] words, output logic [7:0] status);
     words = '0;
-    host_access(HOST_MEMORY_READ, address, count, words, status);
+    host_access(HOST_MEMORY_READ, address, count, words, status, 1'b0);
+  endtask
+
+  // accesses that a domain reset may cut
+  task automatic register_read_in_reset(input logic [15:0] address, output logic [31:0] value,
+                                        output logic [7:0] status);
+    logic [255:0][31:0] words;
+    words = '0;
+    host_access(HOST_REGISTER_READ, 32'(address), 1, words, status, 1'b1);
+    value = words[0];
+  endtask
+
+  task automatic memory_read_in_reset(input logic [31:0] address, input int count,
+                                      output logic [255:0][31:0] words, output logic [7:0] status);
+    words = '0;
+    host_access(HOST_MEMORY_READ, address, count, words, status, 1'b1);
   endtask
 
   function automatic logic [15:0] channel_register(int channel, logic [15:0] offset);
@@ -616,6 +684,17 @@ module tb_top;
                    {5'd0, 11'(camera_height[channel]), 5'd0, 11'(camera_width[channel])});
   endtask
 
+  // Write the hue windows given as +hue_window_<channel>_<class>, once before any frame.
+  task automatic write_hue_windows();
+    logic [31:0] window;
+    for (int c = 0; c < CAMERAS; c++)
+      for (int k = 0; k < 2; k++)
+        if ($value$plusargs($sformatf("hue_window_%0d_%0d=%%h", c, k), window)) begin
+          write_register(class_register(c, k, CLASS_HUE_WINDOW), window);
+          expect_register(class_register(c, k, CLASS_HUE_WINDOW), '1, window, "hue_window");
+        end
+  endtask
+
   task automatic configure_all();
     for (int c = 0; c < CAMERAS; c++)
       configure_channel(c);
@@ -632,6 +711,32 @@ module tb_top;
   bit  reader_hold    = 1'b0;
   bit  reader_busy    = 1'b0;
 
+  // version read from VERSION before the first block, and the blocks put to the old rule
+  logic [7:0] ring_version    = '0;
+  bit         ring_identified = 1'b0;
+  int         old_rule_blocks = 0;
+  int         old_rule_accepted = 0;
+
+  function automatic bit ring_rule_accepts(logic [31:0] first, logic [31:0] last, int k, logic [31:0] reserved,
+                                           logic [7:0] version);
+    return first[31:16] == BLOCK_MAGIC && first[15:8] == version && reserved <= 32'(k) + ring_slots &&
+           last == 32'(k);
+  endfunction
+
+  // Read VERSION and RING_GEOMETRY as a reader must before its first block.
+  task automatic identify_ring();
+    logic [31:0] value;
+    read_register(REG_VERSION, value);
+    check("version", value == {8'd0, block_version, 16'd0},
+          $sformatf("0x%03h reads 0x%08h, block version %0d expected", REG_VERSION, value, block_version));
+    ring_version    = value[23:16];
+    ring_identified = 1'b1;
+    read_register(REG_RING_GEOMETRY, value);
+    check("ring_geometry", value == {16'(ring_slots), 16'(ring_slot_bytes)},
+          $sformatf("0x%03h reads 0x%08h, %0d slots of %0d bytes expected", REG_RING_GEOMETRY, value, ring_slots,
+                    ring_slot_bytes));
+  endtask
+
   task automatic read_block(input int k);
     logic [255:0][31:0] words;
     logic [7:0]         status;
@@ -643,9 +748,12 @@ module tb_top;
     int                 blue_count;
     int                 done_words;
     int                 chunk;
+    bit                 header_ok;
     string              line;
 
-    address = RING_BASE + (k % RING_SLOTS) * RING_SLOT_BYTES;
+    if (!ring_identified)
+      fail($sformatf("block %0d read before VERSION", k));
+    address = RING_BASE + (k % ring_slots) * ring_slot_bytes;
     host_memory_read(address, 8, words, status);
     if (status != STATUS_DONE) begin
       fail($sformatf("memory read of block %0d header returned status %0d", k, status));
@@ -655,16 +763,19 @@ module tb_top;
       header[i] = words[i];
     red_count  = int'(header[5][9:0]);
     blue_count = int'(header[5][25:16]);
-    if (header[0][31:8] != 24'h545301 || red_count > 512 || blue_count > 512) begin
-      fail($sformatf("block %0d has a bad header %08h %08h", k, header[0], header[5]));
-      return;
-    end
+
+    // A header of another version means that this reader does not match the design.
+    header_ok = header[0][31:16] == BLOCK_MAGIC && header[0][15:8] == ring_version && red_count <= 512 &&
+                blue_count <= 512;
+    if (!header_ok)
+      fail($sformatf("block %0d has a bad header %08h %08h, magic %04h and version %0d expected", k, header[0],
+                     header[5], BLOCK_MAGIC, ring_version));
 
     // header, then the records in chunks of 256 words
     line  = $sformatf("block %0d %0d", ring_phase, k);
     for (int i = 0; i < 8; i++)
       line = {line, $sformatf(" %08h", header[i])};
-    total = 8 * (red_count + blue_count);
+    total = header_ok ? record_words * (red_count + blue_count) : 0;
     done_words = 0;
     while (done_words < total) begin
       chunk = (total - done_words > 256) ? 256 : total - done_words;
@@ -678,9 +789,19 @@ module tb_top;
       done_words += chunk;
     end
 
-    // check that the slot was not reused while it was read
+    // A reader of the previous version must reject the block whatever else holds.
     read_register(REG_RING_RESERVED, reserved);
-    if (reserved > 32'(k + RING_SLOTS) || header[7] != 32'(k)) begin
+    old_rule_blocks++;
+    if (ring_rule_accepts(header[0], header[7], k, reserved, OLD_VERSION)) begin
+      old_rule_accepted++;
+      fail($sformatf("the ring rule of version %0d accepts block %0d (header word 0 %08h)", OLD_VERSION, k,
+                     header[0]));
+    end
+    if (!header_ok)
+      return;
+
+    // check that the slot was not reused while it was read
+    if (!ring_rule_accepts(header[0], header[7], k, reserved, ring_version)) begin
       record($sformatf("discard %0d %0d reserved %0d sequence %0d", ring_phase, k, reserved, header[7]));
       note($sformatf("block %0d discarded", k));
       return;
@@ -692,11 +813,33 @@ module tb_top;
                    k, header[0][1:0], header[1], red_count, blue_count));
   endtask
 
+  // Read every block in one serving process, which keeps a single copy of read_block in the
+  // compiled model, as for the host requests.
+  bit block_claimed = 1'b0;
+  bit block_pending = 1'b0;
+  int block_number;
+
+  initial forever begin
+    wait (block_pending);
+    read_block(block_number);
+    block_pending = 1'b0;
+  end
+
+  task automatic fetch_block(input int k);
+    while (block_claimed)
+      @(posedge usb_clk);
+    block_claimed = 1'b1;
+    block_number  = k;
+    block_pending = 1'b1;
+    wait (!block_pending);
+    block_claimed = 1'b0;
+  endtask
+
   task automatic read_new_blocks();
     logic [31:0] completed;
     read_register(REG_RING_COMPLETED, completed);
     while (32'(ring_next) < completed) begin
-      read_block(ring_next);
+      fetch_block(ring_next);
       ring_next++;
     end
   endtask
@@ -909,6 +1052,12 @@ module tb_top;
             $sformatf("%0d unknown control output samples after reset", unknown_reports));
     check("sdram_model", sdram.error_count == 0, $sformatf("%0d SDRAM model errors", sdram.error_count));
     check("usb_bridge_model", usb.errors == 0, $sformatf("%0d bridge model errors", usb.errors));
+    check("old_version_rule", old_rule_blocks > 0 && old_rule_accepted == 0,
+          $sformatf("%0d of %0d blocks rejected by the ring rule of version %0d", old_rule_blocks - old_rule_accepted,
+                    old_rule_blocks, OLD_VERSION));
+    record($sformatf("value host_timeouts %0d %0d", timeouts_unexpected, timeouts_expected));
+    record($sformatf("value host_wait %0.3f %0d 0x%08h %0.1f %0d", host_wait_ns / 1000.0, host_wait_kind,
+                     host_wait_address, host_wait_at_ns, host_responses));
     record($sformatf("value polls %0d", polls));
     record($sformatf("done errors %0d", errors));
     note($sformatf("finished with %0d errors", errors));
@@ -1087,7 +1236,7 @@ module tb_top;
       record($sformatf("range 0 %0d 0 %0d", c, frames_complete[c]));
 
     // registers time out while the core is in reset
-    host_register_read(REG_ID, value, status);
+    register_read_in_reset(REG_ID, value, status);
     check("core_reset_read", status == STATUS_TIMEOUT,
           $sformatf("register read in core reset returned status %0d, %0d expected", status, STATUS_TIMEOUT));
 
@@ -1300,7 +1449,7 @@ module tb_top;
       #(2_000.0);
     fork
       begin
-        host_memory_read(SCRATCH_ADDRESS, 256, words, status);
+        memory_read_in_reset(SCRATCH_ADDRESS, 256, words, status);
         check("sdram_reset_read_dropped", status == STATUS_TIMEOUT,
               $sformatf("memory read cut by the SDRAM reset returned status %0d, %0d expected",
                         status, STATUS_TIMEOUT));
@@ -1417,6 +1566,8 @@ module tb_top;
     reset_entry(REG_REPLAY_TIMING, '1, {16'd45, 16'd280});
     reset_entry(REG_RING_RESERVED, '1, 32'd0);
     reset_entry(REG_RING_COMPLETED, '1, 32'd0);
+    reset_entry(REG_RING_GEOMETRY, '1, {16'(ring_slots), 16'(ring_slot_bytes)});
+    reset_entry(REG_VERSION, '1, {8'd0, block_version, 16'd0});
     for (int c = 0; c < CAMERAS; c++) begin
       reset_entry(channel_register(c, CH_CONTROL), '1, 32'd1);
       reset_entry(channel_register(c, CH_GEOMETRY), '1, {16'd1080, 16'd1920});
@@ -1485,7 +1636,9 @@ module tb_top;
     clear_map();
     status_entry(1'b1, REG_ID, 32'h0, STATUS_DONE);
     status_entry(1'b1, channel_register(1, CH_FRAME_COUNT), 32'h55, STATUS_DONE);
-    status_entry(1'b0, 16'h018, 32'h0, STATUS_BUS_ERROR);
+    status_entry(1'b1, REG_RING_GEOMETRY, 32'h0, STATUS_DONE);
+    status_entry(1'b1, REG_VERSION, 32'h0, STATUS_DONE);
+    status_entry(1'b0, 16'h01C, 32'h0, STATUS_BUS_ERROR);
     status_entry(1'b0, 16'h05C, 32'h0, STATUS_BUS_ERROR);
     status_entry(1'b0, channel_register(0, 16'h24), 32'h0, STATUS_BUS_ERROR);
     status_entry(1'b0, 16'h400, 32'h0, STATUS_BUS_ERROR);
@@ -1508,6 +1661,8 @@ module tb_top;
     check("register_status", wrong == 0,
           $sformatf("%0d of %0d accesses returned the wrong status", wrong, map_address.size()));
     expect_register(REG_ID, '1, ID_VALUE, "read_only_kept");
+    expect_register(REG_RING_GEOMETRY, '1, {16'(ring_slots), 16'(ring_slot_bytes)}, "read_only_kept");
+    expect_register(REG_VERSION, '1, {8'd0, block_version, 16'd0}, "read_only_kept");
     expect_register(channel_register(1, CH_FRAME_COUNT), '1, 32'd0, "read_only_kept");
     expect_register(channel_register(2, CH_GEOMETRY), '1, {16'd1080, 16'd1920}, "geometry_kept");
   endtask
@@ -2063,12 +2218,12 @@ module tb_top;
     int                 slot;
     read_register(REG_RING_COMPLETED, completed);
     while (32'(ring_next) < completed) begin
-      slot = ring_next % RING_SLOTS;
-      host_memory_read(RING_BASE + slot * RING_SLOT_BYTES, 8, words, status);
+      slot = ring_next % ring_slots;
+      host_memory_read(RING_BASE + slot * ring_slot_bytes, 8, words, status);
       if (status != STATUS_DONE) begin
         fail($sformatf("memory read of block %0d header returned status %0d", ring_next, status));
       end else if (words[7] == 32'(ring_next)) begin
-        read_block(ring_next);
+        fetch_block(ring_next);
       end else begin
         kept = 1'b1;
         for (int i = 0; i < 8; i++)
@@ -2104,9 +2259,9 @@ module tb_top;
       check("skip_reset_length", hold_us * 1000.0 > 2.0 * camera_period[c] + OTSU_RUN_US * 1000.0,
             $sformatf("reset of %0.0f us against two frame periods of camera %0d and the Otsu run, %0.0f us",
                       hold_us, c, (2.0 * camera_period[c]) / 1000.0 + OTSU_RUN_US));
-    for (int slot = 0; slot < RING_SLOTS; slot++)
+    for (int slot = 0; slot < ring_slots; slot++)
       for (int i = 0; i < 8; i++)
-        sdram.write_word(RING_BASE + slot * RING_SLOT_BYTES + 4 * i, old_header_word(slot, i));
+        sdram.write_word(RING_BASE + slot * ring_slot_bytes + 4 * i, old_header_word(slot, i));
     start_channels();
 
     // stop reading the ring, which no host memory access may cross during the reset
@@ -2381,9 +2536,9 @@ module tb_top;
     real         header;
     read_register(REG_RING_COMPLETED, completed);
     for (int k = 0; k < int'(completed); k++) begin
-      slot  = RING_BASE + (k % RING_SLOTS) * RING_SLOT_BYTES;
+      slot  = RING_BASE + (k % ring_slots) * ring_slot_bytes;
       counts = sdram.read_word(slot + 20);
-      words = 8 * (int'(counts[9:0]) + int'(counts[25:16]));
+      words = record_words * (int'(counts[9:0]) + int'(counts[25:16]));
       first_record  = 1.0e18;
       latest_record = -1.0;
       for (int i = 0; i < words; i++) begin
@@ -2427,6 +2582,8 @@ module tb_top;
     read_register(channel_register(replay_channel, CH_STATUS), value);
     check("replay_selected", value[3] == 1'b0, $sformatf("CH_STATUS reads 0x%08h after the select", value));
 
+    // Keep the longest host wait from here on, past the SDRAM power-up and the slot loading.
+    host_wait_ns = 0.0;
     start_reader();
     traffic_run = 1'b1;
     fork
@@ -2460,7 +2617,8 @@ module tb_top;
     release_resets();
     watch_unknown_outputs();
     expect_register(REG_ID, 32'hffff_ffff, ID_VALUE, "id");
-    expect_register(REG_VERSION, 32'hffff_ffff, VERSION_VALUE, "version");
+    identify_ring();
+    write_hue_windows();
     if (scenario == "resets" || scenario == "sdram_reset")
       run_resets();
     else if (scenario == "basic" || scenario == "stalls" || scenario == "bad_line" ||
@@ -2485,7 +2643,7 @@ module tb_top;
       run_skip_reset();
     else if (scenario == "replay_sdram_reset")
       run_replay_sdram_reset();
-    else if (scenario == "masks")
+    else if (scenario == "masks" || scenario == "hue_straddle")
       run_traffic();
     else
       fail($sformatf("unknown scenario %s", scenario));

@@ -14,7 +14,7 @@ import sys
 import threading
 import time
 from concurrent.futures import ThreadPoolExecutor
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 REPO = Path(__file__).resolve().parents[2]
@@ -24,13 +24,17 @@ for extra in (REPO / "model", REPO / "tests" / "cases"):
 
 import pytest  # noqa: E402
 
+import hue_straddle  # noqa: E402
 import masks  # noqa: E402
 import merge_rows  # noqa: E402
 import scenes  # noqa: E402
-from tsd_model.blocks import block_mismatches, block_words  # noqa: E402
+from region_grid import region_grid_frame  # noqa: E402
+from tsd_model.blocks import HEADER_WORDS, MAGIC, VERSION, block_mismatches, block_words  # noqa: E402
+from tsd_model.classes import BLUE_DEFAULT, RED_DEFAULT  # noqa: E402
 from tsd_model.frames import write_frame  # noqa: E402
-from tsd_model.labeler import label_frame  # noqa: E402
+from tsd_model.labeler import NUM_LABELS, RECORD_WORDS, label_frame, record_from_int, record_words  # noqa: E402
 from tsd_model.pipeline import Channel  # noqa: E402
+from tsd_model.ring import RING_SLOT_BYTES, RING_SLOTS, ring_rule_accepts  # noqa: E402
 
 BUILD = Path(os.environ.get("TOP_BUILD_DIR", REPO / "build" / "top"))
 RTL_DIR = Path(os.environ.get("TOP_RTL_DIR", REPO / "rtl"))
@@ -94,6 +98,12 @@ class Scenario:
     # line rate while their blocks drain
     together: tuple = ()
     replay_at_line_rate: bool = False
+    # hue windows written before the first frame, by (channel, class), and the hue centres (red, blue)
+    # that the headers of a channel must carry, worked out by hand
+    hue_windows: dict = field(default_factory=dict)
+    hue_centres: dict = field(default_factory=dict)
+    # host responses with status 2 (time-out) that a domain reset may cause
+    allowed_timeouts: int = 0
 
 
 def short_cameras(frames, faults=None):
@@ -175,6 +185,13 @@ REPLAY_TICK_NS = CORE_PERIOD_NS * 400 / 297
 RELEASE_LATENCY_US = 2.0
 
 
+def hue_cameras(frames):
+    cameras = short_cameras(frames)
+    for camera in cameras:
+        camera.scene = "hue_straddle"
+    return cameras
+
+
 def cea_camera(scene, drift_ppm, phase, drift_period_ns, frames=3):
     return Camera(scene, 1920, 1080, frames, 280, 45, 1e3 / 74.25, drift_ppm, phase, drift_period_ns)
 
@@ -207,7 +224,7 @@ def aligned_releases(cameras, channel, hblank, vblank, lead_lines):
 
 
 def acceptance_scenario(name, channel, sequence, scenes_of_cameras, held):
-    """Three 1080p frames loaded through the host port and replayed, the other cameras at CEA timing"""
+    """Three busy 1080p frames loaded through the host port and replayed, the other cameras at CEA timing"""
     drifts = ((100.0, 7.0e6), (150.0, 11.0e6), (200.0, 13.0e6))
     cameras = [cea_camera(scene, drift, 0.1 * index, period)
                for index, (scene, (drift, period)) in enumerate(zip(scenes_of_cameras, drifts))]
@@ -251,13 +268,14 @@ SCENARIOS = {
         {"usb_stall": 0, "hold_cameras": 0b010, "replay_channel": 1, "replay_frames": 3,
          "replay_hblank": 176, "replay_vblank": 185},
         replay=(1, "blue_sky")),
+    # The register read during the core reset and the memory read cut by the SDRAM reset time out.
     "resets": Scenario(
         "resets", short_cameras(16), {"usb_stall": 0, "no_sdram_reset": None}, limit_us=40_000.0,
-        losses=None, causes={2: "any"}),
+        losses=None, causes={2: "any"}, allowed_timeouts=1),
     "sdram_reset": Scenario(
         "sdram_reset", short_cameras(16),
         {"usb_stall": 0, "no_core_reset": None, "no_camera_reset": None, "no_usb_reset": None},
-        limit_us=40_000.0, losses=None),
+        limit_us=40_000.0, losses=None, allowed_timeouts=1),
     "stopped_clock": Scenario(
         "stopped_clock", short_cameras(5, {1: {"stop_clock": "2,4,10,200000"}}), {"usb_stall": 0},
         losses={(1, 2)}, causes={1: CAUSE_CLOCK}),
@@ -296,6 +314,13 @@ SCENARIOS = {
     "skip_reset": Scenario(
         "skip_reset", short_cameras(9), {"usb_stall": 0, "sdram_hold_us": 3000},
         skips="infer", min_skips=3),
+    # Every camera shows a red block of hue 250 on one half and 6 on the other. Channel 0 has the
+    # default plateau with a steeper upper ramp, channel 1 a plateau of 244 to 12, channel 2 the
+    # reset values.
+    "hue_straddle": Scenario(
+        "hue_straddle", hue_cameras(3), {"usb_stall": 0},
+        hue_windows={(0, 0): hue_straddle.STRADDLE_WINDOW, (1, 0): hue_straddle.ZERO_CENTRE_WINDOW},
+        hue_centres={0: (252, 170), 1: (0, 170), 2: (252, 170)}),
     "row_budget": Scenario(
         "row_budget", row_budget_cameras(shortest_hblank(BUDGET_WIDTH, BUDGET_MERGES)), {"usb_stall": 0}),
     "row_budget_over": Scenario(
@@ -318,11 +343,11 @@ SCENARIOS = {
         ],
         {"usb_stall": 0, "check_unknown": None, "drain_us": 150}, limit_us=2_000.0, timeout_s=1800.0,
         ci=False),
-    "acceptance0": acceptance_scenario("acceptance0", 0, "city_day", ("city_day", "forest_road", "dusk"),
+    "acceptance0": acceptance_scenario("acceptance0", 0, "busy_0", ("city_day", "forest_road", "dusk"),
                                        held=True),
-    "acceptance1": acceptance_scenario("acceptance1", 1, "forest_road", ("city_day", "cluttered", "dusk"),
+    "acceptance1": acceptance_scenario("acceptance1", 1, "busy_1", ("city_day", "cluttered", "dusk"),
                                        held=False),
-    "acceptance2": acceptance_scenario("acceptance2", 2, "plain_signs", ("city_day", "forest_road", "blue_sky"),
+    "acceptance2": acceptance_scenario("acceptance2", 2, "busy_2", ("city_day", "forest_road", "blue_sky"),
                                        held=False),
     "deadline": deadline_scenario("deadline", REPLAY_LEAD_LINES, (0, 1, 2), False),
     "deadline_line_rate": deadline_scenario("deadline_line_rate", MID_FRAME_LEAD_LINES, (0, 1), True),
@@ -500,6 +525,8 @@ def pathological_frame(width, height, number):
 def scene_frame(name, width, height, number):
     if name == "pathological":
         return pathological_frame(width, height, number)
+    if name == "hue_straddle":
+        return hue_straddle.hue_straddle_frame(width, height, number)
     rgb = merge_rows.make_frame(name, width, height, number)
     if rgb is None:
         return scenes.make_frame(name, width, height, number)
@@ -542,6 +569,22 @@ def make_replay_frames(scenario, folder, log=say):
     return sequence, listing
 
 
+def class_configs(scenario, channel):
+    """Red and blue configuration of a channel, with the hue windows that the testbench writes"""
+    return tuple(replace(config, hue=scenario.hue_windows[(channel, index)]) if (channel, index) in scenario.hue_windows
+                 else config for index, config in enumerate((RED_DEFAULT, BLUE_DEFAULT)))
+
+
+def format_plusargs(scenario):
+    """Ring geometry and block format from the model, and the hue windows to write"""
+    args = [f"+ring_slots={RING_SLOTS}", f"+ring_slot_bytes={RING_SLOT_BYTES}", f"+record_words={RECORD_WORDS}",
+            f"+block_version={VERSION}"]
+    for (channel, class_index), window in sorted(scenario.hue_windows.items()):
+        value = window.lo | window.hi << 8 | window.slope_lo << 16 | window.slope_hi << 24
+        args.append(f"+hue_window_{channel}_{class_index}={value:08x}")
+    return args
+
+
 def camera_plusargs(scenario, frames):
     args = []
     for index, camera in enumerate(scenario.cameras):
@@ -575,6 +618,7 @@ def simulate(command, scenario, folder, frames, extra=(), log=say):
     args += [f"+{key}" if value is None else f"+{key}={value}" for key, value in scenario.plusargs.items()]
     args += camera_plusargs(scenario, frames)
     args += list(extra)
+    args += format_plusargs(scenario)
 
     log(f"{scenario.name}: simulating, log in {sim_log}")
     started = time.monotonic()
@@ -714,7 +758,7 @@ def expected_blocks(scenario, result, frames, log=say, replay_frames=None):
             first, end = result.ranges[(phase, camera)]
             lost = {frame for frame, _ in result.losses.get(camera, [])}
             lost |= {frame for index, frame in scenario.lost_frames if index == camera}
-            channel = Channel(camera)
+            channel = Channel(camera, *class_configs(scenario, camera))
             blocks = []
             numbers = []
             losses = 0
@@ -797,15 +841,26 @@ def hex_word(word):
     return word if isinstance(word, str) else f"{word:08x}"
 
 
+# block version of the previous release, whose ring rule must reject every block
+OLD_VERSION = 1
+
+
 def compare_blocks(scenario, result, expected):
     failures = []
     by_channel = {}
     for phase, sequence, words in result.blocks:
-        if len(words) < 8:
+        if len(words) < HEADER_WORDS:
             failures.append(f"phase {phase} block {sequence}: only {len(words)} words")
             continue
         if words[7] != sequence:
             failures.append(f"phase {phase} block {sequence}: sequence word is {words[7]}")
+
+        # The testbench checked RING_RESERVED when it read the block, so only the header is left here.
+        if not ring_rule_accepts(words, sequence, sequence, VERSION):
+            failures.append(f"phase {phase} block {sequence}: header word 0 {words[0]:08x} fails the ring rule "
+                            f"of version {VERSION} (magic {MAGIC:04x})")
+        if ring_rule_accepts(words, sequence, sequence, OLD_VERSION):
+            failures.append(f"phase {phase} block {sequence}: the ring rule of version {OLD_VERSION} accepts it")
         by_channel.setdefault((phase, words[0] & 3), []).append((sequence, words))
 
     for key, want in sorted(expected.blocks.items()):
@@ -906,6 +961,29 @@ def log_errors(sim_log):
     return failures
 
 
+# testbench checks that every run makes
+REQUIRED_CHECKS = ("version", "ring_geometry", "old_version_rule")
+
+
+def host_timeouts(result):
+    """Host responses with status 2, unexpected and expected, or None when the testbench gave no count"""
+    fields = result.values.get("host_timeouts", "").split()
+    return (int(fields[0]), int(fields[1])) if len(fields) == 2 else None
+
+
+def timeout_failures(scenario, result):
+    counts = host_timeouts(result)
+    if counts is None:
+        return ["the testbench reported no count of host time-outs"]
+    unexpected, expected = counts
+    failures = []
+    if unexpected:
+        failures.append(f"{unexpected} host responses with status 2 (time-out) where none was expected")
+    if expected > scenario.allowed_timeouts:
+        failures.append(f"{expected} host time-outs in domain resets, {scenario.allowed_timeouts} allowed")
+    return failures
+
+
 def judge(scenario, result, frames, log=say, replay_frames=None):
     failures = []
     if not result.done:
@@ -914,6 +992,8 @@ def judge(scenario, result, frames, log=say, replay_frames=None):
     failures += [f"testbench error: {text}" for text in result.errors]
     for name, outcomes in sorted(result.checks.items()):
         failures += [f"check {name} failed: {detail}" for passed, detail in outcomes if not passed]
+    failures += [f"check {name} did not run" for name in REQUIRED_CHECKS if name not in result.checks]
+    failures += timeout_failures(scenario, result)
     failures += [f"block {sequence} of phase {phase} discarded: {detail}"
                  for phase, sequence, detail in result.discards]
 
@@ -987,6 +1067,12 @@ def latency_report(scenario, result):
 
 
 SDRAM_PEAK_MB_S = 400.0
+# Record deadline derivation of the specification: the drain bound of three full blocks, the
+# longest host wait behind it, and the bridge time-out of 131,072 usb_clk cycles at 60 MHz
+DRAIN_BOUND_US = 1490.0
+HOST_WAIT_BOUND_US = 1500.0
+BRIDGE_TIMEOUT_US = 131_072 / 60.0
+HOST_COMMANDS = {1: "register write", 2: "register read", 3: "memory write", 4: "memory read"}
 # the deadline runs need their frames to end within this many lines
 TOGETHER_LINES = 5
 # Replay reads 194.4 MB/s over its active lines (1920 x 1125 x 30 packed 24-bit pixels a second).
@@ -1065,8 +1151,9 @@ def record_timing_report(scenario, result):
         count = int(fields[0])
         last_record, latest_record, first_record, header = (float(item) for item in fields[1:])
         red, blue = words[5] & 0x3FF, (words[5] >> 16) & 0x3FF
-        if count != 8 * (red + blue):
-            failures.append(f"block {sequence}: {count} record words in SDRAM, {8 * (red + blue)} in its header")
+        if count != RECORD_WORDS * (red + blue):
+            failures.append(f"block {sequence}: {count} record words in SDRAM, {RECORD_WORDS * (red + blue)} "
+                            f"in its header")
         if header < 0 or (count and first_record < 0):
             failures.append(f"block {sequence}: a record or header word was never written")
             continue
@@ -1089,6 +1176,20 @@ def record_timing_report(scenario, result):
     lines.append(f"worst: block {worst[0]} (channel {worst[1]} {worst[2]}), last record word "
                  f"{worst[5] or 0.0:.1f} us and header {worst[6]:.1f} us after the last pixel, "
                  f"{RECORD_DEADLINE_US:.0f} us allowed")
+
+    # Host accesses wait behind the drain, and none may time out.
+    wait = result.values.get("host_wait", "").split()
+    counts = host_timeouts(result)
+    if len(wait) != 5 or counts is None:
+        failures.append("the testbench reported no host wait or no count of host time-outs")
+    else:
+        lines.append(f"longest host wait: {float(wait[0]):.1f} us, a {HOST_COMMANDS.get(int(wait[1]), 'request')} "
+                     f"at {wait[2]} answered at {float(wait[3]) / 1e6:.3f} ms, {sum(counts)} of {wait[4]} responses "
+                     f"timed out; specification: drain bound {DRAIN_BOUND_US:.0f} us, longest host wait "
+                     f"{HOST_WAIT_BOUND_US:.0f} us, limit {RECORD_DEADLINE_US:.0f} us, bridge time-out "
+                     f"{BRIDGE_TIMEOUT_US:.0f} us")
+        if sum(counts):
+            failures.append(f"{sum(counts)} host responses with status 2 (time-out), none allowed in a timed run")
 
     # camera rates
     for camera, plan in enumerate(scenario.cameras):
@@ -1149,22 +1250,119 @@ def record_timing_report(scenario, result):
 
 
 # ----------------------------------------------------------------------
+# scene checks
+# ----------------------------------------------------------------------
+# regions per class of a busy frame
+BUSY_REGIONS = (250, 450)
+
+
+def busy_replay_failures(scenario, replay_frames, log=say):
+    """Label the replayed busy frames as the channel will, before they are simulated"""
+    channel_index, scene = scenario.replay
+    channel = Channel(channel_index, *class_configs(scenario, channel_index), replay=True)
+    low, high = BUSY_REGIONS
+    failures = []
+    for number, (_, rgb) in enumerate(replay_frames):
+        result = channel.process_frame(rgb)
+        for class_index, (mask, labels) in enumerate(zip(result.masks, result.label_results)):
+            regions, merges = len(labels.records), sum(labels.merges_per_row)
+            name = f"{scene} frame {number} {('red', 'blue')[class_index]}"
+            if labels.overflow or labels.dropped_runs:
+                failures.append(f"{name} overflows the region table with {labels.dropped_runs} dropped runs")
+                continue
+            peak = scenes.label_peak(mask, labels.merges_per_row)
+            log(f"{scenario.name}: {name}: {regions} regions, {merges} merges, at most {peak} labels in use")
+            if peak >= NUM_LABELS or not low <= regions <= high or merges == 0:
+                failures.append(f"{name} has {regions} regions ({low} to {high} wanted), {merges} merges and "
+                                f"{peak} labels in use at once (below {NUM_LABELS} wanted)")
+    return failures
+
+
+# The mean offset of the straddling block may differ from the hand value by this many codes.
+HUE_TOLERANCE = 2.0
+
+
+def block_records(words):
+    """Red and blue records of a block, decoded by the model"""
+    counts = (words[5] & 0x3FF, (words[5] >> 16) & 0x3FF)
+    records = []
+    for index in range(counts[0] + counts[1]):
+        start = HEADER_WORDS + RECORD_WORDS * index
+        value = sum(word << (32 * position) for position, word in enumerate(words[start:start + RECORD_WORDS]))
+        records.append(record_from_int(value))
+    return records[:counts[0]], records[counts[0]:]
+
+
+def hue_straddle_failures(scenario, result, log=say):
+    """Header hue centres, and the mean hue offset of the block across the wrap against the hand value"""
+    failures = []
+    checked = 0
+    for phase, sequence, words in result.blocks:
+        channel = words[0] & 3
+        if channel not in scenario.hue_centres or len(words) < HEADER_WORDS:
+            continue
+        red_centre, blue_centre = scenario.hue_centres[channel]
+        got = ((words[4] >> 16) & 0xFF, words[4] >> 24)
+        if got != (red_centre, blue_centre):
+            failures.append(f"block {sequence}: channel {channel} header carries hue centres {got}, "
+                            f"{(red_centre, blue_centre)} expected")
+
+        # hand value of the mean offset from the centre
+        plan = scenario.cameras[channel]
+        region = hue_straddle.straddle_region(plan.width, plan.height)
+        count = region["low"] + region["high"]
+        low = ((hue_straddle.LOW_HUE - red_centre + 128) % 256) - 128
+        high = ((hue_straddle.HIGH_HUE - red_centre + 128) % 256) - 128
+        hand = (low * region["low"] + high * region["high"]) / count
+        try:
+            red, _ = block_records(words)
+        except ValueError as error:
+            failures.append(f"block {sequence}: {error}")
+            continue
+        found = [record for record in red if (record.x_min, record.x_max, record.y_min, record.y_max) == region["box"]]
+        if len(found) != 1:
+            failures.append(f"block {sequence}: {len(found)} red records have the box {region['box']} of the "
+                            f"straddling block, 1 expected")
+            continue
+        record = found[0]
+        mean = record.sum_dh / record.count
+        log(f"{scenario.name}: block {sequence}: channel {channel} red centre {got[0]}, straddling block of "
+            f"{record.count} pixels with mean offset {mean:+.2f} (hand value {hand:+.2f}), mean hue "
+            f"{(got[0] + mean) % 256:.1f}")
+        if record.count != count or abs(mean - hand) > HUE_TOLERANCE:
+            failures.append(f"block {sequence}: straddling block of channel {channel} has {record.count} pixels and "
+                            f"mean hue offset {mean:+.2f}, {count} pixels and {hand:+.2f} expected")
+        checked += 1
+    if not checked:
+        failures.append("no block of a channel with hand hue centres was read")
+    return failures
+
+
+# ----------------------------------------------------------------------
 # one scenario
 # ----------------------------------------------------------------------
 def run_scenario(name, coverage=False, log=say, netlist=None):
     scenario = SCENARIOS[name]
     folder = BUILD / (f"run_coverage_{name}" if coverage else f"run_netlist_{name}" if netlist else f"run_{name}")
     folder.mkdir(parents=True, exist_ok=True)
-    if name == "xcheck":
-        command = ["vvp", "-n", build_icarus(log=log)]
-    else:
-        command = [build(coverage=coverage, log=log, netlist=netlist)]
     frames = make_frames(scenario, folder / "frames", log)
     extra = [f"+verilator+coverage+file+{folder / 'coverage.dat'}"] if coverage else []
     replay_frames = None
     if scenario.replay:
         replay_frames, listing = make_replay_frames(scenario, folder / "replay", log)
         extra.append(f"+replay_list={listing}")
+
+        # Refuse a busy sequence that overflows before spending a simulation on it.
+        if scenario.replay[1] in scenes.BUSY_SEEDS:
+            failures = busy_replay_failures(scenario, replay_frames, log)
+            if failures:
+                for failure in failures:
+                    log(f"{name}: FAIL {failure}")
+                return failures, 0.0
+    if name == "xcheck":
+        command = ["vvp", "-n", build_icarus(log=log)]
+    else:
+        command = [build(coverage=coverage, log=log, netlist=netlist)]
     out, sim_log, code, seconds = simulate(command, scenario, folder, frames, extra, log)
     if not out.exists():
         return [f"the testbench wrote no output file (exit code {code}), see {sim_log}"], seconds
@@ -1177,6 +1375,8 @@ def run_scenario(name, coverage=False, log=say, netlist=None):
         overflowing = [words for words in expected.blocks.get((0, 1), []) if words[3] & 6 == 6]
         if not overflowing or len(overflowing) != len(expected.blocks.get((0, 1), [])):
             failures.append(f"{len(overflowing)} blocks of channel 1 overflow in both classes, every one expected")
+    if scenario.hue_centres:
+        failures += hue_straddle_failures(scenario, result, log)
     if name == "skip_reset":
         if len(result.abandons) != 1:
             failures.append(f"{len(result.abandons)} blocks cut by the SDRAM reset reported, 1 expected")
@@ -1419,7 +1619,12 @@ def synthetic_output(folder):
             ]
         lines.append(f"range 0 {camera} 0 2")
     lines += [f"register RING_RESERVED 0 {sequence:08x}", f"register RING_COMPLETED 0 {sequence:08x}"]
-    lines += registers + ["check id pass 0x000 reads 0x54534431", "done errors 0"]
+    lines += registers + ["check id pass 0x000 reads 0x54534431",
+                          f"check version pass 0x004 reads {VERSION << 16:08x}",
+                          f"check ring_geometry pass 0x018 reads {RING_SLOTS << 16 | RING_SLOT_BYTES:08x}",
+                          f"check old_version_rule pass {sequence} of {sequence} blocks rejected",
+                          "value host_timeouts 0 0", "value host_wait 12.000 4 0x03b53800 5000.0 40",
+                          "done errors 0"]
     return scenario, frames, lines
 
 
@@ -1451,11 +1656,117 @@ def test_checker_rejects_bad_output(tmp_path, report):
                      "LOSS_COUNT"),
         "failed check": (lines + ["check id fail 0x000 reads 0"], "check id failed"),
         "no ranges": ([line for line in lines if not line.startswith("range")], "no channel expectations"),
+        "status-2 response": ([line.replace("host_timeouts 0 0", "host_timeouts 1 0") for line in lines],
+                              "status 2"),
+        "time-out beyond the allowed": ([line.replace("host_timeouts 0 0", "host_timeouts 0 1") for line in lines],
+                                        "0 allowed"),
+        "no time-out count": ([line for line in lines if "host_timeouts" not in line], "no count of host time-outs"),
+        "no geometry check": ([line for line in lines if "ring_geometry" not in line], "ring_geometry did not run"),
     }
     for name, (text_lines, needle) in faults.items():
         found = failures_of(text_lines)
         assert any(needle in failure for failure in found), f"{name}: {found}"
         report(f"top: checker rejects a {name}: {found[0][:100]}")
+
+
+def test_checker_rejects_old_version(tmp_path, report):
+    scenario, frames, lines = synthetic_output(tmp_path)
+
+    def failures_of(text_lines):
+        path = tmp_path / "tb_top.out"
+        path.write_text("\n".join(text_lines) + "\n")
+        return judge(scenario, parse_output(path), frames, log=lambda text: None)[0]
+
+    # A block whose header says version 1, as a design of the previous release writes it.
+    old = f" {MAGIC << 16 | OLD_VERSION << 8 | 1:08x} "
+    new = f" {MAGIC << 16 | VERSION << 8 | 1:08x} "
+    index = next(index for index, line in enumerate(lines) if line.startswith("block 0 2 "))
+    assert new in lines[index]
+    changed = lines[:index] + [lines[index].replace(new, old, 1)] + lines[index + 1:]
+    found = failures_of(changed)
+    for needle in (f"fails the ring rule of version {VERSION}", f"the ring rule of version {OLD_VERSION} accepts it",
+                   "words differ"):
+        assert any(needle in failure for failure in found), f"{needle}: {found}"
+    report(f"top: checker rejects a version-1 header: {next(item for item in found if 'ring rule' in item)[:100]}")
+
+    # The testbench's own version checks fail, or did not run.
+    faults = {
+        "VERSION read": ([line.replace("check version pass", "check version fail") for line in lines],
+                         "check version failed"),
+        "old rule accepting": ([line.replace("check old_version_rule pass", "check old_version_rule fail")
+                                for line in lines], "check old_version_rule failed"),
+        "missing version check": ([line for line in lines if not line.startswith("check version ")],
+                                  "check version did not run"),
+    }
+    for name, (text_lines, needle) in faults.items():
+        found = failures_of(text_lines)
+        assert any(needle in failure for failure in found), f"{name}: {found}"
+        report(f"top: checker rejects a {name}: {next(item for item in found if needle in item)[:100]}")
+
+
+def test_hue_checker_rejects_bad_centres(report):
+    scenario = SCENARIOS["hue_straddle"]
+    result = Output()
+    sequence = 0
+    for camera, plan in enumerate(scenario.cameras):
+        channel = Channel(camera, *class_configs(scenario, camera))
+        frame = scene_frame(plan.scene, plan.width, plan.height, 0)
+        for _ in range(2):
+            block = channel.process_frame(frame).block
+            block.timestamp = 0
+            result.blocks.append((0, sequence, block_words(block, sequence)))
+            sequence += 1
+    assert hue_straddle_failures(scenario, result, log=lambda text: None) == []
+    report("top: clean hue blocks pass the hue checker")
+
+    # The centre of the points where the ramps reach zero, 246, instead of the plateau's
+    def ramp_centre(result):
+        phase, number, words = result.blocks[0]
+        result.blocks[0] = (phase, number, words[:4] + [(words[4] & 0xFF00FFFF) | 246 << 16] + words[5:])
+
+    # a plain hue sum, whose mean is 128, read as an offset from 252
+    def plain_sum(result):
+        phase, number, words = result.blocks[1]
+        plan = scenario.cameras[0]
+        box = hue_straddle.straddle_region(plan.width, plan.height)["box"]
+        for index in range(words[5] & 0x3FF):
+            start = HEADER_WORDS + RECORD_WORDS * index
+            record = record_from_int(sum(word << (32 * position)
+                                         for position, word in enumerate(words[start:start + RECORD_WORDS])))
+            if (record.x_min, record.x_max, record.y_min, record.y_max) == box:
+                words[start:start + RECORD_WORDS] = record_words(replace(record, sum_dh=(128 - 252) * record.count))
+        result.blocks[1] = (phase, number, words)
+
+    faults = {
+        "centre of the ramp ends": (ramp_centre, "hue centres (246, 170)"),
+        "plain hue sum": (plain_sum, "mean hue offset -124.00"),
+        "no block": (lambda result: result.blocks.clear(), "no block of a channel"),
+    }
+    for name, (change, needle) in faults.items():
+        changed = Output(blocks=[(phase, number, list(words)) for phase, number, words in result.blocks])
+        change(changed)
+        found = hue_straddle_failures(scenario, changed, log=lambda text: None)
+        assert any(needle in failure for failure in found), f"{name}: {found}"
+        report(f"top: hue checker rejects a {name}: {next(item for item in found if needle in item)[:100]}")
+
+
+def test_busy_check_rejects_overflow(report):
+    scenario = SCENARIOS["acceptance0"]
+    channel, scene = scenario.replay
+    assert scene in scenes.BUSY_SEEDS
+    reduced = [(None, scenes.make_frame(scene, 960, 540, number)) for number in range(2)]
+    assert busy_replay_failures(scenario, reduced, log=lambda text: None) == []
+    report(f"top: reduced {scene} frames pass the busy check of {scenario.name}")
+
+    # One blob more than the table holds, and a frame with no merge at all
+    overflowing = [(None, region_grid_frame(1920, 1080, 0, per_class=NUM_LABELS + 1))]
+    found = busy_replay_failures(scenario, overflowing, log=lambda text: None)
+    assert any("overflows the region table" in failure for failure in found), found
+    report(f"top: busy check rejects an overflowing frame: {found[0][:100]}")
+    quiet = [(None, region_grid_frame(1920, 1080, 0, per_class=300))]
+    found = busy_replay_failures(scenario, quiet, log=lambda text: None)
+    assert any("0 merges" in failure for failure in found), found
+    report(f"top: busy check rejects a frame without merges: {found[0][:100]}")
 
 
 def test_checker_follows_feeds_and_skips(tmp_path, report):
@@ -1527,17 +1838,20 @@ def synthetic_deadline_run(name="deadline", header_us=900.0):
             else:
                 taken = last_pixel - replay_active_ns(camera, 280)
                 timestamp, flags = round((taken - release) / CORE_PERIOD_NS), 1
-            words = [0x54530100 | channel, frame + 1, timestamp, flags, 0, 512 | 512 << 16, 0, sequence]
+            words = [MAGIC << 16 | VERSION << 8 | channel, frame + 1, timestamp, flags, 0, 512 | 512 << 16, 0,
+                     sequence]
             result.blocks.append((0, sequence, words))
             header = last_pixel + 1000.0 * header_us
-            result.values[f"block_time_{sequence}"] = (f"8192 {header - 6_000.0} {header - 6_000.0} "
-                                                       f"{header - 400_000.0} {header}")
+            result.values[f"block_time_{sequence}"] = (f"{RECORD_WORDS * 1024} {header - 6_000.0} "
+                                                       f"{header - 6_000.0} {header - 400_000.0} {header}")
             sequence += 1
     for channel in range(2):
         result.ranges[(0, channel)] = (0, 3)
     for step in range(1200):
         at = 39.0e6 + step * 100_000.0
         result.values[f"traffic_{step}"] = f"{at} {replay_words * step} 0 {9 * step} {8 * step} {3 * step} {step}"
+    result.values["host_timeouts"] = "0 0"
+    result.values["host_wait"] = "420.500 4 0x03b58200 40400000.0 900"
     return scenario, result
 
 
@@ -1547,6 +1861,7 @@ def test_record_timing_rejects_bad_runs(report, name):
     lines, failures = record_timing_report(scenario, result)
     assert failures == [], failures
     assert any(line.startswith("worst: ") for line in lines), lines
+    assert any(line.startswith("longest host wait: 420.5 us") for line in lines), lines
     report(f"top: clean {name} output passes: {lines[-5][:100]}")
 
     # Each fault must be caught with a message that names it.
@@ -1578,7 +1893,7 @@ def test_record_timing_rejects_bad_runs(report, name):
         phase, sequence, words = result.blocks[3]
         result.blocks[3] = (phase, sequence, words[:5] + [511 | 512 << 16] + words[6:])
         fields = result.values["block_time_3"].split()
-        result.values["block_time_3"] = " ".join([str(8 * 1023)] + fields[1:])
+        result.values["block_time_3"] = " ".join([str(RECORD_WORDS * 1023)] + fields[1:])
 
     faults = {
         "late header": (late, "allowed"),
@@ -1589,6 +1904,9 @@ def test_record_timing_rejects_bad_runs(report, name):
         "table not full": (partial_table, "not the worst case"),
         "timestamp mapping": (mapping, "outside one line"),
         "no core release": (lambda result: result.values.pop("core_release"), "core reset release"),
+        "status-2 response": (lambda result: result.values.update(host_timeouts="1 0"), "status 2 (time-out)"),
+        "expected time-out": (lambda result: result.values.update(host_timeouts="0 1"), "status 2 (time-out)"),
+        "no host wait": (lambda result: result.values.pop("host_wait"), "no host wait"),
     }
     for fault, (change, needle) in faults.items():
         scenario, result = synthetic_deadline_run(name)
