@@ -5,7 +5,9 @@ The architecture was reviewed before design work by reviewers who had no part
 in it and were given only the requirements and the plan. Each finding below
 was shown with a concrete failing case. The table gives the fix that is now
 in the specification and the test or run that covers it. A second review of
-the plan added rows S1 to S4.
+the plan added rows S1 to S4. The later change, which adds the hue and
+saturation sums to the region record, was reviewed in the same way before
+its design work, and added rows L1 to L4.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +118,9 @@ the plan added rows S1 to S4.
      - minor
      - For a class whose window wraps, the hue sum is taken over the signed
        offset from the window centre.
-     - not built yet (later record change)
+     - ``test_wrapped_red_region_sums_offsets_from_the_plateau_centre``
+       (model), ``test_hue_straddle`` (labeler RTL), ``hue_straddle``
+       scenario (tests/top)
    * - S1
      - Z at x = 0 and Y at x = 4 to 46 in row 0, and so on down to row 4,
        where the run at 1 to 3 merges Y into Z and the run at x = 40 reads
@@ -157,3 +161,51 @@ the plan added rows S1 to S4.
        its sequence number.
      - every top-level scenario checks ``RING_RESERVED`` and the header
        sequence word after each block read
+   * - L1
+     - A reader of version 1 looks for block ``k`` at slot ``k mod 140`` of
+       34,816 bytes. The new ring has 113 slots of 43,008 bytes, and 21 x
+       34,816 = 17 x 43,008, so both slots start at the same address for
+       ``k = 0``, 2,345, 4,102 and others. Header word 7 equals ``k`` and
+       the reserved-count check passes, so the old reader takes 40-byte
+       records as 32-byte ones.
+     - major
+     - The header version and ``VERSION`` go to 2, ``RING_GEOMETRY`` gives
+       the slot size and count, and the ring rule checks the header version.
+     - ``test_version_one_and_two_slots_coincide`` and
+       ``test_ring_rule_checks_the_version`` (model). Every top-level
+       scenario checks version 2 in every header, ``VERSION`` and
+       ``RING_GEOMETRY``, and that the ring rule of a version 1 reader
+       rejects every block.
+   * - L2
+     - Three channels end together with 512 + 512 regions each while replay
+       runs. Host memory accesses have the lowest SDRAM priority, and the
+       drain takes about 1.44 ms, longer than the 65,536 ``usb_clk`` cycles
+       (1.09 ms) of the bridge time-out. A host read issued at the frame
+       ends can return status 2, and a timed-out write is performed late.
+     - major
+     - The time-out is 131,072 cycles (2.18 ms), above the 2 ms deadline,
+       and the specification states the host's longest wait (1.50 ms).
+     - ``test_bridge_timeout_is_above_the_deadline`` (model). The
+       ``deadline`` and ``deadline_line_rate`` scenarios (``make sim-full``)
+       fail on any host response with status 2 and report the longest host
+       wait.
+   * - L3
+     - Within active lines replay reads 222.75 x 1920 / 2200 = 194.4 MB/s,
+       which leaves 85.6 MB/s of the 280 MB/s, not 93.4 MB/s. Three full
+       blocks then take 1.44 ms, and the worst drain is 1.49 ms.
+     - minor
+     - The drain bound, the no-skip rule and the time-out are derived from
+       85.6 MB/s.
+     - ``test_record_drain_takes_1_44_ms_beside_replay`` (model) and the
+       ``deadline_line_rate`` scenario, whose worst header and bandwidth are
+       reported beside the derivation
+   * - L4
+     - The hue centre was defined both from the plateau and from the points
+       where the weight reaches zero. For the red window with plateau 240 to
+       8 and slopes 16 and 64, the weight reaches zero at 224 and 12, whose
+       centre is 246, while the plateau centre is 252, so two readings differ
+       by 6 in every offset.
+     - minor
+     - The centre is taken from the plateau limits ``lo`` and ``hi`` of the
+       hue window register only.
+     - the R11 tests above, all three with slopes 16 and 64
