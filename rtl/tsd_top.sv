@@ -138,8 +138,8 @@ module tsd_top
   logic [2:0][1:0]  drain_read;
   logic [2:0][8:0]  drain_label;
   logic [2:0][1:0]  drain_valid;
-  logic [2:0][1:0]  drain_live;
-  region_record_t   drain_record [3][2];
+  logic [2:0]       drain_live;
+  region_record_t   drain_record [3];
   logic [31:0]      ring_reserved;
   logic [31:0]      ring_completed;
   logic             block_written;

@@ -55,8 +55,8 @@ module channel
   input  logic [1:0]              drain_read,
   input  logic [LABEL_BITS-1:0]   drain_label,
   output logic [1:0]              drain_valid,
-  output logic [1:0]              drain_live,
-  output region_record_t          drain_record [2]
+  output logic                    drain_live,
+  output region_record_t          drain_record
 );
 
   // capture and line bridge
@@ -259,6 +259,8 @@ module channel
   logic [1:0]        class_overflow;
   logic [7:0]        frame_threshold [2];
   logic [7:0]        split_hue_centre [2];
+  logic [1:0]        class_drain_live;
+  region_record_t    class_drain_record [2];
   logic [7:0]        frame_hue_centre [2];
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -336,8 +338,8 @@ module channel
       .drain_read        (drain_read[k]),
       .drain_label       (drain_label),
       .drain_valid       (drain_valid[k]),
-      .drain_live        (drain_live[k]),
-      .drain_record      (drain_record[k]),
+      .drain_live        (class_drain_live[k]),
+      .drain_record      (class_drain_record[k]),
       .idle              (labeler_idle[k])
     );
 
@@ -369,6 +371,11 @@ module channel
       end
     end
   end
+
+  // Answer the drain port with the class that was read. Only one class is read at a time,
+  // so one record bus per channel reaches the result writer instead of two.
+  assign drain_live   = drain_valid[1] ? class_drain_live[1] : class_drain_live[0];
+  assign drain_record = drain_valid[1] ? class_drain_record[1] : class_drain_record[0];
 
   // block summary for the result writer
   always_ff @(posedge gated_clk or negedge rst_n) begin

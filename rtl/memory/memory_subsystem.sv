@@ -33,8 +33,8 @@ module memory_subsystem
   output logic [2:0][1:0]   drain_read,
   output logic [2:0][8:0]   drain_label,
   input  logic [2:0][1:0]   drain_valid,
-  input  logic [2:0][1:0]   drain_live,
-  input  region_record_t    drain_record [3][2],
+  input  logic [2:0]        drain_live,
+  input  region_record_t    drain_record [3],
 
   // ring
   output logic [31:0]       ring_reserved,

@@ -21,8 +21,8 @@ module result_writer
   output logic [2:0][1:0]             drain_read,
   output logic [2:0][8:0]             drain_label,
   input  logic [2:0][1:0]             drain_valid,
-  input  logic [2:0][1:0]             drain_live,
-  input  region_record_t              drain_record [3][2],
+  input  logic [2:0]                  drain_live,
+  input  region_record_t              drain_record [3],
 
   // ring counters
   output logic [31:0]                 ring_reserved,
@@ -139,8 +139,8 @@ module result_writer
   always_comb begin
     returned        = |drain_valid[channel];
     returned_class  = drain_valid[channel][1];
-    returned_live   = drain_live[channel][returned_class];
-    returned_record = drain_record[channel][returned_class];
+    returned_live   = drain_live[channel];
+    returned_record = drain_record[channel];
     tagged_record   = returned_record;
     tagged_record.flags = '0;
     tagged_record.flags[FLAG_VALID]                  = 1'b1;

@@ -5,7 +5,8 @@ the traffic-sign detection subsystem of an automotive camera SoC. The
 subsystem takes three 1080p30 RGB cameras, converts every pixel to HSV,
 weights it into a red and a blue gray value, thresholds each with the Otsu
 threshold of the previous frame, labels the connected regions in one pass
-and writes a 256-bit moment record per region to SDRAM. A host reads the
+and writes a 320-bit record of moments, bounding box and hue and saturation
+sums per region to SDRAM. A host reads the
 records, the registers and a trace buffer over a USB FIFO bridge, and can
 replay recorded frames from SDRAM into any camera input.
 

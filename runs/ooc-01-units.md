@@ -48,3 +48,34 @@ The labeler's worst path (11.19 ns) runs from the free-list read through the
 new label and the equivalence write address into the read-bypass compare.
 The class split's runs through the DSP multiply of a ramp into its weight
 register.
+
+## Record change
+
+The units that the hue and saturation sums touch were run again on the RTL
+of commit 3358f72, which later commits up to the release leave unchanged.
+The labeler ran on seed 2 and the others on seed 1, beside other runs. The
+memory subsystem ran with one target of 133 MHz for all its clocks, so its
+core and USB rows are judged against their own targets.
+
+| Unit | Clock | Target | Achieved | LUT4 | FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|---|
+| `region_labeler`, release 1.0 | core | 66.7 MHz | 86.7 MHz | 3,693 | 2,170 | 20 | 0 |
+| `region_labeler` | core | 66.7 MHz | 87.7 MHz | 4,249 | 2,734 | 24 | 0 |
+| `class_split` | core | 66.7 MHz | 89.8 MHz | 271 | 560 | 0 | 16 |
+| `histogram_otsu` | core | 66.7 MHz | 93.4 MHz | 941 | 788 | 4 | 0 |
+| `hsv_converter` | core | 66.7 MHz | 120.4 MHz | 502 | 604 | 0 | 0 |
+| `memory_subsystem` | sdram | 133 MHz | 139.3 MHz | 4,613 | 3,599 | 6 | 3 |
+| `memory_subsystem` | core | 66.7 MHz | 118.5 MHz | | | | |
+| `memory_subsystem` | usb | 80 MHz | 185.1 MHz | | | | |
+| `host_bridge` | usb | 80 MHz | 104.9 MHz | 607 | 460 | 1 | 0 |
+| `register_file` | core | 66.7 MHz | 221.0 MHz | 1,738 | 1,027 | 0 | 0 |
+
+The labeler's critical path does not pass through the new sums on either
+seed that was run. On seed 2 it runs from the label list read through the
+link write address into the read enable of the first link table (11.40 ns).
+Its 564 new flip-flops are the color values carried with the pipeline steps
+(256) and the 58 new bits of its fetched, held, previous, summed and drained
+records.
+
+    Info: Max frequency for clock 'clk': 89.83 MHz (PASS at 66.70 MHz)
+    Info: Max frequency for clock 'sdram_clk': 139.30 MHz (PASS at 133.00 MHz)
