@@ -11,8 +11,8 @@ import tempfile
 
 UNITS = {
     "channel_front_end": ["channel/channel_front_end.sv"],
-    "hsv_converter": ["color/restoring_divider.sv", "color/hsv_converter.sv"],
-    "class_split": ["color/class_split.sv"],
+    "hsv_converter": ["color/restoring_divider.sv", "color/pair_tag_delay.sv", "color/hsv_converter.sv"],
+    "class_split": ["color/pair_tag_delay.sv", "color/class_split.sv"],
     "histogram_otsu": ["color/otsu_engine.sv", "color/histogram_otsu.sv"],
     "region_labeler": ["labeler/region_accumulator.sv", "labeler/region_table.sv", "labeler/region_labeler.sv"],
 }
