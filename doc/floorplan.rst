@@ -138,8 +138,8 @@ block RAM sites and uses all of them. If a unit has fewer block RAMs than its
 sites, the rest stay reserved right after its region table banks.
 
 The figures below are from the floorplan output of ``make pnr`` with seed 2
-on the working tree after 7dd826f, whose synthesis maps 197 DP16KD and 99
-MULT18X18D cells.
+in the release 2.0 run (commit 8713fed), whose synthesis maps 197 DP16KD and
+99 MULT18X18D cells.
 
 .. list-table::
    :header-rows: 1
