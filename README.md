@@ -84,7 +84,7 @@ run, and the shared delay line to the file list of the clock-enable check.
 | Records within 2 ms | worst block 369.0 us after its last pixel with full tables on all three channels, replay running and the host reading, and 561.7 us with two full camera tables draining while replay reads 193 to 195 MB/s for the third channel. The specification derives 1.49 ms | `runs/release-2.0.md` |
 | Host wait | no host response timed out in the record deadline and acceptance runs, longest memory access wait 93.6 us, against 1.50 ms in the specification and the bridge time-out of 2.18 ms | `runs/release-2.0.md` |
 | Loss, replay, resets and gating at the top level | 18 CI scenarios match the model: stalls, a short line, a stopped clock, replay loops, stops and underruns, a select with a stopped camera, the channel enable, skipped frames, the row budget, the straddling hue, and every domain reset alone in mid-traffic with an access in the first cycle after it | CI |
-| Every clock, hold included, on the committed seed and one other | seeds 2 (committed) and 1 meet every clock with no hold violation. Seed 2: `sdram_clk` 106.01 MHz, `core_clk` 60.93 MHz, `usb_clk` 81.64 MHz, pixel clocks 147.04 to 165.15 MHz. Seed 3 misses `sdram_clk` (see the known issues), and seed 4 had not finished routing when this status was written | `runs/release-2.0.md` |
+| Every clock, hold included, on the committed seed and one other | seeds 2 (committed), 1 and 4 meet every clock with no hold violation. Seed 2: `sdram_clk` 106.01 MHz, `core_clk` 60.93 MHz, `usb_clk` 81.64 MHz, pixel clocks 147.04 to 165.15 MHz. Seed 3 misses `sdram_clk` (see the known issues) | `runs/release-2.0.md` |
 | Clock crossings | every crossing of the interface document synchronized and its routed delay on seed 2 below the faster clock's period | `runs/release-2.0.md` |
 | Pins and I/O | 164 pins checked against the bank plan and the Trellis database, every camera, SDRAM and USB pin registered in its I/O cell. `fpga/tsd.lpf` is unchanged since release 1.0 | CI, `runs/release-2.0.md` |
 | External interface budgets | SDRAM read capture and the USB FIFO pass with their assumed figures marked, the USB clock through a deskew PLL | `doc/timing_budget.rst` |
@@ -101,7 +101,7 @@ run, and the shared delay line to the file list of the clock-enable check.
 | Item | Reason |
 |---|---|
 | CI duration | The CI set took 2,902 s in its run on commit a9dd2ff, against the 20 minutes it aims at, because the bitstream of the committed seed (`make ci-bitstream`) places and routes on one core. The wider labeler datapath of release 2.0 made routing slower: place and route of seed 2 took 4,602 s after synthesis in the release run, against 3,056 s in release 1.0, so the CI set now takes well over an hour. It was not measured on this commit. Three attempts at release 1.0 missed (a floorplan, a second placer thread, and four threads with parallel refinement and router2, which does not converge on this design, `runs/pnr-04-ci-time.md`), and halving the drain record buses brought seed 2 back under two hours (`runs/pnr-05-record-change.md`). The simulations and checks run beside it. |
-| `sdram_clk` margin | Seed 3 misses `sdram_clk` at 98.76 MHz, and seeds 2 and 1 meet it with 0.57 and 0.69 ns of slack, against 113.57 to 125.68 MHz in release 1.0. The critical path runs from the record sink's word count, whose last word now depends on whether the head entry is a header of 8 words or a record of 10, through the controller's word pop into the sink's offset counter. Registering the last-word index when an entry becomes the head would take the header decision out of that loop. It was not done, because the place and route it needs takes over an hour per seed (`runs/release-2.0.md`). |
+| `sdram_clk` margin | Seed 3 misses `sdram_clk` at 98.76 MHz, and seeds 2, 1 and 4 meet it with 0.57, 0.69 and 1.02 ns of slack, against 113.57 to 125.68 MHz in release 1.0. The critical path runs from the record sink's word count, whose last word now depends on whether the head entry is a header of 8 words or a record of 10, through the controller's word pop into the sink's offset counter. Registering the last-word index when an entry becomes the head would take the header decision out of that loop. It was not done, because the place and route it needs takes over an hour per seed (`runs/release-2.0.md`). |
 | Host transmit rate | The bridge sends one byte every two USB cycles (30 MB/s), because the I/O registers make the TXE# to WR# loop two cycles long. The 320-bit records need at most 7.4 MB/s with worst-case byte stuffing, 25 % of that rate (`doc/timing_budget.rst`). |
 | USB deskew | The deskew PLL's residual offset of ±0.5 ns is an assumed figure. nextpnr does not time PLL compensation, and the feedback is taken from the clock branch next to the PLL, not at the I/O cells. |
 | Skipped frames | Within the blanking limits no frame can be skipped, so the skip path is reached only through an SDRAM-domain reset held for 3 ms (`skip_reset`). The `skip` scenario, which tries it with full tables and replay load, stays outside CI as a failing run. |

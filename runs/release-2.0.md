@@ -9,15 +9,18 @@ placement. Release 2.0 adds the hue and saturation sums to the region
 record, which grows to 320 bits, with header version 2 and a ring of 113
 slots.
 
+It finished in 7,230 s with status 0.
+
+    release: finished in 7230 s with status 0
+
 The simulations, the four-state run, coverage, the labeler sweeps and the
-netlist smoke test all passed. Seeds 2 (committed) and 1 met every clock
-with no hold violation, 4,602 s and 5,581 s after synthesis, and the
-bitstream of seed 2 packed and passed the I/O register check. Seed 3
-missed `sdram_clk` by 0.13 ns (98.76 MHz). Seed 4 was still routing when this record was written, after 5,300 s of routing with 12,300 arcs left and still converging, so `make release`
-had not finished and has no exit status. The pack, I/O check and placement picture of seed 2 were
-run by hand in the same clone with the same make targets
-(`make pack iocheck placement`), because the release runs them only after
-all four seeds.
+netlist smoke test all passed. Seeds 2 (committed), 1 and 4 met every clock
+with no hold violation, and the bitstream of seed 2 packed and passed the
+I/O register check. Seed 3 missed `sdram_clk` by 0.13 ns (98.76 MHz). The
+release passes when the committed seed and at least one other meet every
+clock, so its status is 0 with seed 3 missed. The pack, I/O check and
+placement picture of seed 2 were also run by hand in the same clone with the
+same make targets before seed 4 had finished, and gave the same results.
 
 ## Full-size simulations
 
@@ -103,14 +106,20 @@ cells and 34,566 flip-flops.
 
 | Clock | Target | Seed 2 (committed) | Seed 1 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| `sdram_clk` | 100 MHz | 106.01 | 107.43 | **98.76** | not finished |
-| `core_clk` | 50 MHz | 60.93 | 63.03 | 65.86 | not finished |
-| `usb_clk` | 60 MHz | 81.64 | 82.60 | 86.63 | not finished |
-| `cam0_pclk` | 75 MHz | 147.04 | 151.22 | 139.88 | not finished |
-| `cam1_pclk` | 75 MHz | 155.55 | 160.00 | 139.37 | not finished |
-| `cam2_pclk` | 75 MHz | 165.15 | 161.13 | 166.31 | not finished |
-| hold | | met | met | met | not finished |
-| time after synthesis | | 4,602 s | 5,581 s | 5,640 s | routing after 6,900 s |
+| `sdram_clk` | 100 MHz | 106.01 | 107.43 | **98.76** | 111.38 |
+| `core_clk` | 50 MHz | 60.93 | 63.03 | 65.86 | 60.13 |
+| `usb_clk` | 60 MHz | 81.64 | 82.60 | 86.63 | 77.85 |
+| `cam0_pclk` | 75 MHz | 147.04 | 151.22 | 139.88 | 144.86 |
+| `cam1_pclk` | 75 MHz | 155.55 | 160.00 | 139.37 | 155.18 |
+| `cam2_pclk` | 75 MHz | 165.15 | 161.13 | 166.31 | 166.17 |
+| hold | | met | met | met | met |
+| time after synthesis | | 4,602 s | 5,581 s | 5,640 s | 6,925 s |
+
+       2  met
+       1  met
+       3  missed
+       4  met
+    PASS seed 2 and seed 1 meet every clock
 
     clock                                              achieved   required     slack
     $glbnet$sdram_clk                                 106.01 MHz 100.00 MHz   0.57 ns PASS
@@ -122,7 +131,7 @@ last word now depends on whether the head entry is a header (8 words) or a
 record (10), through the controller's word pop and back into the sink's
 offset counter, 10.13 ns with 8.29 ns of it routing. In release 1.0 both
 entries had 8 words and the count simply wrapped. Seeds 2 and 1 have 0.57
-and 0.69 ns of slack on the same clock.
+and 0.69 ns of slack on the same clock, and seed 4 has 1.02 ns.
 
     ERROR: Max frequency for clock               '$glbnet$sdram_clk': 98.76 MHz (FAIL at 100.00 MHz)
     Info:   clk-to-q  0.40  0.40 Source u_tsd.u_memory.u_record_sink.word_last_LUT4_D_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
@@ -164,19 +173,19 @@ the 28 block RAM sites that release 1.0 reserved for it.
 | flip-flops | 30,156 | 34,566 |
 | block RAMs | 173 of 208 | 197 of 208 |
 | multipliers | 99 of 156 | 99 of 156 |
-| `sdram_clk`, seeds 2, 1, 3, 4 | 113.57, 118.99, 125.68, 124.22 MHz | 106.01, 107.43, **98.76**, not finished MHz |
-| `core_clk`, seeds 2, 1, 3, 4 | 68.17, 68.44, 68.28, 66.42 MHz | 60.93, 63.03, 65.86, not finished MHz |
-| `usb_clk`, seeds 2, 1, 3, 4 | 85.94, 84.90, 89.65, 85.38 MHz | 81.64, 82.60, 86.63, not finished MHz |
-| `cam0_pclk`, seeds 2, 1, 3, 4 | 145.90, 153.63, 149.25, 153.23 MHz | 147.04, 151.22, 139.88, not finished MHz |
-| `cam1_pclk`, seeds 2, 1, 3, 4 | 155.84, 142.92, 155.26, 153.96 MHz | 155.55, 160.00, 139.37, not finished MHz |
-| `cam2_pclk`, seeds 2, 1, 3, 4 | 157.31, 158.73, 155.64, 162.34 MHz | 165.15, 161.13, 166.31, not finished MHz |
+| `sdram_clk`, seeds 2, 1, 3, 4 | 113.57, 118.99, 125.68, 124.22 MHz | 106.01, 107.43, **98.76**, 111.38 MHz |
+| `core_clk`, seeds 2, 1, 3, 4 | 68.17, 68.44, 68.28, 66.42 MHz | 60.93, 63.03, 65.86, 60.13 MHz |
+| `usb_clk`, seeds 2, 1, 3, 4 | 85.94, 84.90, 89.65, 85.38 MHz | 81.64, 82.60, 86.63, 77.85 MHz |
+| `cam0_pclk`, seeds 2, 1, 3, 4 | 145.90, 153.63, 149.25, 153.23 MHz | 147.04, 151.22, 139.88, 144.86 MHz |
+| `cam1_pclk`, seeds 2, 1, 3, 4 | 155.84, 142.92, 155.26, 153.96 MHz | 155.55, 160.00, 139.37, 155.18 MHz |
+| `cam2_pclk`, seeds 2, 1, 3, 4 | 157.31, 158.73, 155.64, 162.34 MHz | 165.15, 161.13, 166.31, 166.17 MHz |
 | place and route of seed 2 after synthesis | 3,056 s | 4,602 s |
 | worst record deadline, all three channels | 291.7 us | 369.0 us |
 | worst record deadline, replay at its line rate | 448.8 us (`runs/sim-05-deadline-line-rate.md`) | 561.7 us |
 | acceptance | 27 of 27 blocks, channel 2 with 2 or 3 regions a frame | 27 of 27 blocks, 291 to 385 regions per class and frame on every channel |
 | line coverage | 97.4 % | 97.4 % |
 | CI duration | 2,902 s (a9dd2ff), 3,017 s in a clean clone | not measured on this commit |
-| `make release` | 3,798 s, status 0 | not finished (seed 4), see above |
+| `make release` | 3,798 s, status 0 | 7,230 s, status 0 (seed 3 missed) |
 
 ## Not run
 
