@@ -1628,13 +1628,18 @@ def synthetic_output(folder):
     return scenario, frames, lines
 
 
+def checker_failures(scenario, frames, text_lines, folder):
+    """Failures that the checker finds in a testbench output of these lines"""
+    path = folder / "tb_top.out"
+    path.write_text("\n".join(text_lines) + "\n")
+    return judge(scenario, parse_output(path), frames, log=lambda text: None)[0]
+
+
 def test_checker_rejects_bad_output(tmp_path, report):
     scenario, frames, lines = synthetic_output(tmp_path)
 
     def failures_of(text_lines):
-        path = tmp_path / "tb_top.out"
-        path.write_text("\n".join(text_lines) + "\n")
-        return judge(scenario, parse_output(path), frames, log=lambda text: None)[0]
+        return checker_failures(scenario, frames, text_lines, tmp_path)
 
     clean = failures_of(lines)
     assert clean == [], clean
@@ -1673,9 +1678,7 @@ def test_checker_rejects_old_version(tmp_path, report):
     scenario, frames, lines = synthetic_output(tmp_path)
 
     def failures_of(text_lines):
-        path = tmp_path / "tb_top.out"
-        path.write_text("\n".join(text_lines) + "\n")
-        return judge(scenario, parse_output(path), frames, log=lambda text: None)[0]
+        return checker_failures(scenario, frames, text_lines, tmp_path)
 
     # A block whose header says version 1, as a design of the previous release writes it.
     old = f" {MAGIC << 16 | OLD_VERSION << 8 | 1:08x} "
@@ -1773,10 +1776,8 @@ def test_checker_follows_feeds_and_skips(tmp_path, report):
     scenario, frames, lines = synthetic_output(tmp_path)
 
     def failures_of(text_lines, **changes):
-        path = tmp_path / "tb_top.out"
-        path.write_text("\n".join(text_lines) + "\n")
         changed = Scenario(scenario.name, scenario.cameras, **changes)
-        return judge(changed, parse_output(path), frames, log=lambda text: None)[0]
+        return checker_failures(changed, frames, text_lines, tmp_path)
 
     # The same frames given as feed items, and with skips allowed, still pass.
     fed = lines + ["feed 0 1 camera 0 2"]
