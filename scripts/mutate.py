@@ -44,9 +44,16 @@ TARGETS = {
     },
     # only the lines of the hue and saturation sums
     "color-sums": {
-        "files": ["rtl/labeler/region_accumulator.sv", "rtl/labeler/region_table.sv"],
+        "files": ["rtl/labeler/region_accumulator.sv", "rtl/labeler/region_labeler.sv",
+                  "rtl/labeler/region_table.sv"],
         "lines": r"sum_s|sum_dh|hue_offset|saturation",
         "check": "labeler",
+    },
+    # only the word count of the record sink
+    "sink-words": {
+        "files": ["rtl/memory/record_sink.sv"],
+        "lines": r"word_index|at_last_word|word_last",
+        "check": "top",
     },
     "hue-offset": {
         "files": ["rtl/color/class_split.sv"],
