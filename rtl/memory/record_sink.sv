@@ -59,30 +59,50 @@ module record_sink
   logic              head_valid;
   logic              head_first;
   logic              head_header;
+  logic              at_last_word;
   logic              word_last;
+  logic [1:0]        valid_next;
+  logic [1:0]        header_next;
+  logic [1:0]        first_next;
+  logic              current_next;
 
-  assign head        = staged[current];
-  assign head_valid  = staged_valid[current];
-  assign head_first  = head[RING_ENTRY_BITS-2];
-  assign head_header = head[RING_ENTRY_BITS-1];
-  assign load_into   = staged_valid[current] ? !current : current;
-  assign entry_pop   = !entry_empty && staged_valid != 2'b11;
-  assign word_last   = write_pop && (word_index == (head_header ? HEADER_LAST : RECORD_LAST));
+  assign head       = staged[current];
+  assign load_into  = staged_valid[current] ? !current : current;
+  assign entry_pop  = !entry_empty && staged_valid != 2'b11;
+  assign word_last  = write_pop && at_last_word;
+
+  // Find the next head's flags. The head flags and the last-word flag are registered, so
+  // the controller's word pop never passes the slot select on its way back into the sink.
+  always_comb begin
+    valid_next  = staged_valid;
+    header_next = {staged[1][RING_ENTRY_BITS-1], staged[0][RING_ENTRY_BITS-1]};
+    first_next  = {staged[1][RING_ENTRY_BITS-2], staged[0][RING_ENTRY_BITS-2]};
+    if (entry_pop) begin
+      valid_next[load_into]  = 1'b1;
+      header_next[load_into] = entry[RING_ENTRY_BITS-1];
+      first_next[load_into]  = entry[RING_ENTRY_BITS-2];
+    end
+    if (word_last)
+      valid_next[current] = 1'b0;
+    current_next = current ^ word_last;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       staged       <= '0;
       staged_valid <= '0;
       current      <= 1'b0;
+      head_valid   <= 1'b0;
+      head_header  <= 1'b0;
+      head_first   <= 1'b0;
     end else begin
-      if (entry_pop) begin
-        staged[load_into]       <= entry;
-        staged_valid[load_into] <= 1'b1;
-      end
-      if (word_last) begin
-        staged_valid[current] <= 1'b0;
-        current               <= !current;
-      end
+      if (entry_pop)
+        staged[load_into] <= entry;
+      staged_valid <= valid_next;
+      current      <= current_next;
+      head_valid   <= valid_next[current_next];
+      head_header  <= header_next[current_next];
+      head_first   <= first_next[current_next];
     end
   end
 
@@ -101,6 +121,7 @@ module record_sink
       slot            <= '0;
       offset          <= FIRST_RECORD;
       word_index      <= '0;
+      at_last_word    <= 1'b0;
       header_burst    <= 1'b0;
       burst_start     <= 1'b0;
       request_address <= '0;
@@ -111,8 +132,9 @@ module record_sink
 
       // With a tRCD of one cycle the first word leaves before the grant is seen.
       if (write_pop) begin
-        burst_start <= 1'b0;
-        word_index  <= word_last ? 4'd0 : word_index + 1'b1;
+        burst_start  <= 1'b0;
+        word_index   <= word_last ? 4'd0 : word_index + 1'b1;
+        at_last_word <= !word_last && (word_index + 1'b1 == (head_header ? HEADER_LAST : RECORD_LAST));
         if (!header_burst)
           offset <= offset + 1'b1;
         if (header_burst && word_index == HEADER_LAST)
