@@ -181,12 +181,14 @@ module tsd_top
 
   // camera channels
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
+    channel_cfg_t cfg;
     class_cfg_t channel_class_cfg [2];
     logic [7:0]  threshold_in_use [2];
     logic [9:0]  region_count [2];
     logic [15:0] dropped_runs [2];
     logic [31:0] overflow_count [2];
 
+    assign cfg                  = channel_cfg[c];
     assign channel_class_cfg[0] = class_cfg[c][0];
     assign channel_class_cfg[1] = class_cfg[c][1];
 
@@ -204,7 +206,7 @@ module tsd_top
       .replay_read      (replay_read[c]),
       .replay_running   (replay_running && replay_channel == 2'(c)),
       .replay_underrun  (replay_underrun[c]),
-      .cfg              (channel_cfg[c]),
+      .cfg              (cfg),
       .class_cfg        (channel_class_cfg),
       .loss_cause_clear (loss_cause_clear[c]),
       .timestamp        (timestamp),
@@ -242,8 +244,8 @@ module tsd_top
       assign class_overflow_count[c][k] = overflow_count[k];
     end
 
-    assign geometry_width[c]  = channel_cfg[c].width;
-    assign geometry_height[c] = channel_cfg[c].height;
+    assign geometry_width[c]  = cfg.width;
+    assign geometry_height[c] = cfg.height;
   end
 
   // SDRAM, result writer and replay

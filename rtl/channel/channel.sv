@@ -222,10 +222,13 @@ module channel
   class_cfg_t frame_class_cfg [2];
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n)
-      frame_class_cfg <= '{default: '0};
-    else if (clock_enable && !frame_in_progress)
-      frame_class_cfg <= class_cfg;
+    if (!rst_n) begin
+      frame_class_cfg[0] <= '0;
+      frame_class_cfg[1] <= '0;
+    end else if (clock_enable && !frame_in_progress) begin
+      frame_class_cfg[0] <= class_cfg[0];
+      frame_class_cfg[1] <= class_cfg[1];
+    end
   end
 
   // color conversion
@@ -273,6 +276,7 @@ module channel
   assign frame_done_edge = frame_done & ~frame_done_prev;
 
   for (genvar k = 0; k < 2; k++) begin : g_class
+    class_cfg_t      frozen_cfg;
     logic            split_valid;
     pair_tag_t       split_tag;
     logic [1:0][7:0] split_gray;
@@ -281,6 +285,10 @@ module channel
     pair_tag_t       otsu_tag;
     logic [1:0]      otsu_foreground;
     pixel_color_t [1:0] otsu_color;
+
+    // Copy the array word before taking its field, because Icarus aborts on a field select
+    // of an unpacked array word.
+    assign frozen_cfg = frame_class_cfg[k];
 
     class_split u_split (
       .clk         (gated_clk),
@@ -291,7 +299,7 @@ module channel
       .in_hue      (hsv_hue),
       .in_sat      (hsv_sat),
       .in_val      (hsv_val),
-      .cfg         (frame_class_cfg[k]),
+      .cfg         (frozen_cfg),
       .out_valid   (split_valid),
       .out_tag     (split_tag),
       .out_gray    (split_gray),
@@ -308,7 +316,7 @@ module channel
       .in_tag           (split_tag),
       .in_gray          (split_gray),
       .in_color         (split_color),
-      .default_threshold(frame_class_cfg[k].threshold_default),
+      .default_threshold(frozen_cfg.threshold_default),
       .frame_use_default(frame_use_default),
       .out_valid        (otsu_valid),
       .out_tag          (otsu_tag),

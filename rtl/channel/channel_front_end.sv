@@ -318,7 +318,7 @@ module channel_front_end
         else
           state <= SETTLE;
       end else if (fail) begin
-        state            <= active_replay ? START : SETTLE;
+        state            <= state_t'(active_replay ? START : SETTLE);
         in_frame         <= 1'b0;
         lost             <= 1'b1;
         use_default_next <= 1'b1;

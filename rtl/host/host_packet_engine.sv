@@ -96,7 +96,8 @@ module host_packet_engine
   logic       data_byte;
   logic [7:0] byte_value;
 
-  assign consuming      = state inside {HUNT, CODE, SEQUENCE, FIELDS, WRITE_PAYLOAD};
+  assign consuming      = state == HUNT || state == CODE || state == SEQUENCE || state == FIELDS
+                          || state == WRITE_PAYLOAD;
   assign rx_ready       = consuming;
   assign byte_taken     = rx_valid && consuming;
   assign byte_is_marker = rx_data == MARKER;
@@ -119,8 +120,8 @@ module host_packet_engine
   logic waiting;
   logic timed_out;
 
-  assign waiting   = state inside {REGISTER_PUSH, REGISTER_WAIT, MEMORY_REQUEST, MEMORY_WRITE,
-                                   MEMORY_DONE, MEMORY_READ};
+  assign waiting   = state == REGISTER_PUSH || state == REGISTER_WAIT || state == MEMORY_REQUEST
+                     || state == MEMORY_WRITE || state == MEMORY_DONE || state == MEMORY_READ;
   assign timed_out = waiting && timer == '1;
 
   // register crossing
@@ -281,7 +282,7 @@ module host_packet_engine
     end else begin
       timer <= waiting ? timer + 1'b1 : '0;
 
-      if (host_write_done && state inside {MEMORY_WRITE, MEMORY_DONE})
+      if (host_write_done && (state == MEMORY_WRITE || state == MEMORY_DONE))
         write_done_seen <= 1'b1;
 
       // A marker starts a new packet from any receiving state, and a bad escape
@@ -312,8 +313,8 @@ module host_packet_engine
           SEQUENCE: begin
             sequence_number <= byte_value;
             field_index     <= '0;
-            if (command inside {COMMAND_REGISTER_WRITE, COMMAND_REGISTER_READ,
-                                COMMAND_MEMORY_WRITE, COMMAND_MEMORY_READ}) begin
+            if (command == COMMAND_REGISTER_WRITE || command == COMMAND_REGISTER_READ
+                || command == COMMAND_MEMORY_WRITE || command == COMMAND_MEMORY_READ) begin
               state <= FIELDS;
             end else begin
               status         <= STATUS_UNKNOWN;
@@ -353,7 +354,7 @@ module host_packet_engine
           header_index    <= '0;
           response_words  <= '0;
           write_done_seen <= 1'b0;
-          if (command inside {COMMAND_REGISTER_WRITE, COMMAND_REGISTER_READ}) begin
+          if (command == COMMAND_REGISTER_WRITE || command == COMMAND_REGISTER_READ) begin
             if (register_address[15:12] != '0) begin
               status <= STATUS_BUS_ERROR;
               state  <= RESPOND;
@@ -384,7 +385,7 @@ module host_packet_engine
 
         MEMORY_REQUEST:
           if (memory_request_taken)
-            state <= host_request_write ? MEMORY_WRITE : MEMORY_READ;
+            state <= state_t'(host_request_write ? MEMORY_WRITE : MEMORY_READ);
 
         MEMORY_WRITE:
           if (memory_word_sent) begin

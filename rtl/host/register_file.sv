@@ -115,28 +115,46 @@ module register_file
   localparam logic [31:0] RING_GEOMETRY_VALUE = {16'(RING_SLOTS), 16'(RING_SLOT_BYTES)};
 
   // reset values
-  localparam channel_cfg_t CHANNEL_RESET = '{
-    enable:        1'b1,
-    source_replay: 1'b0,
-    width:         X_BITS'(MAX_WIDTH),
-    height:        Y_BITS'(MAX_HEIGHT),
-    clock_timeout: 24'd5_000,
-    clock_settle:  24'd50_000
-  };
+  function automatic channel_cfg_t channel_reset();
+    channel_cfg_t cfg;
+    cfg.enable        = 1'b1;
+    cfg.source_replay = 1'b0;
+    cfg.width         = X_BITS'(MAX_WIDTH);
+    cfg.height        = Y_BITS'(MAX_HEIGHT);
+    cfg.clock_timeout = 24'd5_000;
+    cfg.clock_settle  = 24'd50_000;
+    return cfg;
+  endfunction
 
-  localparam class_cfg_t RED_RESET = '{
-    hue:               '{slope_hi: 8'd16, slope_lo: 8'd16, hi: 8'd8,   lo: 8'd240},
-    sat:               '{slope_hi: 8'd0,  slope_lo: 8'd4,  hi: 8'd255, lo: 8'd96},
-    val:               '{slope_hi: 8'd0,  slope_lo: 8'd4,  hi: 8'd255, lo: 8'd64},
-    threshold_default: 8'd64
-  };
+  function automatic window_t window(logic [7:0] slope_hi, logic [7:0] slope_lo, logic [7:0] hi,
+                                     logic [7:0] lo);
+    window_t trapezoid;
+    trapezoid.slope_hi = slope_hi;
+    trapezoid.slope_lo = slope_lo;
+    trapezoid.hi       = hi;
+    trapezoid.lo       = lo;
+    return trapezoid;
+  endfunction
 
-  localparam class_cfg_t BLUE_RESET = '{
-    hue:               '{slope_hi: 8'd16, slope_lo: 8'd16, hi: 8'd184, lo: 8'd156},
-    sat:               '{slope_hi: 8'd0,  slope_lo: 8'd4,  hi: 8'd255, lo: 8'd96},
-    val:               '{slope_hi: 8'd0,  slope_lo: 8'd4,  hi: 8'd255, lo: 8'd64},
-    threshold_default: 8'd64
-  };
+  function automatic class_cfg_t class_reset(window_t hue, window_t sat, window_t val,
+                                             logic [7:0] threshold_default);
+    class_cfg_t cfg;
+    cfg.hue               = hue;
+    cfg.sat               = sat;
+    cfg.val               = val;
+    cfg.threshold_default = threshold_default;
+    return cfg;
+  endfunction
+
+  localparam channel_cfg_t CHANNEL_RESET = channel_reset();
+
+  localparam class_cfg_t RED_RESET = class_reset(window(8'd16, 8'd16, 8'd8, 8'd240),
+                                                 window(8'd0, 8'd4, 8'd255, 8'd96),
+                                                 window(8'd0, 8'd4, 8'd255, 8'd64), 8'd64);
+
+  localparam class_cfg_t BLUE_RESET = class_reset(window(8'd16, 8'd16, 8'd184, 8'd156),
+                                                  window(8'd0, 8'd4, 8'd255, 8'd96),
+                                                  window(8'd0, 8'd4, 8'd255, 8'd64), 8'd64);
 
   // address fields
   logic       out_of_range;
@@ -172,11 +190,18 @@ module register_file
                       || pwdata[15:12] >= 4'(NUM_FRAME_SLOTS);
 
   // read decode
-  logic [31:0] read_value;
-  logic        mapped;
-  logic        is_geometry;
-  logic        is_replay_control;
-  logic        value_bad;
+  logic [31:0]  read_value;
+  logic         mapped;
+  logic         is_geometry;
+  logic         is_replay_control;
+  logic         value_bad;
+  channel_cfg_t read_channel;
+  class_cfg_t   read_class;
+
+  // Copy the addressed words before taking their fields, because Icarus cannot select a
+  // field of an unpacked array word.
+  assign read_channel = channel_cfg[channel];
+  assign read_class   = class_cfg[channel][class_index];
 
   always_comb begin
     read_value  = '0;
@@ -216,11 +241,11 @@ module register_file
     end else if (in_class) begin
       mapped = 1'b1;
       case (class_offset)
-        OFFSET_HUE_WINDOW:   read_value = class_cfg[channel][class_index].hue;
-        OFFSET_SAT_WINDOW:   read_value = class_cfg[channel][class_index].sat;
-        OFFSET_VAL_WINDOW:   read_value = class_cfg[channel][class_index].val;
+        OFFSET_HUE_WINDOW:   read_value = read_class.hue;
+        OFFSET_SAT_WINDOW:   read_value = read_class.sat;
+        OFFSET_VAL_WINDOW:   read_value = read_class.val;
         OFFSET_THRESHOLD:    read_value = {16'd0, class_threshold[channel][class_index],
-                                           class_cfg[channel][class_index].threshold_default};
+                                           read_class.threshold_default};
         OFFSET_REGION_COUNT: read_value = {class_dropped_runs[channel][class_index], 6'd0,
                                            class_region_count[channel][class_index]};
         OFFSET_OVERFLOW:     read_value = class_overflow_count[channel][class_index];
@@ -229,16 +254,15 @@ module register_file
     end else begin
       mapped = 1'b1;
       case (offset)
-        OFFSET_CONTROL:       read_value = {30'd0, channel_cfg[channel].source_replay,
-                                            channel_cfg[channel].enable};
+        OFFSET_CONTROL:       read_value = {30'd0, read_channel.source_replay, read_channel.enable};
         OFFSET_STATUS:        read_value = {28'd0, channel_select_pending[channel], channel_lost[channel],
                                             channel_replay_active[channel], channel_frame_active[channel]};
         OFFSET_GEOMETRY: begin
-          read_value  = {5'd0, channel_cfg[channel].height, 5'd0, channel_cfg[channel].width};
+          read_value  = {5'd0, read_channel.height, 5'd0, read_channel.width};
           is_geometry = 1'b1;
         end
-        OFFSET_CLOCK_TIMEOUT: read_value = {8'd0, channel_cfg[channel].clock_timeout};
-        OFFSET_CLOCK_SETTLE:  read_value = {8'd0, channel_cfg[channel].clock_settle};
+        OFFSET_CLOCK_TIMEOUT: read_value = {8'd0, read_channel.clock_timeout};
+        OFFSET_CLOCK_SETTLE:  read_value = {8'd0, read_channel.clock_settle};
         OFFSET_FRAME_COUNT:   read_value = channel_frame_count[channel];
         OFFSET_LOSS_COUNT:    read_value = channel_loss_count[channel];
         OFFSET_SKIP_COUNT:    read_value = channel_skip_count[channel];
@@ -342,30 +366,32 @@ module register_file
 
   // channel and class registers
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
-    logic channel_write;
+    logic         channel_write;
+    channel_cfg_t channel_register;
 
-    assign channel_write = write_enable && channel_field != 2'd0 && channel == 2'(c);
+    assign channel_write  = write_enable && channel_field != 2'd0 && channel == 2'(c);
+    assign channel_cfg[c] = channel_register;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        channel_cfg[c]      <= CHANNEL_RESET;
+        channel_register    <= CHANNEL_RESET;
         loss_cause_clear[c] <= '0;
       end else begin
         loss_cause_clear[c] <= '0;
         if (channel_write && !in_class) begin
           case (offset)
             OFFSET_CONTROL: begin
-              channel_cfg[c].enable        <= pwdata[0];
-              channel_cfg[c].source_replay <= pwdata[1];
+              channel_register.enable        <= pwdata[0];
+              channel_register.source_replay <= pwdata[1];
             end
             OFFSET_GEOMETRY: begin
-              channel_cfg[c].width  <= write_width;
-              channel_cfg[c].height <= write_height;
+              channel_register.width  <= write_width;
+              channel_register.height <= write_height;
             end
             OFFSET_CLOCK_TIMEOUT:
-              channel_cfg[c].clock_timeout <= pwdata[23:0];
+              channel_register.clock_timeout <= pwdata[23:0];
             OFFSET_CLOCK_SETTLE:
-              channel_cfg[c].clock_settle <= pwdata[23:0];
+              channel_register.clock_settle <= pwdata[23:0];
             OFFSET_LOSS_CAUSE:
               loss_cause_clear[c] <= pwdata[5:0];
             default: ;
@@ -375,15 +401,19 @@ module register_file
     end
 
     for (genvar k = 0; k < NUM_CLASSES; k++) begin : g_class
+      class_cfg_t class_register;
+
+      assign class_cfg[c][k] = class_register;
+
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          class_cfg[c][k] <= (k == 0) ? RED_RESET : BLUE_RESET;
+          class_register <= (k == 0) ? RED_RESET : BLUE_RESET;
         end else if (channel_write && in_class && class_index == 1'(k)) begin
           case (class_offset)
-            OFFSET_HUE_WINDOW: class_cfg[c][k].hue <= pwdata;
-            OFFSET_SAT_WINDOW: class_cfg[c][k].sat <= pwdata;
-            OFFSET_VAL_WINDOW: class_cfg[c][k].val <= pwdata;
-            OFFSET_THRESHOLD:  class_cfg[c][k].threshold_default <= pwdata[7:0];
+            OFFSET_HUE_WINDOW: class_register.hue <= pwdata;
+            OFFSET_SAT_WINDOW: class_register.sat <= pwdata;
+            OFFSET_VAL_WINDOW: class_register.val <= pwdata;
+            OFFSET_THRESHOLD:  class_register.threshold_default <= pwdata[7:0];
             default: ;
           endcase
         end

@@ -67,9 +67,12 @@ module region_table
   logic [1:0]                bank_read;
   logic [1:0]                bank_for_labeler;
 
-  assign write_word = '{live: write_live,
-                        record: '{sum_dh: write_record.sum_dh, sum_s: write_record.sum_s,
-                                  low: write_record[LOW_BITS-1:0]}};
+  always_comb begin
+    write_word.live          = write_live;
+    write_word.record.sum_dh = write_record.sum_dh;
+    write_word.record.sum_s  = write_record.sum_s;
+    write_word.record.low    = write_record[LOW_BITS-1:0];
+  end
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic [LABEL_BITS-1:0] address;

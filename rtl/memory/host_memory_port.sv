@@ -149,7 +149,7 @@ module host_memory_port #(
             remaining       <= {1'b0, request_entry[7:0]} + 1'b1;
             collected       <= '0;
             buffer_index    <= '0;
-            state           <= request_entry[32] ? COLLECT : PLAN;
+            state           <= state_t'(request_entry[32] ? COLLECT : PLAN);
           end
         end
 
@@ -166,7 +166,7 @@ module host_memory_port #(
         // size the next burst of at most 32 words
         PLAN: begin
           chunk <= next_chunk;
-          state <= (remaining == 0) ? FINISH : WAIT_SPACE;
+          state <= state_t'((remaining == 0) ? FINISH : WAIT_SPACE);
         end
 
         WAIT_SPACE: begin
@@ -178,7 +178,7 @@ module host_memory_port #(
           if (request_ready) begin
             remaining       <= remaining - 9'(chunk);
             request_address <= request_address + 24'(chunk);
-            state           <= request_write ? STREAM : PLAN;
+            state           <= state_t'(request_write ? STREAM : PLAN);
           end
         end
 

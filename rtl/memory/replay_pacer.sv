@@ -98,6 +98,11 @@ module replay_pacer
   logic         deliver;
   logic         drop_pop;
   logic         stop;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [10:0]  target_width;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign target_width = geometry_width[replay_target];
 
   assign phase_sum = {1'b0, phase} + {1'b0, PHASE_STEP};
   assign tick      = (state == RUN) && (phase_sum >= {1'b0, PHASE_MODULUS});
@@ -194,7 +199,7 @@ module replay_pacer
               target          <= replay_target;
               queued_slot     <= replay_first_slot;
               queued_target   <= replay_target;
-              queued_width    <= geometry_width[replay_target][10:1];
+              queued_width    <= target_width[10:1];
               queued_height   <= geometry_height[replay_target];
               queued_valid    <= 1'b1;
               command_pending <= 1'b1;
@@ -211,7 +216,7 @@ module replay_pacer
               state_timer <= '0;
               if (restart) begin
                 queued_target   <= replay_target;
-                queued_width    <= geometry_width[replay_target][10:1];
+                queued_width    <= target_width[10:1];
                 queued_height   <= geometry_height[replay_target];
                 queued_valid    <= 1'b1;
                 command_pending <= 1'b1;
@@ -260,7 +265,7 @@ module replay_pacer
                 if (following[4]) begin
                   queued_slot     <= following[3:0];
                   queued_target   <= replay_target;
-                  queued_width    <= geometry_width[replay_target][10:1];
+                  queued_width    <= target_width[10:1];
                   queued_height   <= geometry_height[replay_target];
                   queued_valid    <= 1'b1;
                   command_pending <= 1'b1;

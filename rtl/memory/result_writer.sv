@@ -42,6 +42,21 @@ module result_writer
 
   localparam int RECORD_DEPTH = 1 << RECORD_DEPTH_LOG2;
 
+  // Copy each arrival before taking its fields, because Icarus aborts on a field select of
+  // an unpacked array word.
+  logic [2:0]      arrival_bank;
+  logic [2:0][1:0] arrival_channel;
+
+  for (genvar c = 0; c < 3; c++) begin : g_arrival
+    /* verilator lint_off UNUSEDSIGNAL */
+    block_info_t arrival;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign arrival            = block_info[c];
+    assign arrival_bank[c]    = arrival.bank;
+    assign arrival_channel[c] = arrival.channel;
+  end
+
   // finished banks, kept per channel and bank, served in arrival order
   block_info_t  pending_info [3][2];
   logic [2:0]   order [8];
@@ -56,7 +71,7 @@ module result_writer
     end else begin
       for (int c = 0; c < 3; c++)
         if (block_ready[c])
-          pending_info[c][block_info[c].bank] <= block_info[c];
+          pending_info[c][arrival_bank[c]] <= block_info[c];
     end
   end
 
@@ -79,11 +94,12 @@ module result_writer
       end
       for (int c = 0; c < 3; c++) begin
         if (block_ready[c]) begin
-          next_order[next_count[2:0]] = {2'(c), block_info[c].bank};
+          next_order[next_count[2:0]] = {2'(c), arrival_bank[c]};
           next_count = next_count + 1'b1;
         end
       end
-      order       <= next_order;
+      for (int i = 0; i < 8; i++)
+        order[i] <= next_order[i];
       order_count <= next_count;
     end
   end
@@ -127,25 +143,34 @@ module result_writer
   assign issue = (state == DRAIN) && !next_label[10] &&
                  (abandon || ({1'b0, entry_count} + {1'b0, in_flight}) < (RECORD_DEPTH_LOG2 + 2)'(RECORD_DEPTH));
 
+  // Build the class pair and the flags in plain vectors, because Icarus cannot select
+  // within a word picked by a variable index or assign a part of a struct field.
   always_comb begin
-    drain_bank  = '0;
-    drain_read  = '0;
-    drain_label = '0;
-    drain_bank[channel]              = bank;
-    drain_label[channel]             = next_label[8:0];
-    drain_read[channel][next_label[9]] = issue;
+    logic [1:0] class_read;
+    class_read                = '0;
+    class_read[next_label[9]] = issue;
+    drain_bank                = '0;
+    drain_read                = '0;
+    drain_label               = '0;
+    drain_bank[channel]       = bank;
+    drain_label[channel]      = next_label[8:0];
+    drain_read[channel]       = class_read;
   end
 
   always_comb begin
-    returned        = |drain_valid[channel];
-    returned_class  = drain_valid[channel][1];
+    logic [1:0] class_valid;
+    logic [6:0] flags;
+    class_valid     = drain_valid[channel];
+    returned        = |class_valid;
+    returned_class  = class_valid[1];
     returned_live   = drain_live[channel];
     returned_record = drain_record[channel];
-    tagged_record   = returned_record;
-    tagged_record.flags = '0;
-    tagged_record.flags[FLAG_VALID]                  = 1'b1;
-    tagged_record.flags[FLAG_CLASS]                  = returned_class;
-    tagged_record.flags[FLAG_CHANNEL +: 2]           = channel;
+    flags                     = '0;
+    flags[FLAG_VALID]         = 1'b1;
+    flags[FLAG_CLASS]         = returned_class;
+    flags[FLAG_CHANNEL +: 2]  = channel;
+    tagged_record       = returned_record;
+    tagged_record.flags = flags;
   end
 
   // header words
@@ -237,7 +262,7 @@ module result_writer
               red_count <= red_count + 1'b1;
           end
           if (next_label[10] && in_flight == 0 && !returned)
-            state <= abandon ? RELEASE : HEADER;
+            state <= state_t'(abandon ? RELEASE : HEADER);
         end
 
         HEADER: begin
@@ -280,10 +305,13 @@ module result_writer
       waiting <= '0;
     end else begin
       for (int c = 0; c < 3; c++) begin
+        logic [1:0] channel_waiting;
+        channel_waiting = waiting[c];
         if (bank_release[c])
-          waiting[c][bank] <= 1'b0;
+          channel_waiting[bank] = 1'b0;
         if (block_ready[c])
-          waiting[c][block_info[c].bank] <= 1'b1;
+          channel_waiting[arrival_bank[c]] = 1'b1;
+        waiting[c] <= channel_waiting;
       end
     end
   end
@@ -292,10 +320,12 @@ module result_writer
     if (!rst_n) begin
     end else begin
       for (int c = 0; c < 3; c++) begin
-        if (block_ready[c] && block_info[c].channel != 2'(c))
-          $error("%m: block of channel %0d reports channel %0d", c, block_info[c].channel);
-        if (block_ready[c] && waiting[c][block_info[c].bank])
-          $error("%m: bank %0d of channel %0d finished again before it was released", block_info[c].bank, c);
+        logic [1:0] channel_waiting;
+        channel_waiting = waiting[c];
+        if (block_ready[c] && arrival_channel[c] != 2'(c))
+          $error("%m: block of channel %0d reports channel %0d", c, arrival_channel[c]);
+        if (block_ready[c] && channel_waiting[arrival_bank[c]])
+          $error("%m: bank %0d of channel %0d finished again before it was released", arrival_bank[c], c);
         if (drain_valid[c] != 2'b00 && (state != DRAIN || c != 32'(channel)))
           $error("%m: drain answer on channel %0d without a read", c);
       end

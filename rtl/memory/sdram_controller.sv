@@ -111,6 +111,7 @@ module sdram_controller #(
 
   logic                     grant_any;
   logic [CLIENT_BITS-1:0]   grant_client;
+  logic [23:0]              grant_address;
   logic                     issue_word;
   logic                     end_early;
   logic                     last_word;
@@ -131,6 +132,8 @@ module sdram_controller #(
       end
     end
   end
+
+  assign grant_address = request_address[grant_client];
 
   // decide the word in TRANSFER
   assign issue_word = (state == TRANSFER) && (command_wait == 0) &&
@@ -260,10 +263,10 @@ module sdram_controller #(
               logic [23:9] open_address;
               open_address = address[23:9];
               if (remaining == 0) begin
-                open_address  = request_address[grant_client][23:9];
+                open_address  = grant_address[23:9];
                 active_client <= grant_client;
                 active_write  <= request_write[grant_client];
-                address       <= request_address[grant_client];
+                address       <= grant_address;
                 remaining     <= request_length[grant_client];
                 request_ready[grant_client] <= 1'b1;
               end
@@ -371,9 +374,12 @@ module sdram_controller #(
       client_history  <= '0;
     end else begin
       refresh_history <= {refresh_history[2:0], command == CMD_REFRESH};
-      for (int c = 0; c < NUM_CLIENTS; c++)
-        client_history[c] <= {client_history[c][2:0],
+      for (int c = 0; c < NUM_CLIENTS; c++) begin
+        logic [2:0] history;
+        history           = 3'(client_history[c]);
+        client_history[c] <= {history,
                               (state == TRANSFER || state == CLOSE) && active_client == CLIENT_BITS'(c)};
+      end
     end
   end
 
