@@ -135,6 +135,27 @@ module channel
       clock_enable <= cfg.enable || !channel_idle;
   end
 
+  // Copy the enable register once per unit, so that no single enable net fans out to every
+  // register of the channel. The keep attribute stops synthesis from merging the copies.
+  localparam int UNIT_FRONT_END = 0;
+  localparam int UNIT_HSV       = 1;
+  localparam int UNIT_SPLIT     = 2;
+  localparam int UNIT_OTSU      = 4;
+  localparam int UNIT_LABELER   = 6;
+  localparam int UNITS          = 8;
+
+  logic [UNITS-1:0] unit_enable;
+
+  for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit_enable
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        unit_enable[unit] <= 1'b1;
+      else
+        unit_enable[unit] <= cfg.enable || !channel_idle;
+    end
+  end
+
   // The subsystem has no scan chain, so the test enable is tied low.
   clock_gate u_clock_gate (
     .clk        (clk),
@@ -165,7 +186,7 @@ module channel
   channel_front_end u_front_end (
     .clk               (gated_clk),
     .rst_n             (rst_n),
-    .clock_enable      (clock_enable),
+    .clock_enable      (unit_enable[UNIT_FRONT_END]),
     .cfg               (cfg),
     .timestamp         (timestamp),
     .camera_word       (camera_word),
@@ -241,7 +262,7 @@ module channel
   hsv_converter u_hsv (
     .clk         (gated_clk),
     .rst_n       (rst_n),
-    .clock_enable(clock_enable),
+    .clock_enable(unit_enable[UNIT_HSV]),
     .in_valid    (pair_valid),
     .in_tag      (pair_tag),
     .in_pixels   (pair_pixels),
@@ -293,7 +314,7 @@ module channel
     class_split u_split (
       .clk         (gated_clk),
       .rst_n       (rst_n),
-      .clock_enable(clock_enable),
+      .clock_enable(unit_enable[UNIT_SPLIT + k]),
       .in_valid    (hsv_valid),
       .in_tag      (hsv_tag),
       .in_hue      (hsv_hue),
@@ -311,7 +332,7 @@ module channel
     histogram_otsu u_otsu (
       .clk              (gated_clk),
       .rst_n            (rst_n),
-      .clock_enable     (clock_enable),
+      .clock_enable     (unit_enable[UNIT_OTSU + k]),
       .in_valid         (split_valid),
       .in_tag           (split_tag),
       .in_gray          (split_gray),
@@ -330,7 +351,7 @@ module channel
     region_labeler #(.CHANNEL_INDEX(CHANNEL_INDEX), .CLASS_INDEX(k)) u_labeler (
       .clk               (gated_clk),
       .rst_n             (rst_n),
-      .clock_enable      (clock_enable),
+      .clock_enable      (unit_enable[UNIT_LABELER + k]),
       .in_valid          (otsu_valid),
       .in_tag            (otsu_tag),
       .in_foreground     (otsu_foreground),
