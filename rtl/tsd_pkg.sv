@@ -86,6 +86,12 @@ package tsd_pkg;
     logic [7:0]        saturation;
   } pixel_color_t;
 
+  // saturation and hue offset sums over the foreground pixels of one pair
+  typedef struct packed {
+    logic signed [8:0] sum_dh;
+    logic [8:0]        sum_s;
+  } pair_color_t;
+
   // region record, bit 0 is the LSB of count
   typedef struct packed {
     logic [2:0]        reserved_dh;

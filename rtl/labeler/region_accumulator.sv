@@ -10,7 +10,7 @@ module region_accumulator
   input  logic                 pair_valid,
   input  logic                 pair_first,
   input  logic [1:0]           pair_pixels,
-  input  pixel_color_t [1:0]   pair_color,
+  input  pair_color_t          pair_color,
   input  logic [PAIR_BITS-1:0] pair_x,
   input  logic [Y_BITS-1:0]    row,
   input  logic [2*Y_BITS-1:0]  row_square,
@@ -47,11 +47,15 @@ module region_accumulator
     logic [8:0]        sum_dh;
   } pair_sums_t;
 
-  localparam region_record_t EMPTY = '{
-    x_min: '1,
-    y_min: '1,
-    default: '0
-  };
+  function automatic region_record_t empty_record();
+    region_record_t record;
+    record       = '0;
+    record.x_min = '1;
+    record.y_min = '1;
+    return record;
+  endfunction
+
+  localparam region_record_t EMPTY = empty_record();
 
   // square and product terms, stepped along the row
   logic [2*PAIR_BITS-1:0]      x_square_reg;
@@ -86,17 +90,6 @@ module region_accumulator
   assign odd_xx  = even_xx + 24'({pair_x, 2'b01});
   assign odd_xy  = 24'(xy) + 24'(row);
 
-  // widen the color values, the hue offset with its sign
-  logic [8:0] even_s;
-  logic [8:0] odd_s;
-  logic [8:0] even_dh;
-  logic [8:0] odd_dh;
-
-  assign even_s  = {1'b0, pair_color[0].saturation};
-  assign odd_s   = {1'b0, pair_color[1].saturation};
-  assign even_dh = {pair_color[0].hue_offset[7], pair_color[0].hue_offset};
-  assign odd_dh  = {pair_color[1].hue_offset[7], pair_color[1].hue_offset};
-
   always_comb begin
     pair_sums.count  = 2'(even) + 2'(odd);
     pair_sums.sum_x  = (even ? 12'(x_even) : '0) + (odd ? 12'(x_even) + 12'd1 : '0);
@@ -107,8 +100,8 @@ module region_accumulator
     pair_sums.x_min  = even ? x_even : {pair_x, 1'b1};
     pair_sums.x_max  = odd ? {pair_x, 1'b1} : x_even;
     pair_sums.y      = row;
-    pair_sums.sum_s  = (even ? even_s : '0) + (odd ? odd_s : '0);
-    pair_sums.sum_dh = (even ? even_dh : '0) + (odd ? odd_dh : '0);
+    pair_sums.sum_s  = pair_color.sum_s;
+    pair_sums.sum_dh = pair_color.sum_dh;
   end
 
   always_ff @(posedge clk) begin

@@ -94,9 +94,10 @@ module region_labeler
   /* verilator lint_on UNUSEDSIGNAL */
 
   function automatic link_t follow(link_t value, merge_t merge);
-    if (merge.valid && value.label == merge.loser)
-      return '{start: merge.start, label: merge.winner};
-    return value;
+    link_t winner;
+    winner.start = merge.start;
+    winner.label = merge.winner;
+    return (merge.valid && value.label == merge.loser) ? winner : value;
   endfunction
 
   // frame control
@@ -164,7 +165,8 @@ module region_labeler
 
   logic                 pending;
   logic [1:0]           pending_pixels;
-  pixel_color_t [1:0]   pending_color;
+  pair_color_t          pending_color;
+  pair_color_t          in_pair_color;
   logic [PAIR_BITS-1:0] pending_x;
   logic                 flush;
   logic                 previous_odd;
@@ -214,11 +216,20 @@ module region_labeler
     end
   end
 
+  // Sum the pair's colors under its mask bits. Both pixels of a pair always belong to
+  // one run, so the record needs only the pair's sums.
+  always_comb begin
+    in_pair_color.sum_s  = (in_foreground[0] ? 9'(in_color[0].saturation) : 9'd0)
+                         + (in_foreground[1] ? 9'(in_color[1].saturation) : 9'd0);
+    in_pair_color.sum_dh = (in_foreground[0] ? 9'(in_color[0].hue_offset) : 9'sd0)
+                         + (in_foreground[1] ? 9'(in_color[1].hue_offset) : 9'sd0);
+  end
+
   always_ff @(posedge clk) begin
     if (clock_enable) begin
       if (accept) begin
         pending_pixels <= in_foreground;
-        pending_color  <= in_color;
+        pending_color  <= in_pair_color;
         pending_x      <= in_tag.x;
       end
       if (form && !lead)
@@ -310,7 +321,8 @@ module region_labeler
     s1_next.run = run_index;
   end
 
-  assign row_write = '{run: run_index, pixels: s1.pixels};
+  assign row_write.run    = run_index;
+  assign row_write.pixels = s1.pixels;
 
   always_ff @(posedge clk) begin
     if (clock_enable) begin
@@ -327,6 +339,7 @@ module region_labeler
 
   merge_t     merge;
   merge_t     merge_old;
+  link_t      merge_link;
   logic       link_write_en;
   label_t     link_write_label;
   link_t      link_write_data;
@@ -337,13 +350,16 @@ module region_labeler
   run_entry_t run_read;
 
   step_t      s2, s3, s4, s5, s6, s7;
-  pixel_color_t [1:0] s1_color, s2_color, s3_color, s4_color, s5_color, s6_color, s7_color;
+  pair_color_t s1_color, s2_color, s3_color, s4_color, s5_color, s6_color, s7_color;
   logic       s3_named, s4_named, s5_named, s6_named, s7_named;
   logic       s3_hit, s5_hit, s7_hit;
   label_t     s3_bypass;
   link_t      s5_bypass;
   label_t     s4_parent;
   link_t      s6_root, s7_root;
+
+  assign merge_link.start = merge.start;
+  assign merge_link.label = merge.winner;
 
   // read the upper run's label and its parent
   logic a_hit;
@@ -517,8 +533,8 @@ module region_labeler
 
     d_new_hit = merge.valid && s7_root.label == merge.loser;
     d_old_hit = merge.valid && old_root.label == merge.loser;
-    d_new     = d_new_hit ? link_t'{start: merge.start, label: merge.winner} : s7_root;
-    d_old     = d_old_hit ? link_t'{start: merge.start, label: merge.winner} : old_root;
+    d_new     = d_new_hit ? merge_link : s7_root;
+    d_old     = d_old_hit ? merge_link : old_root;
 
     d_old_contact = s7.run_start && s7.old_touch && old_valid;
     d_new_contact = s7.upper_new && s7.new_touch && s7_named;
@@ -599,8 +615,10 @@ module region_labeler
         previous_end <= 1'b0;
       end else begin
         a            <= s7;
-        merge        <= '{valid: s7.valid && d_merge, loser: d_loser,
-                          winner: d_final.label, start: d_final.start};
+        merge.valid  <= s7.valid && d_merge;
+        merge.loser  <= d_loser;
+        merge.winner <= d_final.label;
+        merge.start  <= d_final.start;
         merge_old    <= merge;
         previous_end <= s7.valid && s7.run_end && d_final_valid;
       end
@@ -645,9 +663,12 @@ module region_labeler
   logic         list_read_en;
   label_t       list_read_address;
   loser_entry_t list_read;
+  loser_entry_t list_write;
   label_t       alloc_label;
   label_t       result_label;
 
+  assign list_write.winner = merge.winner;
+  assign list_write.loser  = merge.loser;
   assign alloc_label  = a_alloc_fresh ? a_fresh_label : list_read.loser;
   assign result_label = a_alloc ? alloc_label : a_survivor;
 
@@ -655,7 +676,7 @@ module region_labeler
     .clk    (clk),
     .wr_en  (clock_enable && merge.valid),
     .wr_addr(tail),
-    .wr_data(loser_entry_t'{winner: merge.winner, loser: merge.loser}),
+    .wr_data(list_write),
     .rd_en  (clock_enable && list_read_en),
     .rd_addr(list_read_address),
     .rd_data(list_read)
@@ -669,7 +690,8 @@ module region_labeler
 
   assign run_write_en    = a.valid && a.run_end;
   assign run_write_index = a.run;
-  assign run_write_data  = '{valid: !a_drop, label: result_label};
+  assign run_write_data.valid = !a_drop;
+  assign run_write_data.label = result_label;
 
   // run table, one half per row parity
   sram_1r1w #(.WIDTH($bits(run_entry_t)), .DEPTH(2 * ROW_PAIRS)) u_run_table (
@@ -804,7 +826,7 @@ module region_labeler
   always_comb begin
     link_write_en    = 1'b0;
     link_write_label = merge.loser;
-    link_write_data  = '{start: merge.start, label: merge.winner};
+    link_write_data  = merge_link;
     if (f2_valid) begin
       link_write_en    = 1'b1;
       link_write_label = f2_loser;
@@ -814,7 +836,8 @@ module region_labeler
     end else if (a.valid && a_alloc) begin
       link_write_en    = 1'b1;
       link_write_label = alloc_label;
-      link_write_data  = '{start: a_start, label: alloc_label};
+      link_write_data.start = a_start;
+      link_write_data.label = alloc_label;
     end
   end
 
