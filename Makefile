@@ -59,7 +59,7 @@ release:
 	echo "release: finished in $$(( $$(date +%s) - start )) s with status $$status"; exit $$status
 
 sim-full:
-	$(PYTHON) tests/top/test_top.py full acceptance0 acceptance1 acceptance2 deadline deadline_line_rate
+	$(PYTHON) tests/top/test_top.py full acceptance0 acceptance1 acceptance2 deadline deadline_line_rate host_wait_drain merge_comb
 
 xcheck:
 	$(PYTHON) tests/top/test_top.py xcheck

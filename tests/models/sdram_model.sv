@@ -99,6 +99,14 @@ module sdram_model #(
   real    ring_write_time [int unsigned];
 `endif
 
+  // Writes that change a byte of the watched window, counted per word, so a testbench can
+  // tell that a host write landed exactly once.
+  int unsigned watch_base  = 0;
+  int unsigned watch_bytes = 0;
+`ifndef __ICARUS__
+  int          watch_writes [int unsigned];
+`endif
+
   // storage
   // Icarus has no associative arrays, so it gets a flat array that starts as X.
 `ifdef __ICARUS__
@@ -338,6 +346,10 @@ module sdram_model #(
 
   // Count the access of this edge, and keep the time of a ring write that changes a byte.
   function automatic void monitor_access(bit write, int unsigned address, logic [3:0] mask);
+`ifndef __ICARUS__
+    if (write && mask != 4'hf && address >= watch_base && address - watch_base < watch_bytes)
+      watch_writes[(address - watch_base) >> 2] = watch_count(address) + 1;
+`endif
     if (address < RING_BASE) begin
       if (write)
         slot_write_words++;
@@ -354,6 +366,16 @@ module sdram_model #(
     if (mask != 4'hf)
       ring_write_time[address >> 2] = $realtime;
 `endif
+  endfunction
+
+  // Writes seen at a word of the watched window, zero outside it.
+  function automatic int watch_count(int unsigned address);
+`ifndef __ICARUS__
+    if (address >= watch_base && address - watch_base < watch_bytes &&
+        watch_writes.exists((address - watch_base) >> 2))
+      return watch_writes[(address - watch_base) >> 2];
+`endif
+    return 0;
   endfunction
 
   // Time of the last write of a ring word, negative if it was never written.

@@ -910,6 +910,79 @@ module tb_top;
   end
 
   // ------------------------------------------------------------------
+  // probes inside the RTL
+  // ------------------------------------------------------------------
+  // The names exist only in the RTL, so the runner defines RTL_PROBES for the Verilator build of
+  // the RTL alone. A scenario that needs a probe fails when its value lines are missing.
+  localparam real DRAIN_GAP_NS = 100_000.0;
+
+  int  drain_starts       = 0;
+  real drain_start_ns     = -1.0;
+  real drain_read_last_ns = -1.0e9;
+
+`ifdef RTL_PROBES
+  // Take a drain read after a quiet gap as the start of a drain, at the edge that takes it.
+  always @(posedge dut.u_memory.u_result_writer.clk)
+    if (|dut.u_memory.u_result_writer.drain_read) begin
+      if ($realtime - drain_read_last_ns > DRAIN_GAP_NS) begin
+        drain_start_ns = $realtime;
+        record($sformatf("value drain_start_%0d %0.1f", drain_starts, $realtime));
+        drain_starts++;
+      end
+      drain_read_last_ns = $realtime;
+    end
+
+  for (genvar c = 0; c < CAMERAS; c++) begin : g_probe
+    int bridge_peak = 0;
+
+    // line bridge level on its read side
+    always @(posedge dut.g_channel[c].u_channel.u_bridge.clk)
+      if (int'(dut.g_channel[c].u_channel.u_bridge.unused_rd_count) > bridge_peak)
+        bridge_peak = int'(dut.g_channel[c].u_channel.u_bridge.unused_rd_count);
+
+    // cycles with a merge bypass term true, counted on enabled edges only
+    for (genvar k = 0; k < 2; k++) begin : g_class
+      longint new_hits  = 0;
+      longint held_hits = 0;
+      always @(posedge dut.g_channel[c].u_channel.g_class[k].u_labeler.clk)
+        if (dut.g_channel[c].u_channel.g_class[k].u_labeler.clock_enable) begin
+          if (dut.g_channel[c].u_channel.g_class[k].u_labeler.d_new_hit)
+            new_hits++;
+          if (dut.g_channel[c].u_channel.g_class[k].u_labeler.held_hit)
+            held_hits++;
+        end
+    end
+  end
+
+  function automatic string probe_line(int c);
+    case (c)
+      0: return $sformatf("%0d %0d %0d %0d %0d", g_probe[0].bridge_peak, g_probe[0].g_class[0].new_hits,
+                          g_probe[0].g_class[0].held_hits, g_probe[0].g_class[1].new_hits,
+                          g_probe[0].g_class[1].held_hits);
+      1: return $sformatf("%0d %0d %0d %0d %0d", g_probe[1].bridge_peak, g_probe[1].g_class[0].new_hits,
+                          g_probe[1].g_class[0].held_hits, g_probe[1].g_class[1].new_hits,
+                          g_probe[1].g_class[1].held_hits);
+      default: return $sformatf("%0d %0d %0d %0d %0d", g_probe[2].bridge_peak, g_probe[2].g_class[0].new_hits,
+                                g_probe[2].g_class[0].held_hits, g_probe[2].g_class[1].new_hits,
+                                g_probe[2].g_class[1].held_hits);
+    endcase
+  endfunction
+`endif
+
+  // Report per channel the line bridge peak and the bypass counts (red d_new_hit, red held_hit,
+  // blue d_new_hit, blue held_hit).
+  function automatic void report_probes();
+`ifdef RTL_PROBES
+    for (int c = 0; c < CAMERAS; c++) begin
+      record($sformatf("value probe_%0d %s", c, probe_line(c)));
+      note($sformatf("channel %0d: line bridge peak, then red and blue d_new_hit and held_hit: %s", c,
+                     probe_line(c)));
+    end
+    record($sformatf("value drain_starts %0d", drain_starts));
+`endif
+  endfunction
+
+  // ------------------------------------------------------------------
   // unknown control outputs after reset
   // ------------------------------------------------------------------
   localparam int OUTPUT_GROUPS = 12;
@@ -1055,6 +1128,7 @@ module tb_top;
     check("old_version_rule", old_rule_blocks > 0 && old_rule_accepted == 0,
           $sformatf("%0d of %0d blocks rejected by the ring rule of version %0d", old_rule_blocks - old_rule_accepted,
                     old_rule_blocks, OLD_VERSION));
+    report_probes();
     record($sformatf("value host_timeouts %0d %0d", timeouts_unexpected, timeouts_expected));
     record($sformatf("value host_wait %0.3f %0d 0x%08h %0.1f %0d", host_wait_ns / 1000.0, host_wait_kind,
                      host_wait_address, host_wait_at_ns, host_responses));
@@ -2611,6 +2685,183 @@ module tb_top;
     report_block_times();
   endtask
 
+  // ------------------------------------------------------------------
+  // host accesses at the start of the worst drain
+  // ------------------------------------------------------------------
+  localparam int DRAIN_ACCESS_WORDS = 256;
+
+  int drain_accesses_done = 0;
+
+  // Reserve the host port before the frames end, so no other request can hold it, and send the
+  // request at the edge that takes the first drain read.
+  task automatic drain_access(input int group, input int kind, input logic [31:0] address,
+                              inout logic [255:0][31:0] words, output logic [7:0] status);
+    real issued;
+    while (host_claimed)
+      @(posedge usb_clk);
+    host_claimed = 1'b1;
+    wait (drain_starts > group);
+    issued       = $realtime;
+    host_kind    = kind;
+    host_address = address;
+    host_count   = DRAIN_ACCESS_WORDS;
+    host_words   = words;
+    host_timeout_allowed = 1'b0;
+    host_pending = 1'b1;
+    wait (!host_pending);
+    words  = host_words;
+    status = host_status;
+    record($sformatf("value drain_access_%0d %0d 0x%08h %0d %0.1f %0.1f %0.1f %0.1f", group, kind, address,
+                     status, drain_start_ns, issued, usb_last_byte_ns, $realtime));
+    note($sformatf("%s at drain %0d: status %0d, %0.1f us from the request's last byte to the response",
+                   kind == HOST_MEMORY_WRITE ? "memory write" : "memory read", group, status,
+                   ($realtime - usb_last_byte_ns) / 1000.0));
+    host_claimed = 1'b0;
+  endtask
+
+  function automatic bit frames_ending(int frame);
+    for (int c = 0; c < CAMERAS; c++)
+      if (!hold_cameras[c] && !(frame_index[c] == frame && frame_open[c] &&
+                                line_index[c] >= camera_height[c] - 4))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Read a known pattern at the first drain, write at the second and read again at the third,
+  // each as three full blocks start to drain.
+  task automatic drain_accesses(input logic [31:0] read_address, input logic [255:0][31:0] pattern,
+                                input logic [255:0][31:0] written);
+    logic [255:0][31:0] words;
+    logic [7:0]         status;
+    int                 wrong;
+    bit                 write;
+    for (int group = 0; group < 3; group++) begin
+      while (!frames_ending(group))
+        #(1_000.0);
+      write = group == 1;
+      words = write ? written : '0;
+      drain_access(group, write ? HOST_MEMORY_WRITE : HOST_MEMORY_READ, write ? SCRATCH_ADDRESS : read_address,
+                   words, status);
+      wrong = 0;
+      for (int i = 0; i < DRAIN_ACCESS_WORDS; i++)
+        if (!write && words[i] != pattern[i])
+          wrong++;
+      check("drain_access", status == STATUS_DONE && wrong == 0,
+            $sformatf("memory %s of %0d words at drain %0d returned status %0d, %0d words differ",
+                      write ? "write" : "read", DRAIN_ACCESS_WORDS, group, status, wrong));
+      drain_accesses_done++;
+    end
+  endtask
+
+  // Pack a frame file into its slot through the model's backdoor, for a replay stream that the
+  // channel drops. Loading it through the host port would add 100 ms of simulated time.
+  task automatic backdoor_replay_slot(input int slot, input string path, input int bytes);
+    int file;
+    int value [3];
+    packed_bytes.delete();
+    file = $fopen(path, "rb");
+    if (file == 0) begin
+      fail($sformatf("cannot open replay frame %s", path));
+      return;
+    end
+    for (int p = 0; p < bytes / 3; p++) begin
+      for (int k = 0; k < 3; k++)
+        value[k] = $fgetc(file);
+      packed_bytes.push_back(8'(value[2]));
+      packed_bytes.push_back(8'(value[1]));
+      packed_bytes.push_back(8'(value[0]));
+    end
+    $fclose(file);
+    while (packed_bytes.size() % 4 != 0)
+      packed_bytes.push_back(8'd0);
+    for (int w = 0; w < packed_bytes.size() / 4; w++)
+      sdram.write_word(FRAME_SLOT_BYTES * slot + 4 * w,
+                       {packed_bytes[4 * w + 3], packed_bytes[4 * w + 2], packed_bytes[4 * w + 1], packed_bytes[4 * w]});
+  endtask
+
+  // Three full tables end together on the cameras, while replay loops into a channel that keeps
+  // its camera and drops the stream, so replay reads at its line rate through the drain.
+  task automatic run_host_wait_drain();
+    logic [255:0][31:0] pattern;
+    logic [255:0][31:0] written;
+    logic [255:0][31:0] words;
+    logic [31:0]        read_address;
+    logic [7:0]         status;
+    int                 file;
+    string              path;
+    int                 replayed;
+    int                 wrong;
+    int                 once;
+    bit                 loop;
+    for (int c = 0; c < CAMERAS; c++)
+      phase_first[c] = 0;
+    if (replay_slots == 0)
+      replay_slots = replay_frames;
+    loop = replay_slots < replay_frames;
+    configure_all();
+    file = $fopen(replay_list, "r");
+    if (file == 0 || $fscanf(file, "%s\n", path) != 1)
+      fail($sformatf("cannot read the first frame of replay list %s", replay_list));
+    else
+      backdoor_replay_slot(0, path, 3 * camera_width[replay_channel] * camera_height[replay_channel]);
+    if (file != 0)
+      $fclose(file);
+    write_register(REG_REPLAY_TIMING, {4'd0, 12'(replay_vblank), 4'd0, 12'(replay_hblank)});
+
+    // The reads take a pattern from the last ring slot, which no block of the run reaches.
+    read_address = RING_BASE + (ring_slots - 1) * ring_slot_bytes;
+    for (int i = 0; i < DRAIN_ACCESS_WORDS; i++) begin
+      pattern[i] = {16'hA5C3, 16'(i)};
+      written[i] = $urandom();
+    end
+    host_memory_write(read_address, DRAIN_ACCESS_WORDS, pattern, status);
+    check("drain_access_prefill", status == STATUS_DONE, $sformatf("memory write status %0d", status));
+    sdram.watch_base  = SCRATCH_ADDRESS;
+    sdram.watch_bytes = 4 * DRAIN_ACCESS_WORDS;
+
+    // Keep the longest host wait from here on.
+    host_wait_ns = 0.0;
+    start_reader();
+    traffic_run = 1'b1;
+    fork
+      sample_traffic();
+      drain_accesses(read_address, pattern, written);
+    join_none
+    start_aligned(loop);
+    wait_replay_done(loop, replayed);
+    wait_frames_sent();
+    #(drain_us * 1000.0);
+    stop_reader();
+    read_new_blocks();
+    traffic_run = 1'b0;
+    check("drain_accesses", drain_accesses_done == 3,
+          $sformatf("%0d of 3 host accesses at a drain start finished", drain_accesses_done));
+
+    // The write must read back and have reached each word exactly once.
+    host_memory_read(SCRATCH_ADDRESS, DRAIN_ACCESS_WORDS, words, status);
+    wrong = 0;
+    once  = 0;
+    for (int i = 0; i < DRAIN_ACCESS_WORDS; i++) begin
+      if (words[i] != written[i])
+        wrong++;
+      if (sdram.watch_count(SCRATCH_ADDRESS + 4 * i) == 1)
+        once++;
+    end
+    check("drain_write_read_back", status == STATUS_DONE && wrong == 0,
+          $sformatf("memory read of the words written at drain 1 returned status %0d, %0d words differ", status,
+                    wrong));
+    check("drain_write_once", once == DRAIN_ACCESS_WORDS,
+          $sformatf("%0d of %0d words written exactly once in SDRAM (first word %0d times)", once,
+                    DRAIN_ACCESS_WORDS, sdram.watch_count(SCRATCH_ADDRESS)));
+
+    for (int c = 0; c < CAMERAS; c++)
+      record($sformatf("range 0 %0d 0 %0d", c, frames_complete[c]));
+    feed(replay_channel, $sformatf("camera 0 %0d", frames_complete[replay_channel]));
+    record($sformatf("replay 0 %0d %0d", replay_channel, replayed));
+    record($sformatf("value core_release %0.1f", core_release_ns));
+    report_block_times();
+  endtask
+
   initial begin : main
     #(1.0);
     note($sformatf("scenario %s", scenario));
@@ -2643,8 +2894,11 @@ module tb_top;
       run_skip_reset();
     else if (scenario == "replay_sdram_reset")
       run_replay_sdram_reset();
-    else if (scenario == "masks" || scenario == "hue_straddle")
+    else if (scenario == "masks" || scenario == "hue_straddle" || scenario == "merge_bypass" ||
+             scenario == "merge_comb")
       run_traffic();
+    else if (scenario == "host_wait_drain")
+      run_host_wait_drain();
     else
       fail($sformatf("unknown scenario %s", scenario));
     finish_run();

@@ -15,17 +15,21 @@ import threading
 import time
 from concurrent.futures import ThreadPoolExecutor
 from dataclasses import dataclass, field, replace
+from fractions import Fraction
 from pathlib import Path
 
 REPO = Path(__file__).resolve().parents[2]
-for extra in (REPO / "model", REPO / "tests" / "cases"):
+for extra in (REPO / "model", REPO / "tests" / "cases", REPO / "scripts"):
     if str(extra) not in sys.path:
         sys.path.insert(0, str(extra))
 
+import numpy as np  # noqa: E402
 import pytest  # noqa: E402
 
 import hue_straddle  # noqa: E402
 import masks  # noqa: E402
+import merge_backlog  # noqa: E402
+import merge_bypass  # noqa: E402
 import merge_rows  # noqa: E402
 import scenes  # noqa: E402
 from region_grid import region_grid_frame  # noqa: E402
@@ -104,6 +108,12 @@ class Scenario:
     hue_centres: dict = field(default_factory=dict)
     # host responses with status 2 (time-out) that a domain reset may cause
     allowed_timeouts: int = 0
+    # whether the ring reader must read while the planned blocks drain, and whether the testbench
+    # sends its own host accesses at the drain starts instead
+    drain_host_reads: bool = True
+    drain_accesses: bool = False
+    # labelers, by (channel, class), in which each merge bypass term must be true in some cycle
+    bypass_labelers: tuple = ()
 
 
 def short_cameras(frames, faults=None):
@@ -257,6 +267,35 @@ def deadline_scenario(name, lead_lines, together, replay_at_line_rate):
 MID_FRAME_LEAD_LINES = -(45 + 541)
 
 
+def host_wait_scenario():
+    """Full tables on all three cameras ending together, with replay reading at its line rate"""
+    cameras = [cea_camera("full_table", 100.0, 0.0, 7.0e6), cea_camera("full_table", 150.0, 0.0, 11.0e6),
+               cea_camera("full_table", 0.0, 0.0, 0.0)]
+    # Channel 2 keeps its camera selected and drops the replay stream at the pacer's rate.
+    plusargs = {"usb_stall": 0, "replay_channel": 2, "replay_frames": 4, "replay_slots": 1,
+                "replay_hblank": 280, "replay_vblank": 45,
+                "align_us": aligned_releases(cameras, 2, 280, 45, MID_FRAME_LEAD_LINES)}
+    return Scenario("host_wait_drain", cameras, plusargs, limit_us=400_000.0, timeout_s=14_400.0, ci=False,
+                    replay=(2, "full_table"), together=(0, 1, 2), replay_at_line_rate=True,
+                    drain_host_reads=False, drain_accesses=True)
+
+
+# Short horizontal blanking, so the next row's first words wait in the line bridge while the
+# labelers finish a row and then reach them back to back
+BYPASS_WIDTH = 128
+BYPASS_HEIGHT = 48
+
+
+def bypass_cameras(frames=8):
+    cameras = []
+    for scene, hblank in (("merge_bypass_red", 8), ("merge_bypass_blue", 12)):
+        line_us = (BYPASS_WIDTH + hblank) / PIXEL_MHZ
+        vblank = math.ceil((OTSU_BLANK_US + 5.0) / line_us)
+        cameras.append(Camera(scene, BYPASS_WIDTH, BYPASS_HEIGHT, frames, hblank, vblank, 1e3 / PIXEL_MHZ, 0.0,
+                              len(cameras) / 3.0))
+    return cameras + [short_cameras(frames)[2]]
+
+
 SCENARIOS = {
     "basic": Scenario("basic", short_cameras(4), {"usb_stall": 0}),
     "stalls": Scenario("stalls", short_cameras(4), {"usb_stall": 25, "poll": 1}),
@@ -351,6 +390,13 @@ SCENARIOS = {
                                        held=False),
     "deadline": deadline_scenario("deadline", REPLAY_LEAD_LINES, (0, 1, 2), False),
     "deadline_line_rate": deadline_scenario("deadline_line_rate", MID_FRAME_LEAD_LINES, (0, 1), True),
+    "host_wait_drain": host_wait_scenario(),
+    "merge_bypass": Scenario("merge_bypass", bypass_cameras(), {"usb_stall": 0}, bypass_labelers=((0, 0), (1, 1))),
+    "merge_comb": Scenario(
+        "merge_comb",
+        [cea_camera("merge_comb", 100.0, 0.0, 7.0e6), cea_camera("merge_comb", 150.0, 0.1, 11.0e6),
+         cea_camera("merge_comb", 200.0, 0.2, 13.0e6)],
+        {"usb_stall": 0}, limit_us=150_000.0, timeout_s=7200.0, ci=False),
 }
 
 CI_SCENARIOS = [name for name, scenario in SCENARIOS.items() if scenario.ci]
@@ -416,6 +462,9 @@ def build(coverage=False, log=say, netlist=None):
         flags += ["-DCHANNEL_CLOCK_GATE"]
         if coverage:
             flags += ["-DCLOCK_GATE_PASS_THROUGH"]
+    # Internal probes only where the RTL names exist
+    if not netlist:
+        flags += ["-DRTL_PROBES"]
     if netlist:
         flags += ["-I" + str(share), "-Wno-SPECIFYIGN", "-Wno-MULTIDRIVEN"]
 
@@ -453,19 +502,27 @@ def build(coverage=False, log=say, netlist=None):
 
 
 def build_icarus(log=say):
-    """Plain Verilog of tsd_top written by yosys, compiled with the models in Icarus"""
+    """The RTL of tsd_top compiled with the models in Icarus"""
     missing = missing_inputs()
     if missing:
         raise RuntimeError(f"missing testbench inputs: {', '.join(missing)}")
-    for tool in ("yosys", "iverilog", "vvp"):
+    for tool in ("iverilog", "vvp"):
         if shutil.which(tool) is None:
             raise RuntimeError(f"{tool} is not on the path")
 
-    sources = rtl_sources()
+    sources = rtl_sources() + MODEL_FILES + [TB_DIR / "tb_top.sv"]
+    flags = ["-g2012", "-s", "tb_top"]
+    # Probe the channel clock gate only where the RTL has one, as in the Verilator build.
+    channel_rtl = RTL_DIR / "channel" / "channel.sv"
+    if channel_rtl.is_file() and "u_clock_gate" in channel_rtl.read_text():
+        flags += ["-DCHANNEL_CLOCK_GATE"]
+
+    # Hash the tool, the flags and every source
     digest = hashlib.sha256()
-    for tool in (["yosys", "-V"], ["iverilog", "-V"]):
-        digest.update(subprocess.run(tool, capture_output=True, text=True).stdout.encode())
-    for path in sources + MODEL_FILES + [TB_DIR / "tb_top.sv"]:
+    digest.update(subprocess.run(["iverilog", "-V"], capture_output=True, text=True).stdout.encode())
+    digest.update(" ".join(flags).encode())
+    for path in sources:
+        digest.update(str(path.relative_to(REPO) if path.is_relative_to(REPO) else path).encode())
         digest.update(path.read_bytes())
     folder = BUILD / ("icarus_" + digest.hexdigest()[:16])
     image = folder / "tb_top.vvp"
@@ -479,24 +536,15 @@ def build_icarus(log=say):
             shutil.rmtree(folder)
         folder.mkdir(parents=True)
 
-        # Icarus cannot read the RTL, so yosys elaborates it and writes plain Verilog with the
-        # processes turned into registers. Reset-less registers stay X as in the RTL.
-        netlist = folder / "tsd_top_netlist.v"
-        script = (f"read_slang {' '.join(str(path) for path in sources)} --top tsd_top; "
-                  f"hierarchy -top tsd_top; proc; bwmuxmap; opt_clean; write_verilog -noattr {netlist}")
-        log(f"build {folder.name}: yosys netlist of {len(sources)} files")
-        with open(folder / "yosys.log", "w") as out:
-            done = subprocess.run(["yosys", "-q", "-p", script], stdout=out, stderr=subprocess.STDOUT)
-        if done.returncode != 0 or not netlist.is_file():
-            raise RuntimeError(f"yosys failed, see {folder / 'yosys.log'}")
-        command = ["iverilog", "-g2012", "-s", "tb_top", "-o", str(image), str(netlist)]
-        command += [str(path) for path in MODEL_FILES + [TB_DIR / "tb_top.sv"]]
-        log(f"build {folder.name}: iverilog")
+        command = ["iverilog"] + flags + ["-o", str(image)] + [str(path) for path in sources]
+        log(f"build {folder.name}: iverilog on {len(sources)} files")
+        started = time.monotonic()
         with open(folder / "iverilog.log", "w") as out:
-            done = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT)
+            done = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, cwd=folder)
         if done.returncode != 0 or not image.is_file():
             tail = (folder / "iverilog.log").read_text(errors="replace").splitlines()[-20:]
             raise RuntimeError(f"iverilog failed, see {folder / 'iverilog.log'}:\n" + "\n".join(tail))
+        log(f"build {folder.name}: done in {time.monotonic() - started:.0f} s")
         return image
 
 
@@ -522,11 +570,33 @@ def pathological_frame(width, height, number):
     return masks.rgb_from_mask(masks.PATHOLOGICAL[name](width, height, offset=offset))
 
 
+def merge_comb_frame(width, height, number):
+    """A frame of the worst legal merge sequence, checked against its masks and the row cost"""
+    try:
+        import merge_comb
+    except ImportError as error:
+        raise ValueError(f"the merge_comb scene cannot be made: {error}") from error
+    rgb = merge_comb.comb_frame(width, height, number)
+    if number == 0:
+        red, blue = merge_comb.comb_masks(width, height)
+        outcome = Channel(0).process_frame(rgb)
+        for name, want, got in (("red", red, outcome.masks[0]), ("blue", blue, outcome.masks[1])):
+            if not np.array_equal(np.asarray(want, dtype=bool), got):
+                raise ValueError(f"merge_comb frame gives a {name} mask other than comb_masks, "
+                                 f"{int(np.sum(np.asarray(want, dtype=bool) != got))} pixels differ")
+    return rgb
+
+
 def scene_frame(name, width, height, number):
     if name == "pathological":
         return pathological_frame(width, height, number)
     if name == "hue_straddle":
         return hue_straddle.hue_straddle_frame(width, height, number)
+    if name == "merge_comb":
+        return merge_comb_frame(width, height, number)
+    rgb = merge_bypass.make_frame(name, width, height, number)
+    if rgb is not None:
+        return rgb
     rgb = merge_rows.make_frame(name, width, height, number)
     if rgb is None:
         return scenes.make_frame(name, width, height, number)
@@ -1216,6 +1286,7 @@ def record_timing_report(scenario, result):
         else:
             groups.append([item])
     together_groups = 0
+    windows = []
     for group in groups:
         start = min(item[4] for item in group)
         end = max(item[7] for item in group)
@@ -1235,8 +1306,10 @@ def record_timing_report(scenario, result):
         member_spread = max(item[4] for item in members) - min(item[4] for item in members)
         replay_rate = traffic["replay read"] / ((end - start) * 1e-9) / 1e6
         replay_enough = replay_rate >= REPLAY_LINE_MB_S if scenario.replay_at_line_rate else replay_rate > 0
-        if full and member_spread <= TOGETHER_LINES * line_ns and replay_enough and traffic["host read"] > 0:
+        host_enough = traffic["host read"] > 0 or not scenario.drain_host_reads
+        if full and member_spread <= TOGETHER_LINES * line_ns and replay_enough and host_enough:
             together_groups += 1
+            windows.append((start, end, group))
         else:
             failures.append(f"frame ends at {start / 1e6:.3f} ms: {len(members)} planned blocks within "
                             f"{member_spread / 1000.0:.1f} us, full tables {full}, replay read {replay_rate:.1f} MB/s, "
@@ -1246,6 +1319,58 @@ def record_timing_report(scenario, result):
     if scenario.together and together_groups < wanted:
         failures.append(f"{together_groups} frame ends had channels {scenario.together} with full tables, "
                         f"{wanted} planned")
+    if scenario.drain_accesses:
+        access_lines, access_failures = drain_access_report(result, windows, wanted)
+        lines += access_lines
+        failures += access_failures
+    return lines, failures
+
+
+def drain_access_report(result, windows, wanted):
+    """Host accesses sent at the first drain read of each worst drain, with their waits"""
+    lines = []
+    failures = []
+    accesses = []
+    for key, text in result.values.items():
+        if key.startswith("drain_access_"):
+            fields = text.split()
+            if len(fields) != 7:
+                failures.append(f"{key}: {len(fields)} fields, 7 expected")
+                continue
+            accesses.append((int(key[len("drain_access_"):]), int(fields[0]), fields[1], int(fields[2]),
+                             *(float(item) for item in fields[3:])))
+    accesses.sort()
+    if len(accesses) != wanted:
+        failures.append(f"{len(accesses)} host accesses at a drain start reported, {wanted} planned")
+    for group, kind, address, status, drain_start, issued, last_byte, answered in accesses:
+        name = f"{HOST_COMMANDS.get(kind, 'request')} at drain {group}"
+        wait_us = (answered - last_byte) / 1000.0
+        inside = [window for window in windows if window[0] <= drain_start <= window[1]]
+        if len(inside) != 1:
+            failures.append(f"{name}: its drain start at {drain_start / 1e6:.6f} ms lies in no frame end with "
+                            f"every planned table full")
+            continue
+        start, end, blocks = inside[0]
+        first_records = []
+        for item in blocks:
+            fields = result.values.get(f"block_time_{item[0]}", "").split()
+            if len(fields) == 5 and float(fields[3]) >= 0:
+                first_records.append(float(fields[3]))
+        first_record = min(first_records) if first_records else float("nan")
+        lines.append(f"{name} to {address}: drain start {(drain_start - start) / 1000.0:.1f} us after the first "
+                     f"last pixel, request sent {issued - drain_start:.0f} ns after it, its last byte taken "
+                     f"{(last_byte - drain_start) / 1000.0:.2f} us after it, first record word in SDRAM "
+                     f"{(first_record - drain_start) / 1000.0:.2f} us after it, last header "
+                     f"{(end - drain_start) / 1000.0:.1f} us after it; status {status}, host wait {wait_us:.1f} us "
+                     f"against {HOST_WAIT_BOUND_US:.0f} us in the specification and a bridge time-out of "
+                     f"{BRIDGE_TIMEOUT_US:.0f} us")
+        if status != 0:
+            failures.append(f"{name}: status {status}, 0 expected")
+        if not 0.0 <= issued - drain_start <= CORE_PERIOD_NS:
+            failures.append(f"{name}: sent {issued - drain_start:.0f} ns after the drain start, within one core "
+                            f"cycle expected")
+        if wait_us > HOST_WAIT_BOUND_US:
+            failures.append(f"{name}: host wait {wait_us:.1f} us, above the specification's {HOST_WAIT_BOUND_US:.0f} us")
     return lines, failures
 
 
@@ -1345,7 +1470,11 @@ def run_scenario(name, coverage=False, log=say, netlist=None):
     scenario = SCENARIOS[name]
     folder = BUILD / (f"run_coverage_{name}" if coverage else f"run_netlist_{name}" if netlist else f"run_{name}")
     folder.mkdir(parents=True, exist_ok=True)
-    frames = make_frames(scenario, folder / "frames", log)
+    try:
+        frames = make_frames(scenario, folder / "frames", log)
+    except ValueError as error:
+        log(f"{name}: FAIL {error}")
+        return [str(error)], 0.0
     extra = [f"+verilator+coverage+file+{folder / 'coverage.dat'}"] if coverage else []
     replay_frames = None
     if scenario.replay:
@@ -1384,12 +1513,16 @@ def run_scenario(name, coverage=False, log=say, netlist=None):
             failures.append("the ring reader never reached the abandoned block")
     if code != 0:
         failures.append(f"simulation exit code {code}, see {sim_log}")
+    lines, probe_failures = probe_report(scenario, result, frames)
+    for line in lines:
+        log(f"{name}: {line}")
+    failures += probe_failures
     if name == "full":
         lines, late = latency_report(scenario, result)
         for line in lines:
             log(f"{name}: {line}")
         failures += late
-    elif name.startswith("deadline") or name.startswith("acceptance"):
+    elif name.startswith(("deadline", "acceptance", "host_wait")):
         lines, late = record_timing_report(scenario, result)
         for line in lines:
             log(f"{name}: {line}")
@@ -1399,6 +1532,58 @@ def run_scenario(name, coverage=False, log=say, netlist=None):
     if len(failures) > 40:
         log(f"{name}: {len(failures) - 40} more failures")
     return failures, seconds
+
+
+def probe_values(result):
+    """Line bridge peak and bypass counts per channel from the RTL probes, None without them"""
+    probes = {}
+    for channel in range(3):
+        fields = result.values.get(f"probe_{channel}", "").split()
+        if len(fields) != 5:
+            return None
+        peak, red_new, red_held, blue_new, blue_held = (int(item) for item in fields)
+        probes[channel] = (peak, (red_new, red_held), (blue_new, blue_held))
+    return probes
+
+
+def probe_report(scenario, result, frames):
+    """Bypass counts against the scenario's minimum, and the line bridge peaks beside the row cost"""
+    lines = []
+    failures = []
+    wanted = bool(scenario.bypass_labelers) or scenario.name == "merge_comb"
+    probes = probe_values(result)
+    if probes is None:
+        return lines, (["the testbench reported no RTL probe values"] if wanted else [])
+    for channel, (peak, *counts) in probes.items():
+        shown = ", ".join(f"{('red', 'blue')[index]} d_new_hit {new} held_hit {held}"
+                          for index, (new, held) in enumerate(counts))
+        lines.append(f"channel {channel}: line bridge peak {peak} of 512 words, {shown}")
+    for channel, class_index in scenario.bypass_labelers:
+        counts = probes[channel][1 + class_index]
+        for term, count in zip(("d_new_hit", "held_hit"), counts):
+            if count < 1:
+                failures.append(f"{term} never true in the {('red', 'blue')[class_index]} labeler of channel "
+                                f"{channel}, at least 1 cycle expected")
+    if scenario.name == "merge_comb":
+        # Hold the measured bridge fill to the specification's count for this sequence, taken at
+        # the fastest pixel clock that the drift reaches.
+        for channel, plan in enumerate(scenario.cameras):
+            outcome = Channel(channel).process_frame(frames[channel][0][1])
+            per_class = [label_frame(mask).merges_per_row for mask in outcome.masks]
+            merges = [max(row) for row in zip(*per_class)]
+            pixel_mhz = Fraction(1000 * (1e6 + plan.drift_ppm) / plan.period_ns / 1e6).limit_denominator(100_000)
+            timing = merge_backlog.Timing(pixel_mhz=pixel_mhz, line=plan.width + plan.hblank, width=plan.width)
+            fill = merge_backlog.bridge_fill(merges, timing)
+            peak = probes[channel][0]
+            lines.append(f"channel {channel}: at most {max(merges)} merges in a row, {sum(merges)} in the frame, "
+                         f"{'' if merge_backlog.legal(merges) else 'not '}legal, line bridge peak {peak} words "
+                         f"against {fill.peak_seen} counted")
+            if not merge_backlog.legal(merges):
+                failures.append(f"channel {channel}: the merge sequence breaks the label table bound")
+            if fill.overflow or peak > fill.peak_seen:
+                failures.append(f"channel {channel}: line bridge peak {peak} words, above the {fill.peak_seen} "
+                                f"that the specification's count gives")
+    return lines, failures
 
 
 COVERAGE_TARGET = 90.0
@@ -1915,6 +2100,97 @@ def test_record_timing_rejects_bad_runs(report, name):
         found = record_timing_report(scenario, result)[1]
         assert any(needle in failure for failure in found), f"{fault}: {found}"
         report(f"top: {name} timing report rejects {fault}: {found[0][:100]}")
+
+
+def synthetic_drain_access_run():
+    """A made-up line-rate run with a host access sent at each drain start, 700 us long"""
+    scenario, result = synthetic_deadline_run("deadline_line_rate")
+    scenario = replace(scenario, name="host_wait_drain", drain_host_reads=False, drain_accesses=True)
+    camera = scenario.cameras[0]
+    period_ns = (camera.width + camera.hblank) * (camera.height + camera.vblank) * camera.period_ns
+    for group in range(3):
+        drain = 40.0e6 + group * period_ns + 40_000.0
+        kind = 3 if group == 1 else 4
+        result.values[f"drain_access_{group}"] = (f"{kind} 0x03b53800 0 {drain} {drain} {drain + 200.0} "
+                                                  f"{drain + 700_000.0}")
+    return scenario, result
+
+
+def test_drain_access_report_rejects_bad_accesses(report):
+    scenario, result = synthetic_drain_access_run()
+    lines, failures = record_timing_report(scenario, result)
+    assert failures == [], failures
+    assert sum("host wait 699.8 us" in line for line in lines) == 3, lines
+    report(f"top: clean drain accesses pass: {next(line for line in lines if 'drain 1' in line)[:100]}")
+
+    def change(group, field, value):
+        def apply(result):
+            fields = result.values[f"drain_access_{group}"].split()
+            fields[field] = value(fields[field])
+            result.values[f"drain_access_{group}"] = " ".join(fields)
+        return apply
+
+    faults = {
+        "time-out status": (change(0, 2, lambda text: "2"), "status 2, 0 expected"),
+        "wait above the specification": (change(1, 6, lambda text: str(float(text) + 900_000.0)),
+                                         "above the specification's 1500 us"),
+        "late request": (change(2, 4, lambda text: str(float(text) + 1_000.0)), "within one core cycle"),
+        "drain start outside the frame ends": (change(1, 3, lambda text: str(float(text) - 5.0e6)),
+                                               "lies in no frame end"),
+        "missing access": (lambda result: result.values.pop("drain_access_2"), "2 host accesses"),
+        "short line": (change(0, 6, lambda text: ""), "7 expected"),
+    }
+    for fault, (apply, needle) in faults.items():
+        scenario, result = synthetic_drain_access_run()
+        apply(result)
+        found = record_timing_report(scenario, result)[1]
+        assert any(needle in failure for failure in found), f"{fault}: {found}"
+        report(f"top: drain access report rejects a {fault}: {next(item for item in found if needle in item)[:100]}")
+
+
+def test_probe_report_rejects_missing_bypasses(report):
+    scenario = SCENARIOS["merge_bypass"]
+    result = Output()
+    for channel in range(3):
+        result.values[f"probe_{channel}"] = "40 0 0 0 0"
+    result.values["probe_0"] = "40 12 30 0 0"
+    result.values["probe_1"] = "40 0 0 12 30"
+    assert probe_report(scenario, result, None)[1] == []
+    report("top: bypass counts above zero pass the probe report")
+
+    faults = {
+        "d_new_hit never true": ("probe_0", "40 0 30 0 0", "d_new_hit never true in the red labeler of channel 0"),
+        "held_hit never true": ("probe_1", "40 0 0 12 0", "held_hit never true in the blue labeler of channel 1"),
+        "missing probe line": ("probe_1", None, "no RTL probe values"),
+        "short probe line": ("probe_2", "40 1 1", "no RTL probe values"),
+    }
+    for fault, (key, value, needle) in faults.items():
+        changed = Output(values=dict(result.values))
+        if value is None:
+            changed.values.pop(key)
+        else:
+            changed.values[key] = value
+        found = probe_report(scenario, changed, None)[1]
+        assert any(needle in failure for failure in found), f"{fault}: {found}"
+        report(f"top: probe report rejects {fault}: {found[0][:100]}")
+
+
+def test_probe_report_holds_the_comb_to_the_counted_fill(report):
+    import merge_comb
+    comb = SCENARIOS["merge_comb"]
+    scenario = replace(comb, cameras=[replace(camera, width=64, height=24) for camera in comb.cameras])
+    frames = {channel: [(0, merge_comb.comb_frame(64, 24))] for channel in range(3)}
+    result = Output()
+    for channel in range(3):
+        result.values[f"probe_{channel}"] = "5 0 0 0 0"
+    lines, failures = probe_report(scenario, result, frames)
+    assert failures == [], failures
+    report(f"top: a fill within the count passes: {lines[-1][:100]}")
+
+    result.values["probe_1"] = "500 0 0 0 0"
+    failures = probe_report(scenario, result, frames)[1]
+    assert any("line bridge peak 500 words" in failure for failure in failures), failures
+    report(f"top: a fill above the count fails: {failures[0][:100]}")
 
 
 if __name__ == "__main__":
