@@ -36,7 +36,10 @@ its design work, and added rows L1 to L4.
        issued since, and no read is issued for a root already in the run's
        accumulator.
      - ``test_notch`` (model), ``test_pathological_alignments`` (labeler
-       RTL) with the labeler's free-list and root assertions
+       RTL) with the labeler's free-list and root assertions, and the
+       ``merge_bypass`` scenario (tests/top), which counts both merge
+       bypasses of the labeler at the top level and fails unless each is
+       used
    * - R3
      - Row 0 full, then rows set where x mod 4 is 2, then 0 or 2, then 0, 1
        or 2. With a first-touch survivor, each run of row 3 adds a link, so
@@ -47,7 +50,11 @@ its design work, and added rows L1 to L4.
        then needs two table reads.
      - ``test_labeler_exhaustive.py`` (every 4 x 4 and 5 x 4 mask),
        ``test_comb`` (model, 1920), ``test_full_width_masks`` (labeler RTL),
-       the model's two-read assertion and the labeler's root assertion
+       the model's two-read assertion and the labeler's root assertion. The
+       merge bound of consecutive rows behind the row time:
+       ``test_merge_bound.py`` (model, exhaustive and searched small masks)
+       and the ``merge_comb`` scenario (``make sim-full``, the worst legal
+       sequence at 1920 x 1080 with CEA-861 timing on all three channels)
    * - R4
      - 511 regions labeled, then a disc whose second row starts four pixels
        before its first contact. A label taken at the run start is not
@@ -186,9 +193,13 @@ its design work, and added rows L1 to L4.
      - The time-out is 131,072 cycles (2.18 ms), above the 2 ms deadline,
        and the specification states the host's longest wait (1.50 ms).
      - ``test_bridge_timeout_is_above_the_deadline`` (model). The
-       ``deadline`` and ``deadline_line_rate`` scenarios (``make sim-full``)
-       fail on any host response with status 2 and report the longest host
-       wait.
+       ``host_wait_drain`` scenario (``make sim-full``) issues a host memory
+       read, and then a write, in the cycle in which the drain of three full
+       tables begins, with replay reading at its line rate, and fails unless
+       both end with status 0 within the specification's longest wait and
+       the write lands in SDRAM exactly once. The ``deadline`` and
+       ``deadline_line_rate`` scenarios fail on any host response with
+       status 2 and report the longest host wait.
    * - L3
      - Within active lines replay reads 222.75 x 1920 / 2200 = 194.4 MB/s,
        which leaves 85.6 MB/s of the 280 MB/s, not 93.4 MB/s. Three full

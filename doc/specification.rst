@@ -132,8 +132,9 @@ Otsu engine's run time, both derived below. In summary, at 75 MHz:
      - Minimum for any mask
      - CEA-861 1080p30 (74.25 MHz)
    * - horizontal
-     - 321 pixel clocks
-     - 280 pixel clocks (rows of up to 498 merges keep up)
+     - none for the line bridge (at most 407 of 512 words), 321 pixel clocks
+       for every row to finish within its line
+     - 280 pixel clocks (at most 263 words in the line bridge)
    * - vertical
      - 800 us (28 lines of 2200 pixel clocks)
      - 45 lines (1.33 ms)
@@ -367,8 +368,10 @@ touches a run ``[s', e']`` of row ``y - 1`` when ``s' <= e + 1`` and
 ``e' >= s - 1``. A run's contacts are taken in increasing order of ``s'``.
 
 The row buffer holds, for each pixel pair of the previous row, the foreground
-bits and the index of the run that the pair belongs to (a pair never holds two
-runs). The runs of a row are numbered from 0 in order of their start. The run
+bits and the index of the run that the pair belongs to. A pair never holds
+pixels of two runs: its two pixels are neighbours, so if both are foreground
+they lie in one run, and a run can only end or start inside a pair next to a
+background pixel, which leaves one foreground pixel in the pair. The runs of a row are numbered from 0 in order of their start. The run
 table maps each run index of the previous row to the label that the run
 received, or to none when the run was dropped.
 
@@ -443,15 +446,63 @@ the fixed cost of a row. The front end starts a row only when both labelers
 have finished the row before it, so ``C`` covers the pipeline from the front
 end to the labelers and the flattening pass, and it is 23 cycles. At 1920
 pixels the worst row takes ``960 + 511 + 23 = 1,494`` cycles, or 29.9 us. At
-a pixel clock of 75 MHz that is 2,241 pixel clocks, so a horizontal blanking
-of 321 pixel clocks keeps up with any mask.
+a pixel clock of 75 MHz that is 2,241 pixel clocks, so with a horizontal
+blanking of 321 pixel clocks every row finishes within its own line.
+
+The label table also bounds the merges of consecutive rows together. For
+every row ``y``, with ``M_y = 0`` above the frame,
+
+    ``M_(y-2) + M_(y-1) + M_y <= 511``
+
+Every merge of row ``y`` turns a root that was the label of a run of row
+``y - 1`` into a loser, and leaves at least one root. Those runs were
+labeled while the losers of rows ``y - 2`` and ``y - 1`` were still in use,
+because a loser is released only at the end of the row after the one in
+which it lost. So row ``y - 1`` holds at most ``512 - M_(y-2) - M_(y-1)``
+roots, and ``M_y`` is at most that number less one. Any ``k`` consecutive
+rows therefore hold at most ``511 * ceil(k / 3)`` merges. The bound is
+reached: beside a spine that starts in row 0, a row of 511 one-pixel teeth
+takes the last free labels, the row below joins each pair of neighbouring
+teeth diagonally and merges all of them into the spine, and the next row
+holds only the spine while the losers wait. The rows repeat 0, 0 and 511
+merges with all 512 labels in use and no run dropped, and the red and blue
+combs fit side by side in 1,024 columns, so both labelers reach the bound
+in the same rows.
 
 A row that takes longer than the line period leaves a backlog in the line
-bridge, and a lighter row works it off. The bridge holds 512 words, which is
-690 core cycles of backlog at 74.25 MHz. When the backlog exceeds it, the
-bridge overflows and the channel is lost. CEA-861 1080p30 timing has 280
-pixel clocks of blanking, a line period of 1,481 core cycles, so rows with up
-to 498 merges keep up.
+bridge, and a lighter row works it off. At CEA-861 1080p30 timing (280 pixel
+clocks of blanking, a line period of 1,481 core cycles), rows of up to 498
+merges keep up. A heavier row is followed by two rows with at most 12
+merges together, and three rows take at most ``3 * 983 + 511 = 3,460``
+cycles against 4,444 cycles of three lines, so the backlog is gone within
+the next row. The bridge fill of the worst legal sequence is counted cycle
+by cycle under these rules: a pair is written at the pixel clock of its odd
+pixel, the front end can take it at the sixth core clock edge after the
+write, a row's first pair is taken no earlier than ``width / 2 + M_y + C``
+cycles after the first pair of the row before, and a pair counts against
+the 512 words until the write side sees it taken, four pixel clocks late.
+
+.. list-table:: Worst legal rows (0, 0 and 511 merges in both classes), 2200 pixel clocks per line
+   :header-rows: 1
+
+   * - Pixel clock
+     - Line period
+     - Longest wait of a pair
+     - Peak bridge fill
+   * - 74.25 MHz
+     - 1,481.5 cycles
+     - 346 cycles
+     - 263 words
+   * - 75 MHz
+     - 1,466.7 cycles
+     - 347 cycles
+     - 267 words
+
+No legal mask overflows the bridge at CEA-861 timing. Without any blanking
+at 75 MHz the worst legal sequence fills 407 of the 512 words, so the label
+table, not the bridge, sets the limit, and no mask needs horizontal blanking
+to avoid an overflow. Rows of 511 merges back to back, which the label table
+rules out, would overflow the bridge at CEA-861 timing after 30 rows.
 
 Capacity limit
 ~~~~~~~~~~~~~~
@@ -474,7 +525,9 @@ A region's record holds the sums over its counted pixels ``(x, y)``, with
 the runs that were added to the region, so a dropped run adds to none of its
 sums. The widths come from a region covering the whole frame, which gives the
 largest value of every sum: 2,073,600 pixels of ``S = 255`` for ``sum_s``,
-and 2,073,600 pixels of ``dH = -128`` for ``sum_dh``.
+and 2,073,600 pixels of ``dH = -128`` for ``sum_dh``. Because a pair never
+holds two runs, the labeler adds the ``S`` and ``dH`` of a pair's foreground
+pixels where the pair enters, and carries one 9-bit sum of each per pair.
 
 .. list-table:: Region record, bit 0 first
    :header-rows: 1

@@ -62,6 +62,7 @@ class LabelResult:
     overflow: bool = False
     dropped_runs: int = 0
     merges_per_row: list = field(default_factory=list)
+    labels_in_use_per_row: list = field(default_factory=list)
 
 
 def record_flags(class_index=0, channel=0):
@@ -157,7 +158,7 @@ def hue_offsets(h, centre):
     return np.where(d > 127, d - 256, d)
 
 
-def label_frame(mask, class_index=0, channel=0, hue_offset=None, saturation=None):
+def label_frame(mask, class_index=0, channel=0, hue_offset=None, saturation=None, labels=NUM_LABELS):
     mask = np.asarray(mask, dtype=bool)
     if mask.ndim != 2 or mask.shape[1] < 1:
         raise ValueError(f"mask must be 2-D with width >= 1, got shape {mask.shape}")
@@ -174,15 +175,15 @@ def label_frame(mask, class_index=0, channel=0, hue_offset=None, saturation=None
     raster_stride = width + 1
 
     # label state
-    link = list(range(NUM_LABELS))
-    origin = [0] * NUM_LABELS
-    in_use = [False] * NUM_LABELS
-    free = deque(range(NUM_LABELS))
+    link = list(range(labels))
+    origin = [0] * labels
+    in_use = [False] * labels
+    free = deque(range(labels))
     losers_previous = []
 
     # Incarnations tell a reused label apart from its earlier owner, so that
     # the records can be gathered after the loop and stale links are caught.
-    incarnation = [-1] * NUM_LABELS
+    incarnation = [-1] * labels
     parent = []
     run_label = [-1] * len(start_list)
     run_incarnation = [-1] * len(start_list)
@@ -197,6 +198,7 @@ def label_frame(mask, class_index=0, channel=0, hue_offset=None, saturation=None
 
     dropped = 0
     merges_per_row = []
+    in_use_per_row = []
 
     for y in range(height):
         losers = []
@@ -267,6 +269,7 @@ def label_frame(mask, class_index=0, channel=0, hue_offset=None, saturation=None
             link[loser] = chain
 
         # free the losers of the previous row
+        in_use_per_row.append(labels - len(free))
         for loser in losers_previous:
             in_use[loser] = False
         free.extend(losers_previous)
@@ -275,11 +278,11 @@ def label_frame(mask, class_index=0, channel=0, hue_offset=None, saturation=None
 
     colors = _run_color_sums(row, start, end, saturations, offsets)
     records = _gather(row, start, end, colors, run_incarnation, parent, find, class_index, channel)
-    live = {incarnation[label]: label for label in range(NUM_LABELS) if in_use[label] and link[label] == label}
+    live = {incarnation[label]: label for label in range(labels) if in_use[label] and link[label] == label}
     if set(live) != set(records):
         raise TranslationError("live roots and gathered regions differ")
     labelled = sorted((live[key], rec) for key, rec in records.items())
-    return LabelResult(labelled, dropped > 0, dropped, merges_per_row)
+    return LabelResult(labelled, dropped > 0, dropped, merges_per_row, in_use_per_row)
 
 
 def _run_color_sums(row, start, end, saturations, offsets):
