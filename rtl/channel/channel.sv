@@ -136,13 +136,15 @@ module channel
   end
 
   // Copy the enable register once per unit, so that no single enable net fans out to every
-  // register of the channel. The keep attribute stops synthesis from merging the copies.
+  // register of the channel. The keep attribute stops synthesis from merging the copies. The
+  // two class splits and the two histograms share a copy, because registers that they hold
+  // alike can then still be merged.
   localparam int UNIT_FRONT_END = 0;
   localparam int UNIT_HSV       = 1;
   localparam int UNIT_SPLIT     = 2;
-  localparam int UNIT_OTSU      = 4;
-  localparam int UNIT_LABELER   = 6;
-  localparam int UNITS          = 8;
+  localparam int UNIT_OTSU      = 3;
+  localparam int UNIT_LABELER   = 4;
+  localparam int UNITS          = 6;
 
   logic [UNITS-1:0] unit_enable;
 
@@ -314,7 +316,7 @@ module channel
     class_split u_split (
       .clk         (gated_clk),
       .rst_n       (rst_n),
-      .clock_enable(unit_enable[UNIT_SPLIT + k]),
+      .clock_enable(unit_enable[UNIT_SPLIT]),
       .in_valid    (hsv_valid),
       .in_tag      (hsv_tag),
       .in_hue      (hsv_hue),
@@ -332,7 +334,7 @@ module channel
     histogram_otsu u_otsu (
       .clk              (gated_clk),
       .rst_n            (rst_n),
-      .clock_enable     (unit_enable[UNIT_OTSU + k]),
+      .clock_enable     (unit_enable[UNIT_OTSU]),
       .in_valid         (split_valid),
       .in_tag           (split_tag),
       .in_gray          (split_gray),
