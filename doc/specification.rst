@@ -922,7 +922,12 @@ clock keeps running.
 The prototype maps the clock gate to a plain clock, so every register and
 memory port behind a gate also takes the gate enable as a clock enable. The
 prototype therefore gives the same results as a gated clock. The test enable
-of the clock gates is tied low, because the subsystem has no scan chain.
+of the clock gates is tied low, because the subsystem has no scan chain. The
+units take that enable from copies of the gate enable register, one for the
+front end, one for the color conversion, one shared by both class splits,
+one shared by both histograms and one for each labeler. Every copy has the
+same input and reset value, so all copies always hold the same value, and
+no single enable net has to reach every register of the channel.
 
 
 Host protocol

@@ -1800,18 +1800,14 @@ module tb_top;
   // Keep the packed bytes at module level, because Icarus crashes on the size of an automatic queue.
   byte unsigned packed_bytes [$];
 
-  // Pack a frame file (red, green, blue per pixel) blue first into its slot through the host port.
-  task automatic load_replay_slot(input int slot, input string path, input int bytes);
-    logic [255:0][31:0] words;
-    logic [7:0]         status;
-    int                 file;
-    int                 value [3];
-    int                 index;
-    int                 chunk;
-    int unsigned        address;
+  // Pack a frame file (red, green, blue per pixel) blue first into whole words.
+  task automatic pack_frame_file(input string path, input int bytes, output bit opened);
+    int file;
+    int value [3];
     packed_bytes.delete();
-    file = $fopen(path, "rb");
-    if (file == 0) begin
+    file   = $fopen(path, "rb");
+    opened = file != 0;
+    if (!opened) begin
       fail($sformatf("cannot open replay frame %s", path));
       return;
     end
@@ -1825,6 +1821,19 @@ module tb_top;
     $fclose(file);
     while (packed_bytes.size() % 4 != 0)
       packed_bytes.push_back(8'd0);
+  endtask
+
+  // Load a packed frame into its slot through the host port.
+  task automatic load_replay_slot(input int slot, input string path, input int bytes);
+    logic [255:0][31:0] words;
+    logic [7:0]         status;
+    bit                 opened;
+    int                 index;
+    int                 chunk;
+    int unsigned        address;
+    pack_frame_file(path, bytes, opened);
+    if (!opened)
+      return;
 
     address = FRAME_SLOT_BYTES * slot;
     index   = 0;
@@ -2756,24 +2765,10 @@ module tb_top;
   // Pack a frame file into its slot through the model's backdoor, for a replay stream that the
   // channel drops. Loading it through the host port would add 100 ms of simulated time.
   task automatic backdoor_replay_slot(input int slot, input string path, input int bytes);
-    int file;
-    int value [3];
-    packed_bytes.delete();
-    file = $fopen(path, "rb");
-    if (file == 0) begin
-      fail($sformatf("cannot open replay frame %s", path));
+    bit opened;
+    pack_frame_file(path, bytes, opened);
+    if (!opened)
       return;
-    end
-    for (int p = 0; p < bytes / 3; p++) begin
-      for (int k = 0; k < 3; k++)
-        value[k] = $fgetc(file);
-      packed_bytes.push_back(8'(value[2]));
-      packed_bytes.push_back(8'(value[1]));
-      packed_bytes.push_back(8'(value[0]));
-    end
-    $fclose(file);
-    while (packed_bytes.size() % 4 != 0)
-      packed_bytes.push_back(8'd0);
     for (int w = 0; w < packed_bytes.size() / 4; w++)
       sdram.write_word(FRAME_SLOT_BYTES * slot + 4 * w,
                        {packed_bytes[4 * w + 3], packed_bytes[4 * w + 2], packed_bytes[4 * w + 1], packed_bytes[4 * w]});
