@@ -61,6 +61,10 @@ module record_sink
   logic              head_header;
   logic              at_last_word;
   logic              word_last;
+  logic              index_next;
+  logic              start_next;
+  logic              streaming_next;
+  logic              write_valid_next;
   logic [1:0]        valid_next;
   logic [1:0]        header_next;
   logic [1:0]        first_next;
@@ -108,9 +112,24 @@ module record_sink
 
 
   // Stop a record burst at a header or at the next block, so each block starts its own burst.
-  assign write_valid = (state == REQUEST || state == STREAM) && head_valid &&
-                       (word_index != 0 || burst_start || (!head_header && !head_first));
-  assign write_data  = head[32 * word_index +: 32];
+  // Form the flag from the next state and register it, so the controller's word pop starts
+  // the loop back into the sink from a flip-flop.
+  always_comb begin
+    index_next     = write_pop ? !at_last_word : word_index != 0;
+    start_next     = (state == IDLE && head_valid) || (burst_start && !write_pop);
+    streaming_next = state == SETUP || state == REQUEST || (state == STREAM && !request_done);
+    write_valid_next = streaming_next && valid_next[current_next] &&
+                       (index_next || start_next || (!header_next[current_next] && !first_next[current_next]));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      write_valid <= 1'b0;
+    else
+      write_valid <= write_valid_next;
+  end
+
+  assign write_data = head[32 * word_index +: 32];
 
   assign request_valid = (state == REQUEST);
   assign request_length = header_burst ? 6'd8 : 6'd32;
