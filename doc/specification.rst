@@ -764,9 +764,11 @@ regions in every class, the 122,976 bytes of their blocks are written within
 the last pixel holds.
 
 Host memory accesses have the lowest priority, so a host access issued when
-three such frames end waits for the whole drain. Its longest wait is the
-drain bound plus its own transfer: 256 words at 85.6 MB/s take 12 us, so the
-longest wait is 1.50 ms. The bridge time-out of 131,072 ``usb_clk`` cycles
+three such frames end can wait for the whole drain. The record sink requests
+the SDRAM only while an entry waits in its FIFO, so in practice the host is
+also served in the gaps between record entries. The longest wait is bounded
+by the drain bound plus the access's own transfer. 256 words at 85.6 MB/s
+take 12 us, so the longest wait is 1.50 ms. The bridge time-out of 131,072 ``usb_clk`` cycles
 (2.18 ms) is above it and above the 2 ms deadline, so a host access never
 times out while the design meets its deadline.
 
