@@ -51,8 +51,8 @@ side by side, then packs the committed seed and draws the placement.
 
 | Target | Run |
 |---|---|
-| `make sim-full` | three 1920 x 1080 frames per camera, the three acceptance runs and the two record deadline runs in Verilator, compared with the model |
-| `make xcheck` | four-state run in Icarus, no unknown control output after reset |
+| `make sim-full` | three 1920 x 1080 frames per camera, the three acceptance runs, the two record deadline runs, the host wait at a drain start and the densest legal merge comb in Verilator, compared with the model |
+| `make xcheck` | four-state run of the RTL in Icarus, no unknown control output after reset |
 | `make coverage` | line coverage of the CI scenarios, 90 % target per file |
 | `make labeler-full` | the long labeler sweeps |
 | `make netlist-smoke` | the `basic` scenario on the synthesized ECP5 netlist of `tsd_top` |
@@ -64,52 +64,53 @@ side by side, then packs the committed seed and draws the placement.
 
 ## Status
 
-This is release 2.0, which adds the hue and saturation sums to the region
-record. Every figure below comes from `make release` run from a clean
-checkout of commit 8713fed (`runs/release-2.0.md`), unless its row names
-another run. Later commits change no RTL, constraint or place-and-route
-setting. They add run records, this status, the placement picture of that
-run, and the shared delay line to the file list of the clock-enable check.
-`runs/release-2.0.md` compares every figure with release 1.0.
+This is release 2.1. It keeps the record format, pins, clocks and floorplan
+of release 2.0, registers the record sink's head flags and write flag, sums
+a pair's saturation and hue offset where it enters the labeler, gives each
+unit of a channel its own copy of the enable register, and tests the
+remaining worst cases at the top level. Every figure below comes from
+`make release` run from a clean checkout of commit b88a6a9
+(`runs/release-2.1.md`), unless its row names another run. Later commits
+change no RTL, constraint or place-and-route setting. They add run records,
+this status and the placement picture of that run. `runs/release-2.1.md`
+compares every figure with release 2.0.
 
 ### Met
 
 | Requirement | Result | Run |
 |---|---|---|
-| Bit-exact model | 221 model and scene tests, labeling against an independent flood fill on every 4 x 4 and 5 x 4 mask, the review's masks at 1920 pixels, an exact Otsu search, every RGB value, and the hue and saturation sums against flood-fill sums | CI |
+| Bit-exact model | model and scene tests, labeling against an independent flood fill on every 4 x 4 and 5 x 4 mask, the review's masks at 1920 pixels, an exact Otsu search, every RGB value, the hue and saturation sums against flood-fill sums, and the merge bound of consecutive rows against every 3 x 5 mask and searched masks with a reduced label table | CI |
 | Labeler RTL | matches the model's 320-bit records on the review's masks at every pair alignment, with random and extreme colors, on random, scene and overflowing masks, on a full 1080p frame with the largest sums, and on 300,000 dense small masks | `make labeler-full`, CI |
 | Hue and saturation sums | a red region split between H = 250 and H = 6 under a window with slopes 16 and 64 gives its plateau centre (252) in the header and a mean offset of +4 in the model, the labeler bench and the `hue_straddle` scenario. Every header carries version 2, `VERSION` and `RING_GEOMETRY` read as specified, and a reader of version 1 rejects every block | CI |
-| Three 1080p30 cameras in real time | three frames per camera at CEA-861 timing match the model, 62.20 Mpixel/s sustained per camera | `runs/release-2.0.md` |
-| Acceptance | three replayed busy 1080p sequences (291 to 385 regions and 269 to 337 merges per class and frame), one per channel, written through the host port, match the model record for record beside two cameras at CEA timing (27 of 27 blocks) | `runs/release-2.0.md` |
-| Records within 2 ms | worst block 369.0 us after its last pixel with full tables on all three channels, replay running and the host reading, and 561.7 us with two full camera tables draining while replay reads 193 to 195 MB/s for the third channel. The specification derives 1.49 ms | `runs/release-2.0.md` |
-| Host wait | no host response timed out in the record deadline and acceptance runs, longest memory access wait 93.6 us, against 1.50 ms in the specification and the bridge time-out of 2.18 ms | `runs/release-2.0.md` |
-| Loss, replay, resets and gating at the top level | 18 CI scenarios match the model: stalls, a short line, a stopped clock, replay loops, stops and underruns, a select with a stopped camera, the channel enable, skipped frames, the row budget, the straddling hue, and every domain reset alone in mid-traffic with an access in the first cycle after it | CI |
-| Every clock, hold included, on the committed seed and one other | seeds 2 (committed), 1 and 4 meet every clock with no hold violation. Seed 2: `sdram_clk` 106.01 MHz, `core_clk` 60.93 MHz, `usb_clk` 81.64 MHz, pixel clocks 147.04 to 165.15 MHz. Seed 3 misses `sdram_clk` (see the known issues) | `runs/release-2.0.md` |
-| Clock crossings | every crossing of the interface document synchronized and its routed delay on seed 2 below the faster clock's period | `runs/release-2.0.md` |
-| Pins and I/O | 164 pins checked against the bank plan and the Trellis database, every camera, SDRAM and USB pin registered in its I/O cell. `fpga/tsd.lpf` is unchanged since release 1.0 | CI, `runs/release-2.0.md` |
+| Three 1080p30 cameras in real time | three frames per camera at CEA-861 timing match the model, 62.20 Mpixel/s sustained per camera | `runs/release-2.1.md` |
+| Keep-up at CEA-861 timing for any legal mask | the label table allows at most 511 merges in any three consecutive rows. The densest legal comb (rows of 0, 0 and 511 merges in both classes) on all three cameras at 1920 x 1080 matches the model with no loss, line bridge peak 258 words against the 263 counted in the specification. No legal mask overflows the bridge, even without blanking | `runs/sim-07-worst-cases.md` |
+| Acceptance | three replayed busy 1080p sequences (291 to 385 regions and 269 to 337 merges per class and frame), one per channel, written through the host port, match the model record for record beside two cameras at CEA timing (27 of 27 blocks) | `runs/release-2.1.md` |
+| Records within 2 ms | worst block 852.8 us after its last pixel with full tables on all three cameras ending together while replay reads at its line rate, against the 1.49 ms derived in the specification | `runs/release-2.1.md` |
+| Host wait | a host read and a host write issued in the cycle in which the drain of three full tables starts end with status 0 after 45.4 to 69.6 us, and the write lands exactly once. The longest wait of any run is 93.6 us, against 1.50 ms in the specification and the bridge time-out of 2.18 ms. No response timed out | `runs/sim-07-worst-cases.md` |
+| Loss, replay, resets and gating at the top level | 19 CI scenarios match the model: stalls, a short line, a stopped clock, replay loops, stops and underruns, a select with a stopped camera, the channel enable, skipped frames, the row budget, the straddling hue, both merge bypasses of the labeler, and every domain reset alone in mid-traffic with an access in the first cycle after it | CI |
+| Every clock, hold included, on all four seeds | seeds 2 (committed), 1, 3 and 4 meet every clock with no hold violation. Seed 2: `sdram_clk` 109.47 MHz, `core_clk` 66.83 MHz, `usb_clk` 82.84 MHz, pixel clocks 152.39 to 160.54 MHz | `runs/release-2.1.md` |
+| Clock crossings | every crossing of the interface document synchronized and its routed delay on every seed below the faster clock's period | `runs/release-2.1.md` |
+| Pins and I/O | 164 pins checked against the bank plan and the Trellis database, every camera, SDRAM and USB pin registered in its I/O cell. `fpga/tsd.lpf` is unchanged since release 1.0 | CI, `runs/release-2.1.md` |
 | External interface budgets | SDRAM read capture and the USB FIFO pass with their assumed figures marked, the USB clock through a deskew PLL | `doc/timing_budget.rst` |
-| Line coverage | 97.4 %, every file at 90 % or more (lowest `replay_pacer.sv`, 91.9 %) | `runs/release-2.0.md` |
-| Four-state run | no unknown control output after reset | `runs/release-2.0.md` |
-| Netlist smoke test | the `basic` scenario passes on the ECP5 netlist of `tsd_top`, 12 of 12 blocks | `runs/release-2.0.md` |
+| Line coverage | 97.3 %, every file at 90 % or more (lowest `replay_pacer.sv`, 91.9 %) | `runs/release-2.1.md` |
+| Four-state run | the RTL itself in Icarus, no unknown control output after reset | `runs/release-2.1.md` |
+| Netlist smoke test | the `basic` scenario passes on the ECP5 netlist of `tsd_top`, 12 of 12 blocks | `runs/release-2.1.md` |
 | Clock gates | each channel's front end and class pipelines are gated while the host disables it, every register behind a gate also takes its enable (checked by `scripts/check_clock_enables.py`) | CI |
-| Planted faults | eight faults caught (three in the labeler, one of them in the new sums, the hue centre of the class split, one each in the histogram, memory and host RTL through the top-level scenarios, one in the constraints), two more listed as equivalent | CI |
-| Utilization | 60,941 logic cells, 197 of 208 block RAMs, 99 of 156 multipliers, 3 of 4 PLLs | `runs/release-2.0.md` |
-| Bitstream | packs for the LFE5U-85F-8 CABGA381 in CI and in the release | CI, `runs/release-2.0.md` |
+| Planted faults | nine faults caught (three in the labeler, one of them in the new sums, the hue centre of the class split, one each in the histogram, the record sink's word count, memory and host RTL through the top-level scenarios, one in the constraints), two more listed as equivalent | CI |
+| Utilization | 60,973 logic cells, 197 of 208 block RAMs, 99 of 156 multipliers, 3 of 4 PLLs | `runs/release-2.1.md` |
+| Bitstream | packs for the LFE5U-85F-8 CABGA381 in CI and in the release | CI, `runs/release-2.1.md` |
 
 ### Known issues
 
 | Item | Reason |
 |---|---|
-| CI duration | The CI set took 2,902 s in its run on commit a9dd2ff, against the 20 minutes it aims at, because the bitstream of the committed seed (`make ci-bitstream`) places and routes on one core. The wider labeler datapath of release 2.0 made routing slower: place and route of seed 2 took 4,602 s after synthesis in the release run, against 3,056 s in release 1.0, so the CI set now takes well over an hour. It was not measured on this commit. Three attempts at release 1.0 missed (a floorplan, a second placer thread, and four threads with parallel refinement and router2, which does not converge on this design, `runs/pnr-04-ci-time.md`), and halving the drain record buses brought seed 2 back under two hours (`runs/pnr-05-record-change.md`). The simulations and checks run beside it. |
-| `sdram_clk` margin | Seed 3 misses `sdram_clk` at 98.76 MHz, and seeds 2, 1 and 4 meet it with 0.57, 0.69 and 1.02 ns of slack, against 113.57 to 125.68 MHz in release 1.0. The critical path runs from the record sink's word count, whose last word now depends on whether the head entry is a header of 8 words or a record of 10, through the controller's word pop into the sink's offset counter. Registering the last-word index when an entry becomes the head would take the header decision out of that loop. It was not done, because the place and route it needs takes over an hour per seed (`runs/release-2.0.md`). |
+| CI duration | The CI set took 4,760 s on commit b88a6a9, measured beside the release run, against the 20 minutes it aims at, because the bitstream of the committed seed (`make ci-bitstream`) places and routes on one core. Place and route of seed 2 took 4,473 s after synthesis in the release run. Three attempts at release 1.0 missed (a floorplan, a second placer thread, and four threads with parallel refinement and router2, which does not converge on this design, `runs/pnr-04-ci-time.md`). The simulations and checks run beside it. |
+| `sdram_clk` margin on the committed seed | Seed 2 meets `sdram_clk` with 0.86 ns of slack, short of the 1 ns aimed at, and seed 4 with 0.20 ns. Seed 2's path is the record sink's write data, from the word index through the 10-word select of the staged entry into the controller's data register. The select is placed in the middle of the die, about 40 columns from the sink's control and the controller (7.48 ns of 9.14 ns routing). Seed 4's is the loop from the controller's word issue through the sink's next-head select into its write flag. Two fixes were made (registered head flags, then a registered write flag, `runs/pnr-07-sink-write-flag.md`). Registering the selected write word and the controller's issue term was not tried, because each try needs a four-seed run of over 90 minutes. |
+| Memory subsystem out of context | `make ooc UNIT=memory_subsystem FREQ=133` reaches 131.15 MHz for `sdram_clk`, 0.11 ns short of the third of margin aimed at, on the controller's word pop into the host port's write buffer address (`runs/pnr-07-sink-write-flag.md`). |
 | Host transmit rate | The bridge sends one byte every two USB cycles (30 MB/s), because the I/O registers make the TXE# to WR# loop two cycles long. The 320-bit records need at most 7.4 MB/s with worst-case byte stuffing, 25 % of that rate (`doc/timing_budget.rst`). |
 | USB deskew | The deskew PLL's residual offset of ±0.5 ns is an assumed figure. nextpnr does not time PLL compensation, and the feedback is taken from the clock branch next to the PLL, not at the I/O cells. |
 | Skipped frames | Within the blanking limits no frame can be skipped, so the skip path is reached only through an SDRAM-domain reset held for 3 ms (`skip_reset`). The `skip` scenario, which tries it with full tables and replay load, stays outside CI as a failing run. |
 | Row cost | The row cost of 23 cycles brackets both measured edges to within 0.06 cycles a row. At 100 merges and 640 pixels the design loses one pixel clock of blanking earlier than the backlog rule predicts (`runs/sim-04-scenarios.md`). |
-| Camera timing at CEA-861 1080p30 | Its 280 pixel clocks of horizontal blanking keep up with rows of up to 498 merges. The worst row (511 merges) needs 321 at 75 MHz, and a mask that keeps exceeding 498 merges per row overflows the line bridge and is handled as a loss. |
 | Single-pass labeling capacity | At most 512 labels can be in use at once, so a row with more than 512 isolated runs overflows even when the runs later join into one region. |
-| Labeler bypass lines at the top level | No top-level scenario asserts the labeler's merge bypasses `d_new_hit` and `held_hit`, so the lines behind them are unreached there. The file is above 90 % all the same, and the labeler unit tests assert both thousands of times against the model (`runs/sim-06-labeler-bypass.md`). |
-| Four-state run | Icarus 13 cannot read the RTL's named assignment patterns, so `make xcheck` simulates the netlist that yosys writes after elaboration instead of the RTL source. |
-| Longest host wait | The record deadline runs report a longest memory access wait of 93.6 us, because their host reads are spread over the frame. No run issues a host access at the very start of a drain of three full tables, which is the case of the specification's 1.50 ms. |
-| Netlist smoke test | It passes, but took 47 min beside the other release runs, most of it the Verilator build. The block RAM and multiplier models it needs are written in `tests/netlist/ecp5_cells.v`, because the tool's own models of those two cells have no behaviour. |
+| Netlist smoke test | It passes, but took 45.7 min beside the other release runs, most of it the Verilator build. The block RAM and multiplier models it needs are written in `tests/netlist/ecp5_cells.v`, because the tool's own models of those two cells have no behaviour. |
 | SDRAM reset beyond 60 us | After a reset of the SDRAM domain alone, the controller catches up eight refreshes, so the SDRAM keeps its contents only if the reset lasts at most 60 us. A loss of lock of the main PLL takes the same restart, which assumes that `sdram_clk` kept running. |

@@ -37,8 +37,8 @@ flip-flop, passes two LUTs that form the sink's `write_valid`, three LUTs of
 the controller's word issue, the word pop, and returns through the next-head
 select into the sink's `valid_next` register. On seed 3 the same start ends
 in the clock enable of the controller's address register. The first LUT is
-placed beside the record FIFO's block RAM, 13 to 17 columns from the sink,
-so the path crosses twice before it reaches the controller.
+placed 13 to 17 columns from the sink, so the path crosses that distance
+twice before it reaches the controller.
 
     Info:   clk-to-q  0.40  0.40 Source u_tsd.u_memory.u_record_sink.head_header_LUT4_B_Z_TRELLIS_FF_Q_DI_TRELLIS_FF_DI.Q
     Info:    routing  1.67  2.07 Net u_tsd.u_memory.u_record_fifo.rd_en_LUT4_C_D_LUT4_D_1_Z_TRELLIS_FF_DI_Q_LUT4_C_Z[0] (114,79) -> (101,69)
@@ -64,4 +64,8 @@ burst failed at step 7.
     SBY 15:23:09 [sinkeq] DONE (PASS, rc=0)
     SBY 15:24:56 [sinkeq] engine_0: ##   0:00:00  Assert failed in miter: miter.sv:35.7-36.131 (_witness_.assert_239)
 
-The release run of the fixed commit is `runs/release-2.1.md`.
+Out of context (`make ooc UNIT=memory_subsystem FREQ=133`) the memory
+subsystem then reached 131.15 MHz for `sdram_clk`, 0.11 ns short of the
+133 MHz aimed at, on the controller's word pop into the host port's write
+buffer address. The release run of the fixed commit met every clock on all
+four seeds, seed 2 with 0.86 ns of `sdram_clk` slack (`runs/release-2.1.md`).

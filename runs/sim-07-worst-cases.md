@@ -4,8 +4,11 @@ Release 2.0 left four cases untested at the top level: a host access issued
 as three full tables start to drain, the worst legal merge sequence at
 CEA-861 timing, the labeler's merge bypasses, and a four-state run on the
 RTL source. Each now has its scenario. The figures below come from the
-release 2.1 run at commit 86ebbf5 (`runs/release-2.1.md`), which ran
-`make sim-full`, `make xcheck` and `make coverage` from a clean clone.
+release 2.1 run at commit b88a6a9 (`runs/release-2.1.md`), which ran
+`make sim-full`, `make xcheck` and `make coverage` from a clean clone. The
+first release run at 86ebbf5, whose record sink differs only in a register
+proved equivalent (`runs/pnr-07-sink-write-flag.md`), printed the same
+figures.
 
 ## Host wait at the start of a drain
 
@@ -30,7 +33,7 @@ bench reads the window back after the run.
 The write landed exactly once, 256 of 256 words, and the read-back matched.
 Every block matched the model. The three drains took 857.1 to 857.5 us to
 the last header, with replay reading 192.2 to 194.9 MB/s and records written
-at 142 to 143 MB/s. The worst header came 852.8 us after its last pixel,
+at 142 to 143 MB/s. The run took 787 s. The worst header came 852.8 us after its last pixel,
 against the drain bound of 1.49 ms and the 2 ms limit.
 
 The wait stays far below the specification's 1.50 ms, which assumes that the
@@ -70,7 +73,7 @@ class, 183,960 merges per class and frame.
 All nine blocks matched the model, with no loss and no dropped run. The
 bridge peaked at 258 words on every channel, against the 263 words counted
 at 74.25 MHz. The run checks the peak against the count at the fastest
-drift clock of the run. `runs/release-2.1.md` keeps its wall time.
+drift clock of the run. It took 649 s.
 
 ## Labeler merge bypasses
 
@@ -103,9 +106,9 @@ change. `make xcheck` runs the RTL in Icarus, where every register starts as
 X, and fails on any unknown control output after reset.
 
     top: xcheck: 3 blocks read, 3 expected, 8 testbench checks, 0 failures
-    top: xcheck: passed in 183 s
+    top: xcheck: passed in 223 s
 
-It passed in 183 s. A clone of the same commit with the reset of the
+It passed in 223 s. A clone of commit 86ebbf5 with the reset of the
 `frame_done` pulse counter in `tsd_top` removed failed it, as it must:
 
     top: xcheck: FAIL testbench error: control output frame_done is unknown from 321.0 ns
