@@ -768,9 +768,9 @@ three such frames end can wait for the whole drain. The record sink requests
 the SDRAM only while an entry waits in its FIFO, so in practice the host is
 also served in the gaps between record entries. The longest wait is bounded
 by the drain bound plus the access's own transfer. 256 words at 85.6 MB/s
-take 12 us, so the longest wait is 1.50 ms. The bridge time-out of 131,072 ``usb_clk`` cycles
-(2.18 ms) is above it and above the 2 ms deadline, so a host access never
-times out while the design meets its deadline.
+take 12 us, so the longest wait is 1.50 ms. The bridge time-out of 131,072
+``usb_clk`` cycles (2.18 ms) is above it and above the 2 ms deadline, so a
+host access never times out while the design meets its deadline.
 
 Initialization and restart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
