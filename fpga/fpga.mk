@@ -85,7 +85,12 @@ fpga-lint:
 	  fpga/fpga_top.sv $(addprefix -v ,$(FPGA_CELLS))
 
 # out-of-context timing of one module
+# FREQ is the target of the unit's main clock. The other clocks of a unit keep the targets of
+# the clock plan, a third above their own frequency.
 OOC_BUILD := $(FPGA_BUILD)/ooc/$(UNIT)
+OOC_CLOCKS_memory_subsystem := core_clk=66.7 usb_clk=80
+OOC_CLOCKS_host_bridge      := core_clk=66.7
+OOC_CLOCKS ?= $(OOC_CLOCKS_$(UNIT))
 
 ooc:
 	test -n "$(UNIT)" -a -n "$(FREQ)" || { echo "usage: make ooc UNIT=<module> FREQ=<MHz>"; exit 2; }
@@ -94,6 +99,7 @@ ooc:
 	  synth_ecp5 -nowidelut -top $(UNIT) -json $(OOC_BUILD)/$(UNIT).json; tee -o $(OOC_BUILD)/utilization.txt stat" \
 	  || { grep -i -B2 error $(OOC_BUILD)/synth.log; exit 1; }
 	$(PYTHON) fpga/check_memories.py $(OOC_BUILD)/synth.log
-	nextpnr-ecp5 $(FPGA_DEVICE) --json $(OOC_BUILD)/$(UNIT).json --out-of-context --freq $(FREQ) \
+	OOC_CLOCKS='$(OOC_CLOCKS)' nextpnr-ecp5 $(FPGA_DEVICE) --json $(OOC_BUILD)/$(UNIT).json --out-of-context \
+	  --freq $(FREQ) --pre-pack fpga/ooc_clocks.py \
 	  --placer static --seed $(SEED) --report $(OOC_BUILD)/report.json -l $(OOC_BUILD)/pnr.log
 	$(PYTHON) scripts/timing_summary.py $(OOC_BUILD)/report.json --any

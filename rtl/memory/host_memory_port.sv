@@ -85,8 +85,9 @@ module host_memory_port #(
   assign write_entry_pop = (state == COLLECT) && !write_empty && usb_running && collected != total;
   assign buffer_write    = write_entry_pop;
 
-  // show the buffer word at buffer_index, moving on with every pop
-  assign buffer_read         = (state == PLAN) || write_pop;
+  // Show the buffer word at buffer_index, moving on with every pop. The read is enabled from
+  // the state alone, so the late word pop reaches only the address.
+  assign buffer_read         = (state != IDLE) && (state != COLLECT);
   assign buffer_read_address = write_pop ? buffer_index + 1'b1 : buffer_index;
 
   assign next_chunk      = (remaining > 9'd32) ? 6'd32 : remaining[5:0];

@@ -41,98 +41,162 @@ module record_sink
     STREAM
   } state_t;
 
-  state_t       state;
-  logic [7:0]   slot;
-  logic [13:0]  offset;
-  logic [3:0]   word_index;
-  logic         header_burst;
-  logic         burst_start;
-  logic [23:0]  slot_base;
+  state_t       state, state_next;
+  logic [7:0]   slot, slot_next;
+  logic [13:0]  offset, offset_next;
+  logic [3:0]   word_index, word_index_next;
+  logic         at_last_word, at_last_word_next;
+  logic         header_burst, header_burst_next;
+  logic         burst_start, burst_start_next;
+  logic [23:0]  slot_base, slot_base_next;
+  logic [23:0]  address_next;
+  logic         header_written_next;
 
   // Two staged entries: the FIFO is read from flops only, so the controller's word pop
   // never reaches the wide FIFO output register.
-  logic [1:0][RING_ENTRY_BITS-1:0] staged;
-  logic [1:0]        staged_valid;
-  logic              current;
+  logic [1:0][RING_ENTRY_BITS-1:0] staged, staged_next;
+  logic [1:0]        staged_valid, valid_next;
+  logic              current, current_next;
   logic              load_into;
   logic [RING_ENTRY_BITS-1:0] head;
-  logic              head_valid;
-  logic              head_first;
-  logic              head_header;
-  logic              at_last_word;
-  logic              word_last;
-  logic              index_next;
-  logic              start_next;
+  logic              head_valid, head_valid_next;
+  logic              head_header, head_header_next;
+  logic              head_first, head_first_next;
+  logic              held_valid;
+  logic              other_valid;
+  logic              popped_valid;
+  logic              popped_current;
+  logic [3:0]        following_index;
+  logic [3:0]        popped_index;
+  logic [31:0]       popped_word;
+  logic [31:0]       held_word;
   logic              streaming_next;
   logic              write_valid_next;
-  logic [1:0]        valid_next;
-  logic [1:0]        header_next;
-  logic [1:0]        first_next;
-  logic              current_next;
+  logic [31:0]       write_data_next;
 
-  assign head       = staged[current];
-  assign load_into  = staged_valid[current] ? !current : current;
-  assign entry_pop  = !entry_empty && staged_valid != 2'b11;
-  assign word_last  = write_pop && at_last_word;
+  // Offer a word in a request or a burst, but let a header and the first record of a block
+  // wait for a burst of their own.
+  function automatic logic offer_word(logic streaming, logic valid, logic [3:0] index, logic start,
+                                      logic [RING_ENTRY_BITS-1:0] candidate);
+    return streaming && valid &&
+           (index != 0 || start || (!candidate[RING_ENTRY_BITS-1] && !candidate[RING_ENTRY_BITS-2]));
+  endfunction
 
-  // Find the next head's flags. The head flags and the last-word flag are registered, so
-  // the controller's word pop never passes the slot select on its way back into the sink.
-  always_comb begin
-    valid_next  = staged_valid;
-    header_next = {staged[1][RING_ENTRY_BITS-1], staged[0][RING_ENTRY_BITS-1]};
-    first_next  = {staged[1][RING_ENTRY_BITS-2], staged[0][RING_ENTRY_BITS-2]};
-    if (entry_pop) begin
-      valid_next[load_into]  = 1'b1;
-      header_next[load_into] = entry[RING_ENTRY_BITS-1];
-      first_next[load_into]  = entry[RING_ENTRY_BITS-2];
-    end
-    if (word_last)
-      valid_next[current] = 1'b0;
-    current_next = current ^ word_last;
-  end
+  // Place the slot base in the carry chains, from shifted copies of the slot, so no multiplier
+  // block far from the sink is drawn into the path.
+  function automatic logic [23:0] slot_words(logic [7:0] slot_number);
+    slot_words = '0;
+    for (int position = 0; position < 24; position++)
+      if (SLOT_WORDS[position])
+        slot_words = slot_words + (24'(slot_number) << position);
+  endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      staged       <= '0;
-      staged_valid <= '0;
-      current      <= 1'b0;
-      head_valid   <= 1'b0;
-      head_header  <= 1'b0;
-      head_first   <= 1'b0;
-    end else begin
-      if (entry_pop)
-        staged[load_into] <= entry;
-      staged_valid <= valid_next;
-      current      <= current_next;
-      head_valid   <= valid_next[current_next];
-      head_header  <= header_next[current_next];
-      head_first   <= first_next[current_next];
-    end
-  end
+  assign head      = staged[current];
+  assign load_into = staged_valid[current] ? !current : current;
+  assign entry_pop = !entry_empty && staged_valid != 2'b11;
 
-
-  // Stop a record burst at a header or at the next block, so each block starts its own burst.
-  // Form the flag from the next state and register it, so the controller's word pop starts
-  // the loop back into the sink from a flip-flop.
-  always_comb begin
-    index_next     = write_pop ? !at_last_word : word_index != 0;
-    start_next     = (state == IDLE && head_valid) || (burst_start && !write_pop);
-    streaming_next = state == SETUP || state == REQUEST || (state == STREAM && !request_done);
-    write_valid_next = streaming_next && valid_next[current_next] &&
-                       (index_next || start_next || (!header_next[current_next] && !first_next[current_next]));
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      write_valid <= 1'b0;
-    else
-      write_valid <= write_valid_next;
-  end
-
-  assign write_data = head[32 * word_index +: 32];
-
-  assign request_valid = (state == REQUEST);
+  assign request_valid  = (state == REQUEST);
   assign request_length = header_burst ? 6'd8 : 6'd32;
+
+  always_comb begin
+    state_next          = state;
+    slot_next           = slot;
+    offset_next         = offset;
+    word_index_next     = word_index;
+    at_last_word_next   = at_last_word;
+    header_burst_next   = header_burst;
+    burst_start_next    = burst_start;
+    slot_base_next      = slot_base;
+    address_next        = request_address;
+    header_written_next = 1'b0;
+    staged_next         = staged;
+    valid_next          = staged_valid;
+    current_next        = current;
+
+    // stage the FIFO head
+    if (entry_pop) begin
+      staged_next[load_into] = entry;
+      valid_next[load_into]  = 1'b1;
+    end
+
+    // Form the outcome of a word pop before the pop is known, because it arrives late from
+    // the controller. A pop moves on within the head, or after its last word to the other entry.
+    held_valid      = valid_next[current];
+    other_valid     = valid_next[!current];
+    following_index = word_index + 1'b1;
+    popped_index    = at_last_word ? 4'd0 : following_index;
+    popped_current  = at_last_word ? !current : current;
+    popped_valid    = at_last_word ? other_valid : held_valid;
+    popped_word     = at_last_word ? staged_next[!current][31:0] : head[32 * following_index +: 32];
+
+    // An empty head is loaded at word 0, so the FIFO word bypasses the word select.
+    held_word = (entry_pop && load_into == current) ? entry[31:0] : head[32 * word_index +: 32];
+
+    // With a tRCD of one cycle the first word leaves before the grant is seen.
+    if (write_pop) begin
+      burst_start_next  = 1'b0;
+      word_index_next   = popped_index;
+      at_last_word_next = !at_last_word && (following_index == (head_header ? HEADER_LAST : RECORD_LAST));
+      current_next      = popped_current;
+      if (at_last_word)
+        valid_next[current] = 1'b0;
+      if (!header_burst)
+        offset_next = offset + 1'b1;
+      if (header_burst && word_index == HEADER_LAST)
+        header_written_next = 1'b1;
+    end
+
+    unique case (state)
+      // take the slot of the next entry
+      IDLE: begin
+        if (head_valid) begin
+          slot_next         = head[SLOT_LSB +: RING_SLOT_BITS];
+          header_burst_next = head_header;
+          burst_start_next  = 1'b1;
+          if (head_first)
+            offset_next = FIRST_RECORD;
+          state_next = BASE;
+        end
+      end
+
+      // form the burst address at the slot or record position
+      BASE: begin
+        slot_base_next = RING_WORD_BASE + slot_words(slot);
+        state_next     = SETUP;
+      end
+
+      SETUP: begin
+        address_next = slot_base + (header_burst ? 24'd0 : {10'd0, offset});
+        state_next   = REQUEST;
+      end
+
+      REQUEST: begin
+        if (request_ready)
+          state_next = STREAM;
+      end
+
+      // hand out words until the controller ends the burst
+      STREAM: begin
+        if (request_done)
+          state_next = IDLE;
+      end
+
+      default: state_next = IDLE;
+    endcase
+
+    // register the flags of the next head
+    head_valid_next  = valid_next[current_next];
+    head_header_next = staged_next[current_next][RING_ENTRY_BITS-1];
+    head_first_next  = staged_next[current_next][RING_ENTRY_BITS-2];
+
+    // Select the next word and its flag with the pop last. Without a pop, burst_start changes
+    // only in IDLE, where no word is offered.
+    streaming_next   = (state_next == REQUEST || state_next == STREAM);
+    write_valid_next = write_pop
+                     ? offer_word(streaming_next, popped_valid, popped_index, 1'b0, staged_next[popped_current])
+                     : offer_word(streaming_next, held_valid, word_index, burst_start, staged_next[current]);
+    write_data_next  = write_pop ? popped_word : held_word;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -143,60 +207,36 @@ module record_sink
       at_last_word    <= 1'b0;
       header_burst    <= 1'b0;
       burst_start     <= 1'b0;
-      request_address <= '0;
       slot_base       <= '0;
+      request_address <= '0;
       header_written  <= 1'b0;
+      staged          <= '0;
+      staged_valid    <= '0;
+      current         <= 1'b0;
+      head_valid      <= 1'b0;
+      head_header     <= 1'b0;
+      head_first      <= 1'b0;
+      write_valid     <= 1'b0;
+      write_data      <= '0;
     end else begin
-      header_written <= 1'b0;
-
-      // With a tRCD of one cycle the first word leaves before the grant is seen.
-      if (write_pop) begin
-        burst_start  <= 1'b0;
-        word_index   <= word_last ? 4'd0 : word_index + 1'b1;
-        at_last_word <= !word_last && (word_index + 1'b1 == (head_header ? HEADER_LAST : RECORD_LAST));
-        if (!header_burst)
-          offset <= offset + 1'b1;
-        if (header_burst && word_index == HEADER_LAST)
-          header_written <= 1'b1;
-      end
-
-      unique case (state)
-        // take the slot of the next entry
-        IDLE: begin
-          if (head_valid) begin
-            slot         <= head[SLOT_LSB +: RING_SLOT_BITS];
-            header_burst <= head_header;
-            burst_start  <= 1'b1;
-            if (head_first)
-              offset <= FIRST_RECORD;
-            state <= BASE;
-          end
-        end
-
-        // form the burst address at the slot or record position
-        BASE: begin
-          slot_base <= RING_WORD_BASE + 24'(slot) * SLOT_WORDS;
-          state     <= SETUP;
-        end
-
-        SETUP: begin
-          request_address <= slot_base + (header_burst ? 24'd0 : {10'd0, offset});
-          state           <= REQUEST;
-        end
-
-        REQUEST: begin
-          if (request_ready)
-            state <= STREAM;
-        end
-
-        // hand out words until the controller ends the burst
-        STREAM: begin
-          if (request_done)
-            state <= IDLE;
-        end
-
-        default: state <= IDLE;
-      endcase
+      state           <= state_next;
+      slot            <= slot_next;
+      offset          <= offset_next;
+      word_index      <= word_index_next;
+      at_last_word    <= at_last_word_next;
+      header_burst    <= header_burst_next;
+      burst_start     <= burst_start_next;
+      slot_base       <= slot_base_next;
+      request_address <= address_next;
+      header_written  <= header_written_next;
+      staged          <= staged_next;
+      staged_valid    <= valid_next;
+      current         <= current_next;
+      head_valid      <= head_valid_next;
+      head_header     <= head_header_next;
+      head_first      <= head_first_next;
+      write_valid     <= write_valid_next;
+      write_data      <= write_data_next;
     end
   end
 

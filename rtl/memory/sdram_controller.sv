@@ -94,11 +94,16 @@ module sdram_controller #(
   logic                     mode_loaded;
   logic                     powering_up;
   logic [3:0]               command;
-  logic [7:0]               command_wait;
-  logic [7:0]               ras_wait;
-  logic [7:0]               rc_wait;
-  logic [7:0]               write_recovery;
-  logic [7:0]               read_turnaround;
+  logic [8:0]               command_wait;
+  logic [8:0]               ras_wait;
+  logic [8:0]               rc_wait;
+  logic [8:0]               write_recovery;
+  logic [8:0]               read_turnaround;
+  logic                     command_done;
+  logic                     ras_done;
+  logic                     rc_done;
+  logic                     recovery_done;
+  logic                     turnaround_done;
   logic [REFRESH_BITS-1:0]  refresh_timer;
   logic [3:0]               refresh_owed;
   logic                     refresh_tick;
@@ -106,6 +111,7 @@ module sdram_controller #(
 
   logic [CLIENT_BITS-1:0]   active_client;
   logic                     active_write;
+  logic [NUM_CLIENTS-1:0]   write_client;
   logic [23:0]              address;
   logic [5:0]               remaining;
 
@@ -115,6 +121,18 @@ module sdram_controller #(
   logic                     issue_word;
   logic                     end_early;
   logic                     last_word;
+
+  // Wait counters run down to -1, so the sign bit alone ends a wait and the word issue
+  // starts from flip-flops.
+  function automatic logic [8:0] wait_cycles(int cycles);
+    return 9'(cycles - 1);
+  endfunction
+
+  assign command_done    = command_wait[8];
+  assign ras_done        = ras_wait[8];
+  assign rc_done         = rc_wait[8];
+  assign recovery_done   = write_recovery[8];
+  assign turnaround_done = read_turnaround[8];
 
   assign sdram_cs_n  = command[3];
   assign sdram_ras_n = command[2];
@@ -136,20 +154,16 @@ module sdram_controller #(
   assign grant_address = request_address[grant_client];
 
   // decide the word in TRANSFER
-  assign issue_word = (state == TRANSFER) && (command_wait == 0) &&
-                      (!active_write || read_turnaround == 0);
+  assign issue_word = (state == TRANSFER) && command_done && (!active_write || turnaround_done);
   assign end_early  = issue_word && active_write && !write_valid[active_client];
   assign last_word  = (remaining == 6'd1) || (address[8:0] == 9'h1FF);
 
-  always_comb begin
-    write_pop = '0;
-    if (issue_word && active_write && write_valid[active_client])
-      write_pop[active_client] = 1'b1;
-  end
+  // Pop from the decoded write client, so the pop is two LUT levels from flip-flops.
+  assign write_pop = {NUM_CLIENTS{issue_word}} & write_client & write_valid;
 
   assign powering_up   = (state == INIT_DELAY || state == INIT_SEQUENCE);
   assign refresh_tick  = !powering_up && (refresh_timer == 0);
-  assign refresh_issue = (state == IDLE) && (command_wait == 0) && (refresh_owed != 0);
+  assign refresh_issue = (state == IDLE) && command_done && (refresh_owed != 0);
 
   // SDRAM state kept through a reset of the domain alone
   // Set the flag a cycle after MODE has left the command register. A reset that cuts the
@@ -179,13 +193,14 @@ module sdram_controller #(
       sdram_ba        <= '0;
       sdram_dq_out    <= '0;
       sdram_dq_oe     <= 1'b0;
-      command_wait    <= '0;
-      ras_wait        <= '0;
-      rc_wait         <= '0;
-      write_recovery  <= '0;
-      read_turnaround <= '0;
+      command_wait    <= '1;
+      ras_wait        <= '1;
+      rc_wait         <= '1;
+      write_recovery  <= '1;
+      read_turnaround <= '1;
       active_client   <= '0;
       active_write    <= 1'b0;
+      write_client    <= '0;
       address         <= '0;
       remaining       <= '0;
       request_ready   <= '0;
@@ -197,11 +212,11 @@ module sdram_controller #(
       request_done  <= '0;
       mode_loaded   <= (command == CMD_MODE);
 
-      if (command_wait != 0)    command_wait    <= command_wait - 1'b1;
-      if (ras_wait != 0)        ras_wait        <= ras_wait - 1'b1;
-      if (rc_wait != 0)         rc_wait         <= rc_wait - 1'b1;
-      if (write_recovery != 0)  write_recovery  <= write_recovery - 1'b1;
-      if (read_turnaround != 0) read_turnaround <= read_turnaround - 1'b1;
+      if (!command_done)    command_wait    <= command_wait - 1'b1;
+      if (!ras_done)        ras_wait        <= ras_wait - 1'b1;
+      if (!rc_done)         rc_wait         <= rc_wait - 1'b1;
+      if (!recovery_done)   write_recovery  <= write_recovery - 1'b1;
+      if (!turnaround_done) read_turnaround <= read_turnaround - 1'b1;
 
       unique case (state)
         // precharge all after a reset of this domain alone, or start the power-up sequence
@@ -213,7 +228,7 @@ module sdram_controller #(
           end else begin
             command        <= CMD_PRECHARGE;
             sdram_addr[10] <= 1'b1;
-            command_wait   <= 8'(T_RP - 1);
+            command_wait   <= wait_cycles(T_RP - 1);
             sdram_dqm      <= 4'h0;
             state          <= IDLE;
           end
@@ -229,23 +244,23 @@ module sdram_controller #(
 
         // precharge all, two refreshes, mode register
         INIT_SEQUENCE: begin
-          if (command_wait == 0) begin
+          if (command_done) begin
             init_step <= init_step + 1'b1;
             unique case (init_step)
               2'd0: begin
                 command         <= CMD_PRECHARGE;
                 sdram_addr[10]  <= 1'b1;
-                command_wait    <= 8'(T_RP - 1);
+                command_wait    <= wait_cycles(T_RP - 1);
               end
               2'd1, 2'd2: begin
                 command      <= CMD_REFRESH;
-                command_wait <= 8'(T_RFC - 1);
+                command_wait <= wait_cycles(T_RFC - 1);
               end
               2'd3: begin
                 command      <= CMD_MODE;
                 sdram_addr   <= MODE_VALUE;
                 sdram_ba     <= 2'b00;
-                command_wait <= 8'(T_MRD - 1);
+                command_wait <= wait_cycles(T_MRD - 1);
                 sdram_dqm    <= 4'h0;
                 state        <= IDLE;
               end
@@ -255,17 +270,18 @@ module sdram_controller #(
 
         // refresh, continue a split transaction or open a new one
         IDLE: begin
-          if (command_wait == 0) begin
+          if (command_done) begin
             if (refresh_owed != 0) begin
               command      <= CMD_REFRESH;
-              command_wait <= 8'(T_RFC - 1);
-            end else if (rc_wait == 0 && (remaining != 0 || grant_any)) begin
+              command_wait <= wait_cycles(T_RFC - 1);
+            end else if (rc_done && (remaining != 0 || grant_any)) begin
               logic [23:9] open_address;
               open_address = address[23:9];
               if (remaining == 0) begin
                 open_address  = grant_address[23:9];
                 active_client <= grant_client;
                 active_write  <= request_write[grant_client];
+                write_client  <= request_write[grant_client] ? NUM_CLIENTS'(1) << grant_client : '0;
                 address       <= grant_address;
                 remaining     <= request_length[grant_client];
                 request_ready[grant_client] <= 1'b1;
@@ -273,9 +289,9 @@ module sdram_controller #(
               command      <= CMD_ACTIVE;
               sdram_ba     <= open_address[10:9];
               sdram_addr   <= open_address[23:11];
-              command_wait <= 8'(T_RCD - 1);
-              ras_wait     <= 8'(T_RAS - 1);
-              rc_wait      <= 8'(T_RC - 1);
+              command_wait <= wait_cycles(T_RCD - 1);
+              ras_wait     <= wait_cycles(T_RAS - 1);
+              rc_wait      <= wait_cycles(T_RC - 1);
               state        <= TRANSFER;
             end
           end
@@ -296,9 +312,9 @@ module sdram_controller #(
             if (active_write) begin
               sdram_dq_out   <= write_data[active_client];
               sdram_dq_oe    <= 1'b1;
-              write_recovery <= 8'(T_WR - 1);
+              write_recovery <= wait_cycles(T_WR - 1);
             end else begin
-              read_turnaround <= 8'(CAS_LATENCY + 1);
+              read_turnaround <= wait_cycles(CAS_LATENCY + 1);
             end
             if (last_word) begin
               if (remaining == 6'd1)
@@ -310,10 +326,10 @@ module sdram_controller #(
 
         // precharge all banks once tRAS and tWR allow
         CLOSE: begin
-          if (ras_wait == 0 && write_recovery == 0 && command_wait == 0) begin
+          if (ras_done && recovery_done && command_done) begin
             command        <= CMD_PRECHARGE;
             sdram_addr[10] <= 1'b1;
-            command_wait   <= 8'(T_RP - 1);
+            command_wait   <= wait_cycles(T_RP - 1);
             state          <= IDLE;
           end
         end
