@@ -59,6 +59,7 @@ module record_sink
   logic              current, current_next;
   logic              load_into;
   logic [RING_ENTRY_BITS-1:0] head;
+  logic [RING_ENTRY_BITS-1:0] head_next;
   logic              head_valid, head_valid_next;
   logic              head_header, head_header_next;
   logic              head_first, head_first_next;
@@ -80,6 +81,10 @@ module record_sink
                                       logic [RING_ENTRY_BITS-1:0] candidate);
     return streaming && valid &&
            (index != 0 || start || (!candidate[RING_ENTRY_BITS-1] && !candidate[RING_ENTRY_BITS-2]));
+  endfunction
+
+  function automatic logic [31:0] word_at(logic [RING_ENTRY_BITS-1:0] candidate, logic [3:0] index);
+    return candidate[32 * index +: 32];
   endfunction
 
   // Place the slot base in the carry chains, from shifted copies of the slot, so no multiplier
@@ -127,10 +132,10 @@ module record_sink
     popped_index    = at_last_word ? 4'd0 : following_index;
     popped_current  = at_last_word ? !current : current;
     popped_valid    = at_last_word ? other_valid : held_valid;
-    popped_word     = at_last_word ? staged_next[!current][31:0] : head[32 * following_index +: 32];
+    popped_word     = at_last_word ? word_at(staged_next[!current], 4'd0) : word_at(head, following_index);
 
     // An empty head is loaded at word 0, so the FIFO word bypasses the word select.
-    held_word = (entry_pop && load_into == current) ? entry[31:0] : head[32 * word_index +: 32];
+    held_word = (entry_pop && load_into == current) ? entry[31:0] : word_at(head, word_index);
 
     // With a tRCD of one cycle the first word leaves before the grant is seen.
     if (write_pop) begin
@@ -185,9 +190,10 @@ module record_sink
     endcase
 
     // register the flags of the next head
+    head_next        = staged_next[current_next];
     head_valid_next  = valid_next[current_next];
-    head_header_next = staged_next[current_next][RING_ENTRY_BITS-1];
-    head_first_next  = staged_next[current_next][RING_ENTRY_BITS-2];
+    head_header_next = head_next[RING_ENTRY_BITS-1];
+    head_first_next  = head_next[RING_ENTRY_BITS-2];
 
     // Select the next word and its flag with the pop last. Without a pop, burst_start changes
     // only in IDLE, where no word is offered.
