@@ -55,6 +55,12 @@ TARGETS = {
         "lines": r"word_index|at_last_word|word_last",
         "check": "top",
     },
+    # only the write word register of the record sink
+    "sink-word": {
+        "files": ["rtl/memory/record_sink.sv"],
+        "lines": r"write_data|popped_word|held_word",
+        "check": "top",
+    },
     "hue-offset": {
         "files": ["rtl/color/class_split.sv"],
         "lines": r"hue_offset|hue_centre|saturation",
@@ -75,6 +81,7 @@ OPERATORS = [
     ("plus", r"(?<![+])\+(?![+:])", "-", "sv"),
     ("logical-and", r"&&", "||", "sv"),
     ("logical-or", r"\|\|", "&&", "sv"),
+    ("condition", r"(?<![<>=!])=\s*([A-Za-z_][\w\[\]]*)\s*\?", lambda m: f"= !{m.group(1)} ?", "sv"),
     ("io-voltage", r"LVCMOS18", "LVCMOS33", "lpf"),
     ("io-voltage-down", r"LVCMOS33", "LVCMOS18", "lpf"),
     ("clock-frequency", r"FREQUENCY (PORT|NET) (\"[^\"]+\") ([0-9.]+) MHz",
