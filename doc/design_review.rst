@@ -167,7 +167,10 @@ its design work, and added rows L1 to L4.
        publishes the reserved and completed counts, and each header carries
        its sequence number.
      - every top-level scenario checks ``RING_RESERVED`` and the header
-       sequence word after each block read
+       sequence word after each block read. In every scenario of the RTL
+       build the record sink checks of the testbench compare the sink's
+       registered ``write_valid`` and ``write_data`` with their definition
+       in every cycle (``value sink_checks``).
    * - L1
      - A reader of version 1 looks for block ``k`` at slot ``k mod 140`` of
        34,816 bytes. The new ring has 113 slots of 43,008 bytes, and 21 x

@@ -967,10 +967,66 @@ module tb_top;
                                 g_probe[2].g_class[1].held_hits);
     endcase
   endfunction
+
+  // record sink outputs against their definition
+  localparam int SINK_ENTRY_BITS = tsd_pkg::RING_ENTRY_BITS;
+  localparam int SINK_SHOWN      = 5;
+
+  longint sink_cycles           = 0;
+  longint sink_valid_cycles     = 0;
+  longint sink_valid_mismatches = 0;
+  longint sink_data_mismatches  = 0;
+
+  // Sample at the falling edge, half a cycle away from the rising edge whose nonblocking
+  // updates set these registers, so no value is read while the edge is being applied.
+  always @(negedge dut.u_memory.u_record_sink.clk)
+    if (dut.u_memory.u_record_sink.rst_n === 1'b1) begin : sink_sample
+      logic                       in_burst;
+      logic [SINK_ENTRY_BITS-1:0] head;
+      logic                       head_valid;
+      logic [3:0]                 word_index;
+      logic                       burst_start;
+      logic                       valid_read;
+      logic [31:0]                data_read;
+      logic                       valid_expected;
+      logic [31:0]                data_expected;
+
+      // take the sink's registers
+      in_burst    = dut.u_memory.u_record_sink.state == dut.u_memory.u_record_sink.REQUEST ||
+                    dut.u_memory.u_record_sink.state == dut.u_memory.u_record_sink.STREAM;
+      head        = dut.u_memory.u_record_sink.staged[dut.u_memory.u_record_sink.current];
+      head_valid  = dut.u_memory.u_record_sink.staged_valid[dut.u_memory.u_record_sink.current];
+      word_index  = dut.u_memory.u_record_sink.word_index;
+      burst_start = dut.u_memory.u_record_sink.burst_start;
+      valid_read  = dut.u_memory.u_record_sink.write_valid;
+      data_read   = dut.u_memory.u_record_sink.write_data;
+
+      // form the expected outputs
+      valid_expected = in_burst && head_valid &&
+                       (word_index != 0 || burst_start || (!head[SINK_ENTRY_BITS-1] && !head[SINK_ENTRY_BITS-2]));
+      data_expected  = head[32 * word_index +: 32];
+
+      // compare and count
+      sink_cycles++;
+      if (valid_read === 1'b1)
+        sink_valid_cycles++;
+      if (valid_read !== valid_expected) begin
+        sink_valid_mismatches++;
+        if (sink_valid_mismatches <= SINK_SHOWN)
+          fail($sformatf("sink check write_valid at %0.1f ns: %b read, %b expected", $realtime, valid_read,
+                         valid_expected));
+      end
+      if (data_read !== data_expected) begin
+        sink_data_mismatches++;
+        if (sink_data_mismatches <= SINK_SHOWN)
+          fail($sformatf("sink check write_data at %0.1f ns: %08h read, %08h expected (word %0d)", $realtime,
+                         data_read, data_expected, word_index));
+      end
+    end
 `endif
 
   // Report per channel the line bridge peak and the bypass counts (red d_new_hit, red held_hit,
-  // blue d_new_hit, blue held_hit).
+  // blue d_new_hit, blue held_hit), then the record sink checks.
   function automatic void report_probes();
 `ifdef RTL_PROBES
     for (int c = 0; c < CAMERAS; c++) begin
@@ -979,6 +1035,14 @@ module tb_top;
                      probe_line(c)));
     end
     record($sformatf("value drain_starts %0d", drain_starts));
+
+    // report the sink checks, and fail when they never ran
+    record($sformatf("value sink_checks %0d %0d %0d %0d", sink_cycles, sink_valid_cycles, sink_valid_mismatches,
+                     sink_data_mismatches));
+    note($sformatf("record sink: %0d cycles checked, write_valid high in %0d, mismatches %0d write_valid, %0d write_data",
+                   sink_cycles, sink_valid_cycles, sink_valid_mismatches, sink_data_mismatches));
+    if (sink_cycles == 0)
+      fail("record sink checks ran in no cycle");
 `endif
   endfunction
 
@@ -2873,7 +2937,8 @@ module tb_top;
     else if (scenario == "acceptance0" || scenario == "acceptance1" || scenario == "acceptance2" ||
              scenario == "deadline" || scenario == "deadline_line_rate")
       run_replay_acceptance();
-    else if (scenario == "row_budget" || scenario == "row_budget_over")
+    else if (scenario == "row_budget" || scenario == "row_budget_over" || scenario == "row_budget_wide" ||
+             scenario == "row_budget_wide_over")
       run_traffic();
     else if (scenario == "replay_loop")
       run_replay_loop();
