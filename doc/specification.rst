@@ -132,8 +132,10 @@ Otsu engine's run time, both derived below. In summary, at 75 MHz:
      - Minimum for any mask
      - CEA-861 1080p30 (74.25 MHz)
    * - horizontal
-     - none for the line bridge (at most 407 of 512 words), 321 pixel clocks
-       for every row to finish within its line
+     - a line period that covers the heaviest row (see Row time and
+       horizontal blanking), 321 pixel clocks at 1920 pixels and 511 merges.
+       At 1920 pixels the line bridge alone needs none (at most 407 of 512
+       words).
      - 280 pixel clocks (at most 263 words in the line bridge)
    * - vertical
      - 800 us (28 lines of 2200 pixel clocks)
@@ -439,15 +441,52 @@ same.
 Row time and horizontal blanking
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The labeler takes one pixel pair per cycle. Row ``y`` occupies the channel
-for ``width / 2 + M_y + C`` core cycles, where ``M_y`` is the number of merges
-in the row (at most 511, since at most 512 regions can be open) and ``C`` is
-the fixed cost of a row. The front end starts a row only when both labelers
-have finished the row before it, so ``C`` covers the pipeline from the front
-end to the labelers and the flattening pass, and it is 23 cycles. At 1920
-pixels the worst row takes ``960 + 511 + 23 = 1,494`` cycles, or 29.9 us. At
-a pixel clock of 75 MHz that is 2,241 pixel clocks, so with a horizontal
-blanking of 321 pixel clocks every row finishes within its own line.
+The labeler takes one pixel pair per cycle. Row ``y`` occupies the channel for
+``width / 2 + M_y + C`` core cycles, where ``M_y`` is the number of merges in
+the row (at most 511, since at most 512 regions can be open) and ``C`` is the
+fixed cost of a row. The front end starts a row only when both labelers have
+finished the row before it, so ``C`` covers the pipeline from the front end
+to the labelers and the flattening pass. It is 23 cycles in a row with
+merges and 21 in a row without, whatever the phase of the pixel clock.
+
+Set the horizontal blanking so that the line period covers the cost of the
+heaviest row:
+
+    ``hblank >= ceil((width / 2 + M + 23) * f_pixel / 50 MHz) - width``
+
+Here ``M`` is the largest number of merges in a row and ``f_pixel`` is the
+pixel clock. Every row then finishes within its own line, and no mask
+overflows the line bridge. At 1920 pixels the worst row takes
+``960 + 511 + 23 = 1,494`` cycles, or 29.9 us. At a pixel clock of 75 MHz
+that is 2,241 pixel clocks, so 321 pixel clocks of blanking are needed.
+
+A shorter blanking keeps up only when lighter rows follow the heavy ones, as
+the label table bound below ensures, and only the cycle count below can show
+that the bridge holds the backlog. The 512 words of the bridge do not absorb a
+steady excess by themselves. The pairs of a row arrive at the pixel rate, so
+the merges and the fixed cost of a row start only after its last pair has
+arrived. The first pair of the next row therefore waits about ``M + C`` cycles
+less the blanking before any backlog builds up, and the bridge holds the pairs
+written meanwhile. If every row takes longer than the line, each one adds its
+excess to that wait, and an excess of a fraction of a cycle a row fills the
+bridge within a frame. At the two points that were measured, the rule is exact
+or one pixel clock long:
+
+.. list-table:: Rows 1 to 1,079 with the same merge count, 1,080 rows at 74.25 MHz
+   :header-rows: 1
+
+   * - Width
+     - Merges a row
+     - Blanking from the rule
+     - Shortest blanking that keeps up
+   * - 128
+     - 20
+     - 31 pixel clocks
+     - 30 pixel clocks
+   * - 640
+     - 100
+     - 18 pixel clocks
+     - 18 pixel clocks
 
 The label table also bounds the merges of consecutive rows together. For
 every row ``y``, with ``M_y = 0`` above the frame,
@@ -478,9 +517,10 @@ cycles against 4,444 cycles of three lines, so the backlog is gone within
 the next row. The bridge fill of the worst legal sequence is counted cycle
 by cycle under these rules: a pair is written at the pixel clock of its odd
 pixel, the front end can take it at the sixth core clock edge after the
-write, a row's first pair is taken no earlier than ``width / 2 + M_y + C``
-cycles after the first pair of the row before, and a pair counts against
-the 512 words until the write side sees it taken, four pixel clocks late.
+write, the first pair of row ``y + 1`` is taken no earlier than
+``M_y + C + 1`` cycles after the last pair of row ``y``, and a pair counts
+against the 512 words until the write side sees it taken, four pixel clocks
+late.
 
 .. list-table:: Worst legal rows (0, 0 and 511 merges in both classes), 2200 pixel clocks per line
    :header-rows: 1
@@ -498,11 +538,13 @@ the 512 words until the write side sees it taken, four pixel clocks late.
      - 347 cycles
      - 267 words
 
-No legal mask overflows the bridge at CEA-861 timing. Without any blanking
-at 75 MHz the worst legal sequence fills 407 of the 512 words, so the label
-table, not the bridge, sets the limit, and no mask needs horizontal blanking
-to avoid an overflow. Rows of 511 merges back to back, which the label table
-rules out, would overflow the bridge at CEA-861 timing after 30 rows.
+No legal mask overflows the bridge at CEA-861 timing. At 1920 pixels and
+75 MHz without any blanking, the worst legal sequence fills 407 of the 512
+words, so the label table, not the bridge, sets the limit, and no mask of that
+width needs horizontal blanking to avoid an overflow. Narrower frames can
+overflow the bridge without blanking, and the rule above gives them enough.
+Rows of 511 merges back to back, which the label table rules out, would
+overflow the bridge at CEA-861 timing after 30 rows.
 
 Capacity limit
 ~~~~~~~~~~~~~~

@@ -117,7 +117,7 @@ class Scenario:
 
 
 def short_cameras(frames, faults=None):
-    # Horizontal blanking covers a row of width / 2 pairs, width / 2 merges and 64 core
+    # Horizontal blanking covers a row of width / 2 pairs, width / 2 merges and the 23 fixed
     # cycles, and the vertical blanking stays above 800 us at the fastest drifted clock.
     faults = faults or {}
     cameras = [
@@ -144,26 +144,38 @@ CORE_MHZ = 50.0
 PIXEL_MHZ = 74.25
 OTSU_BLANK_US = 800.0
 
-# Rows of 20 merges in a 128-wide frame, tall enough that a deficit of one core cycle a row
-# fills the line bridge.
-BUDGET_WIDTH = 128
+# Frames of 1080 rows whose rows from row 1 on all hold the same merge count
 BUDGET_HEIGHT = 1080
-BUDGET_MERGES = 20
+
+# Shortest horizontal blanking that kept up in runs/sim-04-scenarios.md and runs/sim-09-keep-up.md,
+# by width and merge count. One pixel clock less overflows the line bridge.
+BUDGET_EDGES = {(128, 20): 30, (640, 100): 18}
 
 
-def shortest_hblank(width, merges):
+def shortest_hblank(width, merges, pixel_mhz=PIXEL_MHZ):
     """Shortest horizontal blanking whose line period covers the row cost"""
     cycles = width // 2 + merges + ROW_FIXED_CYCLES
-    return math.ceil(cycles * PIXEL_MHZ / CORE_MHZ - 1e-9) - width
+    clocks = cycles * Fraction(str(pixel_mhz)) / Fraction(str(CORE_MHZ))
+    return math.ceil(clocks) - width
 
 
-def row_budget_cameras(hblank, frames=2):
-    line_us = (BUDGET_WIDTH + hblank) / PIXEL_MHZ
+def row_budget_cameras(hblank, width=128, merges=20, frames=2):
+    line_us = (width + hblank) / PIXEL_MHZ
     vblank = math.ceil((OTSU_BLANK_US + 5.0) / line_us)
-    budget = Camera(f"merge_rows_{BUDGET_MERGES}", BUDGET_WIDTH, BUDGET_HEIGHT, frames, hblank, vblank,
-                    1e3 / PIXEL_MHZ, 0.0)
+    budget = Camera(f"merge_rows_{merges}", width, BUDGET_HEIGHT, frames, hblank, vblank, 1e3 / PIXEL_MHZ, 0.0)
     others = short_cameras(8)
     return [budget, others[1], others[2]]
+
+
+def row_budget_scenario(name, width, merges, hblank, frames=2):
+    """Camera 0 at hblank, which must keep up at the measured edge or above and lose every frame below it"""
+    cameras = row_budget_cameras(hblank, width, merges, frames)
+    frame_us = (BUDGET_HEIGHT + cameras[0].vblank) * (width + hblank) / PIXEL_MHZ
+    limit_us = max(20_000.0, frames * frame_us + 10_000.0)
+    if hblank >= BUDGET_EDGES[(width, merges)]:
+        return Scenario(name, cameras, {"usb_stall": 0}, limit_us=limit_us)
+    return Scenario(name, cameras, {"usb_stall": 0}, limit_us=limit_us,
+                    lost_frames={(0, frame) for frame in range(frames)}, causes={0: CAUSE_OVERFLOW})
 
 
 def drain_cameras(frames, vblank):
@@ -360,11 +372,11 @@ SCENARIOS = {
         "hue_straddle", hue_cameras(3), {"usb_stall": 0},
         hue_windows={(0, 0): hue_straddle.STRADDLE_WINDOW, (1, 0): hue_straddle.ZERO_CENTRE_WINDOW},
         hue_centres={0: (252, 170), 1: (0, 170), 2: (252, 170)}),
-    "row_budget": Scenario(
-        "row_budget", row_budget_cameras(shortest_hblank(BUDGET_WIDTH, BUDGET_MERGES)), {"usb_stall": 0}),
-    "row_budget_over": Scenario(
-        "row_budget_over", row_budget_cameras(shortest_hblank(BUDGET_WIDTH, BUDGET_MERGES) - 2), {"usb_stall": 0},
-        lost_frames={(0, 0), (0, 1)}, causes={0: CAUSE_OVERFLOW}),
+    "row_budget": row_budget_scenario("row_budget", 128, 20, shortest_hblank(128, 20)),
+    "row_budget_over": row_budget_scenario("row_budget_over", 128, 20, BUDGET_EDGES[(128, 20)] - 1),
+    "row_budget_wide": row_budget_scenario("row_budget_wide", 640, 100, shortest_hblank(640, 100), frames=1),
+    "row_budget_wide_over": row_budget_scenario("row_budget_wide_over", 640, 100, BUDGET_EDGES[(640, 100)] - 1,
+                                                frames=1),
     "full": Scenario(
         "full",
         [
@@ -2191,6 +2203,22 @@ def test_probe_report_holds_the_comb_to_the_counted_fill(report):
     failures = probe_report(scenario, result, frames)[1]
     assert any("line bridge peak 500 words" in failure for failure in failures), failures
     report(f"top: a fill above the count fails: {failures[0][:100]}")
+
+
+@pytest.mark.parametrize("width, merges", sorted(BUDGET_EDGES))
+def test_row_budget_rule_is_never_short(width, merges, report):
+    edge = BUDGET_EDGES[(width, merges)]
+    rule = shortest_hblank(width, merges)
+    report(f"top: {width} pixels, {merges} merges: rule {rule} pixel clocks, kept up down to {edge}")
+    assert rule >= edge
+
+    # hold the cycle count of the specification to the measured edge
+    sequence = [0] + [merges] * (BUDGET_HEIGHT - 1)
+    for hblank, overflow in ((edge, False), (edge - 1, True)):
+        timing = merge_backlog.Timing(pixel_mhz=Fraction(str(PIXEL_MHZ)), line=width + hblank, width=width)
+        fill = merge_backlog.bridge_fill(sequence, timing)
+        report(f"top: {merge_backlog.describe(f'{hblank} pixel clocks', fill, timing)}")
+        assert fill.overflow == overflow
 
 
 if __name__ == "__main__":
