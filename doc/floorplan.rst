@@ -6,9 +6,9 @@ The floorplan of ``fpga_top`` binds every block RAM (DP16KD) and multiplier
 The static placer keeps those cells fixed and pulls each unit's logic towards
 its own memories and multipliers and towards its pins, so every camera channel
 is placed next to its camera bank, and the memory subsystem and host bridge
-next to the SDRAM and USB banks. Only block RAMs and multipliers are bound.
-The logic carries no region constraint, because the static placer honours
-regions only when it legalizes, after its global placement has ignored them.
+next to the SDRAM and USB banks. Block RAMs and multipliers are bound to
+sites. The logic of the memory subsystem is also held in a region beside the
+SDRAM data pins (see Memory logic region). No other logic carries a region.
 
 The floorplan is the nextpnr script ``fpga/floorplan.py``, which ``make pnr``
 passes with ``--pre-place``. It sorts the cells into units by their
@@ -127,6 +127,30 @@ quarter holds, so its region runs down to the third block RAM row. The memory
 subsystem takes the right end of the lower rows next to bank 3, and the host
 bridge one site next to bank 2. The trace buffer takes what remains of the
 lower rows, in the middle of the device.
+
+
+Memory logic region
+-------------------
+
+Without a region, the static placer drew the memory subsystem's record FIFO
+and the staged entries of its record sink towards the channels in the middle
+of the device. In the placement of seed 4 at commit 036546a, half of the
+sink's cells lay between columns 64 and 75, and the worst ``sdram_clk`` path
+ran from the controller at column 121 to the sink's write flag logic at
+column 86 and back (6.75 ns of its 8.23 ns were routing). The floorplan
+therefore constrains every LUT, flip-flop and distributed RAM cell whose name
+begins with ``u_tsd.u_memory.`` to columns 92 to 124 and rows 50 to 93, next
+to the SDRAM data pins of bank 3.
+
+The size follows from the memory subsystem's cell count in that placement,
+5,971 LUTs, 2,876 flip-flops and 124 distributed RAM cells. A logic tile holds
+eight LUTs, so the subsystem needs 747 tiles when they are packed full. The
+region has 33 columns and 41 logic rows (rows 58, 70 and 82 hold block RAMs
+and multipliers), 1,353 tiles, so the subsystem fills 55 % of its LUTs. The
+rest is left for the logic of channel 2 and the trace buffer around their
+block RAMs in rows 70 and 82. The static placer ignores the region in its
+global placement and moves the cells into it when it legalizes, and the
+annealing that follows then works inside the region.
 
 
 Sites per unit
