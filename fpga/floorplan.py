@@ -164,7 +164,10 @@ def place(context):
     # pull the logic of a region's unit into it
     for region, (x0, y0, x1, y1, pattern) in LOGIC_REGIONS.items():
         context.createRectangularRegion(region, x0, y0, x1, y1)
-        cells = [name for name, cell in context.cells if cell.type in LOGIC_TYPES and re.search(pattern, name)]
+        cells = []
+        for name, cell in context.cells:
+            if cell.type in LOGIC_TYPES and re.search(pattern, name):
+                cells.append(name)
         if not cells:
             fail(f"no logic cell matches region {region}")
         for name in cells:
