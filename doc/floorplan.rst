@@ -6,9 +6,8 @@ The floorplan of ``fpga_top`` binds every block RAM (DP16KD) and multiplier
 The static placer keeps those cells fixed and pulls each unit's logic towards
 its own memories and multipliers and towards its pins, so every camera channel
 is placed next to its camera bank, and the memory subsystem and host bridge
-next to the SDRAM and USB banks. Block RAMs and multipliers are bound to
-sites. The logic of the memory subsystem is also held in a region beside the
-SDRAM data pins (see Memory logic region). No other logic carries a region.
+next to the SDRAM and USB banks. Only block RAMs and multipliers are bound.
+The logic carries no region constraint (see Memory subsystem placement).
 
 The floorplan is the nextpnr script ``fpga/floorplan.py``, which ``make pnr``
 passes with ``--pre-place``. It sorts the cells into units by their
@@ -129,28 +128,29 @@ bridge one site next to bank 2. The trace buffer takes what remains of the
 lower rows, in the middle of the device.
 
 
-Memory logic region
--------------------
+Memory subsystem placement
+--------------------------
 
-Without a region, the static placer drew the memory subsystem's record FIFO
-and the staged entries of its record sink towards the channels in the middle
-of the device. In the placement of seed 4 at commit 036546a, half of the
-sink's cells lay between columns 64 and 75, and the worst ``sdram_clk`` path
-ran from the controller at column 121 to the sink's write flag logic at
-column 86 and back (6.75 ns of its 8.23 ns were routing). The floorplan
-therefore constrains every LUT, flip-flop and distributed RAM cell whose name
-begins with ``u_tsd.u_memory.`` to columns 92 to 124 and rows 50 to 93, next
-to the SDRAM data pins of bank 3.
+The static placer still draws part of the memory subsystem towards the
+channels in the middle of the device. In the placement of seed 4 at commit
+036546a, the record FIFO's cells lay between columns 57 and 86 and half of
+the record sink's between 64 and 75 (10 to 90 % of each), while the
+controller sat at column 119. The worst ``sdram_clk`` path of that seed ran
+from the controller to the sink's write flag logic at column 86 and back,
+with 6.75 ns of its 8.23 ns in routing, and still met 100 MHz with 1.78 ns of
+slack. Every seed of that run had 1.78 ns or more.
 
-The size follows from the memory subsystem's cell count in that placement,
-5,971 LUTs, 2,876 flip-flops and 124 distributed RAM cells. A logic tile holds
-eight LUTs, so the subsystem needs 747 tiles when they are packed full. The
-region has 33 columns and 41 logic rows (rows 58, 70 and 82 hold block RAMs
-and multipliers), 1,353 tiles, so the subsystem fills 55 % of its LUTs. The
-rest is left for the logic of channel 2 and the trace buffer around their
-block RAMs in rows 70 and 82. The static placer ignores the region in its
-global placement and moves the cells into it when it legalizes, and the
-annealing that follows then works inside the region.
+A region sized from the subsystem's cell count was tried: 5,971 LUTs, 2,876
+flip-flops and 124 distributed RAM cells need 747 logic tiles packed full,
+and columns 92 to 124 and rows 50 to 93 hold 1,353 tiles next to the SDRAM
+data pins. With every logic cell of ``u_tsd.u_memory`` constrained to it,
+the placer's ``sdram_clk`` estimate rose from 88.6 and 84.0 MHz to 107.7 MHz
+on seeds 2 and 4, but routing slowed down. After 120,000 routed arcs the
+router had spent 2,224 to 2,317 s and left about 194,000 wires overused,
+against 605 s and 178,000 for seed 2 without the region. That run would have
+routed for several hours, longer than the whole CI set may take, so the
+floorplan keeps the logic free. ``runs/pnr-08-memory-margin.md`` keeps both
+runs.
 
 
 Sites per unit

@@ -39,14 +39,6 @@ UNITS = [
 
 PLACED_TYPES = ("DP16KD", "MULT18X18D")
 
-# logic regions, inclusive grid columns and rows, and the cells they hold
-# The memory subsystem sits beside the SDRAM DQ pins, so its record sink and
-# record FIFO read side are not drawn towards the channels in the middle.
-LOGIC_REGIONS = {
-    "memory logic": (92, 50, 124, 93, r"^u_tsd\.u_memory\."),
-}
-LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
-
 
 def natural_key(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
@@ -160,20 +152,6 @@ def place(context):
         for row in sorted({y for _, y in free}):
             columns = sorted(x for x, y in free if y == row)
             print(f"floorplan: {kind} free in row {row}: columns {','.join(str(x) for x in columns)}")
-
-    # pull the logic of a region's unit into it
-    for region, (x0, y0, x1, y1, pattern) in LOGIC_REGIONS.items():
-        context.createRectangularRegion(region, x0, y0, x1, y1)
-        cells = []
-        for name, cell in context.cells:
-            if cell.type in LOGIC_TYPES and re.search(pattern, name):
-                cells.append(name)
-        if not cells:
-            fail(f"no logic cell matches region {region}")
-        for name in cells:
-            context.constrainCellToRegion(name, region)
-        print(f"floorplan: {len(cells)} logic cells constrained to {region}, columns {x0} to {x1}, "
-              f"rows {y0} to {y1}")
     print("floorplan: done", flush=True)
 
 
