@@ -137,8 +137,8 @@ channels in the middle of the device. In the placement of seed 4 at commit
 the record sink's between 64 and 75 (10 to 90 % of each), while the
 controller sat at column 119. The worst ``sdram_clk`` path of that seed ran
 from the controller to the sink's write flag logic at column 86 and back,
-with 6.75 ns of its 8.23 ns in routing, and still met 100 MHz with 1.78 ns of
-slack. Every seed of that run had 1.78 ns or more.
+with 6.75 ns of its 8.23 ns in routing, and still met 100 MHz with 1.77 ns of
+slack. Every seed of that run had 1.77 ns or more.
 
 A region sized from the subsystem's cell count was tried: 5,971 LUTs, 2,876
 flip-flops and 124 distributed RAM cells need 747 logic tiles packed full,
@@ -162,8 +162,8 @@ block RAM sites and uses all of them. If a unit has fewer block RAMs than its
 sites, the rest stay reserved right after its region table banks.
 
 The figures below are from the floorplan output of ``make pnr`` with seed 2
-in the release 2.0 run (commit 8713fed), whose synthesis maps 197 DP16KD and
-99 MULT18X18D cells.
+in the release 2.2 run (commit 98364bd), whose synthesis maps 197 DP16KD and
+98 MULT18X18D cells.
 
 .. list-table::
    :header-rows: 1
@@ -178,8 +178,8 @@ in the release 2.0 run (commit 8713fed), whose synthesis maps 197 DP16KD and
      - 120 (22)
    * - memory
      - 6
-     - 3
-     - 116 to 120 (70, 82), multipliers 115 to 119 (58)
+     - 2
+     - 116 to 120 (70, 82), multipliers 118 and 119 (58)
    * - channel 0 bridge
      - 2
      - 0
@@ -211,7 +211,7 @@ in the release 2.0 run (commit 8713fed), whose synthesis maps 197 DP16KD and
    * - channel 2 class 0
      - 28
      - 16
-     - 96 to 118 (22, 46, 70), multipliers 106 to 119 (10, 34, 58)
+     - 96 to 118 (22, 46, 70), multipliers 109 to 119 (10, 34, 58)
    * - channel 2 class 1
      - 28
      - 16
@@ -222,7 +222,7 @@ in the release 2.0 run (commit 8713fed), whose synthesis maps 197 DP16KD and
      - 71 to 98 (70, 82)
    * - total
      - 197 of 208
-     - 99 of 156
+     - 98 of 156
      -
 
 A class pipeline uses 28 block RAMs: 18 for the two banks of its region
@@ -242,9 +242,10 @@ Free sites
 ----------
 
 Eleven block RAM sites stay free, four in columns 71 and 73 of rows 22 and
-46 and seven in columns 100 to 114 of row 82. Of the multipliers, 57 sites
-stay free, 24 in each of rows 10 and 34 (columns 40 to 92) and nine in row 58
-(columns 78 to 96), none of them in the region of channel 1. The floorplan
+46 and seven in columns 100 to 114 of row 82. Of the multipliers, 58 sites
+stay free, 24 in row 10 (columns 40 to 92), 25 in row 34 (columns 40 to 96)
+and nine in row 58 (columns 78 to 96), none of them in the region of
+channel 1. The floorplan
 output lists the free sites of every row.
 
 A class pipeline that needs more than 28 block RAMs stops place and route
@@ -274,8 +275,11 @@ Placement
 
 .. image:: figures/placement.png
 
-The picture shows the placement of the committed seed, one dot per grid tile,
+The picture shows the placement of the committed seed at commit 036546a
+(``runs/pnr-08-memory-margin.md``), one dot per grid tile,
 coloured by the unit with the most cells in it: channel 0 red, channel 1
 green, channel 2 blue, memory subsystem yellow, host bridge and registers
-purple, trace cyan and the rest grey. You can draw it again with
-``make placement`` after ``make pnr``.
+purple, trace cyan and the rest grey. The yellow cluster in the middle is
+the record FIFO and the staged entries of the record sink (see Memory
+subsystem placement). You can draw it again with ``make placement`` after
+``make pnr``.

@@ -67,13 +67,13 @@ formed the word from the next head and the next word index reached only
 
 `make pnr-seeds` ran on the working tree of 036546a, beside simulations and
 a release run, with a load of 15 to 19 on 15 cores. Every seed met every
-clock with no hold violation, and `sdram_clk` had 1.78 to 1.92 ns of slack,
+clock with no hold violation, and `sdram_clk` had 1.77 to 1.91 ns of slack,
 against 0.20 to 1.20 ns in release 2.1. Seed 2 routed for 8,022 s against
 3,155 s in release 2.1, most of it with about 20,000 overused wires left.
 
 | Clock | Seed 2 | Seed 1 | Seed 3 | Seed 4 |
 |---|---|---|---|---|
-| `sdram_clk` | 123.69 MHz (1.92 ns) | 122.40 MHz (1.83 ns) | 123.17 MHz (1.88 ns) | 121.58 MHz (1.78 ns) |
+| `sdram_clk` | 123.69 MHz (1.91 ns) | 122.40 MHz (1.83 ns) | 123.17 MHz (1.88 ns) | 121.58 MHz (1.77 ns) |
 | `core_clk` | 61.61 MHz | 67.66 MHz | 69.94 MHz | 65.89 MHz |
 | `usb_clk` | 85.62 MHz | 83.50 MHz | 84.29 MHz | 82.93 MHz |
 | router1 | 8,022 s | 4,821 s | 4,976 s | 4,800 s |
