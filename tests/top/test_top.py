@@ -152,10 +152,10 @@ BUDGET_HEIGHT = 1080
 BUDGET_EDGES = {(128, 20): 30, (640, 100): 18}
 
 
-def shortest_hblank(width, merges, pixel_mhz=PIXEL_MHZ):
+def shortest_hblank(width, merges):
     """Shortest horizontal blanking whose line period covers the row cost"""
     cycles = width // 2 + merges + ROW_FIXED_CYCLES
-    clocks = cycles * Fraction(str(pixel_mhz)) / Fraction(str(CORE_MHZ))
+    clocks = cycles * Fraction(str(PIXEL_MHZ)) / Fraction(str(CORE_MHZ))
     return math.ceil(clocks) - width
 
 
@@ -172,10 +172,10 @@ def row_budget_scenario(name, width, merges, hblank, frames=2):
     cameras = row_budget_cameras(hblank, width, merges, frames)
     frame_us = (BUDGET_HEIGHT + cameras[0].vblank) * (width + hblank) / PIXEL_MHZ
     limit_us = max(20_000.0, frames * frame_us + 10_000.0)
-    if hblank >= BUDGET_EDGES[(width, merges)]:
-        return Scenario(name, cameras, {"usb_stall": 0}, limit_us=limit_us)
+    loses = hblank < BUDGET_EDGES[(width, merges)]
     return Scenario(name, cameras, {"usb_stall": 0}, limit_us=limit_us,
-                    lost_frames={(0, frame) for frame in range(frames)}, causes={0: CAUSE_OVERFLOW})
+                    lost_frames={(0, frame) for frame in range(frames)} if loses else set(),
+                    causes={0: CAUSE_OVERFLOW} if loses else {})
 
 
 def drain_cameras(frames, vblank):
