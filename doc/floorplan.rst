@@ -132,13 +132,13 @@ Memory subsystem placement
 --------------------------
 
 The static placer still draws part of the memory subsystem towards the
-channels in the middle of the device. In the placement of seed 4 at commit
-036546a, the record FIFO's cells lay between columns 57 and 86 and half of
-the record sink's between 64 and 75 (10 to 90 % of each), while the
-controller sat at column 119. The worst ``sdram_clk`` path of that seed ran
-from the controller to the sink's write flag logic at column 86 and back,
-with 6.75 ns of its 8.23 ns in routing, and still met 100 MHz with 1.77 ns of
-slack. Every seed of that run had 1.77 ns or more.
+channels in the middle of the device. In the placement of seed 2 in the
+release 2.2 run (commit 0a8183e), 10 to 90 % of the record FIFO's cells lay
+between columns 55 and 85 and of the record sink's between 61 and 120,
+while the SDRAM controller sat in columns 114 to 123. The worst
+``sdram_clk`` path of that seed ran from column 121 to the write pop logic
+at column 77 and back, with 6.88 ns of its 7.99 ns in routing, and still met
+100 MHz with 2.01 ns of slack. Every seed of that run had 2.01 ns or more.
 
 A region sized from the subsystem's cell count was tried: 5,971 LUTs, 2,876
 flip-flops and 124 distributed RAM cells need 747 logic tiles packed full,
@@ -162,7 +162,7 @@ block RAM sites and uses all of them. If a unit has fewer block RAMs than its
 sites, the rest stay reserved right after its region table banks.
 
 The figures below are from the floorplan output of ``make pnr`` with seed 2
-in the release 2.2 run (commit 98364bd), whose synthesis maps 197 DP16KD and
+in the release 2.2 run (commit 0a8183e), whose synthesis maps 197 DP16KD and
 98 MULT18X18D cells.
 
 .. list-table::
@@ -275,11 +275,11 @@ Placement
 
 .. image:: figures/placement.png
 
-The picture shows the placement of the committed seed at commit 036546a
-(``runs/pnr-08-memory-margin.md``), one dot per grid tile,
+The picture shows the placement of the committed seed in the release 2.2
+run (commit 0a8183e, ``runs/release-2.2.md``), one dot per grid tile,
 coloured by the unit with the most cells in it: channel 0 red, channel 1
 green, channel 2 blue, memory subsystem yellow, host bridge and registers
 purple, trace cyan and the rest grey. The yellow cluster in the middle is
-the record FIFO and the staged entries of the record sink (see Memory
-subsystem placement). You can draw it again with ``make placement`` after
+the record FIFO and part of the record sink (see Memory subsystem
+placement). You can draw it again with ``make placement`` after
 ``make pnr``.

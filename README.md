@@ -70,15 +70,10 @@ long paths, writes the record sink from one next-state block with a
 registered write word, checks the sink's outputs against their definition in
 every top-level scenario, and restates the specification's row-time rule so
 that it never gives too little horizontal blanking. Every figure below comes
-from `make release` run from a clean checkout of commit 98364bd
-(`runs/release-2.2.md`), unless its row names another run. The place and
-route of that release run had not finished when this status was written, so
-every place-and-route figure comes from `make pnr-seeds` on the RTL of
-commit 036546a (`runs/pnr-08-memory-margin.md`). That RTL differs from
-98364bd only in how the record sink writes two word selects, and both
-versions of the sink are proved equal to the release 2.1 sink. Later commits
-change no RTL, constraint or place-and-route setting. They add run records,
-this status and the placement picture of seed 2 at 036546a.
+from `make release` run from a clean checkout of commit 0a8183e
+(`runs/release-2.2.md`), unless its row names another run. Later commits
+change no RTL, constraint or place-and-route setting. They add the run
+records, this status and the placement picture of the release.
 `runs/release-2.2.md` compares every figure with release 2.1.
 
 ### Met
@@ -97,8 +92,8 @@ this status and the placement picture of seed 2 at 036546a.
 | Records within 2 ms | worst block 852.8 us after its last pixel with full tables on all three cameras ending together while replay reads at its line rate, against the 1.49 ms derived in the specification | `runs/release-2.2.md` |
 | Host wait | a host read and a host write issued in the cycle in which the drain of three full tables starts end with status 0 after 45.4 to 69.6 us, and the write lands exactly once. The longest wait of any run is 93.6 us, against 1.50 ms in the specification and the bridge time-out of 2.18 ms. No response timed out | `runs/release-2.2.md` |
 | Loss, replay, resets and gating at the top level | 21 CI scenarios match the model: stalls, a short line, a stopped clock, replay loops, stops and underruns, a select with a stopped camera, the channel enable, skipped frames, the row budget at two widths and one pixel clock below each edge, the straddling hue, both merge bypasses of the labeler, and every domain reset alone in mid-traffic with an access in the first cycle after it | CI |
-| Every clock, hold included, on all four seeds | seeds 2 (committed), 1, 3 and 4 meet every clock with no hold violation. `sdram_clk` has 1.91, 1.83, 1.88 and 1.77 ns of slack, above the 1 ns aimed at. Seed 2: `sdram_clk` 123.69 MHz, `core_clk` 61.61 MHz, `usb_clk` 85.62 MHz, pixel clocks 152.51 to 160.49 MHz | `runs/pnr-08-memory-margin.md` (036546a) |
-| Clock crossings | every crossing of the interface document synchronized and its routed delay on every seed below the faster clock's period | `runs/pnr-08-memory-margin.md` (036546a) |
+| Every clock, hold included, on all four seeds | seeds 2 (committed), 1, 3 and 4 meet every clock with no hold violation. `sdram_clk` has 2.01, 2.11, 2.36 and 2.36 ns of slack, above the 1 ns aimed at. Seed 2: `sdram_clk` 125.09 MHz, `core_clk` 68.60 MHz, `usb_clk` 84.36 MHz, pixel clocks 147.38 to 164.39 MHz | `runs/release-2.2.md` |
+| Clock crossings | every crossing of the interface document synchronized and its routed delay on every seed below the faster clock's period | `runs/release-2.2.md` |
 | Pins and I/O | 164 pins checked against the bank plan and the Trellis database, every camera, SDRAM and USB pin registered in its I/O cell. `fpga/tsd.lpf` is unchanged since release 1.0 | CI |
 | External interface budgets | SDRAM read capture and the USB FIFO pass with their assumed figures marked, the USB clock through a deskew PLL | `doc/timing_budget.rst` |
 | Line coverage | 97.3 % (1,465 of 1,506 lines), every file at 90 % or more (lowest `replay_pacer.sv`, 91.9 %) | `runs/release-2.2.md` |
@@ -113,12 +108,11 @@ this status and the placement picture of seed 2 at 036546a.
 
 | Item | Reason |
 |---|---|
-| CI duration | The CI set took 4,760 s on commit b88a6a9 (release 2.1), measured beside the release run, against the 20 minutes it aims at, because the bitstream of the committed seed (`make ci-bitstream`) places and routes on one core. It was not measured on 98364bd, because the release run left no time for a run alone. Router1 took 8,022 s on seed 2 at 036546a, beside a release run, against 3,155 s in release 2.1. Three attempts at release 1.0 missed (a floorplan, a second placer thread, and four threads with parallel refinement and router2, which does not converge on this design, `runs/pnr-04-ci-time.md`). The simulations and checks run beside it. |
-| Release 2.2 place and route | The release run at 98364bd passed every simulation, the four-state run, coverage, the labeler sweeps and the netlist smoke test, but its four seeds were still routing after about 3,600 s (seed 2 with 47,730 wires overused) when the work had to land, so its place and route, pack, I/O check and placement did not finish. The place-and-route figures come from the four-seed run at 036546a instead (`runs/release-2.2.md`). |
-| Memory subsystem placement | The placer still draws the record FIFO and part of the record sink towards the channels in the middle of the device, and seed 4's worst `sdram_clk` path crosses about 35 columns twice. A logic region beside the SDRAM pins, sized from the subsystem's 5,971 LUTs, raised the placer's estimate from 84 to 89 MHz to 108 MHz on seeds 2 and 4, but the router took about four times as long per arc, so the region was dropped (`runs/pnr-08-memory-margin.md`, `doc/floorplan.rst`). |
+| CI duration | The CI set took 6,610 s on commit 0a8183e (release 2.2) alone on the machine, and 8,212 s in a second run started after every other job had stopped, against the 20 minutes it aims at, because the bitstream of the committed seed (`make ci-bitstream`) places and routes on one core. Router1 alone took 5,337 s on seed 2 in the release run, against 3,155 s in release 2.1. Three attempts at release 1.0 missed (a floorplan, a second placer thread, and four threads with parallel refinement and router2, which does not converge on this design, `runs/pnr-04-ci-time.md`). The simulations and checks run beside it. |
+| Memory subsystem placement | The placer still draws the record FIFO and part of the record sink towards the channels in the middle of the device. The worst `sdram_clk` path of seed 2 in the release runs from column 121, next to the controller, to the write pop logic at column 77 and back, with 6.88 ns of routing in its 7.99 ns, and every seed still has 2.01 ns or more of slack. A logic region beside the SDRAM pins, sized from the subsystem's 5,971 LUTs, raised the placer's estimate from 84 to 89 MHz to 108 MHz on seeds 2 and 4, but the router took about four times as long per arc, so the region was dropped (`runs/pnr-08-memory-margin.md`, `doc/floorplan.rst`). |
 | Host transmit rate | The bridge sends one byte every two USB cycles (30 MB/s), because the I/O registers make the TXE# to WR# loop two cycles long. The 320-bit records need at most 7.4 MB/s with worst-case byte stuffing, 25 % of that rate (`doc/timing_budget.rst`). |
 | USB deskew | The deskew PLL's residual offset of ±0.5 ns is an assumed figure. nextpnr does not time PLL compensation, and the feedback is taken from the clock branch next to the PLL, not at the I/O cells. |
 | Skipped frames | Within the blanking limits no frame can be skipped, so the skip path is reached only through an SDRAM-domain reset held for 3 ms (`skip_reset`). The `skip` scenario, which tries it with full tables and replay load, stays outside CI as a failing run. |
 | Single-pass labeling capacity | At most 512 labels can be in use at once, so a row with more than 512 isolated runs overflows even when the runs later join into one region. |
-| Netlist smoke test | It passes, but took 45.7 min beside the other release runs, most of it the Verilator build. The block RAM and multiplier models it needs are written in `tests/netlist/ecp5_cells.v`, because the tool's own models of those two cells have no behaviour. |
+| Netlist smoke test | It passes, but took 33.7 min in the release run, most of it the Verilator build. The block RAM and multiplier models it needs are written in `tests/netlist/ecp5_cells.v`, because the tool's own models of those two cells have no behaviour. |
 | SDRAM reset beyond 60 us | After a reset of the SDRAM domain alone, the controller catches up eight refreshes, so the SDRAM keeps its contents only if the reset lasts at most 60 us. A loss of lock of the main PLL takes the same restart, which assumes that `sdram_clk` kept running. |

@@ -117,6 +117,7 @@ about four:
 Seed 2 without the region needed 487,000 arcs and 8,022 s under the same
 load, so the region would have routed for several hours on each seed and in
 CI. The trial was stopped after about 2,500 s of routing and the second
-release attempt during its placement, and commit 98364bd removed the region. The floorplan keeps the
-logic free, and its document gives the placement above as the reason. The
-release 2.2 run is at that commit.
+release attempt during its placement, and commit 98364bd removed the
+region. The floorplan keeps the logic free, and its document gives the
+placement above as the reason. The release 2.2 run at 0a8183e has the RTL
+and settings of 98364bd (`runs/release-2.2.md`).
