@@ -86,7 +86,7 @@ records, this status and the placement picture of the release.
 | Three 1080p30 cameras in real time | three frames per camera at CEA-861 timing match the model, 62.20 Mpixel/s sustained per camera | `runs/release-2.2.md` |
 | Keep-up at CEA-861 timing for any legal mask | the label table allows at most 511 merges in any three consecutive rows. The densest legal comb (rows of 0, 0 and 511 merges in both classes) on all three cameras at 1920 x 1080 matches the model with no loss, line bridge peak 258 words against the 263 counted in the specification. No legal mask of 1920 pixels overflows the bridge, even without blanking | `runs/sim-07-worst-cases.md` |
 | Horizontal blanking rule | the specification's rule (a line period that covers the heaviest row, `width / 2 + M + 23` core cycles) gives 31 and 18 pixel clocks at 128 pixels with 20 merges and 640 pixels with 100 merges, and both keep up. One pixel clock below each measured edge (29 and 17) loses the channel with a bridge overflow, as asserted in CI | `runs/sim-09-keep-up.md`, CI |
-| Memory subsystem out of context | `make ooc UNIT=memory_subsystem FREQ=133` meets `sdram_clk` at 153.66 MHz (143.47 to 153.66 MHz on seeds 1 to 4), `core_clk` and `usb_clk` at their own targets | `runs/pnr-08-memory-margin.md` |
+| Memory subsystem out of context | `make ooc UNIT=memory_subsystem FREQ=133`, run after the release on its RTL, meets `sdram_clk` at 136.07 MHz on seed 2 (0.17 ns of slack) and at 136.07 to 149.59 MHz on seeds 1 to 4, `core_clk` and `usb_clk` at their own targets | `runs/release-2.2.md` |
 | Record sink | one next-state block. Its registered write flag and write word equal their definition in every cycle of the 21 CI scenarios (22,889,722 cycles), and each check failed on a planted fault that the records comparison missed. A miter proves every output equal to the release 2.1 sink in every cycle | `runs/sim-08-sink-checks.md`, `runs/pnr-08-memory-margin.md`, CI |
 | Acceptance | three replayed busy 1080p sequences (291 to 385 regions and 269 to 337 merges per class and frame), one per channel, written through the host port, match the model record for record beside two cameras at CEA timing (27 of 27 blocks) | `runs/release-2.2.md` |
 | Records within 2 ms | worst block 852.8 us after its last pixel with full tables on all three cameras ending together while replay reads at its line rate, against the 1.49 ms derived in the specification | `runs/release-2.2.md` |

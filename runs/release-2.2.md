@@ -138,7 +138,7 @@ controller sits in columns 114 to 123 (`doc/floorplan.rst`).
 | pixel clocks, lowest of any seed | 134.86 MHz | 147.30 MHz |
 | hold, every seed | met | met |
 | router1, seeds 2, 1, 3, 4 | 3,155, 4,697, 4,118, 4,220 s | 5,337, 5,611, 5,634, 5,309 s |
-| memory subsystem out of context, `sdram_clk` at 133 MHz | 131.15 MHz (seed 2) | 153.66 MHz (seed 2), 143.47 to 153.66 MHz on seeds 1 to 4 |
+| memory subsystem out of context, `sdram_clk` at 133 MHz | 131.15 MHz (seed 2) | 136.07 MHz (seed 2), 136.07 to 149.59 MHz on seeds 1 to 4 |
 | worst record deadline | 852.8 us (`host_wait_drain`) | 852.8 us (`host_wait_drain`) |
 | longest host wait | 93.6 us (`deadline_line_rate`) | 93.6 us (`deadline_line_rate`) |
 | line coverage | 97.3 % (1,458 of 1,499) | 97.3 % (1,465 of 1,506) |
@@ -148,10 +148,40 @@ controller sits in columns 114 to 123 (`doc/floorplan.rst`).
 | CI duration | 4,760 s, beside the release run | 6,610 and 8,212 s, alone |
 | `make release` | 6,328 s, status 0 | 6,755 s, status 0 |
 
-The out-of-context figures are from `runs/pnr-08-memory-margin.md` at
-036546a, whose memory subsystem RTL differs from 0a8183e only in how the
-record sink writes two word selects (38aaea4). They were not repeated on
-0a8183e.
+The out-of-context figures of release 2.2 come from the runs described
+below, on the RTL of 0a8183e.
+
+## Memory subsystem out of context
+
+`make ooc UNIT=memory_subsystem FREQ=133` ran on seeds 1 to 4 side by side,
+after the release, on commit 63359dc. That commit changes only documents
+against 0a8183e. The release set does not include these runs. Every seed
+meets 133 MHz for `sdram_clk` and the clock plan's targets for `core_clk`
+and `usb_clk`. The subsystem takes 6,135 logic cells, 3,652 flip-flops, 6
+block RAMs and 2 multipliers.
+
+| Seed | `sdram_clk` | slack at 133 MHz | `core_clk` | `usb_clk` |
+|---|---|---|---|---|
+| 1 | 144.47 MHz | 0.60 ns | 118.91 MHz | 184.64 MHz |
+| 2 (default) | 136.07 MHz | 0.17 ns | 116.08 MHz | 181.46 MHz |
+| 3 | 149.59 MHz | 0.83 ns | 118.33 MHz | 193.01 MHz |
+| 4 | 147.89 MHz | 0.76 ns | 123.43 MHz | 179.79 MHz |
+
+    clock                                              achieved   required     slack
+    core_clk                                          116.08 MHz  66.70 MHz   6.38 ns PASS
+    sdram_clk                                         136.07 MHz 133.00 MHz   0.17 ns PASS
+    usb_clk                                           181.46 MHz  80.00 MHz   6.99 ns PASS
+
+Seed 2 reached 153.66 MHz on the RTL of 036546a
+(`runs/pnr-08-memory-margin.md`), whose sink differs from 0a8183e only in
+how it writes two word selects. Its worst path at 0a8183e is a different
+one. It starts at the synchronized USB-running flag, passes six LUTs through
+the read enable of the host write buffer and ends at a clock enable in that
+buffer, with 5.51 ns of routing in its 7.35 ns. The worst paths of the other
+seeds end in the record sink's state (seed 1), the SDRAM data output
+register (seed 3) and the replay pair FIFO's write pointer (seed 4). The
+four paths have 4.33 to 5.51 ns of routing. The placer spreads the unit
+freely out of context, so the worst path changes with the seed.
 
 ## Not run
 
