@@ -67,8 +67,20 @@ scenario gave the same sink check counts as above, with no mismatch.
 
     top: 21 passed, 0 failed
 
+## A run with no cycle checked
+
+A clean clone of commit 56cc861 had the sampling condition of the checks
+changed to `rst_n === 1'b1 && $realtime < 0`, which is never true, and ran
+`basic`. The run failed on the empty check alone:
+
+    top: basic: FAIL testbench error: record sink checks ran in no cycle
+    top: basic: FAILED with 1 failures in 14 s
+
+A first try with `rst_n === 1'bz` did not build, because Verilator 5.046
+rejects a comparison with `z` on a signal referenced through the hierarchy.
+
 ## Not run
 
 The xcheck build does not define `RTL_PROBES`, so the four-state run leaves
-the checks out. The netlist build has no checks, the full-size scenarios were
-not run here, and the failure of a run with no cycle checked was not provoked.
+the checks out. The netlist build has no checks, and the full-size scenarios
+were not run here.
