@@ -43,6 +43,16 @@ the release's `sdram_clk` figure again, after 5,441 s of router1.
     test: CI set passed in 6597 s
     ci: rc 0 in 6610 s
 
+A third run, on commit 63359dc (documents only against 0a8183e), ran on a
+replacement machine of the same kind with the same tool versions, with an
+empty HOME and four out-of-context runs beside it in its first minutes. It
+passed in 3,928 s. Seed 2 gave the same `sdram_clk` figure after 3,330 s of
+router1, so the router's time depends on the machine.
+
+    Info: Max frequency for clock               '$glbnet$sdram_clk': 125.09 MHz (PASS at 100.00 MHz)
+    ci-bitstream: seed 2 placed, routed, packed and checked in 3923 s
+    ci: rc 0 in 3928 s
+
 Most of the time is the place and route of the committed seed in
 `make ci-bitstream`, which runs on one core while the simulations and checks
 finish beside it.
@@ -145,7 +155,7 @@ controller sits in columns 114 to 123 (`doc/floorplan.rst`).
 | CI scenarios | 19 | 21 |
 | planted faults caught | 9, 2 equivalent | 10, 2 equivalent |
 | netlist smoke test | 45.7 min | 33.7 min |
-| CI duration | 4,760 s, beside the release run | 6,610 and 8,212 s, alone |
+| CI duration | 4,760 s, beside the release run | 6,610 and 8,212 s, alone; 3,928 s on a replacement machine (63359dc) |
 | `make release` | 6,328 s, status 0 | 6,755 s, status 0 |
 
 The out-of-context figures of release 2.2 come from the runs described
