@@ -109,7 +109,7 @@ records, this status and the placement picture of the release.
 | Item | Reason |
 |---|---|
 | CI duration | The CI set took 3,928 s on commit 63359dc, which changes only documents against release 2.2, on a replacement machine of the same kind with the same tool versions, with four out-of-context runs beside it in its first minutes. On the machine of the release it took 6,610 s alone and 8,212 s in an earlier run. Each is above the 20 minutes it aims at, because the bitstream of the committed seed (`make ci-bitstream`) places and routes on one core. Router1 took 3,330 s on seed 2 in that run and 5,337 s in the release run, against 3,155 s in release 2.1. Three attempts at release 1.0 missed (a floorplan, a second placer thread, and four threads with parallel refinement and router2, which does not converge on this design, `runs/pnr-04-ci-time.md`). The simulations and checks run beside it. |
-| Memory subsystem placement | The placer still draws the record FIFO and part of the record sink towards the channels in the middle of the device. The worst `sdram_clk` path of seed 2 in the release runs from column 121, next to the controller, to the write pop logic at column 77 and back, with 6.88 ns of routing in its 7.99 ns, and every seed still has 2.01 ns or more of slack. A logic region beside the SDRAM pins, sized from the subsystem's 5,971 LUTs, raised the placer's estimate from 84 to 89 MHz to 108 MHz on seeds 2 and 4, but the router took about four times as long per arc, so the region was dropped (`runs/pnr-08-memory-margin.md`, `doc/floorplan.rst`). |
+| Memory subsystem placement | The placer still draws the record FIFO and part of the record sink towards the channels in the middle of the device, so the worst `sdram_clk` path of the committed seed is mostly routing between there and the controller. Every seed still has 2.01 ns or more of slack (placement and path in `doc/floorplan.rst`). A logic region beside the SDRAM pins, sized from the subsystem's 5,971 LUTs, raised the placer's estimate from 84 to 89 MHz to 108 MHz on seeds 2 and 4, but the router took about four times as long per arc, so the region was dropped (`runs/pnr-08-memory-margin.md`, `doc/floorplan.rst`). |
 | Host transmit rate | The bridge sends one byte every two USB cycles (30 MB/s), because the I/O registers make the TXE# to WR# loop two cycles long. The 320-bit records need at most 7.4 MB/s with worst-case byte stuffing, 25 % of that rate (`doc/timing_budget.rst`). |
 | USB deskew | The deskew PLL's residual offset of ±0.5 ns is an assumed figure. nextpnr does not time PLL compensation, and the feedback is taken from the clock branch next to the PLL, not at the I/O cells. |
 | Skipped frames | Within the blanking limits no frame can be skipped, so the skip path is reached only through an SDRAM-domain reset held for 3 ms (`skip_reset`). The `skip` scenario, which tries it with full tables and replay load, stays outside CI as a failing run. |
