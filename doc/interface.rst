@@ -204,8 +204,10 @@ Channel registers
 ~~~~~~~~~~~~~~~~~
 
 Channel ``c`` starts at ``0x100 + 0x100 c``. Source select, geometry and the
-class windows are shadowed and take effect at the channel's next frame start
-(the source select follows the rule of the specification).
+class windows are shadowed and take effect at the channel's next frame start.
+The source select follows the rule of the specification, and a replayed frame
+keeps the geometry with which replay queued it (specification, Frame
+replay).
 
 .. list-table::
    :header-rows: 1
@@ -361,6 +363,12 @@ the faster clock (checked in the place-and-route records).
      - usb
      - host read data and write completions
      - read-data and completion FIFOs
+   * - core
+     - sdram
+     - core reset and replay run flag, as resets of the record sink and the
+       replay reader
+     - reset synchronizer and two-stage synchronizer, then a client reset
+       hand-off
    * - pins
      - each domain
      - domain resets, power-on reset, trigger input
@@ -370,6 +378,14 @@ Each FIFO side resets itself at once with its own domain reset and clears
 synchronously two cycles after the other side's reset, so a reset of one
 side never changes a status flag of the other side in mid-cycle. While either
 side is in reset, the write side reports full and the read side empty.
+
+The record sink is reset with the core as well as with the SDRAM domain, and
+the replay reader also whenever replay stops, underruns or ends its range.
+The SDRAM controller and the FIFO sides that these clients use are not reset
+with them. The hand-off therefore first disables the client's request, write
+flag and FIFO strobes for one ``sdram_clk`` cycle, then asserts the client's
+reset on an ``sdram_clk`` edge, and enables the client again one cycle after
+the release. No input that the controller samples changes in mid-cycle.
 
 
 Colliding requests

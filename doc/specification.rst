@@ -193,8 +193,10 @@ Channel front end
 -----------------
 
 The front end reads one word per core cycle from the selected source and
-checks the frame structure against the geometry register, whose value is
-taken at each frame start. A frame is good when it begins with ``sof``, every
+checks the frame structure against the frame's geometry. For a camera this
+is the geometry register, whose value is taken at each frame start, and for
+replay it is the geometry carried by the frame's ``vsync`` marker (section
+Frame replay). A frame is good when it begins with ``sof``, every
 line has exactly ``width / 2`` words with ``eol`` on the last and ``odd``
 clear, and exactly ``height`` lines arrive before the next ``vsync`` marker or
 ``sof``. The frame ends with the ``eol`` of its last line, and the pipeline
@@ -206,7 +208,8 @@ Within a line, it emits one pair in every cycle in which a word is available,
 so the pipeline behind it never applies back-pressure. At a line start it
 waits until both labelers have finished the previous row, and at a frame
 start it waits until both Otsu engines have produced the thresholds of the
-previous frame. Words wait in the line bridge meanwhile.
+previous frame, except after a source select (section Histogram and Otsu
+threshold). Words wait in the line bridge meanwhile.
 
 A check that fails makes the channel lost. The front end then emits an abort
 marker into the pipeline, which discards the frame in progress, including its
@@ -349,7 +352,11 @@ whatever the histogram, and its budget is 40,000 cycles (800 us). The front
 end holds the first pixel of the next frame until it is done, and the line
 bridge absorbs only 512 words, so the vertical blanking must be at least
 800 us. After an abort, the discarded bank is cleared in 256 core cycles, and
-the next frame waits for the clear in the same way. Before the first frame
+the next frame waits for the clear in the same way. A select that takes
+effect with the channel enabled sends a restart marker into the pipeline
+instead. Because the first frame of the new source takes the default
+threshold, the marker cuts the Otsu run short and clears both banks in 256
+core cycles, and that frame waits only for the clear. Before the first frame
 after a reset, the threshold in use reads 0.
 
 The threshold in use is the default threshold register of the class for the
@@ -882,9 +889,15 @@ takes that marker as its clean start, so the retried frame is labeled in
 full. A stop inside a frame drops the words in the same way and does not
 retry.
 
-The next frame is queued at the start of the last line of the current one.
-A write of the slots, the target or ``loop`` takes effect at the first frame
-queued after it, so a write during the last line of a frame acts one frame
+Replay queues the first frame of a run or a retry when it starts it, and
+every further frame at the start of the last line of the frame before. A
+frame is queued with the slot, the target and the target's ``GEOMETRY`` of
+that moment, and its ``vsync`` marker carries that geometry in ``pixel0``
+(pairs per line in bits 20:11, height in bits 10:0). The channel checks a
+replayed frame with the geometry of its marker, so replay and the channel
+always use the same one. A write of the slots, the target, ``loop`` or the
+target's ``GEOMETRY`` therefore takes effect at the first frame queued after
+it, and a write made after the start of a frame's last line acts one frame
 later. When a range without ``loop`` has ended, ``REPLAY_STATUS`` shows
 replay stopped while the ``run`` bit stays set. A new run needs ``run``
 cleared and set again. The count of frames replayed is not cleared by a new
@@ -943,9 +956,10 @@ the clock stops. The gate enable is a register on ``core_clk`` that stays set
 until the channel is idle, which means that all of the following hold:
 
 * the front end is off and no frame is in progress,
-* no pixel pair and no abort marker is left in the color, class and labeling
-  pipelines,
-* both Otsu engines have finished, including a bank clear after an abort,
+* no pixel pair and no abort or restart marker is left in the color, class
+  and labeling pipelines,
+* both Otsu engines have finished, including a bank clear after an abort or
+  a restart,
 * both labelers have finished their rows and their frame end,
 * neither region bank is waiting to be drained by the result writer.
 

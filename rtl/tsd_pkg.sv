@@ -46,8 +46,15 @@ package tsd_pkg;
 
   localparam int BRIDGE_WORD_BITS = $bits(bridge_word_t);
 
+  // A replay vsync marker carries its frame's geometry in the low bits of pixel0.
+  typedef struct packed {
+    logic [PAIR_BITS-1:0] pairs;
+    logic [Y_BITS-1:0]    height;
+  } replay_geometry_t;
+
   // pair stream tags behind the channel front end
   typedef struct packed {
+    logic                 restart;
     logic                 abort;
     logic                 sof;
     logic                 eol;

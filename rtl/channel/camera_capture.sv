@@ -100,7 +100,7 @@ module camera_capture
 
   always_ff @(posedge pclk or negedge capture_rst_n) begin
     if (!capture_rst_n) begin
-      // A vsync already high at release is not a rising edge.
+      // vsync_q resets low, so a vsync still high at release rises one edge later.
       vsync_prev <= 1'b1;
       de_prev    <= 1'b1;
     end else begin

@@ -176,6 +176,8 @@ module channel
   logic [1:0]       row_done;
   logic [1:0]       threshold_ready;
   logic [1:0]       frame_done;
+  logic [1:0]       restart_done;
+  replay_geometry_t replay_geometry;
   logic             front_block_ready;
   logic             front_block_bank;
   logic [31:0]      front_block_frame_number;
@@ -184,6 +186,15 @@ module channel
   logic [7:0]       front_block_skipped;
   logic [7:0]       front_block_lost;
   logic [5:0]       loss_cause_set;
+
+  // Keep the geometry of the last replay marker on the free-running clock, because the
+  // stream is read and dropped while the gated clock is stopped.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      replay_geometry <= '0;
+    else if (replay_read && !replay_empty && replay_word.vsync)
+      replay_geometry <= replay_word.pixel0[$bits(replay_geometry_t)-1:0];
+  end
 
   channel_front_end u_front_end (
     .clk               (gated_clk),
@@ -203,6 +214,7 @@ module channel
     .replay_read       (replay_read),
     .replay_running    (replay_running),
     .replay_underrun   (replay_underrun),
+    .replay_geometry   (replay_geometry),
     .out_valid         (pair_valid),
     .out_tag           (pair_tag),
     .out_pixels        (pair_pixels),
@@ -212,6 +224,7 @@ module channel
     .row_done          (row_done),
     .threshold_ready   (threshold_ready),
     .frame_done        (frame_done),
+    .restart_done      (restart_done),
     .block_ready       (front_block_ready),
     .block_bank        (front_block_bank),
     .block_frame_number(front_block_frame_number),
@@ -373,6 +386,8 @@ module channel
       .drain_record      (class_drain_record[k]),
       .idle              (labeler_idle[k])
     );
+
+    assign restart_done[k] = otsu_tag.restart;
 
     // Take the threshold and the hue centre with the last pair of the frame, because
     // neither the Otsu engine nor the next frame start can have replaced them before then.

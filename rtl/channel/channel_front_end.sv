@@ -25,6 +25,7 @@ module channel_front_end
   output logic              replay_read,
   input  logic              replay_running,
   input  logic              replay_underrun,
+  input  replay_geometry_t  replay_geometry,
 
   // pair stream
   output logic              out_valid,
@@ -38,6 +39,7 @@ module channel_front_end
   input  logic [1:0]        row_done,
   input  logic [1:0]        threshold_ready,
   input  logic [1:0]        frame_done,
+  input  logic [1:0]        restart_done,
 
   // result writer
   output logic              block_ready,
@@ -92,11 +94,13 @@ module channel_front_end
   logic request_enable;
   logic request_replay;
   logic apply_select;
+  logic restart;
 
   assign request_enable = cfg.enable;
   assign request_replay = cfg.enable && cfg.source_replay;
   assign select_pending = (request_enable != active_enable) || (request_replay != active_replay);
   assign apply_select   = select_pending && !in_frame;
+  assign restart        = apply_select && request_enable;
 
   // source multiplexer
   logic         live;
@@ -143,14 +147,17 @@ module channel_front_end
   logic [1:0] row_pending;
   logic [1:0] threshold_pending;
   logic [1:0] done_pending;
+  logic [1:0] restart_pending;
   logic       line_start;
   logic       frame_gate;
   logic       stall;
 
   // The Otsu engines report ready as a level, which only drops some cycles after the last
   // pair has left, so a new frame also waits for the rising edge that follows its eof.
+  // After a select that enables a source, the first frame needs no threshold. It waits only
+  // until the restart marker has cut the Otsu run short and the bank clear behind it has ended.
   assign frame_gate = (row_pending != '0) || (threshold_pending != '0) || (done_pending != '0)
-                   || (threshold_ready != 2'b11);
+                   || (restart_pending != '0) || (threshold_ready != 2'b11);
   assign stall      = in_frame ? (line_start && row_pending != '0)
                                : (word.sof && !word.vsync && frame_gate);
 
@@ -158,19 +165,23 @@ module channel_front_end
   // bridge memory output, and the read enable depends on flops only.
   logic take;
   logic fill;
+  logic flush_head;
 
-  assign take        = live && head_valid && !stall && !apply_select;
+  // Drop the head word when replay flushes its stream between frames, after an underrun
+  // or a stop, because a stale start of frame would begin a frame.
+  assign flush_head  = live_replay && !in_frame && (replay_underrun || !replay_running);
+  assign take        = live && head_valid && !stall && !apply_select && !flush_head;
   assign fill        = live && !apply_select && !source_empty && (!head_valid || take);
   assign camera_read = live_camera ? fill : !camera_empty;
   assign replay_read = live_replay ? fill : !replay_empty;
 
-  // Drop the head word on a replay underrun, because replay flushes the stream and sends
-  // the frame again from a new marker, and a stale start of frame would begin a frame.
+  // Drop the head word on a replay underrun inside a frame too, because replay sends the
+  // frame again from a new marker.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
     end else if (clock_enable) begin
-      if (!live || apply_select || (fail && cause[CAUSE_UNDERRUN]))
+      if (!live || apply_select || flush_head || (fail && cause[CAUSE_UNDERRUN]))
         head_valid <= 1'b0;
       else if (fill)
         head_valid <= 1'b1;
@@ -340,9 +351,15 @@ module channel_front_end
   end
 
   // position in the frame, following the geometry between frames
+  // A replayed frame takes the geometry of its marker, which replay paced it with.
   logic [PAIR_BITS-1:0] line_pairs;
   logic [PAIR_BITS-1:0] x;
   logic [Y_BITS-1:0]    y;
+  logic [PAIR_BITS-1:0] frame_pairs;
+  logic [Y_BITS-1:0]    frame_height;
+
+  assign frame_pairs  = active_replay ? replay_geometry.pairs : cfg.width[X_BITS-1:1];
+  assign frame_height = active_replay ? replay_geometry.height : cfg.height;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -370,9 +387,9 @@ module channel_front_end
           line_start <= 1'b0;
         end
       end else if (!in_frame || abort) begin
-        line_pairs <= cfg.width[X_BITS-1:1] - 1'b1;
-        pairs_left <= cfg.width[X_BITS-1:1] - 1'b1;
-        lines_left <= cfg.height - 1'b1;
+        line_pairs <= frame_pairs - 1'b1;
+        pairs_left <= frame_pairs - 1'b1;
+        lines_left <= frame_height - 1'b1;
         x          <= '0;
         y          <= '0;
         line_start <= 1'b1;
@@ -392,6 +409,7 @@ module channel_front_end
       row_pending       <= '0;
       threshold_pending <= '0;
       done_pending      <= '0;
+      restart_pending   <= '0;
     end else if (clock_enable) begin
       if (abort)
         row_pending <= '0;
@@ -402,8 +420,15 @@ module channel_front_end
 
       if (frame_end)
         threshold_pending <= '1;
+      else if (restart)
+        threshold_pending <= '0;
       else
         threshold_pending <= threshold_pending & ~threshold_edge;
+
+      if (restart)
+        restart_pending <= '1;
+      else
+        restart_pending <= restart_pending & ~restart_done;
 
       if (frame_end && label_now)
         done_pending <= '1;
@@ -541,10 +566,10 @@ module channel_front_end
 
   // disabled, with every frame, handshake, bank and pulse finished
   assign idle = (state == OFF) && !in_frame && row_pending == '0 && threshold_pending == '0
-             && done_pending == '0 && busy == '0 && !block_ready && !loss && !out_valid
-             && !out_tag.abort;
+             && done_pending == '0 && restart_pending == '0 && busy == '0 && !block_ready
+             && !loss && !out_valid && !out_tag.abort && !out_tag.restart;
 
-  // The abort marker is a tag without out_valid, so no stage counts it as a pair.
+  // The abort and restart markers are tags without out_valid, so no stage counts them as pairs.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -552,6 +577,7 @@ module channel_front_end
     end else if (clock_enable) begin
       out_valid <= accept;
       out_tag   <= '0;
+      out_tag.restart <= restart;
       if (abort) begin
         out_tag.abort <= 1'b1;
       end else begin

@@ -83,14 +83,19 @@ module histogram_otsu
     end
   end
 
-  // Clear both banks after reset and the counting bank after an abort
+  // Clear both banks after reset and a restart, and the counting bank after an abort.
+  // A restart also cuts the Otsu run short, because the next frame takes the default.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_busy  <= 1'b1;
       clear_banks <= 2'b11;
       clear_index <= '0;
     end else if (clock_enable) begin
-      if (in_tag.abort) begin
+      if (in_tag.restart) begin
+        clear_busy  <= 1'b1;
+        clear_banks <= 2'b11;
+        clear_index <= '0;
+      end else if (in_tag.abort) begin
         clear_busy  <= 1'b1;
         clear_banks <= count_bank ? 2'b10 : 2'b01;
         clear_index <= '0;
@@ -112,7 +117,7 @@ module histogram_otsu
 
   // Hold off the next frame until the new threshold is stored. The ready
   // output is high again 31,374 cycles after the last pair of a frame enters,
-  // and 257 cycles after an abort.
+  // and 257 cycles after an abort or a restart.
   assign threshold_ready = !(engine_start || engine_busy || engine_done || clear_busy);
 
   // Count pipeline
@@ -201,6 +206,7 @@ module histogram_otsu
     .rst_n,
     .clock_enable,
     .start         (engine_start),
+    .cancel        (in_tag.restart),
     .busy          (engine_busy),
     .read_enable   (engine_read),
     .read_address  (engine_read_address),
@@ -213,6 +219,6 @@ module histogram_otsu
   );
 
   // nothing in flight and the engine finished
-  assign idle = !out_valid && !out_tag.abort && stage_valid == '0 && threshold_ready;
+  assign idle = !out_valid && !out_tag.abort && !out_tag.restart && stage_valid == '0 && threshold_ready;
 
 endmodule

@@ -14,6 +14,7 @@ module otsu_engine #(
   input  logic                  clock_enable,
 
   input  logic                  start,
+  input  logic                  cancel,
   output logic                  busy,
 
   output logic                  read_enable,
@@ -118,6 +119,9 @@ module otsu_engine #(
       done           <= 1'b0;
       found          <= 1'b0;
       threshold      <= '0;
+    end else if (clock_enable && cancel) begin
+      state <= IDLE;
+      done  <= 1'b0;
     end else if (clock_enable) begin
       done <= 1'b0;
       case (state)

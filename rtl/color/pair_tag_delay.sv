@@ -33,11 +33,11 @@ module pair_tag_delay
   assign out_valid = valid_pipe[LATENCY-1];
   assign out_tag   = tag_pipe[LATENCY-1];
 
-  // empty pipeline, abort markers included
+  // empty pipeline, markers included
   always_comb begin
     idle = (valid_pipe == '0);
     for (int i = 0; i < LATENCY; i++)
-      if (tag_pipe[i].abort)
+      if (tag_pipe[i].abort || tag_pipe[i].restart)
         idle = 1'b0;
   end
 

@@ -11,7 +11,10 @@ module region_labeler
   input  logic             clock_enable,
 
   input  logic             in_valid,
+  // restart markers are for the histogram only
+  /* verilator lint_off UNUSEDSIGNAL */
   input  pair_tag_t        in_tag,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [1:0]       in_foreground,
   input  pixel_color_t [1:0] in_color,
 

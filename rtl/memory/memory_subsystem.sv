@@ -109,9 +109,12 @@ module memory_subsystem
   logic power_on_reset_n;
   logic sdram_running;
   logic record_reset_n;
+  logic record_enable;
   logic usb_running;
   logic replay_reset_n;
+  logic replay_enable;
   logic replay_active;
+  logic [2:0] client_enable;
 
   // A power-on reset also resets the whole SDRAM domain.
   assign sdram_domain_rst_n = sdram_rst_n & power_on_rst_n;
@@ -124,11 +127,30 @@ module memory_subsystem
   reset_sync u_sdram_running  (.clk(core_clk),  .rst_in_n(sdram_domain_rst_n), .rst_out_n(sdram_running));
   reset_sync u_usb_running    (.clk(sdram_clk), .rst_in_n(usb_rst_n),          .rst_out_n(usb_running));
 
-  // Reset the SDRAM-side clients of core FIFOs with the core too, so a half-crossed block or frame is dropped.
-  reset_sync u_record_reset   (.clk(sdram_clk), .rst_in_n(sdram_domain_rst_n & core_rst_n),
-                               .rst_out_n(record_reset_n));
-  reset_sync u_replay_reset   (.clk(sdram_clk), .rst_in_n(sdram_domain_rst_n & core_rst_n & replay_active),
-                               .rst_out_n(replay_reset_n));
+  // Reset the SDRAM-side clients of core FIFOs with the core too, so a half-crossed block or
+  // frame is dropped. The controller and the FIFO sides they use are not reset with them, so
+  // each client is first disabled and then reset on sdram_clk.
+  client_reset u_record_reset (
+    .clk          (sdram_clk),
+    .domain_rst_n (sdram_domain_rst_n),
+    .hold_n       (core_rst_n),
+    .client_enable(record_enable),
+    .client_rst_n (record_reset_n)
+  );
+
+  client_reset u_replay_reset (
+    .clk          (sdram_clk),
+    .domain_rst_n (sdram_domain_rst_n),
+    .hold_n       (core_rst_n & replay_active),
+    .client_enable(replay_enable),
+    .client_rst_n (replay_reset_n)
+  );
+
+  always_comb begin
+    client_enable                = '1;
+    client_enable[CLIENT_RECORD] = record_enable;
+    client_enable[CLIENT_REPLAY] = replay_enable;
+  end
 
   // FIFO and controller outputs left open
   logic [RECORD_DEPTH_LOG2:0]  unused_record_fifo_rd_count;
@@ -211,7 +233,7 @@ module memory_subsystem
     .wr_count(record_count),
     .rd_clk  (sdram_clk),
     .rd_rst_n(sdram_domain_rst_n),
-    .rd_en   (record_pop),
+    .rd_en   (record_pop && record_enable),
     .rd_data (record_head),
     .rd_empty(record_empty),
     .rd_count(unused_record_fifo_rd_count)
@@ -220,7 +242,7 @@ module memory_subsystem
   async_fifo #(.WIDTH(1), .DEPTH_LOG2(2)) u_written_fifo (
     .wr_clk  (sdram_clk),
     .wr_rst_n(sdram_domain_rst_n),
-    .wr_en   (header_written),
+    .wr_en   (header_written && record_enable),
     .wr_data (1'b1),
     .wr_full (unused_written_fifo_wr_full),
     .wr_count(unused_written_fifo_wr_count),
@@ -305,7 +327,7 @@ module memory_subsystem
     .wr_count(unused_replay_command_fifo_wr_count),
     .rd_clk  (sdram_clk),
     .rd_rst_n(sdram_domain_rst_n),
-    .rd_en   (command_pop),
+    .rd_en   (command_pop && replay_enable),
     .rd_data (command_head),
     .rd_empty(command_empty),
     .rd_count(unused_replay_command_fifo_rd_count)
@@ -314,7 +336,7 @@ module memory_subsystem
   async_fifo #(.WIDTH(BRIDGE_WORD_BITS), .DEPTH_LOG2(PAIR_DEPTH_LOG2)) u_replay_pair_fifo (
     .wr_clk  (sdram_clk),
     .wr_rst_n(sdram_domain_rst_n),
-    .wr_en   (pair_push),
+    .wr_en   (pair_push && replay_enable),
     .wr_data (pair_tail),
     .wr_full (unused_replay_pair_fifo_wr_full),
     .wr_count(pair_space_count),
@@ -486,13 +508,13 @@ module memory_subsystem
     .clk            (sdram_clk),
     .rst_n          (sdram_reset_n),
     .power_on_rst_n (power_on_reset_n),
-    .request_valid  (request_valid),
+    .request_valid  (request_valid & client_enable),
     .request_ready  (request_ready),
     .request_write  (request_write),
     .request_address(request_address),
     .request_length (request_length),
     .request_done   (request_done),
-    .write_valid    (write_valid),
+    .write_valid    (write_valid & client_enable),
     .write_data     (write_data),
     .write_pop      (write_pop),
     .read_valid     (read_valid),

@@ -258,7 +258,8 @@ module replay_pacer
                 queued_valid <= 1'b0;
               end
 
-              // Queue the next frame one line ahead, so slot and target writes apply to the next frame.
+              // Queue the next frame one line ahead, so writes of the slots, the target and its geometry
+              // apply to the next frame.
               if (last_line_start) begin
                 logic [4:0] following;
                 following = following_slot(current_slot);

@@ -184,8 +184,9 @@ module replay_reader
     pair_push = 1'b0;
     pair_word = '0;
     if (state == MARKER && room) begin
-      pair_push       = 1'b1;
-      pair_word.vsync = 1'b1;
+      pair_push        = 1'b1;
+      pair_word.vsync  = 1'b1;
+      pair_word.pixel0 = {3'd0, pairs_per_line, height};
     end else if (unpack_pair) begin
       pair_push        = 1'b1;
       pair_word.pixel0 = unpack_pixels[23:0];
