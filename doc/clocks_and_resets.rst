@@ -323,4 +323,5 @@ requests).
        not driven.
    * - camera pins (camera reset)
      - The capture unit writes nothing into the line bridge, and after the
-       release it waits for a complete ``vsync`` pulse.
+       release it waits for a complete ``vsync`` pulse. A pulse that is
+       still high at the release counts as complete when it falls.

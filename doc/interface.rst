@@ -92,6 +92,10 @@ the pins.
      - out
      - read strobe, write strobe, bus turn-around, send immediate
 
+The top level registers every USB pin once in each direction in its I/O
+cells, outside ``tsd_top``. The packet engine's two-cycle round trip assumes
+exactly these registers.
+
 .. list-table:: Miscellaneous
    :header-rows: 1
 
@@ -100,7 +104,9 @@ the pins.
      - Description
    * - ``trigger_in``
      - in
-     - asynchronous, synchronized into ``core_clk``
+     - asynchronous, synchronized into ``core_clk`` and sampled as a level.
+       Hold it high for at least 40 ns (two ``core_clk`` periods), because a
+       shorter pulse can fall between two edges and be missed without a flag
    * - ``trigger_out``
      - out
      - high for 16 core cycles on a trace trigger
@@ -112,8 +118,8 @@ the pins.
 Registers
 ---------
 
-Registers are 32 bits wide at byte addresses. Unlisted bits read as zero and
-ignore writes. A write to a read-only register is ignored without an error,
+Registers are 32 bits wide at byte addresses, and an address that is not a
+multiple of 4 is unmapped. Unlisted bits read as zero and ignore writes. A write to a read-only register is ignored without an error,
 and an access to an unmapped address returns the bus error status.
 
 Global registers
@@ -165,7 +171,10 @@ Global registers
      - ``REPLAY_TIMING``
      - RW
      - 11:0 horizontal blanking in pixels (reset 280), 27:16 vertical
-       blanking in lines (reset 45)
+       blanking in lines (reset 45). The vertical blanking must last at
+       least 800 us, as a camera's must. Below that the reader cannot queue
+       the next frame in time, and replay runs slower than the stated pace
+       even into a channel that discards it
    * - ``0x028``
      - ``REPLAY_STATUS``
      - RO
@@ -174,7 +183,9 @@ Global registers
      - ``TRACE_CONTROL``
      - RW
      - 0 arm (write 1, reads as armed), 1 force trigger (write 1), 8:4
-       trigger enables (pin, loss, overflow, register write, probe match)
+       trigger enables (pin, loss, overflow, register write, probe match).
+       The write that sets arm cannot trigger, so a force trigger in the
+       same write is ignored
    * - ``0x044``
      - ``TRACE_STATUS``
      - RO
@@ -224,7 +235,8 @@ replay).
    * - ``0x04``
      - ``CH_STATUS``
      - RO
-     - 0 frame in progress, 1 replay active, 2 lost, 3 select pending
+     - 0 frame in progress, 1 replay active (set while replay is the source
+       in effect, whether or not replay runs), 2 lost, 3 select pending
    * - ``0x08``
      - ``GEOMETRY``
      - RW
@@ -284,7 +296,9 @@ Class ``k`` of channel ``c`` (0 red, 1 blue) starts at
    * - ``0x0C``
      - ``THRESHOLD``
      - RW, RO
-     - 7:0 default threshold (RW), 15:8 threshold in use (RO)
+     - 7:0 default threshold (RW), 15:8 threshold in use (RO), which is that
+       of the frame in progress, or between frames that of the last frame
+       started (0 before the first)
    * - ``0x10``
      - ``REGION_COUNT``
      - RO

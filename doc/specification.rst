@@ -83,8 +83,9 @@ the following effect.
        so its slot keeps the old header, and the ring counters go on.
        Finished banks wait for the end of the reset before they are
        drained, so a frame that starts meanwhile without a drained bank is
-       skipped. A
-       replay in progress underruns and its channel is lost. A host memory
+       skipped. While replay runs, the reset can make the next replayed
+       frame underrun, whether it comes inside a frame or between frames.
+       The channel is then lost and that frame is retried. A host memory
        access in progress is dropped and times out, and one sent during the
        reset waits in the bridge and is performed after it. Register
        accesses are served as usual. The SDRAM keeps its contents and its
@@ -174,11 +175,14 @@ carries the replay stream.
    * - 51
      - ``vsync``
      - marker word written at each rising edge of ``vsync``, with all other
-       bits zero
+       bits zero. A replay marker carries its frame's geometry in
+       ``pixel0`` (section Frame replay)
 
 After its reset, the capture unit writes nothing until it has seen one
-complete ``vsync`` pulse (rising and then falling edge). A ``vsync`` marker
-word is written at every later rising edge of ``vsync``.
+complete ``vsync`` pulse (rising and then falling edge). A pulse that is
+still high when the capture unit leaves reset counts as complete when it
+falls. A ``vsync`` marker word is written at every later rising edge of
+``vsync``.
 
 The capture unit also toggles a clock-alive signal every 8 pixel clocks. This
 logic is reset only by the camera domain reset, not by the loss recovery, so
@@ -201,6 +205,9 @@ line has exactly ``width / 2`` words with ``eol`` on the last and ``odd``
 clear, and exactly ``height`` lines arrive before the next ``vsync`` marker or
 ``sof``. The frame ends with the ``eol`` of its last line, and the pipeline
 sees the end of frame at once, without waiting for the next ``vsync``.
+Lines that follow the last line of a frame before the next ``vsync`` marker
+make the channel lost with a frame-length loss, and the frame before them
+has already ended and is written.
 
 The front end emits pixel pairs tagged with the pair column ``x`` (0 to
 ``width / 2 - 1``), the line ``y`` and the flags ``sof``, ``eol`` and ``eof``.
@@ -729,7 +736,8 @@ slots and the end of the SDRAM.
        counting this one, so the first frame after a reset is 1
    * - 2
      - 31:0
-     - timestamp of the first pixel, in core cycles
+     - timestamp: the core cycle in which the front end takes the frame's
+       first pair
    * - 3
      - 0, 1, 2, 15:8, 23:16
      - source is replay, red overflow, blue overflow, frames skipped since the
@@ -759,7 +767,9 @@ host and overwrites the oldest blocks. It publishes two running counts:
 ``RING_RESERVED`` is incremented when a block's slot is taken, and
 ``RING_COMPLETED`` is set to ``k + 1`` when the header of block ``k`` has been
 written. After a block abandoned by an SDRAM reset, the completed count
-therefore jumps past it. A block counts as
+therefore jumps past it. A block whose completion is still crossing to the
+core when the SDRAM domain is reset is counted only with the next block, and
+``frame_done`` does not pulse for it. A block counts as
 written when its last record word and then its header are in SDRAM.
 
 Before you read any block, read ``VERSION`` and ``RING_GEOMETRY``. A reader
@@ -821,6 +831,32 @@ take 12 us, so the longest wait is 1.50 ms. The bridge time-out of 131,072
 ``usb_clk`` cycles (2.18 ms) is above it and above the 2 ms deadline, so a
 host access never times out while the design meets its deadline.
 
+Timing
+~~~~~~
+
+The controller keeps one row open at a time and uses the following timing,
+in ``sdram_clk`` cycles. The SDRAM on a board must allow it at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Cycles
+   * - tRCD
+     - 2
+   * - tRP
+     - 2
+   * - tRAS
+     - 5
+   * - tRC
+     - 7
+   * - tWR
+     - 2
+   * - tRFC
+     - 7
+   * - tMRD
+     - 2
+
 Initialization and restart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -875,8 +911,10 @@ crosses them into the core domain and paces them with the target channel's
 geometry and the replay blanking registers, at 74.25 Mpixel/s: one pair is
 released in each core cycle in which a phase accumulator that adds 297 modulo
 400 wraps. With the default blanking (280 pixels and 45 lines) and 1920 x 1080
-this is CEA-861 1080p30 timing, 2200 x 1125 at 74.25 MHz. Replay runs one
-channel at a time.
+this is CEA-861 1080p30 timing, 2200 x 1125 at 74.25 MHz. Each replayed
+frame is its ``vsync`` marker, its vertical blanking and then its lines, each
+line its pairs followed by its horizontal blanking, all in that frame's
+geometry. Replay runs one channel at a time.
 
 The replay stream uses the bridge word format, with a ``vsync`` marker before
 each frame. If the replay FIFO has no pair when the pacer releases one inside
@@ -935,8 +973,9 @@ The channel is lost when any of the following happens on its selected source.
 
 A loss discards the frame in progress with its histogram bank and region
 bank, increments the channel's loss counter and sets its sticky loss cause.
-The other channels, the SDRAM traffic and the host bridge are not disturbed.
-The first frame after a loss uses the default thresholds.
+While the channel is lost, further faults are neither counted nor recorded
+in ``LOSS_CAUSE``. The other channels, the SDRAM traffic and the host bridge
+are not disturbed. The first frame after a loss uses the default thresholds.
 
 
 Channel enable and clock gating
@@ -947,12 +986,13 @@ end, the color conversion, both class splits, both histograms with their Otsu
 engines, both labelers with their region tables and accumulators, and the
 channel's own pipeline registers. The capture unit and the write side of the
 line bridge run on the pixel clock, and the read side of the line bridge, the
-gate enable, the sticky loss causes and the ``hsync`` synchronizer run on the
-ungated ``core_clk``.
+gate enable, the sticky loss causes, the geometry of the last replay marker
+and the ``hsync`` synchronizer run on the ungated ``core_clk``.
 
 The enable bit of ``CH_CONTROL`` is applied like a source select. When you
 clear it, the frame in progress finishes and its block is written, and then
-the clock stops. The gate enable is a register on ``core_clk`` that stays set
+the clock stops. Once its last frame has ended, a disabled channel makes no
+check and is never lost. The gate enable is a register on ``core_clk`` that stays set
 until the channel is idle, which means that all of the following hold:
 
 * the front end is off and no frame is in progress,
@@ -975,7 +1015,9 @@ When you set the enable again, the gated clock restarts with the second
 ``core_clk`` edge after the register write. The channel then waits for its
 first clean frame start, as after a source select, and that frame uses the
 default thresholds. If you set the enable before the clock has stopped, the
-clock keeps running.
+clock keeps running. A set before the clear has taken effect changes
+nothing. Otherwise the next frame is a clean start with the default
+thresholds, also when the clock had not yet stopped.
 
 The prototype maps the clock gate to a plain clock, so every register and
 memory port behind a gate also takes the gate enable as a clock enable. The
@@ -994,9 +1036,10 @@ Host protocol
 The host bridge is a synchronous FIFO of 8 data bits at 60 MHz. Every packet,
 in both directions, starts with the marker byte ``0x7E``. Inside a packet, a
 byte ``0x7E`` or ``0x7D`` is sent as ``0x7D`` followed by the byte XOR
-``0x20``, so the marker never appears in a payload. After a reset of the USB
-domain, and after any malformed packet, the parser discards bytes until the
-next marker. Multi-byte fields are little-endian.
+``0x20``, so the marker never appears in a payload. A ``0x7D`` followed by
+any byte other than ``0x5E`` or ``0x5D`` makes the packet malformed. After a
+reset of the USB domain, and after any malformed packet, the parser discards
+bytes until the next marker. Multi-byte fields are little-endian.
 
 .. list-table:: Requests
    :header-rows: 1
@@ -1036,7 +1079,9 @@ bytes and a memory read adds 4 bytes per word when its status is 0.
    * - 3
      - unknown command
    * - 4
-     - memory address out of range or not word-aligned
+     - memory address out of range or not word-aligned. An access whose
+       last word lies beyond the SDRAM returns this status, and nothing of
+       it is performed
 
 Register requests cross into the core domain as whole words (address, data,
 direction, sequence) through a request FIFO, and responses return through a
@@ -1054,6 +1099,9 @@ trigger (trigger pin, channel loss, region overflow, register write, or a
 match of the probe bits 31:0 under a mask) ends the capture
 ``2048 - PRETRIGGER`` samples later. The trigger output pin is high for 16
 core cycles from the trigger. Sample 0 of the readout is the oldest sample.
+If fewer than ``TRACE_PRETRIGGER`` samples were recorded before the trigger,
+the trigger sample index is their number, and the readout samples after the
+last one recorded are stale.
 
 .. list-table:: Probe vector
    :header-rows: 1
@@ -1064,7 +1112,8 @@ core cycles from the trigger. Sample 0 of the readout is the oldest sample.
      - channel ``c``: pair valid (0), ``sof`` (1), ``eol`` (2), ``eof`` (3),
        loss (4), lost state (5), replay selected (6), red overflow (7), blue
        overflow (8), bank (9), frame skipped (10), line (21:11), pair column
-       (31:22)
+       (31:22). Bits 1 to 3 and 11 to 31 are valid only in a cycle with bit
+       0 set
    * - 96 to 102
      - refresh, replay read, record write, host access, replay running,
        register write, trigger pin
