@@ -79,10 +79,13 @@ its design work, and added rows L1 to L4.
      - Loss and clean-start rules follow the selected source, and the
        camera is held in reset while replay is selected.
      - ``replay`` scenario (tests/top): frames replayed into channel 1
-       while its sensor is held in reset. ``acceptance0`` to
-       ``acceptance2`` (outside CI): three 1080p sequences replayed, one
-       per channel, with the replayed channel's sensor held in one run and
-       running in two
+       while its sensor is held in reset. ``switch_to_replay`` and
+       ``switch_to_camera``: a switch whose new source starts inside the old
+       source's Otsu run, with no loss and the default thresholds.
+       ``replay_geometry``: a ``GEOMETRY`` write after replay has queued
+       its next frame, with no loss. ``acceptance0`` to ``acceptance2``
+       (outside CI): three 1080p sequences replayed, one per channel, with
+       the replayed channel's sensor held in one run and running in two
    * - R7
      - Short frames of 64 x 16 last 21.3 us, while a block of 256 regions
        per class drains in about 58 us, so frame n + 2 would overwrite the
@@ -106,7 +109,11 @@ its design work, and added rows L1 to L4.
        accesses in the first cycle after each reset, a USB reset inside a
        memory write. ``sdram_reset`` scenario: an SDRAM-domain reset alone
        with an access waiting at its release, with the SDRAM model's timing
-       checks on
+       checks on. The client reset check of every RTL scenario: the record
+       sink's and the replay reader's resets assert only at an ``sdram_clk``
+       edge, with the client's request and write flag already low at the
+       controller (a core reset in ``resets``, replay stops in
+       ``replay_prime_stop``)
    * - R9
      - 1920 previous-row entries of 10 bits or more do not fit the three
        block RAMs planned per labeler.

@@ -77,12 +77,15 @@ module tb_top;
   real         drain_us;
   int          poll_registers;
   int          hold_cameras;
+  int          late_cameras;
   int          replay_channel;
   int          replay_frames;
   int          replay_hblank;
   int          replay_vblank;
   string       replay_list;
   bit          check_unknown;
+  int          new_width;
+  int          new_height;
 
   initial begin
     scenario = "basic";
@@ -93,12 +96,15 @@ module tb_top;
     drain_us = 2_500.0;
     poll_registers = 0;
     hold_cameras = 0;
+    late_cameras = 0;
     replay_channel = -1;
     replay_frames = 0;
     replay_hblank = 280;
     replay_vblank = 45;
     replay_list = "";
     check_unknown = 1'b0;
+    new_width = 0;
+    new_height = 0;
     void'($value$plusargs("scenario=%s", scenario));
     void'($value$plusargs("out=%s", out_name));
     void'($value$plusargs("limit_us=%f", limit_us));
@@ -107,11 +113,14 @@ module tb_top;
     void'($value$plusargs("drain_us=%f", drain_us));
     void'($value$plusargs("poll=%d", poll_registers));
     void'($value$plusargs("hold_cameras=%d", hold_cameras));
+    void'($value$plusargs("late_cameras=%d", late_cameras));
     void'($value$plusargs("replay_channel=%d", replay_channel));
     void'($value$plusargs("replay_frames=%d", replay_frames));
     void'($value$plusargs("replay_hblank=%d", replay_hblank));
     void'($value$plusargs("replay_vblank=%d", replay_vblank));
     void'($value$plusargs("replay_list=%s", replay_list));
+    void'($value$plusargs("new_width=%d", new_width));
+    void'($value$plusargs("new_height=%d", new_height));
     if ($test$plusargs("check_unknown"))
       check_unknown = 1'b1;
     errors = 0;
@@ -919,6 +928,7 @@ module tb_top;
   int  drain_starts       = 0;
   real drain_start_ns     = -1.0;
   real drain_read_last_ns = -1.0e9;
+  bit  resets_released    = 1'b0;
 
 `ifdef RTL_PROBES
   // Take a drain read after a quiet gap as the start of a drain, at the edge that takes it.
@@ -1023,10 +1033,62 @@ module tb_top;
                          data_read, data_expected, word_index));
       end
     end
+
+  // client resets in front of the SDRAM controller
+  localparam int CLIENT_REPLAY = 0;
+  localparam int CLIENT_RECORD = 1;
+  localparam int CLIENT_SHOWN  = 5;
+
+  real        sdram_rise_ns     = -1.0;
+  logic [2:0] client_request    = '0;
+  logic [2:0] client_write      = '0;
+  int         client_resets [2] = '{0, 0};
+  int         client_off_edge   = 0;
+  int         client_busy       = 0;
+
+  always @(posedge sdram_clk)
+    sdram_rise_ns = $realtime;
+
+  // Outside an SDRAM-domain reset these inputs change only at rising edges, so the values at the
+  // falling edge are those that the next rising edge samples.
+  always @(negedge sdram_clk) begin
+    client_request = dut.u_memory.u_sdram_controller.request_valid;
+    client_write   = dut.u_memory.u_sdram_controller.write_valid;
+  end
+
+  // A client reset must fall in the time step of a rising edge, with the client's request and
+  // write flags low at the controller just before that edge.
+  function automatic void client_reset_asserted(int client, string name);
+    bit on_edge;
+    bit quiet;
+    if (!resets_released || dut.u_memory.sdram_domain_rst_n !== 1'b1)
+      return;
+    on_edge = sdram_clk === 1'b1 && $realtime == sdram_rise_ns;
+    quiet   = client_request[client] === 1'b0 && client_write[client] === 1'b0;
+    client_resets[client]++;
+    if (!on_edge) begin
+      client_off_edge++;
+      if (client_off_edge <= CLIENT_SHOWN)
+        fail($sformatf("%s reset asserted at %0.3f ns, %0.3f ns after the last rising sdram_clk edge", name,
+                       $realtime, $realtime - sdram_rise_ns));
+    end
+    if (!quiet) begin
+      client_busy++;
+      if (client_busy <= CLIENT_SHOWN)
+        fail($sformatf("%s reset asserted at %0.3f ns with request_valid %b and write_valid %b at the controller",
+                       name, $realtime, client_request[client], client_write[client]));
+    end
+  endfunction
+
+  always @(negedge dut.u_memory.record_reset_n)
+    client_reset_asserted(CLIENT_RECORD, "record sink");
+
+  always @(negedge dut.u_memory.replay_reset_n)
+    client_reset_asserted(CLIENT_REPLAY, "replay reader");
 `endif
 
   // Report per channel the line bridge peak and the bypass counts (red d_new_hit, red held_hit,
-  // blue d_new_hit, blue held_hit), then the record sink checks.
+  // blue d_new_hit, blue held_hit), then the record sink and client reset checks.
   function automatic void report_probes();
 `ifdef RTL_PROBES
     for (int c = 0; c < CAMERAS; c++) begin
@@ -1043,6 +1105,12 @@ module tb_top;
                    sink_cycles, sink_valid_cycles, sink_valid_mismatches, sink_data_mismatches));
     if (sink_cycles == 0)
       fail("record sink checks ran in no cycle");
+
+    // report the client reset checks, which the runner needs in a run with a core reset or replay
+    record($sformatf("value client_resets %0d %0d %0d %0d", client_resets[CLIENT_RECORD],
+                     client_resets[CLIENT_REPLAY], client_off_edge, client_busy));
+    note($sformatf("client resets: %0d record sink and %0d replay reader assertions checked, %0d between edges, %0d with the client busy",
+                   client_resets[CLIENT_RECORD], client_resets[CLIENT_REPLAY], client_off_edge, client_busy));
 `endif
   endfunction
 
@@ -1128,6 +1196,7 @@ module tb_top;
     usb_rst_n   = 1'b1;
     core_rst_n  = 1'b1;
     cam_rst_n   = 3'b111;
+    resets_released = 1'b1;
     note("resets released");
   endtask
 
@@ -1226,7 +1295,7 @@ module tb_top;
     for (int c = 0; c < CAMERAS; c++) begin
       if (started + camera_phase[c] * camera_period[c] > $realtime)
         #(started + camera_phase[c] * camera_period[c] - $realtime);
-      if (hold_cameras[c])
+      if (hold_cameras[c] || late_cameras[c])
         continue;
       held[c] = 1'b0;
       write_register(REG_CAMERA_CONTROL, held);
@@ -2004,6 +2073,15 @@ module tb_top;
            !cam_vsync_pin[camera] && $realtime - vsync_fall_time[camera] > 5_000.0;
   endfunction
 
+  // Bytes a slot must hold for the channel's geometry and for a geometry written later
+  function automatic int replay_slot_bytes(int channel);
+    int pixels;
+    pixels = camera_width[channel] * camera_height[channel];
+    if (new_width * new_height > pixels)
+      pixels = new_width * new_height;
+    return 3 * pixels;
+  endfunction
+
   task automatic fill_replay_slots(input int channel, input int count);
     int    file;
     string path;
@@ -2017,7 +2095,7 @@ module tb_top;
         fail($sformatf("replay list %s has fewer than %0d frames", replay_list, count));
         break;
       end
-      load_replay_slot(slot, path, 3 * camera_width[channel] * camera_height[channel]);
+      load_replay_slot(slot, path, replay_slot_bytes(channel));
     end
     $fclose(file);
     note($sformatf("%0d frames loaded for replay into channel %0d", count, channel));
@@ -2921,6 +2999,263 @@ module tb_top;
     report_block_times();
   endtask
 
+  // ------------------------------------------------------------------
+  // source switches, replay geometry and replay stops
+  // ------------------------------------------------------------------
+  localparam real REPLAY_TICK_NS = 20.0 * 400.0 / 297.0;
+
+  // The pacer starts about this long after the run bit, once the reader has filled 512 pairs.
+  localparam real PRIME_NS = 12_000.0;
+
+  // The new source's first pixel or vsync is aimed at this long after the old source's last pair,
+  // well inside the old source's Otsu run of 627 us.
+  localparam real SWITCH_AIM_NS  = 250_000.0;
+  localparam real SWITCH_LOW_NS  = 180_000.0;
+  localparam real SWITCH_HIGH_NS = 320_000.0;
+
+  // lines from a camera's vsync edge to its first active line after a switch to it
+  localparam int  SWITCH_BACK_PORCH = 20;
+  localparam real RELEASE_NS        = 2_000.0;
+
+  localparam real GEOMETRY_WRITE_NS = 1_000_000.0;
+  localparam int  PRIME_STOPS       = 3;
+
+  function automatic real replay_line_ns(int width);
+    return real'(width / 2 + (replay_hblank + 1) / 2) * REPLAY_TICK_NS;
+  endfunction
+
+  // Poll REPLAY_STATUS every few microseconds until it counts the frames, and give the time of the
+  // read that saw the count. The count steps at the frame's last pair.
+  task automatic wait_replay_count(input int frames, input real budget_ns, output real seen_ns);
+    logic [31:0] value;
+    real         deadline;
+    deadline = $realtime + budget_ns;
+    do begin
+      #(2_000.0);
+      read_register(REG_REPLAY_STATUS, value);
+    end while (value[31:16] < 16'(frames) && $realtime < deadline);
+    seen_ns = $realtime;
+    if (value[31:16] < 16'(frames))
+      fail($sformatf("REPLAY_STATUS reads 0x%08h after %0.0f us, %0d frames expected", value, budget_ns / 1000.0,
+                     frames));
+  endtask
+
+  // Move a camera's first active line close to its vsync pulse, keeping the vertical blanking.
+  task automatic shorten_back_porch(input int camera, input int lines);
+    case (camera)
+      0:       g_camera[0].g_model.camera.vfront = g_camera[0].g_model.camera.vblank - lines;
+      1:       g_camera[1].g_model.camera.vfront = g_camera[1].g_model.camera.vblank - lines;
+      default: g_camera[2].g_model.camera.vfront = g_camera[2].g_model.camera.vblank - lines;
+    endcase
+  endtask
+
+  // Select replay during a camera frame whose end leaves the next replayed first pair inside the
+  // camera frame's Otsu run. The replay loops into the channel, which drops it until the switch.
+  task automatic run_switch_to_replay();
+    logic [31:0] value;
+    int          channel;
+    int          aimed;
+    int          replayed;
+    int          later;
+    real         line_ns;
+    real         period_ns;
+    real         gap_ns;
+    real         start_ns;
+    real         last_pair_ns;
+    real         seen_ns;
+    real         end_ns;
+    real         first_pair_ns;
+    real         offset_ns;
+    channel = replay_channel;
+    start_channels();
+    fill_replay_slots(channel, 1);
+    write_register(REG_REPLAY_TIMING, {4'd0, 12'(replay_vblank), 4'd0, 12'(replay_hblank)});
+
+    // pacing of the slot, from one frame's last pair to the next first pair
+    line_ns   = replay_line_ns(camera_width[channel]);
+    period_ns = real'(replay_vblank + camera_height[channel]) * line_ns;
+    gap_ns    = real'(replay_vblank + 1) * line_ns - real'(camera_width[channel] / 2 - 1) * REPLAY_TICK_NS;
+
+    // Start so that the second replayed first pair comes 250 us after camera frame 3. The ring
+    // reader pauses meanwhile, because a block read holds the host port for tens of microseconds.
+    while (frames_complete[channel] < 2)
+      #(1_000.0);
+    hold_reader();
+    start_ns = frame_end_time[channel] + 2.0 * camera_period[channel] + SWITCH_AIM_NS - PRIME_NS -
+               real'(replay_vblank) * line_ns - period_ns;
+    if (start_ns > $realtime)
+      #(start_ns - $realtime);
+    write_register(REG_REPLAY_CONTROL, replay_command(1'b1, 1'b1, channel, 0, 0));
+    wait_replay_count(1, 2.0 * period_ns, last_pair_ns);
+    reader_hold = 1'b0;
+
+    // pick the camera frame, allowing for a prime that took longer than planned
+    aimed    = -1;
+    replayed = 0;
+    for (int frame = frame_index[channel] + 1; frame < camera_frames[channel] - 3 && aimed < 0; frame++) begin
+      end_ns = frame_end_time[channel] + real'(frame - frames_complete[channel] + 1) * camera_period[channel];
+      later  = 0;
+      while (last_pair_ns + gap_ns + real'(later) * period_ns < end_ns)
+        later++;
+      offset_ns = last_pair_ns + gap_ns + real'(later) * period_ns - end_ns;
+      if (offset_ns >= SWITCH_LOW_NS && offset_ns <= SWITCH_HIGH_NS) begin
+        aimed    = frame;
+        replayed = later + 1;
+      end
+    end
+    if (aimed < 0) begin
+      fail("no camera frame ends inside the switch window before the last frames");
+      return;
+    end
+    first_pair_ns = last_pair_ns + gap_ns + real'(replayed - 1) * period_ns;
+    record($sformatf("value switch_first_pair %0.1f", first_pair_ns));
+    record($sformatf("value core_release %0.1f", core_release_ns));
+
+    // select replay early in that frame
+    hold_reader();
+    while (!(frame_index[channel] == aimed && frame_open[channel] && line_index[channel] >= 1))
+      #(200.0);
+    write_register(channel_register(channel, CH_CONTROL), 32'h3);
+    read_register(channel_register(channel, CH_STATUS), value);
+    reader_hold = 1'b0;
+    check("switch_pending", value[3] && value[0] && frame_index[channel] == aimed && frame_open[channel],
+          $sformatf("CH_STATUS reads 0x%08h after selecting replay in camera frame %0d", value, aimed));
+    while (frames_complete[channel] <= aimed)
+      #(1_000.0);
+    offset_ns = first_pair_ns - frame_end_time[channel];
+    check("switch_window", offset_ns >= SWITCH_LOW_NS && offset_ns <= SWITCH_HIGH_NS,
+          $sformatf("replayed first pair %0.1f us after the last pixel of camera frame %0d, %0.0f to %0.0f us wanted",
+                    offset_ns / 1000.0, aimed, SWITCH_LOW_NS / 1000.0, SWITCH_HIGH_NS / 1000.0));
+    feed(channel, $sformatf("camera 0 %0d", aimed + 1));
+    feed(channel, "source replay");
+
+    // clear the loop after the first frame taken, so one more frame follows
+    wait_replay_count(replayed + 1, 4.0 * period_ns, seen_ns);
+    write_register(REG_REPLAY_CONTROL, replay_command(1'b1, 1'b0, channel, 0, 0));
+    wait_replay_stopped(replayed + 2, "switch_replay_status");
+    feed(channel, "replay 0");
+    feed(channel, "replay 0");
+    record($sformatf("replay 0 %0d 2", channel));
+    wait_frames_sent();
+    finish_phase(0);
+  endtask
+
+  // Replay one frame, select the camera at once after it and release the sensor so that its vsync
+  // comes inside the replayed frame's Otsu run.
+  task automatic run_switch_to_camera();
+    logic [31:0] value;
+    int          channel;
+    real         last_pair_ns;
+    real         offset_ns;
+    channel = replay_channel;
+    shorten_back_porch(channel, SWITCH_BACK_PORCH);
+    start_channels();
+    fill_replay_slots(channel, 1);
+    write_register(REG_REPLAY_TIMING, {4'd0, 12'(replay_vblank), 4'd0, 12'(replay_hblank)});
+    write_register(channel_register(channel, CH_CONTROL), 32'h3);
+    feed(channel, "source replay");
+    hold_reader();
+    write_register(REG_REPLAY_CONTROL, replay_command(1'b1, 1'b0, channel, 0, 0));
+
+    // back to the camera right after the replayed frame's last pair
+    wait_replay_count(1, 3_000_000.0, last_pair_ns);
+    write_register(channel_register(channel, CH_CONTROL), 32'h1);
+    read_register(channel_register(channel, CH_STATUS), value);
+    check("switch_at_once", !value[3] && !value[1] && !value[0],
+          $sformatf("CH_STATUS reads 0x%08h after selecting the camera with no frame in progress", value));
+    feed(channel, "replay 0");
+    feed(channel, "source camera");
+    record($sformatf("replay 0 %0d 1", channel));
+
+    // release the sensor, whose raster starts with the vsync pulse
+    #(last_pair_ns + SWITCH_AIM_NS - RELEASE_NS - $realtime);
+    write_register(REG_CAMERA_CONTROL, 32'(hold_cameras));
+    reader_hold = 1'b0;
+    while (vsync_rises[channel] == 0)
+      #(1_000.0);
+    offset_ns = vsync_rise_time[channel] - last_pair_ns;
+    check("switch_camera_window", offset_ns >= SWITCH_LOW_NS && offset_ns <= SWITCH_HIGH_NS,
+          $sformatf("camera vsync %0.1f us after the replayed last pair, %0.0f to %0.0f us wanted",
+                    offset_ns / 1000.0, SWITCH_LOW_NS / 1000.0, SWITCH_HIGH_NS / 1000.0));
+    wait_frames_sent();
+    feed(channel, $sformatf("camera 0 %0d", frames_complete[channel]));
+    finish_phase(0);
+  endtask
+
+  // Loop one slot and write the channel's GEOMETRY in the blanking after the next frame is queued.
+  // That frame keeps the old geometry and the later ones take the new one.
+  task automatic run_replay_geometry();
+    logic [31:0] count_before;
+    logic [31:0] channel_status;
+    logic [31:0] count_after;
+    int          channel;
+    real         last_pair_ns;
+    real         seen_ns;
+    channel = replay_channel;
+    start_channels();
+    fill_replay_slots(channel, 1);
+    write_register(REG_REPLAY_TIMING, {4'd0, 12'(replay_vblank), 4'd0, 12'(replay_hblank)});
+    write_register(channel_register(channel, CH_CONTROL), 32'h3);
+    feed(channel, "source replay");
+    write_register(REG_REPLAY_CONTROL, replay_command(1'b1, 1'b1, channel, 0, 0));
+
+    wait_replay_count(2, 10_000_000.0, last_pair_ns);
+    #(last_pair_ns + GEOMETRY_WRITE_NS - $realtime);
+    read_register(REG_REPLAY_STATUS, count_before);
+    write_register(channel_register(channel, CH_GEOMETRY), {5'd0, 11'(new_height), 5'd0, 11'(new_width)});
+    read_register(channel_register(channel, CH_STATUS), channel_status);
+    read_register(REG_REPLAY_STATUS, count_after);
+    check("geometry_in_blanking", count_before[31:16] == 16'd2 && count_after[31:16] == 16'd2 &&
+          !channel_status[0], $sformatf("REPLAY_STATUS 0x%08h and 0x%08h around the GEOMETRY write, CH_STATUS 0x%08h",
+                                        count_before, count_after, channel_status));
+    for (int frame = 0; frame < 3; frame++)
+      feed(channel, $sformatf("replay 0 %0d %0d", camera_width[channel], camera_height[channel]));
+
+    // two frames of the new geometry, then the range ends
+    wait_replay_count(4, 5_000_000.0, seen_ns);
+    write_register(REG_REPLAY_CONTROL, replay_command(1'b1, 1'b0, channel, 0, 0));
+    wait_replay_stopped(5, "geometry_replay_status");
+    for (int frame = 3; frame < 5; frame++)
+      feed(channel, $sformatf("replay 0 %0d %0d", new_width, new_height));
+    record($sformatf("replay 0 %0d 5", channel));
+    wait_frames_sent();
+    finish_phase(0);
+  endtask
+
+  // Start replay into a channel that keeps its held camera, and stop it while the reader fills the
+  // pair FIFO, when its next burst request mostly waits at the controller.
+  task automatic run_replay_prime_stop();
+    logic [31:0] value;
+    int          channel;
+    int          polls;
+    channel = replay_channel;
+    start_channels();
+    fill_replay_slots(channel, 1);
+    write_register(REG_REPLAY_TIMING, {4'd0, 12'(replay_vblank), 4'd0, 12'(replay_hblank)});
+    for (int stop = 0; stop < PRIME_STOPS; stop++) begin
+      write_register(REG_REPLAY_CONTROL, replay_command(1'b1, 1'b1, channel, 0, 0));
+`ifdef RTL_PROBES
+      polls = 0;
+      while (dut.u_memory.u_sdram_controller.request_valid[CLIENT_REPLAY] !== 1'b1 && polls < 2_000) begin
+        @(posedge sdram_clk);
+        polls++;
+      end
+`endif
+      write_register(REG_REPLAY_CONTROL, replay_command(1'b0, 1'b1, channel, 0, 0));
+      read_register(REG_REPLAY_STATUS, value);
+      check("prime_stop_status", !value[0] && value[31:16] == 16'd0,
+            $sformatf("REPLAY_STATUS reads 0x%08h after stop %0d in the prime", value, stop));
+      #(20_000.0);
+    end
+`ifdef RTL_PROBES
+    check("prime_stop_resets", client_resets[CLIENT_REPLAY] == PRIME_STOPS,
+          $sformatf("%0d replay reader resets checked after %0d stops", client_resets[CLIENT_REPLAY], PRIME_STOPS));
+`endif
+    record($sformatf("replay 0 %0d 0", channel));
+    wait_frames_sent();
+    finish_phase(0);
+  endtask
+
   initial begin : main
     #(1.0);
     note($sformatf("scenario %s", scenario));
@@ -2959,6 +3294,14 @@ module tb_top;
       run_traffic();
     else if (scenario == "host_wait_drain")
       run_host_wait_drain();
+    else if (scenario == "switch_to_replay")
+      run_switch_to_replay();
+    else if (scenario == "switch_to_camera")
+      run_switch_to_camera();
+    else if (scenario == "replay_geometry")
+      run_replay_geometry();
+    else if (scenario == "replay_prime_stop")
+      run_replay_prime_stop();
     else
       fail($sformatf("unknown scenario %s", scenario));
     finish_run();

@@ -114,6 +114,9 @@ class Scenario:
     drain_accesses: bool = False
     # labelers, by (channel, class), in which each merge bypass term must be true in some cycle
     bypass_labelers: tuple = ()
+    # GEOMETRY (width, height) that the testbench writes to the replayed channel during the run, so
+    # the replay slots hold enough pixels for it too
+    geometry_change: tuple = ()
 
 
 def short_cameras(frames, faults=None):
@@ -205,6 +208,24 @@ REPLAY_TICK_NS = CORE_PERIOD_NS * 400 / 297
 
 # Time from the CAMERA_CONTROL write to the sensor leaving reset
 RELEASE_LATENCY_US = 2.0
+
+
+def switch_cameras(frames):
+    """Camera 0 at 64 x 40 with 250 lines (808 us) of vertical blanking, the others as in the short runs"""
+    others = short_cameras(4)
+    return [Camera("city_day", 64, 40, frames, 176, 250, 13.468, 400.0, 0.0, 1.7e6), others[1], others[2]]
+
+
+# Replay of one 64 x 40 slot into channel 0, with 903 us of vertical blanking and frames 1,045 us apart
+SWITCH_REPLAY = {"usb_stall": 0, "clock_settle": 400, "replay_channel": 0, "replay_frames": 1,
+                 "replay_hblank": 200, "replay_vblank": 254}
+
+
+def geometry_cameras(frames):
+    """The replayed channel 1 at 64 x 16, its sensor held, beside two short cameras"""
+    cameras = short_cameras(frames)
+    cameras[1] = Camera("dusk", 64, 16, 1, 176, 185, 13.468, 600.0, 1.0 / 3.0, 2.3e6)
+    return cameras
 
 
 def hue_cameras(frames):
@@ -404,6 +425,19 @@ SCENARIOS = {
     "deadline_line_rate": deadline_scenario("deadline_line_rate", MID_FRAME_LEAD_LINES, (0, 1), True),
     "host_wait_drain": host_wait_scenario(),
     "merge_bypass": Scenario("merge_bypass", bypass_cameras(), {"usb_stall": 0}, bypass_labelers=((0, 0), (1, 1))),
+    # Source switches whose new source starts inside the old source's Otsu run
+    "switch_to_replay": Scenario(
+        "switch_to_replay", switch_cameras(8), SWITCH_REPLAY, replay=(0, "plain_signs")),
+    "switch_to_camera": Scenario(
+        "switch_to_camera", switch_cameras(3), {**SWITCH_REPLAY, "late_cameras": 0b001}, replay=(0, "plain_signs")),
+    # GEOMETRY written in the vertical blanking after replay has queued its next frame
+    "replay_geometry": Scenario(
+        "replay_geometry", geometry_cameras(4),
+        {**REPLAY_ONE, "replay_frames": 1, "replay_hblank": 300, "replay_vblank": 400},
+        limit_us=30_000.0, replay=(1, "blue_sky"), geometry_change=(48, 24)),
+    # Replay stopped three times while its reader fills the pair FIFO
+    "replay_prime_stop": Scenario(
+        "replay_prime_stop", short_cameras(3), {**REPLAY_LOAD, "replay_vblank": 185}, replay=(0, "plain_signs")),
     "merge_comb": Scenario(
         "merge_comb",
         [cea_camera("merge_comb", 100.0, 0.0, 7.0e6), cea_camera("merge_comb", 150.0, 0.1, 11.0e6),
@@ -639,10 +673,16 @@ def make_replay_frames(scenario, folder, log=say):
     camera = scenario.cameras[channel]
     count = scenario.plusargs["replay_frames"]
     folder.mkdir(parents=True, exist_ok=True)
+
+    # Add rows when a later geometry reads more pixels from the slot start.
+    rows = camera.height
+    if scenario.geometry_change:
+        width, height = scenario.geometry_change
+        rows = max(rows, -(-width * height // camera.width))
     sequence = []
     for number in range(count):
-        rgb = scene_frame(scene, camera.width, camera.height, number)
-        path = folder / scenes.frame_file_name(scene, camera.width, camera.height, number)
+        rgb = scene_frame(scene, camera.width, rows, number)
+        path = folder / scenes.frame_file_name(scene, camera.width, rows, number)
         write_frame(path, rgb)
         sequence.append((path, rgb))
     listing = folder / "frames.txt"
@@ -664,6 +704,8 @@ def format_plusargs(scenario):
     for (channel, class_index), window in sorted(scenario.hue_windows.items()):
         value = window.lo | window.hi << 8 | window.slope_lo << 16 | window.slope_hi << 24
         args.append(f"+hue_window_{channel}_{class_index}={value:08x}")
+    if scenario.geometry_change:
+        args += [f"+new_width={scenario.geometry_change[0]}", f"+new_height={scenario.geometry_change[1]}"]
     return args
 
 
@@ -754,9 +796,10 @@ class Output:
     abandons: list = field(default_factory=list)
 
 
-# Feed items and their argument counts: camera frames first to end, a replayed slot, a loss inside
-# a frame or outside one, a source switch and a restart after the channel was disabled.
-FEED_ITEMS = {"camera": 2, "replay": 1, "lose": 0, "lose_idle": 0, "source": 1, "restart": 0}
+# Feed items and their argument counts: camera frames first to end, a replayed slot (with the width and
+# height read from it when they are not the slot's own), a loss inside a frame or outside one, a source
+# switch and a restart after the channel was disabled.
+FEED_ITEMS = {"camera": (2,), "replay": (1, 3), "lose": (0,), "lose_idle": (0,), "source": (1,), "restart": (0,)}
 
 
 def parse_output(path):
@@ -801,7 +844,7 @@ def parse_output(path):
                 result.frame_done.append(float(parts[2]))
             elif kind == "feed":
                 # phase, channel, then one item of what the channel was given, in order
-                if parts[3] not in FEED_ITEMS or len(parts) != 4 + FEED_ITEMS[parts[3]]:
+                if parts[3] not in FEED_ITEMS or len(parts) - 4 not in FEED_ITEMS[parts[3]]:
                     raise ValueError(line)
                 item = (parts[3],) + tuple(int(value) if value.isdigit() else value for value in parts[4:])
                 result.feeds.setdefault((int(parts[1]), int(parts[2])), []).append(item)
@@ -828,6 +871,14 @@ class Expected:
     channels: dict = field(default_factory=dict)
     losses: dict = field(default_factory=dict)
     frame_numbers: dict = field(default_factory=dict)
+
+
+def slot_frame(rgb, width, height):
+    """The frame that replay reads from a slot at another geometry, its first width x height pixels"""
+    pixels = np.asarray(rgb).reshape(-1, 3)
+    if width * height > len(pixels):
+        raise ValueError(f"a {width} x {height} frame needs {width * height} pixels, the slot holds {len(pixels)}")
+    return pixels[:width * height].reshape(height, width, 3)
 
 
 def expected_blocks(scenario, result, frames, log=say, replay_frames=None):
@@ -880,7 +931,10 @@ def expected_blocks(scenario, result, frames, log=say, replay_frames=None):
                     elif kind == "replay":
                         if replay_frames is None or item[1] >= len(replay_frames):
                             raise ValueError(f"channel {camera} was fed replay slot {item[1]}, which was not loaded")
-                        take(replay_frames[item[1]][1], f"replay {item[1]}")
+                        rgb = replay_frames[item[1]][1]
+                        if len(item) == 4:
+                            rgb = slot_frame(rgb, item[2], item[3])
+                        take(rgb, f"replay {item[1]}")
                     elif kind in ("lose", "lose_idle"):
                         channel.lose_frame(started=kind == "lose")
                         losses += 1
@@ -1518,6 +1572,11 @@ def run_scenario(name, coverage=False, log=say, netlist=None):
             failures.append(f"{len(overflowing)} blocks of channel 1 overflow in both classes, every one expected")
     if scenario.hue_centres:
         failures += hue_straddle_failures(scenario, result, log)
+    if name == "switch_to_replay":
+        lines, late = switch_report(scenario, result)
+        for line in lines:
+            log(f"{name}: {line}")
+        failures += late
     if name == "skip_reset":
         if len(result.abandons) != 1:
             failures.append(f"{len(result.abandons)} blocks cut by the SDRAM reset reported, 1 expected")
@@ -1526,9 +1585,10 @@ def run_scenario(name, coverage=False, log=say, netlist=None):
     if code != 0:
         failures.append(f"simulation exit code {code}, see {sim_log}")
     lines, probe_failures = probe_report(scenario, result, frames)
-    for line in lines:
+    reset_lines, reset_failures = client_reset_report(scenario, result, netlist)
+    for line in lines + reset_lines:
         log(f"{name}: {line}")
-    failures += probe_failures
+    failures += probe_failures + reset_failures
     if name == "full":
         lines, late = latency_report(scenario, result)
         for line in lines:
@@ -1595,6 +1655,58 @@ def probe_report(scenario, result, frames):
             if fill.overflow or peak > fill.peak_seen:
                 failures.append(f"channel {channel}: line bridge peak {peak} words, above the {fill.peak_seen} "
                                 f"that the specification's count gives")
+    return lines, failures
+
+
+# The testbench predicts the pacer's release of a first pair from REPLAY_STATUS polls a few
+# microseconds apart, and a channel that does not hold it takes it within a few core cycles.
+SWITCH_TAKE_US = 10.0
+
+
+def switch_report(scenario, result):
+    """Time from the predicted release of the first replayed pair after the switch to the channel taking it"""
+    channel = scenario.replay[0]
+    try:
+        predicted = float(result.values["switch_first_pair"])
+        release = float(result.values["core_release"])
+    except (KeyError, ValueError):
+        return [], ["the testbench reported no predicted first pair or no core reset release"]
+    replayed = [words for _, _, words in result.blocks if len(words) > 3 and words[0] & 3 == channel and words[3] & 1]
+    if not replayed:
+        return [], [f"no replayed block of channel {channel} was read"]
+    late_us = (release + CORE_PERIOD_NS * replayed[0][2] - predicted) / 1000.0
+    lines = [f"channel {channel} took its first replayed pair {late_us:.1f} us after the predicted release"]
+    if abs(late_us) > SWITCH_TAKE_US:
+        return lines, [f"channel {channel} took its first replayed pair {late_us:.1f} us after its predicted "
+                       f"release, within {SWITCH_TAKE_US:.0f} us expected"]
+    return lines, []
+
+
+# Scenarios whose testbench asserts a core reset, unless the scenario leaves it out
+CORE_RESET_SCENARIOS = ("resets", "sdram_reset")
+
+
+def client_reset_report(scenario, result, netlist=None):
+    """Client reset assertions checked in front of the SDRAM controller, which a core reset or a replay
+    stop or restart must give"""
+    core_reset = scenario.name in CORE_RESET_SCENARIOS and "no_core_reset" not in scenario.plusargs
+    wanted = core_reset or scenario.replay is not None
+    fields = result.values.get("client_resets", "").split()
+    if len(fields) != 4:
+        if not wanted:
+            return [], []
+        if netlist:
+            return [], ["the client reset checks need RTL probes, which a netlist run does not have"]
+        return [], ["the testbench reported no client reset checks"]
+    record, replay, off_edge, busy = (int(item) for item in fields)
+    lines = [f"client resets: {record} record sink and {replay} replay reader assertions checked"]
+    failures = []
+    if off_edge or busy:
+        failures.append(f"{record + replay} client reset assertions checked, {off_edge} between sdram_clk edges "
+                        f"and {busy} with the client's request or write still valid")
+    if wanted and record + replay == 0:
+        failures.append("no client reset assertion was checked, although the stimulus "
+                        f"{'resets the core' if core_reset else 'stops or restarts replay'}")
     return lines, failures
 
 
@@ -2203,6 +2315,54 @@ def test_probe_report_holds_the_comb_to_the_counted_fill(report):
     failures = probe_report(scenario, result, frames)[1]
     assert any("line bridge peak 500 words" in failure for failure in failures), failures
     report(f"top: a fill above the count fails: {failures[0][:100]}")
+
+
+def test_client_reset_report_rejects_unchecked_runs(report):
+    result = Output(values={"client_resets": "1 2 0 0"})
+    for name in ("resets", "replay_prime_stop", "basic"):
+        assert client_reset_report(SCENARIOS[name], result)[1] == [], name
+    report("top: checked client resets pass the client reset report")
+
+    faults = {
+        "core reset with no check": ("resets", "0 0 0 0", "resets the core"),
+        "replay stop with no check": ("replay_prime_stop", "0 0 0 0", "stops or restarts replay"),
+        "missing line": ("replay_loop", None, "no client reset checks"),
+        "reset between edges": ("basic", "1 0 1 0", "1 between sdram_clk edges"),
+        "reset with a waiting request": ("replay", "0 1 0 1", "1 with the client's request"),
+    }
+    for fault, (name, value, needle) in faults.items():
+        changed = Output(values={} if value is None else {"client_resets": value})
+        found = client_reset_report(SCENARIOS[name], changed)[1]
+        assert any(needle in failure for failure in found), f"{fault}: {found}"
+        report(f"top: client reset report rejects a {fault}: {found[0][:100]}")
+    found = client_reset_report(SCENARIOS["replay_loop"], Output(), netlist="netlist.v")[1]
+    assert any("need RTL probes" in failure for failure in found), found
+    report(f"top: client reset report rejects a netlist run that needs the check: {found[0][:100]}")
+
+
+def test_switch_report_rejects_a_held_first_pair(report):
+    scenario = SCENARIOS["switch_to_replay"]
+    camera_block = [MAGIC << 16 | VERSION << 8, 4, 150_000, 0, 0, 0, 0, 0]
+    replay_block = [MAGIC << 16 | VERSION << 8, 5, 200_000, 1, 0, 0, 0, 1]
+
+    def result_with(predicted_ns):
+        return Output(blocks=[(0, 0, camera_block), (0, 1, replay_block)],
+                      values={"switch_first_pair": f"{predicted_ns}", "core_release": "200.0"})
+
+    lines, failures = switch_report(scenario, result_with(4_000_200.0 - 3_000.0))
+    assert failures == [], failures
+    report(f"top: a first pair taken at once passes the switch report: {lines[0]}")
+
+    faults = {
+        "first pair held": (result_with(4_000_200.0 - 377_000.0), "377.0 us after its predicted release"),
+        "missing prediction": (Output(blocks=[(0, 1, replay_block)]), "no predicted first pair"),
+        "no replayed block": (Output(blocks=[(0, 0, camera_block)], values=result_with(0.0).values),
+                              "no replayed block"),
+    }
+    for fault, (result, needle) in faults.items():
+        found = switch_report(scenario, result)[1]
+        assert any(needle in failure for failure in found), f"{fault}: {found}"
+        report(f"top: switch report rejects a {fault}: {found[0][:100]}")
 
 
 @pytest.mark.parametrize("width, merges", sorted(BUDGET_EDGES))
