@@ -17,7 +17,9 @@ sys.path.insert(0, str(REPO / "tests" / "top"))
 import test_top  # noqa: E402
 
 SCENARIO = "basic"
-TIMEOUT_S = 1200.0
+
+# The netlist simulates about 5 us of the scenario's 7.2 ms per second, so allow twice that.
+TIMEOUT_S = 2400.0
 MODELLED_CELLS = {"LUT4", "PFUMX", "L6MUX21", "CCU2C", "TRELLIS_FF", "TRELLIS_DPR16X4", "DP16KD", "MULT18X18D"}
 
 
