@@ -133,12 +133,12 @@ Memory subsystem placement
 
 The static placer still draws part of the memory subsystem towards the
 channels in the middle of the device. In the placement of seed 2 in the
-release 2.2 run (commit 0a8183e), 10 to 90 % of the record FIFO's cells lay
-between columns 55 and 85 and of the record sink's between 61 and 120,
+release 2.3 run (commit 89f1d37), 10 to 90 % of the record FIFO's cells lay
+between columns 57 and 86 and of the record sink's between 64 and 111,
 while the SDRAM controller sat in columns 114 to 123. The worst
-``sdram_clk`` path of that seed ran from column 121 to the write pop logic
-at column 77 and back, with 6.88 ns of its 7.99 ns in routing, and still met
-100 MHz with 2.01 ns of slack. Every seed of that run had 2.01 ns or more.
+``sdram_clk`` path of that seed ran from the controller at column 115 to the
+write pop logic at column 79 and back to column 83, with 6.20 ns of its
+7.85 ns in routing, and still met 100 MHz with 2.15 ns of slack. Seeds 3 and 4 of that run had 1.96 and 2.02 ns, and seed 1 did not finish routing.
 
 A region sized from the subsystem's cell count was tried: 5,971 LUTs, 2,876
 flip-flops and 124 distributed RAM cells need 747 logic tiles packed full,
@@ -162,7 +162,7 @@ block RAM sites and uses all of them. If a unit has fewer block RAMs than its
 sites, the rest stay reserved right after its region table banks.
 
 The figures below are from the floorplan output of ``make pnr`` with seed 2
-in the release 2.2 run (commit 0a8183e), whose synthesis maps 197 DP16KD and
+in the release 2.3 run (commit 89f1d37), whose synthesis maps 197 DP16KD and
 98 MULT18X18D cells.
 
 .. list-table::
@@ -275,8 +275,8 @@ Placement
 
 .. image:: figures/placement.png
 
-The picture shows the placement of the committed seed in the release 2.2
-run (commit 0a8183e, ``runs/release-2.2.md``), one dot per grid tile,
+The picture shows the placement of the committed seed in the release 2.3
+run (commit 89f1d37, ``runs/release-2.3.md``), one dot per grid tile,
 coloured by the unit with the most cells in it: channel 0 red, channel 1
 green, channel 2 blue, memory subsystem yellow, host bridge and registers
 purple, trace cyan and the rest grey. The yellow cluster in the middle is
