@@ -203,11 +203,20 @@ replay it is the geometry carried by the frame's ``vsync`` marker (section
 Frame replay). A frame is good when it begins with ``sof``, every
 line has exactly ``width / 2`` words with ``eol`` on the last and ``odd``
 clear, and exactly ``height`` lines arrive before the next ``vsync`` marker or
-``sof``. The frame ends with the ``eol`` of its last line, and the pipeline
-sees the end of frame at once, without waiting for the next ``vsync``.
-Lines that follow the last line of a frame before the next ``vsync`` marker
-make the channel lost with a frame-length loss, and the frame before them
-has already ended and is written.
+``sof``.
+
+A frame starts for the channel (``FRAME_COUNT``, the header's frame number and
+the frame in progress of a loss) when the front end takes its first pair. The
+capture unit writes that pair into the line bridge on the pixel clock edge at
+which the I/O cells sample the frame's sixth pixel. At the ports of
+``tsd_top``, behind the I/O cells, this is the edge that samples the fifth. A
+frame whose pixel clock stops before that edge, or whose camera is reset
+before the pair is taken, is not counted, and the camera reset then reports no
+loss. The frame ends with the ``eol`` of its last line, and the pipeline sees
+the end of frame at once, without waiting for the next ``vsync``. Lines that
+follow the last line of a frame before the next ``vsync`` marker make the
+channel lost with a frame-length loss, and the frame before them has already
+ended and is written.
 
 The front end emits pixel pairs tagged with the pair column ``x`` (0 to
 ``width / 2 - 1``), the line ``y`` and the flags ``sof``, ``eol`` and ``eof``.
