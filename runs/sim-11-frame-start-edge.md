@@ -23,8 +23,10 @@ FAIL register FRAME_COUNT 1 reads 0x00000004, 0x5 expected under mask 0xffffffff
 
 The first pair reaches the line bridge on the edge at which the I/O cells
 sample the sixth pixel. At the ports of `tsd_top`, one register later, that
-edge samples the fifth. The same count follows from `camera_capture.sv`,
-where a pixel passes the second pin register, the pair register and the
-write register before the FIFO write. The specification states both edges.
+edge samples the fifth. The same count follows from `camera_capture.sv`.
+The pair's second pixel, sampled by the I/O cells on the second edge, passes
+the second pin register, the pair register and the write register, and the
+FIFO write follows on the fourth edge after that, the sixth of the line. The
+specification states both edges.
 The edited scenario was not committed, and a camera reset in the first
 pixels of a frame was not run.
