@@ -270,12 +270,15 @@ specification gives the full effect in section Clocks and resets, in short:
      - Effect
    * - core
      - The registers, channels, class pipelines, trace and timestamp
-       restart. The SDRAM content is kept, a running replay stops, and host
-       register requests time out.
+       restart. The SDRAM content is kept and a running replay stops. A
+       host register request that has crossed to the core times out unless
+       it was answered, and one that has not crossed is performed after the
+       reset.
    * - SDRAM
      - The controller restarts. A block in progress is abandoned without
-       its header, a replay in progress underruns, and a host memory access
-       in progress is dropped and times out. The SDRAM keeps its contents.
+       its header and a replay in progress underruns. A host memory access
+       in progress is dropped and times out, and one that has not crossed is
+       performed after the reset. The SDRAM keeps its contents.
    * - USB
      - The packet parser discards bytes until the next marker, and a host
        request in flight is dropped whole or loses its response.
@@ -309,12 +312,15 @@ requests).
      - The write side reports full and the read side empty while either
        side is in reset.
    * - host register access (core reset)
-     - A request that is not answered before the reset times out with
-       status 2.
+     - A request whose last byte ``tsd_top`` took from ``usb_data_in`` at
+       least one ``usb_clk`` cycle before the reset starts times out with
+       status 2 unless it was answered. A later request waits in the
+       bridge until the reset ends, unless the bridge time-out ends it
+       first.
    * - host memory access (SDRAM reset)
-     - An access in progress is dropped and times out with status 2. A
-       request sent during the reset waits in the bridge until the reset
-       ends.
+     - An access in progress, with the same boundary, is dropped and times
+       out with status 2. A later request waits in the bridge until the
+       reset ends, unless the bridge time-out ends it first.
    * - USB pins (USB reset)
      - RD#, WR#, OE# and SIWU# stay high and the data bus is not driven,
        so no byte moves in either direction.

@@ -105,9 +105,9 @@ its design work, and added rows L1 to L4.
      - major
      - Requests and responses cross as whole words through asynchronous
        FIFOs that reset as a whole, and the host sees a time-out.
-     - ``resets`` scenario: register reads during a core reset time out,
-       accesses in the first cycle after each reset, a USB reset inside a
-       memory write. ``sdram_reset`` scenario: an SDRAM-domain reset alone
+     - ``resets`` scenario: a register read sent during a core reset that
+       outlasts the bridge time-out times out, accesses in the first cycle
+       after each reset, a USB reset inside a memory write. ``sdram_reset`` scenario: an SDRAM-domain reset alone
        with an access waiting at its release, with the SDRAM model's timing
        checks on. The client reset check of every RTL scenario: the record
        sink's and the replay reader's resets assert only at an ``sdram_clk``

@@ -452,14 +452,22 @@ Colliding requests
    * - Two channels finish a frame in the same cycle
      - The result writer takes the lower channel first.
    * - Host register access and a core reset
-     - A request that has not been answered before the reset times out
-       (status 2). An access after the reset ends is performed normally,
-       also in its first cycle.
+     - A request whose last byte ``tsd_top`` takes from ``usb_data_in`` at
+       least one ``usb_clk`` cycle before the reset starts has crossed to
+       the core. It times out (status 2) unless it was answered before the
+       reset. A request taken later, or sent during the reset, waits in the
+       bridge and is performed after the reset ends, unless the bridge
+       time-out ends it first. An access after the reset ends is performed
+       normally, also in its first cycle.
    * - Host memory access and an SDRAM reset
-     - An access in progress is dropped and times out (status 2). A request
-       sent during the reset waits in the bridge and is performed after the
-       reset ends, also when it is waiting in the first cycle after the
-       release, unless the bridge time-out ends it first.
+     - A memory access is in progress when ``tsd_top`` has taken its last
+       byte from ``usb_data_in`` at least one ``usb_clk`` cycle before the
+       reset starts, with the same boundary as a register request at a core
+       reset. It is dropped and times out (status 2) unless it was answered
+       before the reset. A request taken later, or sent during the reset,
+       waits in the bridge and is performed after the reset ends, also when
+       it is waiting in the first cycle after the release, unless the bridge
+       time-out ends it first.
    * - Host access and a USB reset
      - A request that has not fully crossed is dropped whole. One that has
        crossed is performed and its response is discarded. Bytes still in

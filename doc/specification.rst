@@ -71,9 +71,11 @@ the following effect.
      - Registers return to their reset values and every channel, class
        pipeline, region bank, histogram, trace buffer and the timestamp
        restart. The ring counters restart at zero. The capture units are held
-       in reset by their channel front ends. Register requests from the host
-       time out. The SDRAM keeps refreshing and its content is kept. A running
-       replay stops.
+       in reset by their channel front ends. A host register request that
+       has crossed to the core and is not yet answered times out, and one
+       that has not crossed waits in the bridge and is performed after the
+       reset (interface document, section Colliding requests). The SDRAM
+       keeps refreshing and its content is kept. A running replay stops.
    * - sdram
      - The controller, the record sink, the replay reader and the host
        memory port restart, and every FIFO with a side in this domain is
@@ -86,9 +88,10 @@ the following effect.
        skipped. While replay runs, the reset can make the next replayed
        frame underrun, whether it comes inside a frame or between frames.
        The channel is then lost and that frame is retried. A host memory
-       access in progress is dropped and times out, and one sent during the
-       reset waits in the bridge and is performed after it. Register
-       accesses are served as usual. The SDRAM keeps its contents and its
+       access in progress (interface document, section Colliding requests)
+       is dropped and times out, and one that has not crossed yet waits in
+       the bridge and is performed after the reset. Register accesses are
+       served as usual. The SDRAM keeps its contents and its
        mode register (see Initialization and restart).
    * - usb
      - The packet parser discards bytes until the next packet marker. A
