@@ -312,15 +312,13 @@ requests).
      - The write side reports full and the read side empty while either
        side is in reset.
    * - host register access (core reset)
-     - A request whose last byte ``tsd_top`` took from ``usb_data_in`` at
-       least one ``usb_clk`` cycle before the reset starts times out with
-       status 2 unless it was answered. A later request waits in the
-       bridge until the reset ends, unless the bridge time-out ends it
-       first.
+     - A request that has crossed to the core times out with status 2
+       unless it was answered. A later request waits in the bridge until
+       the reset ends, unless the bridge time-out ends it first.
    * - host memory access (SDRAM reset)
-     - An access in progress, with the same boundary, is dropped and times
-       out with status 2. A later request waits in the bridge until the
-       reset ends, unless the bridge time-out ends it first.
+     - An access in progress is dropped and times out with status 2. A
+       later request waits in the bridge until the reset ends, unless the
+       bridge time-out ends it first.
    * - USB pins (USB reset)
      - RD#, WR#, OE# and SIWU# stay high and the data bus is not driven,
        so no byte moves in either direction.

@@ -107,12 +107,13 @@ its design work, and added rows L1 to L4.
        FIFOs that reset as a whole, and the host sees a time-out.
      - ``resets`` scenario: a register read sent during a core reset that
        outlasts the bridge time-out times out, accesses in the first cycle
-       after each reset, a USB reset inside a memory write. ``sdram_reset`` scenario: an SDRAM-domain reset alone
-       with an access waiting at its release, with the SDRAM model's timing
-       checks on. The client reset check of every RTL scenario: the record
-       sink's and the replay reader's resets assert only at an ``sdram_clk``
-       edge, with the client's request and write flag already low at the
-       controller (a core reset in ``resets``, replay stops in
+       after each reset, a USB reset inside a memory write. ``sdram_reset``
+       scenario: an SDRAM-domain reset alone with an access waiting at its
+       release, with the SDRAM model's timing checks on. The client reset
+       check of every RTL scenario: the record sink's and the replay
+       reader's resets assert only at an ``sdram_clk`` edge, with the
+       client's request and write flag already low at the controller (a
+       core reset in ``resets``, replay stops in
        ``replay_prime_stop``)
    * - R9
      - 1920 previous-row entries of 10 bits or more do not fit the three

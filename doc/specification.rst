@@ -91,8 +91,8 @@ the following effect.
        access in progress (interface document, section Colliding requests)
        is dropped and times out, and one that has not crossed yet waits in
        the bridge and is performed after the reset. Register accesses are
-       served as usual. The SDRAM keeps its contents and its
-       mode register (see Initialization and restart).
+       served as usual. The SDRAM keeps its contents and its mode register
+       (see Initialization and restart).
    * - usb
      - The packet parser discards bytes until the next packet marker. A
        register or memory access whose request has not fully crossed is

@@ -28,5 +28,6 @@ The pair's second pixel, sampled by the I/O cells on the second edge, passes
 the second pin register, the pair register and the write register, and the
 FIFO write follows on the fourth edge after that, the sixth of the line. The
 specification states both edges.
+
 The edited scenario was not committed, and a camera reset in the first
 pixels of a frame was not run.
